@@ -1,10 +1,9 @@
 # Limits of the specification for the delta prefetcher, a flat block on ASAP7.
-# The outline joins them at RTL freeze.
 
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 50,000 placed instances; this is a ceiling of twice that.
+# Ceiling on the cell count, well above the planned size
 cells = 100000
 
 [limits]
@@ -103,3 +102,8 @@ max = 8
 [[goal]]
 figure = "bench_max_chain_interval_cycles"
 max = 2
+
+# Outline fixed at RTL freeze: 205.2 x 138.24 um, a 3:2 core of 200.88 x 133.92 um at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 28367.0
