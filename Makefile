@@ -168,10 +168,19 @@ check-cases:
 	done
 	$(PYTHON) -m unittest model/test_model.py
 
-# Own derate check on both sign-off modes, and on a copy at 1.05 that it must refuse
+# Own derate check on both sign-off modes at every corner role and on the flow's SDC. It must refuse a late cell
+# derate of 1.05, a slow-corner macro derate left at the typical 1.19, and a table-loop cell that the kit lacks.
 check-derates:
-	$(PYTHON) checks/check_derates.py constraints/delta_prefetcher_func.sdc constraints/delta_prefetcher_shift.sdc
-	! $(PYTHON) checks/check_derates.py tests/cases/func_sdc_late_cell_derate_1p05.sdc
+	$(PYTHON) checks/check_derates.py
+	$(call expect_failure,derates_late_1p05,\
+	  $(PYTHON) checks/check_derates.py tests/cases/func_sdc_late_cell_derate_1p05.sdc,\
+	  slow: late cell derate on data paths on the design is 1.05)
+	$(call expect_failure,derates_slow_macro_1p19,\
+	  $(PYTHON) checks/check_derates.py tests/cases/func_sdc_slow_macro_late_1p19.sdc,\
+	  slow: late cell derate on data paths on fakeram_256x64 is 1.19)
+	$(call expect_failure,derates_unknown_cell,\
+	  $(PYTHON) checks/check_derates.py --cells tests/cases/table_loop_cells_unknown_cell.txt,\
+	  no TT Liberty view of AND7x1_ASAP7_75t_R)
 
 # Sign-off's function checks, and its early checks on the placed design
 SIGNOFF_THREADS ?= 8

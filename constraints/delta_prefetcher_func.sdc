@@ -17,9 +17,26 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95
 
-# The SRAM macros have a typical view only, so they get 10% more on either side.
-set_timing_derate -late -cell_delay 1.19 [get_lib_cells {*/fakeram7_64x21 */fakeram_256x64 */fakeregfile_128x64}]
-set_timing_derate -early -cell_delay 0.85 [get_lib_cells {*/fakeram7_64x21 */fakeram_256x64 */fakeregfile_128x64}]
+# SRAM macros
+# The macros have a typical view only. Their delays and checks are scaled to the corner by the kit's own cells on the
+# table loop, with 10% beyond OCV and aging each way. The figures and their derivation are in the specification's
+# budgets. Sign-off names the corner in SIGNOFF_ROLE. Without it, as in synthesis, the harsher of slow and fast is
+# taken on each side.
+set macro_cells [get_lib_cells {*/fakeram7_64x21 */fakeram_256x64 */fakeregfile_128x64}]
+set macro_role [expr {[info exists ::SIGNOFF_ROLE] ? $::SIGNOFF_ROLE : "envelope"}]
+switch -- $macro_role {
+  slow     { lassign {1.559 0.850 1.400} macro_late macro_early macro_check }
+  fast     { lassign {1.190 0.702 1.000} macro_late macro_early macro_check }
+  typical  { lassign {1.190 0.850 1.000} macro_late macro_early macro_check }
+  envelope { lassign {1.559 0.702 1.400} macro_late macro_early macro_check }
+  default  { error "SIGNOFF_ROLE is $macro_role, not slow, fast or typical" }
+}
+set_timing_derate -late -cell_delay $macro_late $macro_cells
+set_timing_derate -early -cell_delay $macro_early $macro_cells
+
+# The timer scales setup checks by the late check derate and hold checks by the early one.
+set_timing_derate -late -cell_check $macro_check $macro_cells
+set_timing_derate -early -cell_check $macro_check $macro_cells
 
 # Transition limits
 set_max_transition 110 [current_design]

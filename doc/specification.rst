@@ -477,11 +477,12 @@ Budgets
 Item                   Budget
 =====================  ===========================================================================================
 Cycle at SS            1176 ps less 35 ps of setup uncertainty. Late derates are 1.09 on cells (5% OCV and 4% aging)
-                       and 1.05 on nets, early 0.95, and the macros, which have a typical view only, get a further
-                       10% (1.19 late, 0.85 early). About 1000 ps remain for logic and wires, about 20 gate delays.
-Table loop             The macro clock-to-output is 218 ps typical, 260 ps derated. That leaves about 800 ps in S3
-                       for the way compare and the longest match, and S4 has a whole cycle for the keys, the hash and
-                       the wires to eight macros.
+                       and 1.05 on nets, early 0.95. The macros are scaled to each corner as given below the table.
+                       About 1000 ps remain for logic and wires, about 20 gate delays.
+Table loop             The macro clock-to-output is 218 ps typical and 340 ps at SS with the macro derate of 1.559.
+                       That leaves about 720 ps in S3 for the way compare and the longest match. S4 has a whole
+                       cycle less the macros' setup (50 ps typical, 70 ps at SS) for the keys, the hash and the wires
+                       to eight macros.
 S2 address path        history select, a 48-way one-hot read, the new delta, the hash and the wires from the west
                        half to the east macros, about 1000 ps; this is the worst path after placement (run r04).
 pf_ready               470 ps input budget, 35 ps uncertainty and the flop's setup leave about 640 ps for the load
@@ -489,8 +490,31 @@ pf_ready               470 ps input budget, 35 ps uncertainty and the flop's set
 Insertion delay        at most 350 ps aged to every flop and macro clock pin, so about 320 ps unaged at SS: trunk
                        about 150 ps, clock gate 50 ps, leaves 100 ps.
 Transition at SS       60 ps on clock nets, 110 ps on data nets.
-SLVT                   at most 25% of cells. Synthesis maps to RVT and LVT only, and SLVT is left to repair and to
-                       clock buffers.
+SLVT                   at most 25% of cells. No SLVT cell is used: synthesis maps to RVT and LVT, and the layout
+                       flow loads no SLVT library, so its repairs and clock buffers are RVT and LVT as well.
 IR drop                2% of the supply per rail, with the macros at 1.6 mW (256 x 64), 1.0 mW (128 x 64) and
                        0.3 mW (64 x 21). The whole 2% is this block's, because it is flat and has no level below it.
 =====================  ===========================================================================================
+
+The macros have typical views only (0.7 V, 25 C), so we scale their delays and their setup and hold checks to each
+corner by the kit's own cells. The cells are those on the 10 worst paths at SS from each delta-table macro's clock
+pin and to its address and enables in the synthesized netlist: 63 cell masters, 1,769 cells on the paths, and 80
+capturing flops (``constraints/table_loop_cells.txt``). Each master is weighted by its count and read in its own Vt,
+at the middle of its tables' slew and load, over every delay arc. Cell delays come out 1.430 times TT at SS and 0.739
+times at FF, and the capturing flops' setup 1.400 and 0.657 times. A macro's late derate is the larger of 1.09 times
+the delay ratio and 1.19, and its early derate the smaller of 0.95 times the ratio and 0.85. The kit's scaling thus
+comes on top of OCV and aging, and neither side is ever kinder than the 10% that a typical-only view needs. The
+macros' setup and hold checks take the setup ratio, but never less than 1.0. ``constraints/macro_scaling.py`` makes
+the derivation, and the derate check holds the SDCs to it.
+
+=========  ==========  ===========  ======
+Corner     Late delay  Early delay  Checks
+=========  ==========  ===========  ======
+slow (SS)  1.559       0.850        1.400
+fast (FF)  1.190       0.702        1.000
+typical    1.190       0.850        1.000
+any        1.559       0.702        1.400
+=========  ==========  ===========  ======
+
+Sign-off names the corner to the func and shift SDCs. Synthesis and the layout flow time no single corner, so they
+take the harsher of slow and fast on each side (the row "any").
