@@ -35,7 +35,9 @@ ECO_WORK := $(CURDIR)/build/eco
 ECO_RESULTS := $(ECO_WORK)/results/asap7/delta_prefetcher/base
 FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,floorplan.tcl pins.tcl macros.tcl tapcell.tcl pdn.tcl)
 PLACE_SCRIPTS := $(addprefix flow/scripts/,first_placement.tcl scan_stitch.tcl history_anchor.tcl history_release.tcl)
-CTS_SCRIPTS := $(addprefix flow/scripts/,clock_trunk.tcl clock_leaves.tcl scan_restitch.tcl)
+CTS_SCRIPTS := $(addprefix flow/scripts/,clock_tree_pre.tcl clock_procs.tcl clock_regions.tcl clock_trunk.tcl \
+               clock_gated_trees.tcl clock_tree_post.tcl clock_tap_roots.tcl clock_region_balance.tcl clock_macros.tcl clock_slew.tcl \
+               clock_trunk_rule.tcl scan_restitch.tcl clock_tree_repair.tcl)
 ROUTE_SCRIPTS := $(addprefix flow/scripts/,global_route.tcl)
 FINAL_SCRIPTS := $(addprefix flow/scripts/,final_report.tcl)
 

@@ -459,16 +459,46 @@ are routed on M1 to M7.
 Clock tree
 ~~~~~~~~~~
 
-The clk tree starts with a trunk of placed buffers from the west pin into the core, branching to about eight taps.
-Each tap feeds the leaf tree of one region. Every clock net above the last buffer level (trunk, tap nets, clock-gate
-input nets and any intermediate level) is routed on M6 and M7. The nets that the layout's own scripts place (the
-trunk from the pin to the hubs and taps, the clock gates' outputs, the macro branches) carry a non-default rule of
-double spacing; ASAP7 has no double width on M6 and M7. The many short nets that the tree builder adds below the
-taps and gates keep the default spacing: with the rule, the router took a tenth of the trunk wire down to M4 and
-M5 in the crowded west half (run r09). Only the nets that drive register and macro clock pins stay on the lower
-layers. The macros' clock pins join the
-leaf trees of their region, so that they are clocked with the flops that feed them. cfg_clk gets a small tree of its
-own.
+The clk tree is built in four levels of placed buffers above the leaf trees. The registers and the macros are cut
+into 16 clock regions of about equal weight: each cut halves the weight across the longer side of its box, first
+into four hub groups and then each group into four regions. A register counts 1, a clock gate counts for the
+registers behind it, and a macro counts for a quarter of its connected signal pins. That weight pulls the cuts in
+the east out to the tables, so that every macro falls into a region with the logic around it, while each region
+keeps enough registers for a leaf tree of the usual depth. In the present layout the DT1 and south DT2 and DT3
+macros share one region with the filter, and the north DT2 and DT3 macros share another.
+
+=====================  ======================================================================================
+Level                  Placement and load
+=====================  ======================================================================================
+Root                   one BUFx24 at the centre of the four hubs, fed by the clk pin's own net from the west
+                       edge. At the pin it drove up to 150 um of M6 to the east hub, with a 76 ps edge there.
+Hub                    one BUFx24 at the centre of its four taps
+Tap                    one buffer at the centre of its region's registers, driving the region's tree. The tap
+                       is placed among the registers and not among the macros, since most of its load is there.
+Region tree            built by the tree builder below each tap, after the trees behind the clock gates, so
+                       that it balances against their latency
+Macro branch           one branch buffer beside the driver of a strong net of the macro's own region tree, and
+                       one leaf buffer beside the macro's clock pin
+=====================  ======================================================================================
+
+Once the region trees stand, the regions are balanced at their taps: a region whose registers arrive more than
+15 ps before the median of all regions (usually one with few registers) gets one more buffer between its tap and
+its tree. The macros are then hung on their region trees. Every strong net of the region is tried and timed, and
+the macro takes the one that brings its clock pin nearest below the median register latency, with up to three more
+stages if it is still early. A macro is clocked with the flops of its own region and within about 40 ps of the median
+register latency, and no macro's branch leaves its region.
+
+Every clock driver is then sized until every clock pin reads 45 ps or less on placement estimates, against the limit
+of 60 ps. A buffer at its largest size gets a twin beside the far half of its loads. The closing ECO looks at the
+routed wires and sizes up any clock driver above 55 ps, or repeats its net if it is already at its largest size.
+
+Every clock net above the last buffer level (root, hub and tap nets, clock-gate input nets and the intermediate levels
+of the region trees) is routed on M6 and M7. A net that drives a buffer or clock gate never drives a register or macro
+clock pin as well. The nets that the layout's own scripts place (root, hubs, taps, clock-gate outputs, macro branches)
+carry a non-default rule of double spacing, because ASAP7 has no double width on M6 and M7. The many short nets that
+the tree builder adds below the taps and gates keep the default spacing, since with the rule the router took part of
+their wire down to M4 and M5 in the crowded west half. Only the nets that drive register and macro clock pins stay on
+the lower layers where their pins need them. cfg_clk gets a small tree of its own.
 
 Budgets
 -------

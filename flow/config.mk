@@ -15,6 +15,7 @@ export SDC_FILE ?= $(PROJECT_DIR)/constraints/delta_prefetcher_flow.sdc
 MACRO_NAMES = fakeram_256x64 fakeram7_64x21 fakeregfile_128x64
 export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
 export ADDITIONAL_LIBS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+# RVT and LVT at every stage, repairs and clock buffers included: no SLVT cell is used
 export ASAP7_USE_VT = RVT LVT
 export CORNER = WC
 export CORNERS = slow fast
@@ -47,10 +48,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
 
 # Clock tree
-# Timing is repaired in clock_leaves.tcl, once the macros hang on the tree and the port budgets follow it.
-# The flow unsets SDC_FILE before that point, so the constraints travel under a name of their own.
-export PRE_CTS_TCL = $(FLOW_DIR)/scripts/clock_trunk.tcl
-export POST_CTS_TCL = $(FLOW_DIR)/scripts/clock_leaves.tcl
+# Timing is repaired after the tree, once the macros hang on it and the port budgets follow it. The flow unsets
+# SDC_FILE before that point, so the constraints travel under a name of their own.
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/clock_tree_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/clock_tree_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_SDC = $(SDC_FILE)
 

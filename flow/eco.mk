@@ -4,7 +4,7 @@ ECO_WORK ?= $(CURDIR)/build/eco
 ECO_RESULTS ?= $(ECO_WORK)/results/asap7/delta_prefetcher/base
 ECO_THREADS ?= 4
 ECO_FLOW = $(FLOW) WORK_HOME=$(ECO_WORK) NUM_CORES=$(ECO_THREADS)
-STAMP_FILES_eco = flow/scripts/eco.tcl
+STAMP_FILES_eco = flow/scripts/eco.tcl flow/scripts/clock_procs.tcl
 
 .PHONY: eco
 eco: $(ECO_RESULTS)/6_final.gds
