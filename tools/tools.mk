@@ -12,7 +12,7 @@ SYNTH_DIR ?= build/synth
 SYNTH_SDC ?= constraints/delta_prefetcher_func.sdc
 SYNTH_NETLIST = $(SYNTH_DIR)/delta_prefetcher.synth.v
 
-.PHONY: synth eqcheck
+.PHONY: synth equivalence equivalence-layout
 
 synth: $(SYNTH_NETLIST)
 
@@ -47,7 +47,7 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-eqcheck: $(EQ_NETLIST)
+equivalence: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top delta_prefetcher $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
@@ -85,11 +85,11 @@ tool-check:
 # Equivalence of a layout netlist with the synthesized one, register by register
 # Layout only resizes, buffers, swaps in scan flops and stitches the chains, and keeps register names, so a paired
 # proof takes seconds where a proof against the RTL takes many minutes. Together with the proof of the synthesized
-# netlist against the RTL (target eqcheck) it proves the layout netlist equal to the RTL.
+# netlist against the RTL (target equivalence) it proves the layout netlist equal to the RTL.
 EQ_LAYOUT_NETLIST ?= build/flow/results/asap7/delta_prefetcher/base/3_3_place_gp.v
 EQ_LAYOUT_DIR ?= build/eqcheck/layout
 
-eqcheck-layout: $(EQ_LAYOUT_NETLIST) $(SYNTH_NETLIST)
+equivalence-layout: $(EQ_LAYOUT_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(EQ_LAYOUT_DIR)
 	mkdir -p $(EQ_LAYOUT_DIR)/in
 	python3 tools/remove_port.py scan_out $(SYNTH_NETLIST) $(EQ_LAYOUT_DIR)/in/golden.v
