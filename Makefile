@@ -49,7 +49,7 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
         SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) \
         DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: floorplan place detail cts global-route route final gds picture picture-placed timing-placed check-floorplan \
+.PHONY: floorplan place detail cts global-route route final gds timing-placed check-floorplan \
         test-check-floorplan outline clean-flow check-unloaded-placed
 
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -60,8 +60,6 @@ global-route: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.def
 gds: $(RESULTS)/6_final.gds
-picture: doc/layout.png
-picture-placed: doc/layout_placed.png
 
 # Outline, fixed once the netlist is frozen
 outline: $(SYNTH_NETLIST)
@@ -108,18 +106,6 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 # Slow-corner setup of the placed design
 timing-placed: $(RESULTS)/3_place.odb
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=3_report_placed
-
-# Pictures of the routed and the placed layout
-# The routed one leaves out the supply mesh on M8 and M9, which would cover the rest.
-doc/layout.png: $(ECO_RESULTS)/6_final.def flow/scripts/picture.tcl
-	QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" DEF=$< IMAGE=$@ HIDDEN_LAYERS="M8 M9 V7 V8" \
-	  $(OPENROAD_VIEWER) -exit -no_init flow/scripts/picture.tcl
-	convert $@ -colors 64 -strip $@
-
-doc/layout_placed.png: $(RESULTS)/3_place.def flow/scripts/picture.tcl
-	QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" DEF=$< IMAGE=$@ \
-	  HIDDEN_LAYERS="M5 M6 M7 M8 M9 V5 V6 V7 V8" \
-	  $(OPENROAD_VIEWER) -exit -no_init flow/scripts/picture.tcl
 
 # Floorplan and scan targets on the placed design, by default as CI leaves it after global placement
 CHECK_DEF ?= $(RESULTS)/3_3_place_gp.def
@@ -212,6 +198,7 @@ check-unloaded-placed: $(RESULTS)/3_3_place_gp.def
 
 # Closing ECO on the routed design
 include flow/eco.mk
+include flow/pictures.mk
 
 # Sign-off: the layout to GDS and its closing ECO, the whole sign-off run, and the project's own checks of what it
 # does not measure

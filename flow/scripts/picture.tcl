@@ -1,11 +1,16 @@
-# Picture of a layout, without the layers named in HIDDEN_LAYERS
+# Picture of a layout, with the display controls named in HIDDEN turned off and the macros labelled
 foreach lef $::env(LEFS) {
   read_lef $lef
 }
 read_def $::env(DEF)
+source [file join [file dirname [info script]] picture_labels.tcl]
 
-set hidden {}
-foreach layer $::env(HIDDEN_LAYERS) {
-  lappend hidden -display_option [list Layers/$layer false]
-}
-save_image -width 640 {*}$hidden $::env(IMAGE)
+# Labels need the GUI, which runs the rest offscreen and closes again.
+gui::show {
+  gui::set_display_controls "Misc/Instances/Names" visible false
+  foreach control $::env(HIDDEN) {
+    gui::set_display_controls $control visible false
+  }
+  label_macros
+  save_image -width 1600 $::env(IMAGE)
+} false
