@@ -184,13 +184,14 @@ $(PLACED_NETLIST): $(RESULTS)/3_3_place_gp.odb
 	DATABASE=$< NETLIST=$@ $(OPENROAD_EXE) -exit -no_init flow/scripts/write_netlist.tcl
 
 # Equivalence of the placed netlist with the RTL, through the synthesized netlist
-eqcheck-placed: $(PLACED_NETLIST)
-	$(MAKE) --no-print-directory eqcheck
-	$(MAKE) --no-print-directory eqcheck-layout EQ_LAYOUT_NETLIST=$(PLACED_NETLIST)
+.PHONY: equivalence-placed
+equivalence-placed: $(PLACED_NETLIST)
+	$(MAKE) --no-print-directory equivalence
+	$(MAKE) --no-print-directory equivalence-layout EQ_LAYOUT_NETLIST=$(PLACED_NETLIST)
 
 # Continuous integration: function, constraints, synthesis and the flow through global placement
 ci: check-cases check-derates xcheck signoff-function synth place check-placed test-check-placed check-floorplan \
-    test-check-floorplan check-unloaded-placed test-unloaded eqcheck-placed signoff-early
+    test-check-floorplan check-unloaded-placed test-unloaded equivalence-placed signoff-early
 
 # No cell of the placed design may drive nothing
 check-unloaded-placed: $(RESULTS)/3_3_place_gp.def
@@ -201,12 +202,16 @@ include flow/eco.mk
 include flow/pictures.mk
 
 # Sign-off: the layout to GDS and its closing ECO, the whole sign-off run, and the project's own checks of what it
-# does not measure
+# does not measure. The clock checks also run on the routed database before the ECO, which must meet them alone.
+# SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv, and --release applies the release bars.
 SIGNOFF_NETLIST_DEFS := $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def
 signoff: eco $(SIGNOFF_NETLIST_DEFS)
-	signoff run signoff/delta_prefetcher.toml -j $(SIGNOFF_THREADS) --out build/signoff/delta_prefetcher
-	$(MAKE) --no-print-directory checks test-checks check-floorplan xcheck CHECK_DEF=$(ECO_RESULTS)/6_final.def \
+	signoff run signoff/delta_prefetcher.toml -j $(SIGNOFF_THREADS) --out build/signoff/delta_prefetcher $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory checks test-checks check-floorplan xcheck report-macro-clocks \
+	  CHECK_DEF=$(ECO_RESULTS)/6_final.def \
 	  FINAL_DEF=$(ECO_RESULTS)/6_final.def FINAL_NETLIST=$(ECO_RESULTS)/6_final.v FINAL_SPEF=$(ECO_RESULTS)/6_final.spef
+	$(MAKE) --no-print-directory check-insertion-delay check-clock-transition check-clock-trunks \
+	  FINAL_DEF=$(RESULTS)/6_final.def FINAL_NETLIST=$(RESULTS)/6_final.v FINAL_SPEF=$(RESULTS)/6_final.spef
 
 # Hand-off views for slice integration
 include flow/handoff.mk

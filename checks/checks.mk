@@ -6,11 +6,12 @@ CHECKS_WORK := build/checks
 CHECK_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 SS_LIBERTY = $(foreach vt,RVT LVT SLVT,$(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
              $(foreach name,fakeram_256x64 fakeram7_64x21 fakeregfile_128x64,$(ASAP7)/lib/NLDM/$(name).lib)
+FF_LIBERTY = $(subst _SS_nldm_,_FF_nldm_,$(SS_LIBERTY))
 
 # Inputs, by default the routed design; CLOCK_DEF times a clock tree before routing on estimated wires
 FLOORPLAN_DEF ?= $(RESULTS)/2_floorplan.def
-PLACED_DEF ?= $(RESULTS)/3_place.def
 FINAL_DEF ?= $(RESULTS)/6_final.def
+PLACED_DEF ?= $(FINAL_DEF)
 FINAL_NETLIST ?= $(RESULTS)/6_final.v
 FINAL_SPEF ?= $(RESULTS)/6_final.spef
 SCAN_NETLIST ?= $(FINAL_NETLIST)
@@ -21,14 +22,14 @@ CLOCK_TIMING = LEFS="$(CHECK_LEFS)" LIBERTY="$(SS_LIBERTY)" $(OPENROAD) -exit -n
 
 .PHONY: checks check-utilization check-insertion-delay check-clock-trunks check-clock-transition check-slvt \
         placed-instances check-unloaded check-scan-shift test-checks test-utilization test-insertion-delay \
-        test-clock-transition test-clock-trunks test-slvt test-placed-instances test-unloaded test-scan-shift
+        test-clock-transition test-clock-trunks test-slvt test-placed-instances test-unloaded test-scan-shift \
+        report-macro-clocks test-macro-clocks
 
 checks: check-utilization check-insertion-delay check-clock-trunks check-clock-transition check-slvt \
         placed-instances check-unloaded check-scan-shift
 
 check-utilization: $(FLOORPLAN_DEF) $(PLACED_DEF)
-	$(PYTHON) checks/utilization.py $(PLACED_DEF) --lef $(CHECK_LEFS) --stage placed
-	$(PYTHON) checks/utilization.py $(FLOORPLAN_DEF) --lef $(CHECK_LEFS) --stage floorplan
+	$(PYTHON) checks/utilization.py --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF) --lef $(CHECK_LEFS)
 
 check-insertion-delay:
 	$(CLOCK_LAYOUT) SDC=$(CLOCK_SDC) $(CLOCK_TIMING) checks/insertion_delay.tcl
@@ -44,13 +45,22 @@ check-slvt:
 	$(PYTHON) checks/slvt_share.py $(FINAL_DEF) --lef $(CHECK_LEFS)
 
 placed-instances:
-	$(PYTHON) checks/placed_instances.py $(FINAL_DEF) --lef $(CHECK_LEFS)
+	$(PYTHON) checks/placed_instances.py $(FINAL_DEF) --lef $(CHECK_LEFS) --synth $(SYNTH_NETLIST)
 
 check-unloaded:
 	$(PYTHON) checks/unloaded_cells.py $(FINAL_DEF) --lef $(CHECK_LEFS)
 
 check-scan-shift:
 	$(PYTHON) checks/scan_shift.py $(SCAN_NETLIST) --work $(CHECKS_WORK)/scan_shift
+
+# Clock arrival of every macro against its launching and capturing flops, at SS and FF, for the run records
+report-macro-clocks:
+	@mkdir -p $(CHECKS_WORK)
+	set -o pipefail; $(CLOCK_LAYOUT) SDC=$(CLOCK_SDC) CORNER=SS $(CLOCK_TIMING) checks/macro_clock_arrival.tcl \
+	  | tee $(CHECKS_WORK)/macro_clock_arrival_ss.log
+	set -o pipefail; $(CLOCK_LAYOUT) SDC=$(CLOCK_SDC) CORNER=FF LEFS="$(CHECK_LEFS)" LIBERTY="$(FF_LIBERTY)" \
+	  $(OPENROAD) -exit -no_init -threads $(CHECK_THREADS) checks/macro_clock_arrival.tcl \
+	  | tee $(CHECKS_WORK)/macro_clock_arrival_ff.log
 
 # Netlist of a DEF, for a scan simulation before routing (SCAN_NETLIST=build/checks/3_place.v)
 $(CHECKS_WORK)/%.v: $(RESULTS)/%.def checks/write_netlist.tcl
@@ -67,12 +77,15 @@ define expect_failure
 endef
 
 test-checks: test-utilization test-insertion-delay test-clock-trunks test-clock-transition test-slvt \
-             test-placed-instances test-unloaded test-scan-shift
+             test-placed-instances test-unloaded test-scan-shift test-macro-clocks
 
 test-utilization:
 	$(call expect_failure,utilization_over_outline,\
-	  $(PYTHON) checks/utilization.py tests/cases/utilization_over_outline.def --lef $(CHECK_LEFS) --stage floorplan,\
+	  $(PYTHON) checks/utilization.py --floorplan tests/cases/utilization_over_outline.def --lef $(CHECK_LEFS),\
 	  FAIL utilization: 54.52% at the floorplan)
+	$(call expect_failure,utilization_placed_over,\
+	  $(PYTHON) checks/utilization.py --placed tests/cases/utilization_placed_over.def --lef $(CHECK_LEFS),\
+	  FAIL utilization: 67.00% placed)
 
 test-insertion-delay:
 	$(call expect_failure,clock_tree_too_deep,\
@@ -90,6 +103,15 @@ test-clock-trunks:
 	$(call expect_failure,clock_trunk_low_layers,\
 	  $(PYTHON) checks/clock_trunk_share.py tests/cases/clock_trunk_low_layers.def --lef $(CHECK_LEFS),\
 	  FAIL clock trunk share: 24.46% of 41.4 um on M6 and M7)
+	$(call expect_failure,clock_trunk_mixed,\
+	  $(PYTHON) checks/clock_trunk_share.py tests/cases/clock_trunk_mixed.def --lef $(CHECK_LEFS),\
+	  FAIL clock trunk share: 1 mixed net.*: clock_trunk$$)
+
+test-macro-clocks:
+	$(call expect_failure,macro_clocks_no_macro,\
+	  DEF=tests/cases/clock_tree_too_deep.def RC_SCRIPT=$(ASAP7)/setRC.tcl \
+	  SDC=tests/cases/clock_case.sdc CORNER=SS $(CLOCK_TIMING) checks/macro_clock_arrival.tcl,\
+	  FAIL macro clock arrival: no SRAM macro)
 
 test-slvt:
 	$(call expect_failure,slvt_over_share,\

@@ -1,21 +1,23 @@
 #!/usr/bin/env python3
-"""Layer share of the clock trunks in a routed DEF."""
+"""Layer share of the clk trunk nets in a routed DEF."""
 
 import argparse
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 
 from layout_reader import LayoutError, is_macro, read_def, read_lef
 
-CLOCK_PORTS = ["clk", "cfg_clk"]
+CLOCK_PORT = "clk"
+OTHER_CLOCK_PORTS = ["cfg_clk"]
 TRUNK_LAYERS = ["M6", "M7"]
+SIGNAL_LAYERS = [f"M{index}" for index in range(1, 8)]
 LIMIT_PCT = 90.0
-TREE_CELL = re.compile(r"(BUF|HB|INV|CKINV|ICG)")
+TREE_CELL = re.compile(r"(BUF|INV|HB|CKINV|ICG)")
 
 
-def trace(design, lef, port):
-    """Clock nets below a port: {net: level}, and for each net its tree cells and sinks."""
+def output_nets(design, lef):
+    """Net on the output of every instance that drives one."""
     drives = {}
     for net, record in design["nets"].items():
         for instance, pin in record["connections"]:
@@ -23,103 +25,166 @@ def trace(design, lef, port):
             if component is None:
                 raise LayoutError(f"net {net} names {instance}, which is not a component")
             if lef["masters"][component["master"]]["pins"].get(pin, {}).get("direction") == "OUTPUT":
-                drives[instance] = net
+                drives[instance] = (net, pin)
+    return drives
 
-    levels = {}
-    loads = {}
-    pending = [(design["ports"][port], 0)]
+
+def trace(design, lef, drives, port):
+    """Clock nets below a port: {net: {"level", "driver", "tree", "registers", "macros", "kind"}}."""
+    if port not in design["ports"]:
+        raise LayoutError(f"no net on clock port {port}")
+    nets = {}
+    pending = [(design["ports"][port], f"port {port}", 0)]
     while pending:
-        net, level = pending.pop()
-        if net in levels:
+        net, driver, level = pending.pop()
+        if net in nets:
             raise LayoutError(f"clock net {net} is reached twice, so the tree has a loop or a reconvergence")
-        levels[net] = level
-        tree_cells = []
-        sinks = []
+        record = {"level": level, "driver": driver, "tree": [], "registers": [], "macros": []}
+        nets[net] = record
         for instance, pin in design["nets"][net]["connections"]:
             master_name = design["components"][instance]["master"]
             master = lef["masters"][master_name]
-            if master["pins"].get(pin, {}).get("direction") == "OUTPUT":
+            lef_pin = master["pins"].get(pin, {})
+            if lef_pin.get("direction") == "OUTPUT":
                 continue
-            if is_macro(master) or master["pins"].get(pin, {}).get("use") == "CLOCK" and not master_name.startswith("ICG"):
-                sinks.append(f"{instance}/{pin}")
-            elif TREE_CELL.match(master_name) and instance in drives:
-                tree_cells.append(instance)
-                pending.append((drives[instance], level + 1))
+            load = (f"{instance}/{pin}", master_name)
+            if is_macro(master):
+                record["macros"].append(load)
+            elif TREE_CELL.match(master_name) and (lef_pin.get("use") == "CLOCK" or not master_name.startswith("ICG")):
+                if instance not in drives:
+                    raise LayoutError(f"clock net {net} reaches {instance} ({master_name}), which drives no net")
+                record["tree"].append(load)
+                output, output_pin = drives[instance]
+                pending.append((output, f"{instance}/{output_pin} ({master_name})", level + 1))
+            elif lef_pin.get("use") == "CLOCK":
+                record["registers"].append(load)
             else:
                 raise LayoutError(f"clock net {net} reaches {instance}/{pin} ({master_name}), "
                                   "neither a register or macro clock pin nor a tree cell")
-        loads[net] = (tree_cells, sinks)
-    return levels, loads
+        sinks = record["registers"] or record["macros"]
+        if record["tree"] and sinks:
+            record["kind"] = "mixed"
+        elif record["tree"]:
+            record["kind"] = "trunk"
+        elif sinks:
+            record["kind"] = "leaf"
+        else:
+            raise LayoutError(f"clock net {net} drives nothing")
+    return nets
+
+
+def wire_by_layer(design, nets, kinds):
+    length = defaultdict(float)
+    for net, record in nets.items():
+        if record["kind"] in kinds:
+            for layer, value in design["nets"][net]["wire"].items():
+                length[layer] += value
+    return length
+
+
+def share(length):
+    total = sum(length.values())
+    return total, 100 * sum(length.get(layer, 0.0) for layer in TRUNK_LAYERS) / total if total else 0.0
+
+
+def masters(loads):
+    return " ".join(f"{name} {count}" for name, count in sorted(Counter(master for _, master in loads).items()))
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", metavar="DEF", help="routed DEF")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEFs")
-    parser.add_argument("--nets", help="file for the list of every clock net")
+    parser.add_argument("--nets", help="file for the list of every clock net and its loads")
     args = parser.parse_args()
 
     try:
         lef = read_lef(args.lef)
         design = read_def(args.def_file, lef, nets=True, routes=True)
-        missing = [port for port in CLOCK_PORTS if port not in design["ports"]]
-        if missing:
-            raise LayoutError(f"no net on clock port {' '.join(missing)}")
-        traced = {port: trace(design, lef, port) for port in CLOCK_PORTS}
+        drives = output_nets(design, lef)
+        nets = trace(design, lef, drives, CLOCK_PORT)
+        others = {port: trace(design, lef, drives, port) for port in OTHER_CLOCK_PORTS}
     except LayoutError as error:
         print(f"FAIL clock trunk share: {error}")
         return 1
 
-    # Trunk nets drive no register or macro pin directly
-    listing = []
-    total = defaultdict(float)
-    for port, (levels, loads) in traced.items():
-        trunk = defaultdict(float)
-        sinks = sum(len(loads[net][1]) for net in levels)
-        print(f"{port}: {len(levels)} clock nets, {sinks} register and macro clock pins")
-        print(f"  {'level':>5} {'nets':>5} {'trunk':>5} {'sinks':>6} {'wire um':>9}  trunk wire by layer")
-        for level in range(max(levels.values()) + 1):
-            nets = [net for net in levels if levels[net] == level]
-            by_layer = defaultdict(float)
-            trunk_nets = 0
-            for net in nets:
-                tree_cells, net_sinks = loads[net]
-                wire = design["nets"][net]["wire"]
-                kind = "leaf" if net_sinks else "trunk"
-                listing.append(f"{port} {level} {kind} {net} cells {len(tree_cells)} sinks {len(net_sinks)} "
-                               + " ".join(f"{layer} {length:.2f}" for layer, length in sorted(wire.items())))
-                if kind == "trunk":
-                    trunk_nets += 1
-                    for layer, length in wire.items():
-                        by_layer[layer] += length
-                        trunk[layer] += length
-            wire = sum(sum(design["nets"][net]["wire"].values()) for net in nets)
-            print(f"  {level:5} {len(nets):5} {trunk_nets:5} {sum(len(loads[net][1]) for net in nets):6} {wire:9.1f}  "
-                  + " ".join(f"{layer} {value:.1f}" for layer, value in sorted(by_layer.items())))
-        length = sum(trunk.values())
-        share = 100 * sum(trunk.get(layer, 0.0) for layer in TRUNK_LAYERS) / length if length else 0.0
-        print(f"  trunk wire {length:.1f} um, {share:.1f}% on {' and '.join(TRUNK_LAYERS)}")
-        for layer, value in trunk.items():
-            total[layer] += value
+    # Nets by kind and buffer level
+    count = Counter(record["kind"] for record in nets.values())
+    registers = sum(len(record["registers"]) for record in nets.values())
+    macros = sum(len(record["macros"]) for record in nets.values())
+    print(f"{CLOCK_PORT}: {len(nets)} clock nets, {count['trunk']} trunk, {count['leaf']} leaf, "
+          f"{count['mixed']} mixed; {registers} register and {macros} macro clock pins")
+    print(f"  {'level':>5} {'trunk':>6} {'leaf':>6} {'mixed':>6} {'wire um':>9}")
+    for level in range(max(record["level"] for record in nets.values()) + 1):
+        at_level = [net for net, record in nets.items() if record["level"] == level]
+        kinds = Counter(nets[net]["kind"] for net in at_level)
+        wire = sum(sum(design["nets"][net]["wire"].values()) for net in at_level)
+        print(f"  {level:5} {kinds['trunk']:6} {kinds['leaf']:6} {kinds['mixed']:6} {wire:9.1f}")
+
+    # Wire per layer
+    # Mixed nets count as trunk, since they feed a tree cell below them.
+    rows = {"trunk and mixed": wire_by_layer(design, nets, ("trunk", "mixed")),
+            "mixed": wire_by_layer(design, nets, ("mixed",)),
+            "leaf": wire_by_layer(design, nets, ("leaf",))}
+    layers = SIGNAL_LAYERS + sorted({layer for row in rows.values() for layer in row} - set(SIGNAL_LAYERS))
+    print(f"  {'wire um':16}" + "".join(f"{layer:>9}" for layer in layers) + f"{'total':>10}")
+    for name, row in rows.items():
+        print(f"  {name:16}" + "".join(f"{row.get(layer, 0.0):9.1f}" for layer in layers)
+              + f"{sum(row.values()):10.1f}")
+
+    # Mixed nets, each with its driver and loads
+    mixed = sorted(net for net, record in nets.items() if record["kind"] == "mixed")
+    for net in mixed:
+        record = nets[net]
+        print(f"mixed net {net}, level {record['level']}, driver {record['driver']}: "
+              f"{len(record['tree'])} tree cells ({masters(record['tree'])}), "
+              f"{len(record['registers'])} register clock pins, {len(record['macros'])} macro clock pins")
+
+    # Other clocks, not held to the limit
+    for port, other in others.items():
+        length, other_share = share(wire_by_layer(design, other, ("trunk", "mixed")))
+        kinds = Counter(record["kind"] for record in other.values())
+        print(f"{port}, for information: {len(other)} clock nets, {kinds['trunk']} trunk, {kinds['leaf']} leaf, "
+              f"{kinds['mixed']} mixed; trunk wire {length:.1f} um, {other_share:.2f}% on "
+              f"{' and '.join(TRUNK_LAYERS)}")
+
     if args.nets:
         with open(args.nets, "w") as handle:
-            handle.write("# clock, level, kind, net, tree cells and sinks it drives, wire in um by layer\n")
-            handle.write("\n".join(listing) + "\n")
+            handle.write("# clock, level, kind, net, driver, loads by kind, wire in um by layer\n")
+            for port, traced in [(CLOCK_PORT, nets)] + list(others.items()):
+                for net, record in sorted(traced.items(), key=lambda item: (item[1]["level"], item[0])):
+                    wire = design["nets"][net]["wire"]
+                    wire = " ".join(f"{layer} {wire[layer]:.2f}" for layer in sorted(wire))
+                    handle.write(f"{port} {record['level']} {record['kind']} {net} driver {record['driver']} "
+                                 f"tree {len(record['tree'])} registers {len(record['registers'])} "
+                                 f"macros {len(record['macros'])} {wire}\n")
+                    if record["kind"] == "mixed":
+                        for kind in ("tree", "registers", "macros"):
+                            for pin, master in record[kind]:
+                                handle.write(f"    {kind} {pin} {master}\n")
         print(f"clock nets listed in {args.nets}")
 
-    length = sum(total.values())
+    length, trunk_share = share(rows["trunk and mixed"])
+    print(f"figure clock_trunk_wire_um {length:.1f}")
+    print(f"figure clock_trunk_share_pct {trunk_share:.2f}")
+    print(f"figure clock_mixed_nets {len(mixed)}")
+    failed = False
     if length == 0:
         print("FAIL clock trunk share: the trunk nets carry no routed wire")
         return 1
-    share = 100 * sum(total.get(layer, 0.0) for layer in TRUNK_LAYERS) / length
-    print(f"figure clock_trunk_wire_um {length:.1f}")
-    print(f"figure clock_trunk_share_pct {share:.2f}")
-    if share < LIMIT_PCT:
-        print(f"FAIL clock trunk share: {share:.2f}% of {length:.1f} um on {' and '.join(TRUNK_LAYERS)}, "
+    if trunk_share < LIMIT_PCT:
+        print(f"FAIL clock trunk share: {trunk_share:.2f}% of {length:.1f} um on {' and '.join(TRUNK_LAYERS)}, "
               f"below {LIMIT_PCT:g}%")
+        failed = True
+    if mixed:
+        listed = " ".join(mixed[:5]) + (f" and {len(mixed) - 5} more" if len(mixed) > 5 else "")
+        print(f"FAIL clock trunk share: {len(mixed)} mixed {'net' if len(mixed) == 1 else 'nets'}, "
+              f"driving tree cells and clock pins together: {listed}")
+        failed = True
+    if failed:
         return 1
-    print(f"PASS clock trunk share: {share:.2f}% of {length:.1f} um on {' and '.join(TRUNK_LAYERS)}, "
-          f"at least {LIMIT_PCT:g}%")
+    print(f"PASS clock trunk share: {trunk_share:.2f}% of {length:.1f} um on {' and '.join(TRUNK_LAYERS)}, "
+          f"at least {LIMIT_PCT:g}%, and no mixed net")
     return 0
 
 

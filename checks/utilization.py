@@ -1,55 +1,80 @@
 #!/usr/bin/env python3
-"""Standard cells and macros over the core area."""
+"""Standard cells and macros over the core area, at the floorplan and as placed."""
 
 import argparse
+import os
 import sys
 
 from layout_reader import LayoutError, is_filler, is_macro, is_tap, read_def, read_lef
 
-OUTLINE_LIMIT_PCT = 52.0
+# The outline was sized to 52% at the floorplan. After repair the cells may grow to 65%, the bound that the
+# design review set for every region so that the router keeps room.
+LIMIT_PCT = {"floorplan": 52.0, "placed": 65.0}
+STAGE_TEXT = {"floorplan": "at the floorplan", "placed": "placed, after repair"}
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("def_file", metavar="DEF")
-    parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEFs")
-    parser.add_argument("--stage", choices=["floorplan", "placed"], required=True,
-                        help="the outline limit binds at the floorplan; a placed design is reported")
-    args = parser.parse_args()
-
-    try:
-        lef = read_lef(args.lef)
-        design = read_def(args.def_file, lef)
-    except LayoutError as error:
-        print(f"FAIL utilization: {error}")
-        return 1
+def utilization(path, lef, stage):
+    design = read_def(path, lef)
 
     # Area by kind
     area = {"cells": 0.0, "taps": 0.0, "macros": 0.0, "fill": 0.0}
-    for component in design["components"].values():
+    unplaced = []
+    for name, component in design["components"].items():
         master = lef["masters"][component["master"]]
         if master["size"] is None:
-            print(f"FAIL utilization: {component['master']} has no SIZE")
-            return 1
+            raise LayoutError(f"{component['master']} has no SIZE")
         kind = "fill" if is_filler(master) else "taps" if is_tap(master) else "macros" if is_macro(master) else "cells"
         area[kind] += master["size"][0] * master["size"][1]
+        if kind != "fill" and component["status"] is None:
+            unplaced.append(name)
+
+    # Unplaced cells would make a floorplan of a placed DEF
+    if stage == "placed" and unplaced:
+        raise LayoutError(f"{len(unplaced)} components of {os.path.basename(path)} are not placed "
+                          f"(first {unplaced[0]})")
 
     left, bottom, right, top = design["core"]
     core = (right - left) * (top - bottom)
     used = area["cells"] + area["taps"] + area["macros"]
-    utilization = 100 * used / core
-    print(f"core {right - left:.3f} x {top - bottom:.3f} um = {core:.1f} um2")
-    print(f"standard cells {area['cells']:.1f} um2, taps {area['taps']:.1f} um2, macros {area['macros']:.1f} um2, "
+    print(f"{os.path.basename(path)}: core {right - left:.3f} x {top - bottom:.3f} um = {core:.1f} um2, "
+          f"standard cells {area['cells']:.1f} um2, taps {area['taps']:.1f} um2, macros {area['macros']:.1f} um2, "
           f"fill and decap {area['fill']:.1f} um2 (not counted)")
-    print(f"figure utilization_{args.stage}_pct {utilization:.2f}")
+    return 100 * used / core
 
-    if args.stage == "placed":
-        print(f"utilization after placement: {utilization:.2f}% (the {OUTLINE_LIMIT_PCT:g}% limit binds at the floorplan)")
-        return 0
-    if utilization > OUTLINE_LIMIT_PCT:
-        print(f"FAIL utilization: {utilization:.2f}% at the floorplan, above {OUTLINE_LIMIT_PCT:g}%")
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--floorplan", metavar="DEF", help="floorplan DEF")
+    parser.add_argument("--placed", metavar="DEF", help="placed or routed DEF")
+    parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEFs")
+    args = parser.parse_args()
+    stages = [(stage, path) for stage, path in (("floorplan", args.floorplan), ("placed", args.placed)) if path]
+    if not stages:
+        parser.error("give --floorplan, --placed or both")
+
+    figures = {}
+    try:
+        lef = read_lef(args.lef)
+        for stage, path in stages:
+            figures[stage] = utilization(path, lef, stage)
+    except LayoutError as error:
+        print(f"FAIL utilization: {error}")
         return 1
-    print(f"PASS utilization: {utilization:.2f}% at the floorplan, at most {OUTLINE_LIMIT_PCT:g}%")
+
+    for stage, figure in figures.items():
+        print(f"utilization: {figure:.2f}% {STAGE_TEXT[stage]}")
+    for stage, figure in figures.items():
+        print(f"figure utilization_{stage}_pct {figure:.2f}")
+
+    failed = False
+    for stage, figure in figures.items():
+        if figure > LIMIT_PCT[stage]:
+            print(f"FAIL utilization: {figure:.2f}% {STAGE_TEXT[stage]}, above {LIMIT_PCT[stage]:g}%")
+            failed = True
+    if failed:
+        return 1
+    print("PASS utilization: " + ", ".join(f"{figure:.2f}% {STAGE_TEXT[stage]} (at most {LIMIT_PCT[stage]:g}%)"
+                                           for stage, figure in figures.items()))
     return 0
 
 

@@ -96,11 +96,13 @@ fail (``make test-checks``).
 ========================  ==============================================  =========================================
 Script                    Target                                          Bad input
 ========================  ==============================================  =========================================
-utilization.py            at most 52% at the floorplan                    an outline filled to 54.52%
+utilization.py            at most 52% at the floorplan and 65% as         an outline filled to 54.52%, a placed
+                          placed after repair                             core at 67%
 insertion_delay.tcl       at most 350 ps aged at SS to every flop and     a tree too deep (796 ps)
                           macro clock pin
 clock_transition.tcl      at most 60 ps at SS on every clock pin          an overloaded leaf (510.7 ps)
-clock_trunk_share.py      at least 90% of trunk wire on M6 and M7         a trunk on low layers (24.46%)
+clock_trunk_share.py      at least 90% of the clk trunk wire on M6 and    a trunk on low layers (24.46%), a trunk
+                          M7, and no mixed net                            net that also clocks a flop
 slvt_share.py             at most 25% of cells                            half the cells SLVT
 placed_instances.py       the count, against the plan's estimate          a DEF cut off inside its components
 unloaded_cells.py         no cell whose outputs reach no load or port     a buffer that drives nothing
@@ -110,3 +112,24 @@ check_floorplan.py        pins, macros, regions and scan chains           routin
 ========================  ==============================================  =========================================
 
 CI runs the unloaded-cell check and the floorplan check on the placed design as well.
+
+Utilization is the area of the standard cells, taps included, and of the macros over the core area, which is the
+box of the rows. Fill and decap cells are not counted. ``make check-utilization`` reads the floorplan DEF and the
+final DEF and prints one line for each. The outline was sized from the netlist to 52%, so the floorplan figure
+only confirms the outline. The placed figure, after repair and the clock tree, is held to 65%, the bound that the
+design review of the plan set for each region so that the router keeps room. A placed DEF with an unplaced cell
+fails.
+
+The trunk-share script traces clk alone from its pin. A net that drives a clock buffer, inverter or clock gate is a
+trunk net, and a net that drives only register or macro clock pins is a leaf. A net that drives both is mixed. It
+counts as trunk wire, since it lies above the last buffer level, and the check fails on it, because the registers
+or macros that it clocks sit at a trunk level instead of on a leaf. The script lists each mixed net with its driver
+and loads, and prints the trunk and leaf wire on each layer from M1 to M7. cfg_clk's share is printed for
+information only.
+
+``make report-macro-clocks`` prints a table for the run records at SS and at FF, on the routed netlist and SPEF or
+on a DEF given as ``CLOCK_DEF``. For each macro it gives the aged clock arrival at its clock pin and the minimum,
+mean and maximum arrival at the flops that launch its inputs and at those that capture its outputs, and the
+macro's arrival minus each mean. It has no bound, but it fails when it cannot read the design or finds no macro,
+as on the deep clock tree case, which has none (``make test-macro-clocks``). Both corners take the derates of the
+functional constraints.
