@@ -41,7 +41,8 @@ if {$routed} {
   set parasitics "estimated from placement, [file tail $::env(DEF)]"
 }
 
-# The mode's constraints carry the aged derates; the tree is timed as built
+# The mode's constraints carry the aged derates; the tree is timed as built, and the port budgets follow it
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
