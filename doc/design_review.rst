@@ -100,8 +100,8 @@ run that covers it. The last column says where that stands today; "open" means t
      - No change to the ceiling. The size is met through ``HISTORY_ENTRIES``, whose range an assertion holds, and
        the placed-instance count.
      - The range assertion stops elaboration for 11 and 25 and passes 12 and 24; placed instances are recorded
-       in runs/ (run r04: 70,774 at 12 entries; run r12: 62,769 on the final layout, still above the plan's 50,000,
-       and open).
+       in runs/ (run r04: 70,774 at 12 entries; run r12: 62,769 on the final layout, which became the planned size,
+       see the layout review's L5).
 
 Second review
 -------------
@@ -132,6 +132,81 @@ turned into a test and run on the design as it stood; the last column gives the 
        same-cycle patch removed from DT1, from DT2 and DT3, or from DT3 alone, the run fails at the matching
        probe; the first two also fail with the 2-cycle spacing alone. Of the existing runs, ``workload`` and
        ``random`` fail without the DT1 patch, and ``random`` and ``sharing`` without the DT2 and DT3 patch.
+
+Layout review
+-------------
+
+A reading of the landed layout of run r12 as a hand-off (constraints, flow, checks, run records and picture) gave the
+cases below. Each was fixed at its cause and covered as shown; run r13 is the whole sign-off after the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 27 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - L1
+     - The macros' views are typical only (0.7 V, 25 C), and the constraints gave them 1.19 late at SS and 0.85 early
+       at FF. The kit's own cells are about 1.4 times slower at SS and 0.75 times at FF, so a table macro's 218 ps
+       clock-to-output read about 260 ps aged at SS where the kit's scaling gives about 335 ps, on the table loop.
+     - high
+     - Per-corner macro derates from the kit's own cells on the table loop (1.559 late at SS, 0.702 early at FF,
+       1.40 on the checks at SS), derived in the specification's budgets and read from the corner that sign-off
+       names. The loop closes at the new derates without a design change.
+     - ``make check-derates`` (fails on a slow-corner derate left at 1.19); whole sign-off r13; run record r13
+       with the loop's worst paths at SS before and after.
+   * - L2
+     - Each macro's clock pin hung on the least-cost tree net anywhere in the block. The east DT1 macro's leaf
+       buffer was 160 um from its branch in the west, so its clock shared little with the flops at either end of
+       the loop, and its edge needed an ECO repeater (63.4 ps at a limit of 60).
+     - high
+     - Clock regions that include the macros, each macro on the tree of its own region, chosen by timing every
+       strong net of that tree.
+     - ``make report-macro-clocks``: each macro's aged arrival against its launching and capturing flops at SS
+       and FF (run r13).
+   * - L3
+     - The final trunk was made in the ECO by instance names (a second hub at the first one's place, taps 5 and 7
+       moved to it); another placement numbers the taps differently, and the database before the ECO missed the
+       60 ps clock limit.
+     - medium
+     - The clock-tree scripts build the final trunk: taps at their regions' registers, hubs among their taps, the
+       root among the hubs. The ECO only sizes or repeats clock drivers that the routed wires show above 55 ps, found
+       by tracing the clock.
+     - ``make signoff`` runs the clock transition, insertion and trunk checks on the database before the ECO and on
+       the final one (run r13: the ECO changed nothing).
+   * - L4
+     - ``scan_en`` was under case analysis in both modes, so its tree of about 1,900 cells was never timed against
+       the shift clock.
+     - medium
+     - In the shift mode ``scan_en`` is a tester input with the 4 ns budget against both clocks; the functional
+       mode keeps its case analysis.
+     - Sign-off's shift-mode timing at every corner; the enable's worst paths and slew in run record r13.
+   * - L5
+     - The row for placed instances in the open items had nothing failing under it, and about 50,000 was a planning
+       estimate.
+     - medium
+     - The planned size is corrected to the 62,769 placed instances measured at 12 entries in run r12, with its
+       breakdown in the specification; the row is gone.
+     - ``make placed-instances`` gives the count and its breakdown by origin in every run record.
+   * - L6
+     - Two own checks could not fail as used: utilization bound only at the floorplan, which was sized from the same
+       netlist, and the trunk share called any net with a register or macro pin a leaf, pooling cfg_clk with clk.
+       The specification allowed SLVT in repair and clock buffers while the flow loaded none.
+     - medium
+     - Placed utilization after repair beside the floorplan figure, at most 65%. Trunk nets classified by buffer
+       level on clk alone, with any net that drives both a tree cell and a clock pin listed as a failure. The
+       specification now says that no SLVT cell is used, as the flow does.
+     - ``make test-utilization`` (a placed DEF at 67%) and ``make test-clock-trunks`` (a mixed net) fail as they
+       should; both checks pass on run r13.
+   * - L7
+     - The top Makefile named the equivalence tool in its target names.
+     - low
+     - Tool-neutral targets (``equivalence``, ``equivalence-layout``, ``equivalence-placed``); the tool's commands
+       stay in ``tools/``.
+     - A search of the repository outside ``tools/`` finds no tool name.
 
 Left to the design
 ------------------

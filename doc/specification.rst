@@ -40,9 +40,32 @@ Request queues         4 entries per core                                       
 Degree                 1 to 4 per core                                             fixed
 =====================  ==========================================================  =========
 
-``HISTORY_ENTRIES`` outside 12 to 24 stops elaboration with an assertion. It is set to 12, the value that comes
-nearest the planned size of about 50,000 placed instances (run r04): at 16 the block placed with 86,400
-instances, at 12 with 70,800.
+``HISTORY_ENTRIES`` outside 12 to 24 stops elaboration with an assertion. It is set to 12, the accepted value that
+comes nearest the first size estimate of about 50,000 placed instances (run r04): at 16 the block placed with
+86,400 instances, at 12 with 70,800.
+
+The planned size is the one measured at ``HISTORY_ENTRIES`` = 12 in run r12: 62,769 placed instances without taps
+and fill. The first estimate of about 50,000 counted synthesis alone and left out the layout's own cells, which
+the table lists. A layout that places more than about 66,000 (5% over) must say why in its run record.
+
+==================================================  ===========  ===================================================
+Part                                                Instances    Source
+==================================================  ===========  ===================================================
+Synthesized cells still placed                      46,358       of 46,731 standard cells from synthesis; scan
+                                                                 stitching and repair remove or remap 373
+SRAM macros                                         10
+Clock trees of clk and cfg_clk                      2,060        buffers placed by the layout's scripts and the tree
+                                                                 builder
+Scan-enable tree                                    1,928        buffers from ``scan_en`` to 14,367 scan flops and
+                                                                 233 clock gates
+Slew and timing repair                              12,111       buffers and resized logic for the 110 ps slew limit
+                                                                 at SS across the 200 um core, and for setup
+Hold buffers                                        302
+Total                                               62,769
+==================================================  ===========  ===================================================
+
+Synthesis reports 46,741 cells for that netlist, which are the 46,731 standard cells and the 10 macros. The
+breakdown comes from ``checks/placed_instances.py`` with the synthesized netlist.
 
 Normal operation
 ----------------
