@@ -206,6 +206,7 @@ include flow/pictures.mk
 # SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv, and --release applies the release bars.
 SIGNOFF_NETLIST_DEFS := $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def
 signoff: eco $(SIGNOFF_NETLIST_DEFS)
+	$(MAKE) --no-print-directory handoff-views
 	signoff run signoff/delta_prefetcher.toml -j $(SIGNOFF_THREADS) --out build/signoff/delta_prefetcher $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory checks test-checks check-floorplan xcheck report-macro-clocks \
 	  CHECK_DEF=$(ECO_RESULTS)/6_final.def \

@@ -1,46 +1,71 @@
-# Hand-off views for slice integration, from the routed database
+# Hand-off views for slice integration, from the closing ECO's database
 
 HANDOFF := build/handoff
 HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_REPORTS := $(HANDOFF)/reports
+HANDOFF_TIMING := $(HANDOFF_WORK)/timing
 HANDOFF_CORNERS := slow fast
+HANDOFF_TIMING_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
 HANDOFF_THREADS ?= 4
+HANDOFF_RUN ?=
+HANDOFF_STA ?= openroad
 HANDOFF_LOGS := $(HANDOFF_WORK)/logs/asap7/delta_prefetcher/base
+SIGNOFF_PROCS ?= /opt/signoff/sdc.tcl
 
 # The flow's run target keeps its logs under WORK_HOME, so the hand-off sessions get a work folder of their own.
 HANDOFF_FLOW = $(FLOW) WORK_HOME=$(CURDIR)/$(HANDOFF_WORK) NUM_CORES=$(HANDOFF_THREADS)
 
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/delta_prefetcher,.gds .lef .v .spef _func.sdc _shift.sdc _pins.csv) \
-                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/delta_prefetcher_$(corner).lib)
+# Released views, committed in views/ and compared by sign-off with the ones built here
+RELEASED_VIEWS := delta_prefetcher.lef delta_prefetcher_slow.lib delta_prefetcher_fast.lib delta_prefetcher_pins.csv
+
+HANDOFF_COPIES := $(addprefix $(HANDOFF)/delta_prefetcher.,odb def v spef)
+HANDOFF_VIEWS := $(HANDOFF_COPIES) $(HANDOFF)/delta_prefetcher.gds $(addprefix $(HANDOFF)/,$(RELEASED_VIEWS)) \
+                 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/delta_prefetcher_$(mode).sdc)
+HANDOFF_CHECKED := $(HANDOFF_REPORTS)/clock_trunks.rpt $(HANDOFF_REPORTS)/aged_timing.rpt \
+                   $(HANDOFF_REPORTS)/sdc_comparison.rpt $(HANDOFF_REPORTS)/views.rpt
+
+# Content stamps of the hand-off's own scripts, kept beside its work
+HANDOFF_STAMPS := $(HANDOFF_WORK)/stamps
+handoff_stamp = $(HANDOFF_STAMPS)/$(1).sha
+$(HANDOFF_STAMPS)/%.sha: always
+	@mkdir -p $(@D)
+	@sha256sum $(STAMP_FILES_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 STAMP_FILES_handoff_abstract = flow/scripts/handoff_abstract.tcl
 STAMP_FILES_handoff_model = flow/scripts/handoff_model.tcl constraints/delta_prefetcher_func.sdc
 STAMP_FILES_handoff_pins = flow/pin_order.py
+STAMP_FILES_handoff_timing = $(addprefix flow/scripts/handoff_,load.tcl timing.tcl aged_timing.tcl trunks.tcl)
+STAMP_FILES_handoff_sdc = flow/scripts/handoff_load.tcl flow/scripts/handoff_sdc.tcl
+STAMP_FILES_handoff_views = $(addprefix flow/scripts/handoff_,load.tcl views.tcl database.tcl)
+$(foreach mode,$(HANDOFF_MODES),\
+  $(eval STAMP_FILES_handoff_constraints_$(mode) = constraints/delta_prefetcher_$(mode).sdc))
 
-.PHONY: handoff clean-handoff
+.PHONY: handoff handoff-views handoff-reports release-views check-handoff-sdc check-handoff-views \
+        test-handoff-sdc test-handoff-views clean-handoff
 
-handoff: $(HANDOFF_VIEWS)
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKED)
+handoff-views: $(addprefix $(HANDOFF)/,$(RELEASED_VIEWS))
+handoff-reports: $(HANDOFF_REPORTS)/clock_trunks.rpt $(HANDOFF_REPORTS)/aged_timing.rpt
 
-# Layout, netlist and parasitics
+# The views just built become the committed ones
+release-views: handoff-views
+	@mkdir -p views
+	cp $(addprefix $(HANDOFF)/,$(RELEASED_VIEWS)) views/
+
+# Final database, layout, netlist and parasitics
 # The final stage writes the database, netlist and SPEF together with the DEF, which stands for all of them here.
+$(HANDOFF_COPIES): $(HANDOFF)/delta_prefetcher.%: $(ECO_RESULTS)/6_final.def
+	@mkdir -p $(@D)
+	cp $(ECO_RESULTS)/6_final.$* $@
+
 $(HANDOFF)/delta_prefetcher.gds: $(ECO_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/delta_prefetcher.v: $(ECO_RESULTS)/6_final.def
-	@mkdir -p $(@D)
-	cp $(ECO_RESULTS)/6_final.v $@
-
-$(HANDOFF)/delta_prefetcher.spef: $(ECO_RESULTS)/6_final.def
-	@mkdir -p $(@D)
-	cp $(ECO_RESULTS)/6_final.spef $@
-
-# Constraints by mode
-$(HANDOFF)/delta_prefetcher_%.sdc: constraints/delta_prefetcher_%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-
 # Abstract
-$(HANDOFF)/delta_prefetcher.lef: $(ECO_RESULTS)/6_final.def $(call stamp,handoff_abstract)
+$(HANDOFF)/delta_prefetcher.lef: $(ECO_RESULTS)/6_final.def $(call handoff_stamp,handoff_abstract)
 	@mkdir -p $(HANDOFF_WORK)
 	$(HANDOFF_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_abstract.tcl RUN_LOG_NAME_STEM=handoff_abstract \
 	  DATABASE=$(ECO_RESULTS)/6_final.odb ABSTRACT_LEF=$(CURDIR)/$@ \
@@ -50,7 +75,7 @@ $(HANDOFF)/delta_prefetcher.lef: $(ECO_RESULTS)/6_final.def $(call stamp,handoff
 # write_timing_model counts a clock port's driving cell into every arc, so the models are written from a copy of the
 # functional SDC without its set_driving_cell lines. With both corners loaded, the fast model would get the slow
 # clock-to-output.
-$(HANDOFF_WORK)/delta_prefetcher_model.sdc: $(call stamp,handoff_model)
+$(HANDOFF_WORK)/delta_prefetcher_model.sdc: $(call handoff_stamp,handoff_model)
 	@mkdir -p $(@D)
 	grep -v '^[[:space:]]*set_driving_cell' constraints/delta_prefetcher_func.sdc > $@
 
@@ -61,9 +86,165 @@ $(HANDOFF)/delta_prefetcher_%.lib: $(ECO_RESULTS)/6_final.def $(HANDOFF_WORK)/de
 	  > /dev/null || { tail -n 20 $(HANDOFF_LOGS)/handoff_model_$*.log; exit 1; }
 
 # Pin order
-$(HANDOFF)/delta_prefetcher_pins.csv: $(ECO_RESULTS)/6_final.def $(call stamp,handoff_pins)
+$(HANDOFF)/delta_prefetcher_pins.csv: $(ECO_RESULTS)/6_final.def $(call handoff_stamp,handoff_pins)
 	@mkdir -p $(@D)
 	$(PYTHON) flow/pin_order.py $< --output $@
+
+# Libraries of the timing sessions, by corner, as sign-off loads them
+# The kit's clock gates give their falling edge an arc with a condition on ENA and SE. When scan_en is held at 1
+# the timer then disables the default arc as well, and no rising edge passes a gate in shift. The copies drop that
+# condition.
+kit_corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+HANDOFF_LIBERTY := $(HANDOFF_WORK)/liberty
+handoff_gates = $(foreach vt,RVT LVT SLVT,$(HANDOFF_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+handoff_liberty = $(foreach vt,RVT LVT SLVT,$(addprefix $(ASAP7)/lib/NLDM/asap7sc7p5t_, \
+                    AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                    OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) \
+                  $(call handoff_gates,$(1)) \
+                  $(foreach name,fakeram_256x64 fakeram7_64x21 fakeregfile_128x64,$(ASAP7)/lib/NLDM/$(name).lib)
+
+$(HANDOFF_LIBERTY)/%.lib: $(ASAP7)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	perl -0pe 's/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g' $< > $@
+	@! cmp -s $< $@ || { echo "$<: no clock-gate arc condition to drop"; rm $@; exit 1; }
+
+# Timing sessions on the routed block, one for each mode and corner
+HANDOFF_DB := $(HANDOFF)/delta_prefetcher.def $(HANDOFF)/delta_prefetcher.spef
+HANDOFF_SESSION = LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" DEF=$(HANDOFF)/delta_prefetcher.def \
+  SPEF=$(HANDOFF)/delta_prefetcher.spef RUN="$(HANDOFF_RUN)" \
+  $(foreach corner,$(HANDOFF_TIMING_CORNERS),LIBERTY_$(corner)="$(call handoff_liberty,$(call kit_corner,$(corner)))")
+HANDOFF_TCL = $(HANDOFF_STA) -exit -no_init -threads $(HANDOFF_THREADS)
+handoff_session_failed = { tail -n 20 $(1); exit 1; }
+
+# Committed constraints as sign-off reads them. Each session also writes its section of the aged-timing report and
+# the reference pins that sign-off's at_mean_arrival chose, and the functional one at SS writes the trunk report.
+define handoff_timing_rules
+$(HANDOFF_TIMING)/committed_$(1)_$(2).slacks $(HANDOFF_TIMING)/committed_$(1)_$(2).rpt \
+  $(HANDOFF_TIMING)/committed_$(1)_$(2).references \
+  $(if $(filter func_slow,$(1)_$(2)),$(HANDOFF_TIMING)/clock_trunks.rpt) &: \
+  $(call handoff_stamp,handoff_constraints_$(1)) $(HANDOFF_DB) $(call handoff_gates,$(call kit_corner,$(2))) \
+  $(call handoff_stamp,handoff_timing)
+	@mkdir -p $(HANDOFF_TIMING)
+	@echo "timing of $(1) at $(2) with the committed SDC"
+	@MODE=$(1) CORNER=$(2) KIT_CORNER=$(call kit_corner,$(2)) SDC=constraints/delta_prefetcher_$(1).sdc \
+	  PROCS=$(SIGNOFF_PROCS) \
+	  SLACKS=$(HANDOFF_TIMING)/committed_$(1)_$(2).slacks REPORT=$(HANDOFF_TIMING)/committed_$(1)_$(2).rpt \
+	  REFERENCES=$(HANDOFF_TIMING)/committed_$(1)_$(2).references \
+	  $(if $(filter func_slow,$(1)_$(2)),TRUNKS=$(HANDOFF_TIMING)/clock_trunks.rpt) $(HANDOFF_SESSION) \
+	  $(HANDOFF_TCL) flow/scripts/handoff_timing.tcl > $(HANDOFF_TIMING)/committed_$(1)_$(2).log 2>&1 \
+	  || $(call handoff_session_failed,$(HANDOFF_TIMING)/committed_$(1)_$(2).log)
+
+# Hand-off constraints in a fresh session, without the sign-off procedures
+$(HANDOFF_TIMING)/handoff_$(1)_$(2).slacks: $(HANDOFF)/delta_prefetcher_$(1).sdc $(HANDOFF_DB) \
+  $(call handoff_gates,$(call kit_corner,$(2))) $(call handoff_stamp,handoff_timing)
+	@mkdir -p $(HANDOFF_TIMING)
+	@echo "timing of $(1) at $(2) with the hand-off SDC"
+	@MODE=$(1) CORNER=$(2) KIT_CORNER=$(call kit_corner,$(2)) SDC=$$< SLACKS=$$@ $(HANDOFF_SESSION) \
+	  $(HANDOFF_TCL) flow/scripts/handoff_timing.tcl > $$(@:.slacks=.log) 2>&1 \
+	  || $(call handoff_session_failed,$$(@:.slacks=.log))
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_TIMING_CORNERS),\
+  $(eval $(call handoff_timing_rules,$(mode),$(corner)))))
+
+# Constraints that stand alone: the committed SDC with the reference pins of every corner written in
+$(HANDOFF)/delta_prefetcher_%.sdc: $(call handoff_stamp,handoff_constraints_%) $(call handoff_stamp,handoff_sdc) \
+  $(foreach corner,$(HANDOFF_TIMING_CORNERS),$(HANDOFF_TIMING)/committed_%_$(corner).references)
+	SDC=constraints/delta_prefetcher_$*.sdc PROCS=$(SIGNOFF_PROCS) OUTPUT=$@ \
+	  REFERENCES="$(foreach corner,$(HANDOFF_TIMING_CORNERS),\
+	    $(corner) $(HANDOFF_TIMING)/committed_$*_$(corner).references)" \
+	  tclsh flow/scripts/handoff_sdc.tcl
+
+# Reports
+HANDOFF_SESSIONS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_TIMING_CORNERS),$(mode)_$(corner)))
+
+$(HANDOFF_REPORTS)/aged_timing.rpt: $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_TIMING)/committed_$(session).rpt)
+	@mkdir -p $(@D)
+	cat $^ > $@
+
+$(HANDOFF_REPORTS)/clock_trunks.rpt: $(HANDOFF_TIMING)/clock_trunks.rpt
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Hand-off constraints against the committed ones: worst setup and hold, overall and by port group, within 1 ps
+HANDOFF_SDC_TOLERANCE_PS := 1.0
+check-handoff-sdc: $(HANDOFF_REPORTS)/sdc_comparison.rpt
+
+$(HANDOFF_REPORTS)/sdc_comparison.rpt: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/delta_prefetcher_$(mode).sdc) \
+  $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_TIMING)/committed_$(session).slacks \
+    $(HANDOFF_TIMING)/handoff_$(session).slacks) flow/scripts/handoff_compare.tcl
+	@mkdir -p $(@D)
+	tclsh flow/scripts/handoff_compare.tcl $(HANDOFF_SDC_TOLERANCE_PS) $(filter %.sdc %.slacks,$^) | tee $@.log; \
+	  test $${PIPESTATUS[0]} -eq 0 && mv $@.log $@
+
+# The comparison must fail on a hand-off SDC that sources a file outside the hand-off, and on one whose setup
+# uncertainty is 5 ps larger
+HANDOFF_TEST := $(HANDOFF_WORK)/test
+test-handoff-sdc: $(HANDOFF_TIMING)/committed_func_slow.slacks $(HANDOFF)/delta_prefetcher_func.sdc $(HANDOFF_DB)
+	@mkdir -p $(HANDOFF_TEST)
+	! tclsh flow/scripts/handoff_compare.tcl $(HANDOFF_SDC_TOLERANCE_PS) tests/cases/handoff_sdc_outside.sdc \
+	  $(HANDOFF_TIMING)/committed_func_slow.slacks $(HANDOFF_TIMING)/committed_func_slow.slacks \
+	  > $(HANDOFF_TEST)/outside.log
+	grep "FAIL hand-off constraints: .*handoff_sdc_outside.sdc:.* outside the hand-off" $(HANDOFF_TEST)/outside.log
+	cat $(HANDOFF)/delta_prefetcher_func.sdc tests/cases/handoff_sdc_uncertainty.sdc \
+	  > $(HANDOFF_TEST)/delta_prefetcher_func.sdc
+	@echo "timing of func at slow with the hand-off SDC and the larger uncertainty"
+	@MODE=func CORNER=slow KIT_CORNER=SS SDC=$(HANDOFF_TEST)/delta_prefetcher_func.sdc \
+	  SLACKS=$(HANDOFF_TEST)/uncertainty_func_slow.slacks $(HANDOFF_SESSION) \
+	  $(HANDOFF_TCL) flow/scripts/handoff_timing.tcl > $(HANDOFF_TEST)/uncertainty_func_slow.log 2>&1 \
+	  || $(call handoff_session_failed,$(HANDOFF_TEST)/uncertainty_func_slow.log)
+	! tclsh flow/scripts/handoff_compare.tcl $(HANDOFF_SDC_TOLERANCE_PS) $(HANDOFF_TEST)/delta_prefetcher_func.sdc \
+	  $(HANDOFF_TIMING)/committed_func_slow.slacks $(HANDOFF_TEST)/uncertainty_func_slow.slacks \
+	  > $(HANDOFF_TEST)/uncertainty.log
+	grep "FAIL hand-off constraints: func_slow: setup all slack differs by -5" $(HANDOFF_TEST)/uncertainty.log
+	@echo "the comparison fails on both bad hand-off constraints"
+
+# Each view opened once in a fresh session: the database in the layout tool, the GDS in KLayout, the abstract, pin
+# order and models in OpenROAD, and the netlist linked with the kit's libraries, its SPEF and each mode's SDC
+check-handoff-views: $(HANDOFF_REPORTS)/views.rpt
+
+HANDOFF_VIEW_SESSION = LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" TECH_LEF=$(TECH_LEF) \
+  ABSTRACT=$(HANDOFF)/delta_prefetcher.lef PINS=$(HANDOFF)/delta_prefetcher_pins.csv \
+  NETLIST=$(HANDOFF)/delta_prefetcher.v SPEF=$(HANDOFF)/delta_prefetcher.spef \
+  LIBERTY="$(call handoff_liberty,SS)"
+
+$(HANDOFF_REPORTS)/views.rpt: $(HANDOFF_VIEWS) $(call handoff_gates,SS) $(call handoff_stamp,handoff_views)
+	@mkdir -p $(@D) $(HANDOFF_WORK)/views
+	$(HANDOFF_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_database.tcl RUN_LOG_NAME_STEM=handoff_database \
+	  DATABASE=$(CURDIR)/$(HANDOFF)/delta_prefetcher.odb ABSTRACT=$(CURDIR)/$(HANDOFF)/delta_prefetcher.lef \
+	  > /dev/null || { tail -n 20 $(HANDOFF_LOGS)/handoff_database.log; exit 1; }
+	grep -E '^(PASS|FAIL) ' $(HANDOFF_LOGS)/handoff_database.log > $@.log
+	$(PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  tops = [cell.name for cell in layout.top_cells()]; box = layout.top_cell().dbbox(); \
+	  empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty()); \
+	  ok = tops == ["delta_prefetcher"]; \
+	  print(("PASS" if ok else "FAIL") + " GDS: top cells %s, %.3f x %.3f um, empty cells %s" \
+	    % (" ".join(tops), box.width(), box.height(), " ".join(empty) or "none")); sys.exit(0 if ok else 1)' \
+	  $(HANDOFF)/delta_prefetcher.gds >> $@.log
+	@echo "abstract, pin order and timing models"
+	@VIEW=abstract MODELS="$(addprefix $(HANDOFF)/delta_prefetcher_,$(addsuffix .lib,$(HANDOFF_CORNERS)))" \
+	  $(HANDOFF_VIEW_SESSION) $(HANDOFF_TCL) flow/scripts/handoff_views.tcl \
+	  > $(HANDOFF_WORK)/views/views_abstract.log 2>&1 \
+	  || $(call handoff_session_failed,$(HANDOFF_WORK)/views/views_abstract.log)
+	grep -E '^(PASS|FAIL) ' $(HANDOFF_WORK)/views/views_abstract.log >> $@.log
+	@for mode in $(HANDOFF_MODES); do \
+	  echo "netlist, SPEF and $$mode SDC"; \
+	  VIEW=netlist MODE=$$mode SDC=$(HANDOFF)/delta_prefetcher_$$mode.sdc $(HANDOFF_VIEW_SESSION) \
+	    $(HANDOFF_TCL) flow/scripts/handoff_views.tcl > $(HANDOFF_WORK)/views/views_$$mode.log 2>&1 \
+	    || $(call handoff_session_failed,$(HANDOFF_WORK)/views/views_$$mode.log); \
+	  grep -E '^(PASS|FAIL) ' $(HANDOFF_WORK)/views/views_$$mode.log >> $@.log; \
+	done
+	mv $@.log $@
+	cat $@
+
+# The view check must fail on a timing model that lacks most of the block's pins
+test-handoff-views: $(HANDOFF)/delta_prefetcher.lef $(HANDOFF)/delta_prefetcher_pins.csv
+	@mkdir -p $(HANDOFF_WORK)/views
+	@echo "abstract and pin order with a bad timing model"
+	@! VIEW=abstract MODELS=tests/cases/handoff_model_missing_pins.lib $(HANDOFF_VIEW_SESSION) \
+	  $(HANDOFF_TCL) flow/scripts/handoff_views.tcl > $(HANDOFF_WORK)/views/views_bad_model.log 2>&1
+	grep "FAIL timing model handoff_model_missing_pins.lib: .* pins of the abstract missing" \
+	  $(HANDOFF_WORK)/views/views_bad_model.log
+	@echo "the view check fails on the bad timing model"
 
 clean-handoff:
 	rm -rf $(HANDOFF)

@@ -76,3 +76,22 @@ reason = "held on the clk side while the acknowledge is high; the cfg side loads
 what = "unread_input"
 names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no register has a writable bit above 15 (the widest, EPOCH_LENGTH, has 16), so the upper write data is read by nothing"
+
+# Released views
+# make handoff writes them from the final database into build/handoff, and the copies in views/ are the ones that
+# the slice integrates.
+[[rebuilt]]
+committed = "views/delta_prefetcher.lef"
+built = "build/handoff/delta_prefetcher.lef"
+
+[[rebuilt]]
+committed = "views/delta_prefetcher_slow.lib"
+built = "build/handoff/delta_prefetcher_slow.lib"
+
+[[rebuilt]]
+committed = "views/delta_prefetcher_fast.lib"
+built = "build/handoff/delta_prefetcher_fast.lib"
+
+[[rebuilt]]
+committed = "views/delta_prefetcher_pins.csv"
+built = "build/handoff/delta_prefetcher_pins.csv"
