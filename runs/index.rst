@@ -3,7 +3,10 @@ Runs
 
 Every run that decided something has a record in this folder. Timing is setup at SS with the flow constraints
 unless the row says otherwise; "ideal" means before the clock tree. Area is the standard-cell area of synthesis, or
-the placed cell area after placement.
+the placed cell area after placement. Overflow is what global routing left: the number of gcell edges over their
+adjusted capacity, and whether they still had free tracks. Runs before r05 were not routed. The global-route logs
+of runs r06 to r11 were not kept with their records, so their overflow is not known; run r12's was read again from
+its commit's flow, which gives the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +27,7 @@ the placed cell area after placement.
      - -0.5 (estimate)
      - n/a
      - n/a
-     - n/a
+     - not routed
      - n/a
      - 14,361
      - 55,875
@@ -34,7 +37,7 @@ the placed cell area after placement.
      - n/a
      - n/a
      - n/a
-     - n/a
+     - not routed
      - n/a
      - n/a
      - n/a
@@ -44,7 +47,7 @@ the placed cell area after placement.
      - +43.8 (ideal)
      - 0
      - not timed
-     - n/a
+     - not routed
      - n/a
      - n/a
      - 75,188
@@ -64,7 +67,7 @@ the placed cell area after placement.
      - +154 (estimate)
      - n/a
      - n/a
-     - n/a
+     - not routed
      - n/a
      - 14,392
      - 56,723
@@ -94,7 +97,7 @@ the placed cell area after placement.
      - +82.3 (sign-off, SS)
      - 0
      - +10.9 (FF)
-     - n/a
+     - not kept
      - 1 (flow's router)
      - n/a
      - 66,047
@@ -104,7 +107,7 @@ the placed cell area after placement.
      - +82.3
      - 0
      - +10.9 (FF)
-     - n/a
+     - not kept
      - 127 (M6.W.2)
      - 10,838
      - 66,047
@@ -114,7 +117,7 @@ the placed cell area after placement.
      - +62.7
      - 0
      - +8.5
-     - n/a
+     - not kept
      - 0
      - 10,892
      - 65,977
@@ -124,7 +127,7 @@ the placed cell area after placement.
      - n/a
      - n/a
      - n/a
-     - n/a
+     - not kept
      - 1 (flow's router)
      - n/a
      - n/a
@@ -134,7 +137,7 @@ the placed cell area after placement.
      - +58.6
      - 0
      - +9.1
-     - n/a
+     - not kept
      - 0
      - 10,893
      - 65,979
@@ -144,7 +147,7 @@ the placed cell area after placement.
      - +57.5
      - 0
      - +8.2
-     - n/a
+     - not kept
      - 0
      - 10,712
      - 63,000
@@ -154,7 +157,17 @@ the placed cell area after placement.
      - +69.5
      - 0
      - +5.6
-     - n/a
+     - 11 edges, free tracks
      - 0
      - 10,688
      - 62,769
+   * - r13 macro corners and clock regions (whole sign-off, SIGNOFF PASS)
+     - 12
+     - whole sign-off
+     - +95.9
+     - 0
+     - +11.8
+     - 2 edges, free tracks
+     - 0
+     - 10,648
+     - 62,278

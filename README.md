@@ -8,51 +8,56 @@ block at 850 MHz (SS 0.63 V 100 C, 5% OCV plus 4% aging) with ten SRAM macros.
 
 ![Routed layout](doc/layout.png)
 
-**The block is not signed off.** The sign-off command gives SIGNOFF PASS on the layout that `make signoff` builds
-(28 checks passed, 6 not applicable; run r12), and every target that the project's own checks measure is met,
-including the clock trunk share (96.49% on M6 and M7). One item stays open: the layout places 62,769 instances
-without taps and fill against the plan's estimate of about 50,000. It stands in [signoff/pending](signoff/pending).
+*Routed layout after the closing ECO (run r13): cells, pins and the routing layers M1 to M7 with the power grid's
+followpins and M5 straps; the supply mesh on M8 and M9 is hidden. Each SRAM macro is named by its table.
+[The clk tree](doc/clock_tree.png) and [the placed design](doc/layout_placed.png) are drawn from the same run.*
 
-The RTL of every figure is commit dfb823f (12 history entries per core); the layout figures come from the flow of
-commit 2b966b7, and the run records in [runs/](runs/index.rst) name each.
+**The block is signed off.** The sign-off command gives SIGNOFF PASS on the layout that `make signoff` builds from a
+clean checkout (run r13: 29 checks passed, 5 not applicable), signoff/pending is empty, and every target that the
+project's own checks measure is met.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Training throughput at degree 1 | one event per 2 cycles, no drops | 2.00 cycles per event, 0 drops, 4,200 events | bench workload |
-| First-request latency | at most 8 cycles | 7 | every bench run |
-| Chained table reads | at most 2 cycles apart | 2 | every bench run |
-| History entries per core | 12 to 24 | 12 | r04 |
-| Synthesized cells | first synthesis | 55,875 at 16 entries; 46,741 at 12 | r01, r04 |
-| Placed instances | about 50,000 | 62,769 without taps and fill, 133,848 with (open) | r04, r06, r11, r12 |
-| Utilization at the floorplan | 52% | 51.88% with taps (core 200.88 x 133.92 um) | r12 |
-| Setup and hold, every mode and corner | met | worst setup +69.5 ps, worst hold +5.6 ps; met in func and shift at SS, TT and FF | r12 |
-| Insertion delay, aged, to every flop and macro | at most 350 ps | 246.1 to 301.9 ps | r12 |
-| Clock-pin transition at SS | at most 60 ps | 54.0 ps | r12 |
-| Clock trunks on M6 and M7 | at least 90% | 96.49% | r09, r12 |
-| SLVT share | at most 25% | 0% | r12 |
-| Static IR drop | at most 2% per rail | 1.61% VDD, 1.32% VSS | r12 |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign-off function run |
-| RTL coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | sign-off function run |
+The RTL is commit dfb823f (frozen, 12 history entries per core). The figures below come from run r13, made by the
+flow of commit 5bcda42; [runs/](runs/index.rst) has the record of every run. Figures that rest on the SRAM
+macros' typical-only timing views (every path through a macro, the table loop, power and IR drop) are estimates.
+
+| Target | Specification | Measured (run r13) |
+|---|---|---|
+| Training throughput at degree 1 | one event per 2 cycles, no drops | 2.00 cycles per event, 0 drops, 4,200 events |
+| First-request latency | at most 8 cycles | 7 |
+| Chained table reads | at most 2 cycles apart | 2 |
+| History entries per core | 12 to 24 | 12 |
+| Placed instances, without taps and fill | planned 62,769 (run r12); first estimate about 50,000 | 62,278 |
+| Utilization | 52% at the floorplan | 51.85% at the floorplan, 58.07% placed after repair |
+| Outline (die area) | at most 28,367 um2, fixed at RTL freeze | 205.2 x 138.24 um, 28,366.8 um2 |
+| Setup and hold, every mode and corner | met | worst setup +95.9 ps (func SS), worst hold +11.8 ps (func FF); met in func and shift at SS, TT and FF (estimate through the macros) |
+| Macro timing at SS | scaled by the kit's own cells | 1.559 late, 1.40 on checks; table loop at least +109 ps (estimate) |
+| Insertion delay, aged, to every flop and macro | at most 350 ps | 245.3 to 311.3 ps |
+| Clock-pin transition at SS | at most 60 ps | 50.5 ps, before and after the ECO |
+| Clock trunks on M6 and M7 | at least 90% | 95.96%, no net both trunk and leaf |
+| SLVT share | at most 25% | 0% |
+| Static IR drop | at most 2% per rail | 1.61% VDD, 1.32% VSS (estimate) |
+| Mutants caught | sign-off's pass mark (not a requirement of the block): 26 of 30, 14 of 20 | 30 of 30, 20 of 20 |
+| RTL coverage | sign-off's pass mark: 90% of lines and branches | 100% of lines, 99.2% of branches |
 
 ## What is closed and what is open
 
-Closed: the specification, the reference model and its vectors, the whole RTL at full size (frozen at commit
-dfb823f, 12 history entries per core, outline 205.2 x 138.24 um), the self-checking testbench (eleven runs, every
-cycle of the request port compared with the model, plus a four-state run), constraints for both modes, synthesis,
-the floorplan, power grid, pins, scan (16 chains, stitched again in clock-tree order after the tree), the clock tree,
-routing, fill, GDS and a closing ECO, the hand-off views, and the whole sign-off run, which passes. The project's own
-checks pass for utilization (51.88% at the floorplan), insertion delay (at most 301.9 ps aged, macros included),
-clock-pin transition (54.0 ps), clock trunk share (96.49% on M6 and M7), SLVT share (0%), cells without a load
-(none), the floorplan and scan targets, and the scan shift simulation through all 16 chains.
+Closed: the specification, the reference model and its vectors, the whole RTL at full size, the self-checking
+testbench (eleven runs, every cycle of the request port compared with the model, plus a four-state run),
+constraints for both modes with the macros scaled to each corner, synthesis, the floorplan, power grid, pins, scan
+(16 chains, stitched again in clock-tree order), the clock tree (16 regions that include the macros, hubs among
+their taps, each macro on its own region's tree), routing, fill, GDS and a closing ECO that only acts on routed
+clock edges, the hand-off views, and the whole sign-off run, which passes. The project's own checks pass for
+utilization, insertion delay, clock-pin transition, trunk share (on the database before the ECO too), SLVT share,
+cells without a load, the floorplan and scan targets, and the scan shift simulation through all 16 chains.
 
-Open:
+Open: nothing in signoff/pending. Known limits of what was checked:
 
-- Placed instances: 62,769 without taps and fill against the plan's estimate of about 50,000 (r12). Synthesis gives
-  46,731 cells; the clock tree, the scan-enable tree and the repairs for slew and timing across the core add the
-  rest. Three attempts (the smallest accepted history in r04, the scan order after the tree in r06, placement
-  without timing-driven buffering in r11) brought it down from 100,682 but not to the estimate.
-- The SRAM macros have typical-only timing views and no layout in the kit, so every path through them is an
-  estimate, and the GDS holds them as empty cells.
+- The SRAM macros have typical-only timing views and no layout in the kit. Every path through them is an estimate,
+  scaled to the corners as the specification's budgets derive, and the GDS holds them as empty cells, so DRC and
+  LVS do not see inside them.
+- The macros' clocks come from their own regions' trees but arrive 12 to 55 ps before the flops that capture their
+  data at SS (run r13), which the read half of the table loop uses and the write half can afford.
+- The flow's router leaves one M4 spacing marker among cells that it does not count; sign-off's DRC finds none.
 
 ## Using it
 
@@ -60,14 +65,17 @@ Open:
                      # run, sign-off's lock, design, bench, mutants and coverage, synthesis, placement, the
                      # placed-design gate, the floorplan and unloaded-cell checks, equivalence, and sign-off's
                      # early checks
-    make signoff     # the layout to GDS, the whole sign-off run and the project's own checks
-    make handoff     # GDS, LEF, Liberty per corner, netlist, SPEF, SDC and pin order in build/handoff
+    make signoff     # the layout to GDS, the hand-off views, the whole sign-off run and the project's own checks
+                     # (SIGNOFF_ARGS=--record writes runs/signoff.csv)
+    make handoff     # database, GDS, LEF, Liberty per corner, netlist, SPEF, standalone SDC, pin order and the trunk
+                     # and aged-timing reports in build/handoff; make release-views copies the rebuilt views to views/
 
 `make synth`, `floorplan`, `place`, `detail`, `cts`, `global-route`, `route`, `final` and `gds` run the flow stage by
 stage, each from the saved database of the stage before, and redo a stage only when the content of its inputs
-changes. The tools the project needs are the `signoff` command (the project's sign-off), the OpenROAD flow scripts,
-OpenROAD, Verilator, Icarus Verilog, KLayout and ImageMagick (for the picture), and the synthesis, layout, simulation and equivalence tools named in
-[tools/README.rst](tools/README.rst). Open items stand in [signoff/pending](signoff/pending).
+changes. `make equivalence-placed` proves the placed netlist equal to the RTL. `make pictures` draws the three
+pictures. The tools the project needs are the `signoff` command (the project's sign-off), the OpenROAD flow scripts,
+OpenROAD, Verilator, Icarus Verilog, KLayout, Tcl, and ImageMagick with the DejaVu fonts (for the pictures), and the
+synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst).
 
 ## Where things are
 
@@ -78,9 +86,10 @@ OpenROAD, Verilator, Icarus Verilog, KLayout and ImageMagick (for the picture), 
 | tb/ | the testbench and the macros' simulation models |
 | model/ | the reference model, the scenarios and the vector generator |
 | tests/cases/ | vectors and the bad inputs of the project's own checks |
-| constraints/ | SDC for the func, shift and flow modes |
-| flow/ | flow settings and the floorplan, pin, macro, power-grid, scan, placement, clock, routing and hand-off scripts |
+| constraints/ | SDC for the func, shift and flow modes, and the derivation of the macros' corner scaling |
+| flow/ | flow settings and the floorplan, pin, macro, power-grid, scan, placement, clock-tree, routing, ECO, picture and hand-off scripts |
 | checks/ | the project's own checks of what sign-off does not measure |
 | signoff/ | sign-off configuration, the locked limits and the open items |
+| views/ | the released abstract, timing models and pin order, which sign-off compares with the ones rebuilt |
 | runs/ | the table of runs and a record of each run that decided something |
 | tools/ | everything that names the team's tools |
