@@ -6,7 +6,8 @@ unless the row says otherwise; "ideal" means before the clock tree. Area is the 
 the placed cell area after placement. Overflow is what global routing left: the number of gcell edges over their
 adjusted capacity, and whether they still had free tracks. Runs before r05 were not routed. The global-route logs
 of runs r06 to r11 were not kept with their records, so their overflow is not known; run r12's was read again from
-its commit's flow, which gives the same layout.
+its commit's flow, which gives the same layout. Release 1.0, from the build of run r13, has its own record
+(release_1_0.rst).
 
 .. list-table::
    :header-rows: 1

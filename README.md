@@ -12,13 +12,21 @@ block at 850 MHz (SS 0.63 V 100 C, 5% OCV plus 4% aging) with ten SRAM macros.
 followpins and M5 straps; the supply mesh on M8 and M9 is hidden. Each SRAM macro is named by its table.
 [The clk tree](doc/clock_tree.png) and [the placed design](doc/layout_placed.png) are drawn from the same run.*
 
-**The block is signed off.** The sign-off command gives SIGNOFF PASS on the layout that `make signoff` builds from a
-clean checkout (run r13: 29 checks passed, 5 not applicable), signoff/pending is empty, and every target that the
-project's own checks measure is met.
+## Release 1.0
 
-The RTL is commit dfb823f (frozen, 12 history entries per core). The figures below come from run r13, made by the
-flow of commit 5bcda42; [runs/](runs/index.rst) has the record of every run. Figures that rest on the SRAM
-macros' typical-only timing views (every path through a macro, the table loop, power and IR drop) are estimates.
+**The block is signed off and released as version 1.0.** Its figures come from run r13, made by the flow of commit
+5bcda42 from a clean checkout with an empty build folder; the later commits of the release change only documents,
+pictures and the recorded figures. signoff/pending is empty, and every target that the project's own checks measure
+is met. The last lines of the sign-off command ([record](runs/r13_macro_corners_and_clock_regions.rst),
+[release](runs/release_1_0.rst)):
+
+    make signoff SIGNOFF_ARGS=--record
+    SIGNOFF PASS delta_prefetcher: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    signoff run signoff/delta_prefetcher.toml --release
+    SIGNOFF PASS delta_prefetcher: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The RTL is commit dfb823f (frozen, 12 history entries per core). Figures that rest on the SRAM macros'
+typical-only timing views (every path through a macro, the table loop, power and IR drop) are estimates.
 
 | Target | Specification | Measured (run r13) |
 |---|---|---|
@@ -30,7 +38,7 @@ macros' typical-only timing views (every path through a macro, the table loop, p
 | Utilization | 52% at the floorplan | 51.85% at the floorplan, 58.07% placed after repair |
 | Outline (die area) | at most 28,367 um2, fixed at RTL freeze | 205.2 x 138.24 um, 28,366.8 um2 |
 | Setup and hold, every mode and corner | met | worst setup +95.9 ps (func SS), worst hold +11.8 ps (func FF); met in func and shift at SS, TT and FF (estimate through the macros) |
-| Macro timing at SS | scaled by the kit's own cells | 1.559 late, 1.40 on checks; table loop at least +109 ps (estimate) |
+| Macro timing at SS | scaled by the kit's own cells | 1.559 late, 1.40 on checks; table loop at least +105.9 ps (estimate) |
 | Insertion delay, aged, to every flop and macro | at most 350 ps | 245.3 to 311.3 ps |
 | Clock-pin transition at SS | at most 60 ps | 50.5 ps, before and after the ECO |
 | Clock trunks on M6 and M7 | at least 90% | 95.96%, no net both trunk and leaf |
@@ -38,6 +46,13 @@ macros' typical-only timing views (every path through a macro, the table loop, p
 | Static IR drop | at most 2% per rail | 1.61% VDD, 1.32% VSS (estimate) |
 | Mutants caught | sign-off's pass mark (not a requirement of the block): 26 of 30, 14 of 20 | 30 of 30, 20 of 20 |
 | RTL coverage | sign-off's pass mark: 90% of lines and branches | 100% of lines, 99.2% of branches |
+
+The hand-off for slice integration is `make handoff`: the final database (ODB and DEF), GDS, the LEF abstract,
+Liberty models at SS and FF, the routed netlist and SPEF, standalone SDCs for both modes, the pin order, and the
+reports on clock trunks and aged timing, in build/handoff. The abstract, both models and the pin order are also
+committed in [views/](views), and sign-off compares them with the ones it rebuilds. The
+[integration notes](doc/integration.rst) give the outline, pins, supply, clock requirements and port budgets.
+[runs/](runs/index.rst) has the record of every run.
 
 ## What is closed and what is open
 
