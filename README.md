@@ -34,7 +34,7 @@ typical-only timing views (every path through a macro, the table loop, power and
 | First-request latency | at most 8 cycles | 7 |
 | Chained table reads | at most 2 cycles apart | 2 |
 | History entries per core | 12 to 24 | 12 |
-| Placed instances, without taps and fill | planned 62,769 (run r12); first estimate about 50,000 | 62,278 |
+| Placed instances, without taps and fill | planned 62,769 (measured in run r12; the first estimate of about 50,000 counted synthesis alone) | 62,278: 46,039 synthesized cells, 10 macros, 2,085 clock-tree buffers, 1,936 in the scan-enable tree, 11,752 from slew and timing repair, 456 hold buffers |
 | Utilization | 52% at the floorplan | 51.85% at the floorplan, 58.07% placed after repair |
 | Outline (die area) | at most 28,367 um2, fixed at RTL freeze | 205.2 x 138.24 um, 28,366.8 um2 |
 | Setup and hold, every mode and corner | met | worst setup +95.9 ps (func SS), worst hold +11.8 ps (func FF); met in func and shift at SS, TT and FF (estimate through the macros) |
