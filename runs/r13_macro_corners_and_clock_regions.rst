@@ -30,6 +30,11 @@ path starts at ``u_history.select[33]`` and ends at DT2 macro 0 ``addr_in[6]``. 
 macros' clocks, which now arrive a little before the flops that capture their data (next section). All of these
 figures rest on the macros' typical-only views and are estimates.
 
+Two weak points of the derivation stand. The setup ratio rests on the DFFHQN flops' mid-table setup values of only
+3 to 7 ps, while the layout uses their SDFH scan twins. The list of the loop's cells is a committed input that the
+derivation script wrote by timing the synthesized netlist; the derate check holds the SDCs to it in CI, but does not
+trace the netlist again (about three minutes), so the list must be traced again after a change of synthesis.
+
 Macro clocking and the trunk (L2, L3)
 -------------------------------------
 
