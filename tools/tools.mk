@@ -32,6 +32,19 @@ $(SYNTH_NETLIST): $(call stamp,synth)
 	cat $(SYNTH_DIR)/delta_prefetcher.summary.txt
 	grep -E '^Note: \[FLOW-040\]' $(SYNTH_DIR)/synth.log
 
+# Cell usage by module, from a synthesis that keeps the modules, for the floorplan regions' planned area
+MODULE_USAGE = $(SYNTH_DIR)/modules/delta_prefetcher.modules.txt
+STAMP_FILES_synth_modules = tools/synth_modules.tcl $(RTL_FILES) $(SYNTH_SDC)
+
+.PHONY: synth-modules
+synth-modules: $(MODULE_USAGE)
+
+$(MODULE_USAGE): $(call stamp,synth_modules)
+	mkdir -p $(@D)
+	SYNTH_DIR=$(@D) SYNTH_SDC=$(SYNTH_SDC) SYNTH_THREADS=$(TOOL_THREADS) RTL_FILES="$(RTL_FILES)" \
+	  $(GATESYN) tools/synth_modules.tcl >$(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
+	grep -q '^=== design hierarchy ===' $@
+
 # Equivalence of a netlist with the RTL
 # eqcheck refuses inputs in its working folder and paths through links, so it runs in the real folder with its
 # inputs one level below. Scan is compared in functional mode: scan_en is held at 0 and scan_out leaves both sides.
