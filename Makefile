@@ -191,7 +191,11 @@ equivalence-placed: $(PLACED_NETLIST)
 
 # Continuous integration: function, constraints, synthesis and the flow through global placement
 ci: check-cases check-derates xcheck signoff-function synth place check-placed test-check-placed check-floorplan \
-    test-check-floorplan check-unloaded-placed test-unloaded equivalence-placed signoff-early
+    test-check-floorplan check-regions-placed test-regions check-unloaded-placed test-unloaded equivalence-placed signoff-early
+
+# Region utilization as CI leaves the design, after global placement
+check-regions-placed: $(RESULTS)/3_3_place_gp.def
+	$(MAKE) --no-print-directory check-regions REGION_DEF=$<
 
 # No cell of the placed design may drive nothing
 check-unloaded-placed: $(RESULTS)/3_3_place_gp.def
@@ -205,14 +209,19 @@ include flow/pictures.mk
 # does not measure. The clock checks also run on the routed database before the ECO, which must meet them alone.
 # SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv, and --release applies the release bars.
 SIGNOFF_NETLIST_DEFS := $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def
+# A failing own check does not stop the others: each runs, and the target fails at the end.
 signoff: eco $(SIGNOFF_NETLIST_DEFS)
 	$(MAKE) --no-print-directory handoff-views
 	signoff run signoff/delta_prefetcher.toml -j $(SIGNOFF_THREADS) --out build/signoff/delta_prefetcher $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory checks test-checks check-floorplan xcheck report-macro-clocks \
+	status=0; \
+	$(MAKE) -k --no-print-directory checks test-checks check-floorplan xcheck report-macro-clocks \
 	  CHECK_DEF=$(ECO_RESULTS)/6_final.def \
-	  FINAL_DEF=$(ECO_RESULTS)/6_final.def FINAL_NETLIST=$(ECO_RESULTS)/6_final.v FINAL_SPEF=$(ECO_RESULTS)/6_final.spef
-	$(MAKE) --no-print-directory check-insertion-delay check-clock-transition check-clock-trunks \
-	  FINAL_DEF=$(RESULTS)/6_final.def FINAL_NETLIST=$(RESULTS)/6_final.v FINAL_SPEF=$(RESULTS)/6_final.spef
+	  FINAL_DEF=$(ECO_RESULTS)/6_final.def FINAL_NETLIST=$(ECO_RESULTS)/6_final.v FINAL_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  || status=1; \
+	$(MAKE) -k --no-print-directory check-insertion-delay check-clock-transition check-clock-trunks \
+	  FINAL_DEF=$(RESULTS)/6_final.def FINAL_NETLIST=$(RESULTS)/6_final.v FINAL_SPEF=$(RESULTS)/6_final.spef \
+	  || status=1; \
+	exit $$status
 
 # Hand-off views for slice integration
 include flow/handoff.mk

@@ -20,16 +20,21 @@ CLOCK_DEF ?=
 CLOCK_LAYOUT = $(if $(CLOCK_DEF),DEF=$(CLOCK_DEF) RC_SCRIPT=$(ASAP7)/setRC.tcl,NETLIST=$(FINAL_NETLIST) SPEF=$(FINAL_SPEF))
 CLOCK_TIMING = LEFS="$(CHECK_LEFS)" LIBERTY="$(SS_LIBERTY)" $(OPENROAD) -exit -no_init -threads $(CHECK_THREADS)
 
-.PHONY: checks check-utilization check-insertion-delay check-clock-trunks check-clock-transition check-slvt \
+.PHONY: checks check-utilization check-regions test-regions check-insertion-delay check-clock-trunks check-clock-transition check-slvt \
         placed-instances check-unloaded check-scan-shift test-checks test-utilization test-insertion-delay \
         test-clock-transition test-clock-trunks test-slvt test-placed-instances test-unloaded test-scan-shift \
         report-macro-clocks test-macro-clocks
 
-checks: check-utilization check-insertion-delay check-clock-trunks check-clock-transition check-slvt \
+checks: check-utilization check-regions check-insertion-delay check-clock-trunks check-clock-transition check-slvt \
         placed-instances check-unloaded check-scan-shift
 
 check-utilization: $(FLOORPLAN_DEF) $(PLACED_DEF)
 	$(PYTHON) checks/utilization.py --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF) --lef $(CHECK_LEFS)
+
+# Planned and placed utilization of each floorplan region, by default on the routed design
+REGION_DEF ?= $(PLACED_DEF)
+check-regions: $(REGION_DEF) $(MODULE_USAGE)
+	$(PYTHON) checks/region_utilization.py --def $(REGION_DEF) --lef $(CHECK_LEFS) --usage $(MODULE_USAGE)
 
 check-insertion-delay:
 	$(CLOCK_LAYOUT) SDC=$(CLOCK_SDC) $(CLOCK_TIMING) checks/insertion_delay.tcl
@@ -76,7 +81,7 @@ define expect_failure
 	@grep -- "$(strip $(3))" $(CHECKS_WORK)/$(1).log
 endef
 
-test-checks: test-utilization test-insertion-delay test-clock-trunks test-clock-transition test-slvt \
+test-checks: test-utilization test-regions test-insertion-delay test-clock-trunks test-clock-transition test-slvt \
              test-placed-instances test-unloaded test-scan-shift test-macro-clocks
 
 test-utilization:
@@ -86,6 +91,16 @@ test-utilization:
 	$(call expect_failure,utilization_placed_over,\
 	  $(PYTHON) checks/utilization.py --placed tests/cases/utilization_placed_over.def --lef $(CHECK_LEFS),\
 	  FAIL utilization: 67.00% placed)
+
+test-regions:
+	$(call expect_failure,region_planned_over,\
+	  $(PYTHON) checks/region_utilization.py --def tests/cases/region_planned_over.def --lef $(CHECK_LEFS) \
+	    --usage tests/cases/region_usage_west_over.txt,\
+	  FAIL region west half: .* planned 85.1% .* placed 28.9%)
+	$(call expect_failure,region_placed_over,\
+	  $(PYTHON) checks/region_utilization.py --def tests/cases/region_placed_over.def --lef $(CHECK_LEFS) \
+	    --usage tests/cases/region_usage_small.txt,\
+	  FAIL region west half: .* placed 72.2%)
 
 test-insertion-delay:
 	$(call expect_failure,clock_tree_too_deep,\

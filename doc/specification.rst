@@ -451,18 +451,42 @@ The data flow sets the floorplan. Events arrive on the west edge, the history an
 the west half near them, the way compares and the longest match sit between the history and the tables, and the
 tables fill the east.
 
+The regions are bands across the core, from west to east.
+
 =============================  ==========================================================================
 Region                         Contents
 =============================  ==========================================================================
-West half                      input registers, training queue, history entries and comparators, offset
-                               table, request queues and output register
-North-west corner              register port, configuration and status registers, throttle
-Centre                         key hashing, way compare, longest match, chain control, filter compare; the
-                               two filter macros on the south edge, facing each other across a pin channel
-East                           DT3 and DT2 in two rows along the north and south edges, each row one DT2
+West half (x 0 to 100.44 um    input registers, training queue, history entries and comparators, offset
+of the core)                   table, request queues and output register, register port, configuration
+                               and status registers
+Centre (x 100.44 to 140.64)    key hashing, way compare, longest match, chain control, filter compare,
+                               throttle and table sweep; the two filter macros on the south edge, facing
+                               each other across a pin channel across the middle of the core
+East (x 140.64 to 200.88)      DT3 and DT2 in two rows along the north and south edges, each row one DT2
                                macro facing west and a DT3 pair facing each other across a pin channel at
                                the east edge; DT1's two macros stacked at the east edge, mid-height
 =============================  ==========================================================================
+
+The first plan gave the register port, the configuration registers and the throttle a north-west corner of their
+own. They are placed near the north pins instead, the registers in the west half and the throttle in the centre,
+and are counted there.
+
+Each region may hold at most 65% of its area in cells and macros, so that the router keeps room where the logic is
+dense (design review R8). The bound holds for the plan, which is the synthesized area of the region's modules with
+every flop at its scan twin's size (from a synthesis that keeps the modules, ``make synth-modules``) plus the macros
+that stand in the region, and for the placed design after the clock tree and every repair. The centre ends where
+the rows of table macros begin. A module that the table does not name counts in the region of the module that
+contains it.
+
+=============  ========  ======  ==========================================================================
+Region         Planned   Placed  Note (run r14, final database of run r13)
+=============  ========  ======  ==========================================================================
+West half      52.7%     66.0%   above the bound: timing and slew repair, the clock and scan-enable trees
+                                 and the hold buffers add 1,790 um2 here, and part of the centre's logic is
+                                 placed west of the middle
+Centre         51.4%     43.5%
+East           53.8%     54.6%   macros, with the compare logic kept west of them
+=============  ========  ======  ==========================================================================
 
 The macros' pins are on their M4 west edge, so R0 points the pins west and MY east. Each pin channel is 10.08 um
 wide, which gives a facing pair of 256 x 64 macros about 640 tracks on M3, M5 and M7 for its 278 signals. Macros
@@ -545,8 +569,11 @@ Insertion delay        at most 350 ps aged to every flop and macro clock pin, so
 Transition at SS       60 ps on clock nets, 110 ps on data nets.
 SLVT                   at most 25% of cells. No SLVT cell is used: synthesis maps to RVT and LVT, and the layout
                        flow loads no SLVT library, so its repairs and clock buffers are RVT and LVT as well.
-IR drop                2% of the supply per rail, with the macros at 1.6 mW (256 x 64), 1.0 mW (128 x 64) and
-                       0.3 mW (64 x 21). The whole 2% is this block's, because it is flat and has no level below it.
+IR drop                2% of the supply per rail (12.6 mV at SS), with the macros at 1.6 mW (256 x 64), 1.0 mW
+                       (128 x 64) and 0.3 mW (64 x 21). It is measured from the block's M9 straps, each held at the
+                       rail's voltage along its whole length, as sign-off feeds them. The block is flat and has no
+                       level below it, so the whole 2% is its own. The slice's drop down to the straps is not part
+                       of it and falls in the slice's own budget.
 =====================  ===========================================================================================
 
 The macros have typical views only (0.7 V, 25 C), so we scale their delays and their setup and hold checks to each
