@@ -598,3 +598,34 @@ any        1.559       0.702        1.400
 
 Sign-off names the corner to the func and shift SDCs. Synthesis and the layout flow time no single corner, so they
 take the harsher of slow and fast on each side (the row "any").
+
+Changes after release
+---------------------
+
+ECO 1, a switch for each prediction source
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice can switch each prediction source off on its own, so that a table that trains badly on some workload is
+passed over without switching the prefetcher off. The change is made after release 1.0 as an ECO on its final
+database (``eco/``), and release 1.0 still builds unchanged.
+
+CONTROL gains bits [7:4], one per source in ``pf_source``'s order: bit 4 the offset table, 5 DT1, 6 DT2 and 7 DT3.
+They reset to 1 with the rest of the configuration, so CONTROL resets to 0x000000F1 and the block behaves after reset
+exactly as release 1.0. A table that is off is passed over by the longest-match select as if it had no hit, in the
+first lookup and in every chained lookup, and it keeps training (updates, replacement, kept words and the sweep) so
+that it can come back without a cold start. With the offset table off a new page's chain has no first delta, and with
+every source off no request is issued while every event is still admitted and trained.
+
+The four enable flops stand in the register bank beside CONTROL[0], behind the configuration clock gate. Each enable
+meets its table's hit in one AND gate ahead of the priority select in chain control, in the cycle in which the select
+answers (S3 for the first lookup, and the answer cycle of each chained lookup). A write takes effect at its clk edge,
+so every select after that edge, including the rest of a chain in flight, uses the new value. The path from an enable
+flop to the predicted-delta registers is a whole cycle of a few gates. On the table loop the change adds the AND gate
+between a table's way compare and the select, about one gate delay (20 to 30 ps aged at SS) against the loop's
++105.9 ps in run r13, where synthesis does not fold it into the select.
+
+The ECO's size, estimated from the RTL difference before any layout run: the register bank synthesized alone grows by
+26 cells with the change (4 flops and 22 cells of write and read-back logic), and chain control by the 4 AND gates
+(synthesized alone it shrinks by 7 cells, because the gates fold into the select). We estimate 35 cells added and 10
+cells changed or removed on the database, and about 40 nets routed again. The ECO's own targets allow at most twice
+that many cells added (70) and no start cell moved.
