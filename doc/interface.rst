@@ -7,50 +7,50 @@ This is what the slice sees at the block's ports and registers. The function beh
 Ports
 -----
 
-===================  =====  =====  ====  ================================================================
-Port                 Dir    Width  Edge  Use
-===================  =====  =====  ====  ================================================================
-``clk``              in     1      W     850 MHz
-``rst_n``            in     1      W     clk domain reset, active low, asynchronous at the pin
-``trn_valid``        in     1      W     a training event this cycle; never back-pressured
-``trn_core``         in     2      W     core of the event
-``trn_line``         in     46     W     line address; [45:6] page, [5:0] offset in the page
-``trn_prefetch_hit`` in     1      W     1 for a demand hit on a prefetched line, 0 for a demand miss
-``fb_valid``         in     1      W     a feedback word this cycle
-``fb_core``          in     2      W     core the lines were issued for
-``fb_source``        in     2      W     table that issued the lines (as ``pf_source``)
-``fb_outcome``       in     2      W     0 timely, 1 late, 2 evicted unused, 3 dropped by the miss queue
-``fb_count``         in     2      W     lines reported, minus one
-``pf_valid``         out    1      W     a request is offered
-``pf_ready``         in     1      W     the miss queue takes the request; a transfer is an edge with both high
-``pf_line``          out    46     W     line to prefetch
-``pf_core``          out    2      W     core it is for
-``pf_source``        out    2      W     0 offset table, 1 DT1, 2 DT2, 3 DT3
-``mem_pressure``     in     2      N     memory pressure, synchronous to clk; lowers every core's degree
-``cfg_clk``          in     1      N     200 MHz, asynchronous to clk
-``cfg_rst_n``        in     1      N     cfg_clk domain reset, active low, asynchronous at the pin
-``reg_req``          in     1      N     access request, held high until ``reg_ack`` rises
-``reg_write``        in     1      N     1 for a write
-``reg_addr``         in     8      N     register number (32-bit registers)
-``reg_wdata``        in     32     N     write data
-``reg_ack``          out    1      N     access done
-``reg_rdata``        out    32     N     read data, valid while ``reg_ack`` is high
-``scan_en``          in     1      S     scan shift enable; also every clock gate's test enable
-``scan_in``          in     16     S     scan chain inputs, one chain per bit
-``scan_out``         out    16     S     scan chain outputs
-===================  =====  =====  ====  ================================================================
+====================  =====  =====  ====  ================================================================
+Port                  Dir    Width  Edge  Use
+====================  =====  =====  ====  ================================================================
+``clk``               in     1      W     850 MHz
+``rst_n``             in     1      W     clk domain reset, active low, asynchronous at the pin
+``trn_valid``         in     1      W     a training event this cycle; never back-pressured
+``trn_core``          in     2      W     core of the event
+``trn_line``          in     46     W     line address; [45:6] page, [5:0] offset in the page
+``trn_prefetch_hit``  in     1      W     1 for a demand hit on a prefetched line, 0 for a demand miss
+``fb_valid``          in     1      W     a feedback word this cycle
+``fb_core``           in     2      W     core the lines were issued for
+``fb_source``         in     2      W     table that issued the lines (as ``pf_source``)
+``fb_outcome``        in     2      W     0 timely, 1 late, 2 evicted unused, 3 dropped by the miss queue
+``fb_count``          in     2      W     lines reported, minus one
+``pf_valid``          out    1      W     a request is offered
+``pf_ready``          in     1      W     the miss queue takes the request; a transfer is an edge with both high
+``pf_line``           out    46     W     line to prefetch
+``pf_core``           out    2      W     core it is for
+``pf_source``         out    2      W     0 offset table, 1 DT1, 2 DT2, 3 DT3
+``mem_pressure``      in     2      N     memory pressure, synchronous to clk; lowers every core's degree
+``cfg_clk``           in     1      N     200 MHz, asynchronous to clk
+``cfg_rst_n``         in     1      N     cfg_clk domain reset, active low, asynchronous at the pin
+``reg_req``           in     1      N     access request, held high until ``reg_ack`` rises
+``reg_write``         in     1      N     1 for a write
+``reg_addr``          in     8      N     register number (32-bit registers)
+``reg_wdata``         in     32     N     write data
+``reg_ack``           out    1      N     access done
+``reg_rdata``         out    32     N     read data, valid while ``reg_ack`` is high
+``scan_en``           in     1      S     scan shift enable; also every clock gate's test enable
+``scan_in``           in     16     S     scan chain inputs, one chain per bit
+``scan_out``          out    16     S     scan chain outputs
+====================  =====  =====  ====  ================================================================
 
 Every input except ``pf_ready`` goes straight to a register. ``pf_ready`` drives the output register's load enable
 and the pop of the granted queue in the cycle it arrives. Every output comes straight from a register.
 
-=====================================  ==================  ===================
-Ports                                  Input delay (max)   Output delay (max)
-=====================================  ==================  ===================
-``trn_*``, ``fb_*``, ``pf_ready``      470 ps
-``mem_pressure``                       640 ps
-``pf_valid``, ``pf_line``, ...                             530 ps
-``reg_*``                              2.5 ns (half of cfg_clk)  2.5 ns
-=====================================  ==================  ===================
+==================================  ==========================  ===================
+Ports                               Input delay (max)           Output delay (max)
+==================================  ==========================  ===================
+``trn_*``, ``fb_*``, ``pf_ready``   470 ps
+``mem_pressure``                    640 ps
+``pf_valid``, ``pf_line``, ...                                  530 ps
+``reg_*``                           2.5 ns (half of cfg_clk)    2.5 ns
+==================================  ==========================  ===================
 
 Training and feedback
 ---------------------
@@ -113,23 +113,38 @@ Registers
 ``reg_addr`` numbers 32-bit registers. Unlisted numbers read 0 and ignore writes. Writes to read-only registers
 are ignored. Every counter saturates at its largest value and is cleared by a clk reset.
 
-=======  ==============  ===  ================================================================  ============
-Number   Name            R/W  Fields                                                            Reset
-=======  ==============  ===  ================================================================  ============
-0x00     CONTROL         RW   [0] throttle: epochs change the degrees                           0x00000001
-0x01     EPOCH_LENGTH    RW   [15:0] the epoch is this many cycles plus one                      0x000003FF
-0x02     DEGREE          RW   [2:0] core 0, [6:4] core 1, [10:8] core 2, [14:12] core 3.        0x00002222
-                              A written 0 becomes 1 and a value above 4 becomes 4.
-0x03     STATUS          R    [0] sweep busy, [5:4] registered ``mem_pressure``                  0x00000001
-0x04     TRAIN_DROPS     R    [31:0] training events dropped (overflow or sweep)                 0
-0x05     FILTER_HITS     R    [31:0] candidates dropped as duplicates                            0
-0x06     QUEUE_DROPS     R    [31:0] candidates dropped at a full request queue                  0
-0x07     ISSUED          R    [31:0] requests transferred                                        0
-0x08     PREFETCH_HITS   R    [31:0] admitted events with ``trn_prefetch_hit`` set                0
-0x40 +   FEEDBACK        R    [15:0] epoch count of core c, source s, outcome o, at number      0
-16c+4s+o                      0x40 + 16c + 4s + o; cleared at each epoch end
-=======  ==============  ===  ================================================================  ============
+========  ==============  ===  ================================================================  ============
+Number    Name            R/W  Fields                                                            Reset
+========  ==============  ===  ================================================================  ============
+0x00      CONTROL         RW   [0] throttle: epochs change the degrees. From release 1.1,        0x000000F1
+                               [7:4] source enables: 4 offset table, 5 DT1, 6 DT2, 7 DT3         (0x00000001
+                               (``pf_source`` order). A source at 0 is passed over.              before 1.1)
+0x01      EPOCH_LENGTH    RW   [15:0] the epoch is this many cycles plus one                      0x000003FF
+0x02      DEGREE          RW   [2:0] core 0, [6:4] core 1, [10:8] core 2, [14:12] core 3.        0x00002222
+                               A written 0 becomes 1 and a value above 4 becomes 4.
+0x03      STATUS          R    [0] sweep busy, [5:4] registered ``mem_pressure``                  0x00000001
+0x04      TRAIN_DROPS     R    [31:0] training events dropped (overflow or sweep)                 0
+0x05      FILTER_HITS     R    [31:0] candidates dropped as duplicates                            0
+0x06      QUEUE_DROPS     R    [31:0] candidates dropped at a full request queue                  0
+0x07      ISSUED          R    [31:0] requests transferred                                        0
+0x08      PREFETCH_HITS   R    [31:0] admitted events with ``trn_prefetch_hit`` set                0
+0x40 +    FEEDBACK        R    [15:0] epoch count of core c, source s, outcome o, at number      0
+16c+4s+o                       0x40 + 16c + 4s + o; cleared at each epoch end
+========  ==============  ===  ================================================================  ============
 
 A register access is performed on the clk side at one edge. A write takes effect at that edge. A read returns the
 value that the register had in the cycle before it. The whole access takes about six cfg_clk cycles from
 ``reg_req`` to ``reg_ack``.
+
+The source enables (release 1.1) act at the longest-match select. A source whose bit is 0 is treated as if its table
+had no hit, in the first lookup and in every chained lookup, and the longest hit among the sources still on gives
+the request's line and ``pf_source``. With the offset table off, a new page gives no request. With every source off
+no request is issued, and every training event is still admitted and trained. A table that is off keeps training,
+so it predicts from what it learnt as soon as its bit is set again. The throttle and the feedback counters are not
+affected.
+
+Each select uses the enables as they stand in its own cycle: the first lookup's answer cycle (S3) and each chained
+lookup's answer cycle. A write to CONTROL at edge e therefore acts on every select after e, including the remaining
+lookups of a chain that is already in flight, and on none before. The outcome is defined for every cycle, and no
+order is free. Software that changes only the throttle bit must write bits [7:4] back as it read them (a write of 0
+to CONTROL switches every source off). Release 1.0's CONTROL reads 0 in bits [7:4] and ignores writes to them.
