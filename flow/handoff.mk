@@ -5,6 +5,7 @@ HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_REPORTS := $(HANDOFF)/reports
 HANDOFF_TIMING := $(HANDOFF_WORK)/timing
 HANDOFF_CORNERS := slow fast
+HANDOFF_MODEL_MODES := func shift
 HANDOFF_TIMING_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 HANDOFF_THREADS ?= 4
@@ -16,11 +17,16 @@ SIGNOFF_PROCS ?= /opt/signoff/sdc.tcl
 # The flow's run target keeps its logs under WORK_HOME, so the hand-off sessions get a work folder of their own.
 HANDOFF_FLOW = $(FLOW) WORK_HOME=$(CURDIR)/$(HANDOFF_WORK) NUM_CORES=$(HANDOFF_THREADS)
 
-# Released views, committed in views/ and compared by sign-off with the ones built here
-RELEASED_VIEWS := delta_prefetcher.lef delta_prefetcher_slow.lib delta_prefetcher_fast.lib delta_prefetcher_pins.csv
+# Released views, committed in views/ and compared by sign-off with the ones built here. A model is named by its
+# corner, and the shift-mode models by mode and corner.
+model_view = delta_prefetcher_$(if $(filter shift,$(1)),shift_)$(2).lib
+HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+                    $(call model_view,$(mode),$(corner))))
+RELEASED_VIEWS := delta_prefetcher.lef $(HANDOFF_MODELS) delta_prefetcher_pins.csv
 
-HANDOFF_COPIES := $(addprefix $(HANDOFF)/delta_prefetcher.,odb def v spef)
-HANDOFF_VIEWS := $(HANDOFF_COPIES) $(HANDOFF)/delta_prefetcher.gds $(addprefix $(HANDOFF)/,$(RELEASED_VIEWS)) \
+HANDOFF_COPIES := $(addprefix $(HANDOFF)/delta_prefetcher.,odb def v)
+HANDOFF_VIEWS := $(HANDOFF_COPIES) $(HANDOFF)/delta_prefetcher.spef $(HANDOFF)/delta_prefetcher.gds \
+                 $(addprefix $(HANDOFF)/,$(RELEASED_VIEWS)) \
                  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/delta_prefetcher_$(mode).sdc)
 HANDOFF_CHECKED := $(HANDOFF_REPORTS)/clock_trunks.rpt $(HANDOFF_REPORTS)/aged_timing.rpt \
                    $(HANDOFF_REPORTS)/sdc_comparison.rpt $(HANDOFF_REPORTS)/views.rpt
@@ -34,7 +40,10 @@ $(HANDOFF_STAMPS)/%.sha: always
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 STAMP_FILES_handoff_abstract = flow/scripts/handoff_abstract.tcl
-STAMP_FILES_handoff_model = flow/scripts/handoff_model.tcl constraints/delta_prefetcher_func.sdc
+STAMP_FILES_handoff_extraction = flow/scripts/handoff_extraction.tcl
+STAMP_FILES_handoff_model = flow/scripts/handoff_model.tcl
+$(foreach mode,$(HANDOFF_MODEL_MODES),\
+  $(eval STAMP_FILES_handoff_model_sdc_$(mode) = constraints/delta_prefetcher_$(mode).sdc))
 STAMP_FILES_handoff_pins = flow/pin_order.py
 STAMP_FILES_handoff_timing = $(addprefix flow/scripts/handoff_,load.tcl timing.tcl aged_timing.tcl trunks.tcl)
 STAMP_FILES_handoff_sdc = flow/scripts/handoff_load.tcl flow/scripts/handoff_sdc.tcl
@@ -54,8 +63,8 @@ release-views: handoff-views
 	@mkdir -p views
 	cp $(addprefix $(HANDOFF)/,$(RELEASED_VIEWS)) views/
 
-# Final database, layout, netlist and parasitics
-# The final stage writes the database, netlist and SPEF together with the DEF, which stands for all of them here.
+# Final database, layout and netlist
+# The final stage writes the database and netlist together with the DEF, which stands for all of them here.
 $(HANDOFF_COPIES): $(HANDOFF)/delta_prefetcher.%: $(ECO_RESULTS)/6_final.def
 	@mkdir -p $(@D)
 	cp $(ECO_RESULTS)/6_final.$* $@
@@ -64,26 +73,47 @@ $(HANDOFF)/delta_prefetcher.gds: $(ECO_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
+# Parasitics
+# The router's own extraction reads the worst setup path about 8 ps slower than sign-off's extraction of the same
+# layout (run record r14), so the hand-off is extracted as sign-off extracts it: the kit's rules, and the kit's
+# resistance on every via cut. One extraction serves every corner.
+$(HANDOFF)/delta_prefetcher.spef: $(ECO_RESULTS)/6_final.def $(call handoff_stamp,handoff_extraction)
+	@mkdir -p $(HANDOFF_WORK)
+	LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" DEF=$< SPEF=$@.new RULES=$(ASAP7)/rcx_patterns.rules \
+	  WIRE_RC=$(ASAP7)/setRC.tcl $(HANDOFF_STA) -exit -no_init flow/scripts/handoff_extraction.tcl \
+	  > $(HANDOFF_WORK)/extraction.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/extraction.log; exit 1; }
+	mv $@.new $@
+
 # Abstract
-$(HANDOFF)/delta_prefetcher.lef: $(ECO_RESULTS)/6_final.def $(call handoff_stamp,handoff_abstract)
+$(HANDOFF)/delta_prefetcher.lef: $(ECO_RESULTS)/6_final.def $(HANDOFF_WORK)/delta_prefetcher_model_func.sdc \
+  $(call handoff_stamp,handoff_abstract)
 	@mkdir -p $(HANDOFF_WORK)
 	$(HANDOFF_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_abstract.tcl RUN_LOG_NAME_STEM=handoff_abstract \
-	  DATABASE=$(ECO_RESULTS)/6_final.odb ABSTRACT_LEF=$(CURDIR)/$@ \
-	  > /dev/null || { tail -n 20 $(HANDOFF_LOGS)/handoff_abstract.log; exit 1; }
+	  DATABASE=$(ECO_RESULTS)/6_final.odb MODEL_SDC=$(CURDIR)/$(HANDOFF_WORK)/delta_prefetcher_model_func.sdc \
+	  ABSTRACT_LEF=$(CURDIR)/$@ > /dev/null || { tail -n 20 $(HANDOFF_LOGS)/handoff_abstract.log; exit 1; }
 
-# Timing models, one session a corner
-# write_timing_model counts a clock port's driving cell into every arc, so the models are written from a copy of the
-# functional SDC without its set_driving_cell lines. With both corners loaded, the fast model would get the slow
-# clock-to-output.
-$(HANDOFF_WORK)/delta_prefetcher_model.sdc: $(call handoff_stamp,handoff_model)
-	@mkdir -p $(@D)
-	grep -v '^[[:space:]]*set_driving_cell' constraints/delta_prefetcher_func.sdc > $@
+# Timing models, one session for each mode and corner
+# write_timing_model counts a clock port's driving cell into every arc, so the models are written from a copy of
+# each mode's SDC without its set_driving_cell lines. With both corners loaded, the fast model would get the slow
+# clock-to-output. The functional models hold scan_en by case analysis, so scan shift has models of its own, in
+# which scan_en and the scan ports have their arcs to both clocks.
+define handoff_model_sdc_rule
+$(HANDOFF_WORK)/delta_prefetcher_model_$(1).sdc: $(call handoff_stamp,handoff_model_sdc_$(1))
+	@mkdir -p $$(@D)
+	grep -v '^[[:space:]]*set_driving_cell' constraints/delta_prefetcher_$(1).sdc > $$@
+endef
+$(foreach mode,$(HANDOFF_MODEL_MODES),$(eval $(call handoff_model_sdc_rule,$(mode))))
 
-$(HANDOFF)/delta_prefetcher_%.lib: $(ECO_RESULTS)/6_final.def $(HANDOFF_WORK)/delta_prefetcher_model.sdc
-	$(HANDOFF_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_model.tcl RUN_LOG_NAME_STEM=handoff_model_$* \
-	  CORNERS=$* DATABASE=$(ECO_RESULTS)/6_final.odb PARASITICS=$(ECO_RESULTS)/6_final.spef \
-	  MODEL_SDC=$(CURDIR)/$(HANDOFF_WORK)/delta_prefetcher_model.sdc LIBERTY_MODEL=$(CURDIR)/$@ \
-	  > /dev/null || { tail -n 20 $(HANDOFF_LOGS)/handoff_model_$*.log; exit 1; }
+define handoff_model_rule
+$(HANDOFF)/$(call model_view,$(1),$(2)): $(ECO_RESULTS)/6_final.def $(HANDOFF)/delta_prefetcher.spef \
+  $(HANDOFF_WORK)/delta_prefetcher_model_$(1).sdc $(call handoff_stamp,handoff_model)
+	$(HANDOFF_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_model.tcl RUN_LOG_NAME_STEM=handoff_model_$(1)_$(2) \
+	  CORNERS=$(2) MODE=$(1) DATABASE=$(ECO_RESULTS)/6_final.odb PARASITICS=$(CURDIR)/$(HANDOFF)/delta_prefetcher.spef \
+	  MODEL_SDC=$(CURDIR)/$(HANDOFF_WORK)/delta_prefetcher_model_$(1).sdc LIBERTY_MODEL=$(CURDIR)/$$@ \
+	  > /dev/null || { tail -n 20 $(HANDOFF_LOGS)/handoff_model_$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_model_rule,$(mode),$(corner)))))
 
 # Pin order
 $(HANDOFF)/delta_prefetcher_pins.csv: $(ECO_RESULTS)/6_final.def $(call handoff_stamp,handoff_pins)
@@ -220,31 +250,45 @@ $(HANDOFF_REPORTS)/views.rpt: $(HANDOFF_VIEWS) $(call handoff_gates,SS) $(call h
 	  print(("PASS" if ok else "FAIL") + " GDS: top cells %s, %.3f x %.3f um, empty cells %s" \
 	    % (" ".join(tops), box.width(), box.height(), " ".join(empty) or "none")); sys.exit(0 if ok else 1)' \
 	  $(HANDOFF)/delta_prefetcher.gds >> $@.log
-	@echo "abstract, pin order and timing models"
-	@VIEW=abstract MODELS="$(addprefix $(HANDOFF)/delta_prefetcher_,$(addsuffix .lib,$(HANDOFF_CORNERS)))" \
-	  $(HANDOFF_VIEW_SESSION) $(HANDOFF_TCL) flow/scripts/handoff_views.tcl \
-	  > $(HANDOFF_WORK)/views/views_abstract.log 2>&1 \
-	  || $(call handoff_session_failed,$(HANDOFF_WORK)/views/views_abstract.log)
-	grep -E '^(PASS|FAIL) ' $(HANDOFF_WORK)/views/views_abstract.log >> $@.log
 	@for mode in $(HANDOFF_MODES); do \
 	  echo "netlist, SPEF and $$mode SDC"; \
-	  VIEW=netlist MODE=$$mode SDC=$(HANDOFF)/delta_prefetcher_$$mode.sdc $(HANDOFF_VIEW_SESSION) \
+	  VIEW=netlist MODE=$$mode SDC=$(HANDOFF)/delta_prefetcher_$$mode.sdc \
+	    INPUTS=$(HANDOFF_WORK)/views/inputs_$$mode.txt $(HANDOFF_VIEW_SESSION) \
 	    $(HANDOFF_TCL) flow/scripts/handoff_views.tcl > $(HANDOFF_WORK)/views/views_$$mode.log 2>&1 \
 	    || $(call handoff_session_failed,$(HANDOFF_WORK)/views/views_$$mode.log); \
 	  grep -E '^(PASS|FAIL) ' $(HANDOFF_WORK)/views/views_$$mode.log >> $@.log; \
 	done
+	@echo "abstract, pin order and timing models"
+	@VIEW=abstract MODELS="$(HANDOFF_MODEL_LIST)" $(HANDOFF_INPUT_LISTS) \
+	  $(HANDOFF_VIEW_SESSION) $(HANDOFF_TCL) flow/scripts/handoff_views.tcl \
+	  > $(HANDOFF_WORK)/views/views_abstract.log 2>&1 \
+	  || $(call handoff_session_failed,$(HANDOFF_WORK)/views/views_abstract.log)
+	grep -E '^(PASS|FAIL) ' $(HANDOFF_WORK)/views/views_abstract.log >> $@.log
 	mv $@.log $@
 	cat $@
 
-# The view check must fail on a timing model that lacks most of the block's pins
+HANDOFF_MODEL_LIST = $(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+                       $(mode) $(HANDOFF)/$(call model_view,$(mode),$(corner))))
+HANDOFF_INPUT_LISTS = $(foreach mode,$(HANDOFF_MODEL_MODES),INPUTS_$(mode)=$(HANDOFF_WORK)/views/inputs_$(mode).txt)
+
+# The view check must fail on a timing model that lacks most of the block's pins, on one whose clock pin allows a
+# 97 ps transition, and on a shift model without scan_en's arcs. The bad models come with short lists of the inputs
+# that their mode reads.
 test-handoff-views: $(HANDOFF)/delta_prefetcher.lef $(HANDOFF)/delta_prefetcher_pins.csv
 	@mkdir -p $(HANDOFF_WORK)/views
-	@echo "abstract and pin order with a bad timing model"
-	@! VIEW=abstract MODELS=tests/cases/handoff_model_missing_pins.lib $(HANDOFF_VIEW_SESSION) \
-	  $(HANDOFF_TCL) flow/scripts/handoff_views.tcl > $(HANDOFF_WORK)/views/views_bad_model.log 2>&1
+	@echo "abstract and pin order with bad timing models"
+	@! VIEW=abstract MODELS="func tests/cases/handoff_model_missing_pins.lib \
+	  func tests/cases/handoff_model_clock_97ps.lib shift tests/cases/handoff_model_shift_no_scan_en.lib" \
+	  INPUTS_func=tests/cases/handoff_inputs_func.txt INPUTS_shift=tests/cases/handoff_inputs_shift.txt \
+	  $(HANDOFF_VIEW_SESSION) $(HANDOFF_TCL) flow/scripts/handoff_views.tcl \
+	  > $(HANDOFF_WORK)/views/views_bad_model.log 2>&1
 	grep "FAIL timing model handoff_model_missing_pins.lib: .* pins of the abstract missing" \
 	  $(HANDOFF_WORK)/views/views_bad_model.log
-	@echo "the view check fails on the bad timing model"
+	grep "FAIL timing model handoff_model_clock_97ps.lib: clock pin clk allows a 97.46474 ps transition, above 60.0 ps" \
+	  $(HANDOFF_WORK)/views/views_bad_model.log
+	grep "FAIL timing model handoff_model_shift_no_scan_en.lib: 2 arcs missing for inputs read in shift mode, first {scan_en from cfg_clk} {scan_en from clk}" \
+	  $(HANDOFF_WORK)/views/views_bad_model.log
+	@echo "the view check fails on each bad timing model"
 
 clean-handoff:
 	rm -rf $(HANDOFF)

@@ -93,5 +93,13 @@ committed = "views/delta_prefetcher_fast.lib"
 built = "build/handoff/delta_prefetcher_fast.lib"
 
 [[rebuilt]]
+committed = "views/delta_prefetcher_shift_slow.lib"
+built = "build/handoff/delta_prefetcher_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/delta_prefetcher_shift_fast.lib"
+built = "build/handoff/delta_prefetcher_shift_fast.lib"
+
+[[rebuilt]]
 committed = "views/delta_prefetcher_pins.csv"
 built = "build/handoff/delta_prefetcher_pins.csv"

@@ -1,5 +1,25 @@
 # LEF abstract of the routed block
+foreach library $::env(SLOW_LIB_FILES) {
+  read_liberty $library
+}
 read_db $::env(DATABASE)
+
+# Clock pins
+# The pins were made as signal pins. The ports that the constraints' clocks start from are marked as clocks, so
+# that the slice routes and checks them as such.
+set ::SIGNOFF_ROLE slow
+read_sdc $::env(MODEL_SDC)
+set block [ord::get_db_block]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set bterm [$block findBTerm [get_full_name $source]]
+    if {$bterm eq "NULL"} {
+      error "clock [get_name $clock] starts at [get_full_name $source], which is not a pin of the block"
+    }
+    $bterm setSigType CLOCK
+    puts "clock pin [$bterm getName] of clock [get_name $clock]"
+  }
+}
 
 # Every layer in use is blocked over the whole block, so the slice routes nothing across it and meets it only at
 # its pins.

@@ -32,19 +32,53 @@ proc read_pin_order {path} {
 }
 set order [read_pin_order $::env(PINS)]
 
+# A fault of one view is printed and counted, and the others are still checked
+set ::faults 0
+proc flag {message} {
+  puts "FAIL $message"
+  incr ::faults
+}
+
 proc compare_names {what names expected} {
   set missing [lmap name [dict keys $expected] {expr {$name in $names ? [continue] : $name}}]
   set extra [lmap name $names {expr {[dict exists $expected $name] ? [continue] : $name}}]
   if {[llength $missing]} {
-    fail "$what: [llength $missing] pins of the abstract missing, first [lrange $missing 0 4]"
+    flag "$what: [llength $missing] pins of the abstract missing, first [lrange $missing 0 4]"
   }
   if {[llength $extra]} {
-    fail "$what: [llength $extra] pins that the abstract lacks, first [lrange $extra 0 4]"
+    flag "$what: [llength $extra] pins that the abstract lacks, first [lrange $extra 0 4]"
   }
+  expr {![llength $missing] && ![llength $extra]}
+}
+
+# Clock-pin transition limit of the specification, at SS and held at every corner
+set clock_pin_limit_ps 60.0
+
+# A pin's own attribute in Liberty text, ahead of its timing groups
+proc pin_attribute {text pin attribute} {
+  set start [string first "pin(\"$pin\") \{" $text]
+  if {$start < 0} {
+    return ""
+  }
+  set end [string first "timing()" $text $start]
+  set next [string first "pin(" $text [expr {$start + 4}]]
+  if {$end < 0 || ($next >= 0 && $next < $end)} {
+    set end $next
+  }
+  if {[regexp "$attribute : (\[^;\]+);" [string range $text $start $end] -> value]} {
+    return [string trim $value {" }]
+  }
+  return ""
 }
 
 if {$view eq "abstract"} {
-  require_files TECH_LEF ABSTRACT MODELS
+  require_files TECH_LEF ABSTRACT
+  require MODELS
+  foreach {mode model} $::env(MODELS) {
+    if {$mode ni {func shift} || ![file readable $model]} {
+      fail "MODELS: '$mode $model' is not a mode and a readable model"
+    }
+  }
 
   # Abstract: a block with every signal pin of the pin order, on its edge, layer and place
   read_lef $::env(TECH_LEF)
@@ -105,34 +139,106 @@ if {$view eq "abstract"} {
   puts [format "PASS abstract: class BLOCK, %.3f x %.3f um, %d signal pins as in the pin order, supply pins %s" \
     $width $height [dict size $signals] [join [lsort $supplies]]]
 
-  # Timing models: one cell, the abstract's pins and directions
-  foreach model $::env(MODELS) {
+  # Clock pins of the abstract
+  set abstract_clocks [lsort [lmap mterm [$master getMTerms] {
+    expr {[$mterm getSigType] eq "CLOCK" ? [$mterm getName] : [continue]}
+  }]]
+  if {![llength $abstract_clocks]} {
+    flag "abstract: no pin is marked as a clock"
+  } else {
+    puts "PASS abstract: clock pins [join $abstract_clocks]"
+  }
+
+  # Timing models: one cell, the abstract's pins and directions, clock pins within the limit, and an arc on every
+  # input that the block reads in the model's mode
+  foreach {mode model} $::env(MODELS) {
+    set faults_before $::faults
+    set name [file tail $model]
     set before [get_libs -quiet *]
     read_liberty $model
     set library [lindex [lmap lib [get_libs *] {expr {$lib in $before ? [continue] : $lib}}] 0]
     set cells [get_lib_cells -quiet [get_name $library]/*]
     if {[llength $cells] != 1 || [get_name [lindex $cells 0]] ne "delta_prefetcher"} {
-      fail "timing model [file tail $model]: [llength $cells] cells, not delta_prefetcher alone"
+      flag "timing model $name: [llength $cells] cells, not delta_prefetcher alone"
+      continue
     }
     set pins {}
+    set clocks {}
     foreach pin [get_lib_pins [get_name $library]/delta_prefetcher/*] {
       if {![$pin is_bus]} {
         dict set pins [get_name $pin] [get_property $pin direction]
+        if {[get_property $pin is_clock]} {
+          lappend clocks [get_name $pin]
+        }
       }
     }
-    compare_names "timing model [file tail $model]" [dict keys $pins] $order
-    dict for {name direction} $pins {
-      if {$direction ne [lindex [dict get $order $name] 0]} {
-        set expected [lindex [dict get $order $name] 0]
-        fail "timing model [file tail $model]: $name is $direction, the abstract's is $expected"
+    compare_names "timing model $name" [dict keys $pins] $order
+    dict for {pin direction} $pins {
+      if {[dict exists $order $pin] && $direction ne [lindex [dict get $order $pin] 0]} {
+        flag "timing model $name: $pin is $direction, the abstract's is [lindex [dict get $order $pin] 0]"
       }
     }
-    set arcs [llength [[lindex $cells 0] timing_arc_sets]]
-    if {!$arcs} {
-      fail "timing model [file tail $model] has no timing arc"
+
+    # Clock pins
+    set stream [open $model]
+    set text [read $stream]
+    close $stream
+    if {[lsort $clocks] ne $abstract_clocks} {
+      flag "timing model $name: clock pins [lsort $clocks], the abstract's are $abstract_clocks"
     }
-    puts "PASS timing model [file tail $model]: library [get_name $library], cell delta_prefetcher,\
-      [dict size $pins] pins as in the abstract, $arcs timing arc sets"
+    set transitions {}
+    foreach clock [lsort $clocks] {
+      set transition [pin_attribute $text $clock max_transition]
+      if {![string is double -strict $transition]} {
+        flag "timing model $name: clock pin $clock has no max_transition"
+      } elseif {$transition > $clock_pin_limit_ps} {
+        flag "timing model $name: clock pin $clock allows a $transition ps transition, above $clock_pin_limit_ps ps"
+      } else {
+        lappend transitions "$clock $transition ps"
+      }
+    }
+
+    # Arcs: a check against each clock that captures from the input in this mode, or an arc from the input
+    set arcs [[lindex $cells 0] timing_arc_sets]
+    if {![llength $arcs]} {
+      flag "timing model $name has no timing arc"
+    }
+    set related {}
+    foreach arc_set $arcs {
+      set from [$arc_set from]
+      set from [expr {$from in {NULL {}} ? "" : [get_name $from]}]
+      dict lappend related [get_name [$arc_set to]] $from
+      if {$from ne ""} {
+        dict lappend related $from *
+      }
+    }
+    set inputs_file [expr {[info exists ::env(INPUTS_$mode)] ? $::env(INPUTS_$mode) : ""}]
+    if {$inputs_file eq "" || ![file readable $inputs_file]} {
+      flag "timing model $name: no list of the inputs read in $mode mode"
+      continue
+    }
+    set stream [open $inputs_file]
+    set inputs [split [string trim [read $stream]] "\n"]
+    close $stream
+    set missing {}
+    foreach line $inputs {
+      set input [lindex $line 0]
+      set arcs_in [expr {[dict exists $related $input] ? [dict get $related $input] : {}}]
+      foreach clock [lrange $line 1 end] {
+        if {$clock ni $arcs_in && "*" ni $arcs_in} {
+          lappend missing "$input from $clock"
+        }
+      }
+    }
+    if {[llength $missing]} {
+      flag "timing model $name: [llength $missing] arcs missing for inputs read in $mode mode, first\
+        [lrange $missing 0 4]"
+    }
+    if {$::faults == $faults_before} {
+      puts "PASS timing model $name ($mode): library [get_name $library], cell delta_prefetcher,\
+        [dict size $pins] pins as in the abstract, [llength $arcs] timing arc sets, an arc on each of the\
+        [llength $inputs] inputs read in $mode mode, clock pins [join $transitions {, }]"
+    }
   }
 } elseif {$view eq "netlist"} {
   require_files LEFS LIBERTY NETLIST SPEF SDC
@@ -165,6 +271,8 @@ if {$view eq "abstract"} {
       continue
     } elseif {[regexp {^\s+(\S+)$} $line -> name] && [llength [get_pins -quiet $name]]} {
       lappend drivers [get_pins $name]
+    } elseif {[regexp {^\s+(\S+)$} $line -> name] && [llength [get_ports -quiet $name]]} {
+      lappend drivers [get_ports $name]
     } else {
       fail "SPEF: annotation report line not understood: $line"
     }
@@ -174,7 +282,11 @@ if {$view eq "abstract"} {
   }
   set loaded {}
   foreach driver $drivers {
-    set net [get_nets -quiet -of_objects $driver]
+    if {[llength [get_ports -quiet [get_full_name $driver]]]} {
+      set net [get_nets -quiet [get_full_name $driver]]
+    } else {
+      set net [get_nets -quiet -of_objects $driver]
+    }
     if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
       lappend loaded [get_full_name $driver]
     }
@@ -185,14 +297,51 @@ if {$view eq "abstract"} {
   puts "PASS SPEF: every driver with a load is annotated ([llength $drivers] drivers without a load are not)"
 
   # The hand-off SDC from its own folder, as the slice would read it
+  if {[info exists ::env(INPUTS)]} {
+    set inputs_file [file normalize $::env(INPUTS)]
+  }
   cd [file dirname [file normalize $::env(SDC)]]
   set ::SIGNOFF_ROLE slow
   read_sdc [file tail $::env(SDC)]
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
+
+  # Inputs that this mode's constraints time, each with the clock pins that capture from it
+  if {[info exists ::env(INPUTS)]} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+      dict set clock_ports [get_name $clock] [lmap source [get_property $clock sources] {get_full_name $source}]
+    }
+    set lines {}
+    foreach port [get_ports -filter "direction == input"] {
+      set name [get_full_name $port]
+      if {[lsearch -exact [concat {*}[dict values $clock_ports]] $name] >= 0} {
+        continue
+      }
+      set captured {}
+      foreach path [find_timing_paths -from $port -path_delay min_max -group_path_count 1] {
+        set clock [get_property $path endpoint_clock]
+        if {$clock ne "" && [dict exists $clock_ports [get_name $clock]]} {
+          lappend captured {*}[dict get $clock_ports [get_name $clock]]
+        }
+      }
+      if {[llength $captured]} {
+        lappend lines [join [concat [list $name] [lsort -unique $captured]]]
+      }
+    }
+    set stream [open $inputs_file w]
+    puts $stream [join $lines "\n"]
+    close $stream
+    puts "inputs read in $::env(MODE) mode: [llength $lines], written to [file tail $inputs_file]"
+  }
   puts "PASS constraints [file tail $::env(SDC)]: read on the netlist at SS, [llength [all_clocks]] clocks,\
     worst setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
     hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 } else {
   fail "VIEW is $view, not abstract or netlist"
+}
+
+if {$::faults} {
+  puts "$::faults faults in the views"
+  exit 1
 }
