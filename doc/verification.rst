@@ -86,6 +86,56 @@ A four-state run of the simulator, outside the sign-off bench, resets the block,
 new pages per core with two cores requesting together, and fails if any control output (``pf_valid``, ``reg_ack``
 and the request fields while ``pf_valid`` is high) is unknown after reset.
 
+ECO 1 runs
+----------
+
+ECO 1 (a switch for each prediction source, release 1.1) changes the model and the bench by patches in ``eco/eco1``,
+which ``make eco1-sources`` applies to a copy of the frozen sources in ``build/eco1/src``. There the patched model
+writes every run's vectors again, and ``signoff/delta_prefetcher_eco1.toml`` runs the bench on the patched RTL.
+
+The release runs keep their stimulus and expected requests byte for byte. Their CONTROL accesses change, since a
+write of 0 would now switch every source off: workload, own_update, throttle and random write 0xF0 or 0xF1 where
+they wrote 0 or 1, and the reads of CONTROL in latency, reset_clk, regport and workload expect bits [7:4]. The
+bench's CONTROL reset value is 0x000000F1, and regport also writes and reads back each enable bit alone and checks
+that CONTROL survives its 24 cfg resets.
+
+The new runs need a CONTROL write at a known clk edge in mid-traffic. For them the generator works out the edge from
+the bench's clocks and the handshake as the specification gives it (two cfg flops, two synchronizer flops, the
+access at the next clk edge), and lists an access only where its request lies at least 150 ps from every clk edge.
+Each new run first reads STATUS around three cycles of distinct ``mem_pressure`` values, which returns 0x30 only if
+the access lands at the predicted edge, so a change of the handshake fails there first. A ``.reg`` line
+``cycle C 0 N`` holds ``cfg_rst_n`` low for N cfg_clk cycles.
+
+========================  ===============================================================================
+Run                       What it shows
+========================  ===============================================================================
+source_off                each source switched off and on again in mid-traffic by a timed write, with its
+                          read-back; a probe page that chains through all four sources gives the next
+                          shorter table's delta and source while one is off, and no request with the
+                          offset table off
+sources_all_off           1,200 events at one every 2 cycles with every source off: every event admitted,
+                          no request, the counters and feedback as the model gives them; overflow bursts
+                          drop at the same points; a walk taught while all are off is predicted by all
+                          four sources once they are on
+source_on_again           each table learns a walk while off and is switched on at the edge of its own next
+                          select, which then returns what it learnt
+control_write_timing      a write at each edge from one before to nine after an admission, on a new and a
+                          known page, gives 0, 0, 0, 1, 1, 2, 2, 3, 3, 4, 4 requests (selects in cycles
+                          a+1, a+3, a+5 and a+7); the write in the admission's own cycle and writes during
+                          a chain, which act on the chain's later lookups; degree-1 pages across the write
+control_reset             clk reset alone puts bits [7:4] back to 1, cfg reset alone keeps them, each with a
+                          register access and a training event in the first cycle after the reset
+source_enables            the five runs above one after another, each after its own clk reset; the only new
+                          entry of the sign-off bench, which holds twelve runs at most
+========================  ===============================================================================
+
+Seventeen faults put into copies of the patched RTL each failed ``source_enables`` (among them an enable read a
+cycle late, enables latched at the first lookup, chained lookups that ignore them, a switched-off table that ends
+the chain, the bits in reverse order, no training while off, and a cfg reset that sets them). Five wrong models
+used to write the new vectors each failed three or four of the five runs against the patched RTL. Release 1.0's
+RTL fails every new run. Sign-off's mutants on the ECO configuration catch 100% and 100%, with 100% of lines and
+99.2% of branches covered.
+
 Layout checks
 -------------
 

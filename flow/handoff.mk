@@ -1,6 +1,9 @@
 # Hand-off views for slice integration, from the closing ECO's database
 
+# The final database that the views are written from, by default the closing ECO's. An ECO on the released layout
+# names its own, with a hand-off folder of its own.
 HANDOFF := build/handoff
+HANDOFF_SOURCE ?= $(ECO_RESULTS)
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_REPORTS := $(HANDOFF)/reports
 HANDOFF_TIMING := $(HANDOFF_WORK)/timing
@@ -65,11 +68,11 @@ release-views: handoff-views
 
 # Final database, layout and netlist
 # The final stage writes the database and netlist together with the DEF, which stands for all of them here.
-$(HANDOFF_COPIES): $(HANDOFF)/delta_prefetcher.%: $(ECO_RESULTS)/6_final.def
+$(HANDOFF_COPIES): $(HANDOFF)/delta_prefetcher.%: $(HANDOFF_SOURCE)/6_final.def
 	@mkdir -p $(@D)
-	cp $(ECO_RESULTS)/6_final.$* $@
+	cp $(HANDOFF_SOURCE)/6_final.$* $@
 
-$(HANDOFF)/delta_prefetcher.gds: $(ECO_RESULTS)/6_final.gds
+$(HANDOFF)/delta_prefetcher.gds: $(HANDOFF_SOURCE)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -77,7 +80,7 @@ $(HANDOFF)/delta_prefetcher.gds: $(ECO_RESULTS)/6_final.gds
 # The router's own extraction reads the worst setup path about 8 ps slower than sign-off's extraction of the same
 # layout (run record r14), so the hand-off is extracted as sign-off extracts it: the kit's rules, and the kit's
 # resistance on every via cut. One extraction serves every corner.
-$(HANDOFF)/delta_prefetcher.spef: $(ECO_RESULTS)/6_final.def $(call handoff_stamp,handoff_extraction)
+$(HANDOFF)/delta_prefetcher.spef: $(HANDOFF_SOURCE)/6_final.def $(call handoff_stamp,handoff_extraction)
 	@mkdir -p $(HANDOFF_WORK)
 	LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" DEF=$< SPEF=$@.new RULES=$(ASAP7)/rcx_patterns.rules \
 	  WIRE_RC=$(ASAP7)/setRC.tcl $(HANDOFF_STA) -exit -no_init flow/scripts/handoff_extraction.tcl \
@@ -85,11 +88,11 @@ $(HANDOFF)/delta_prefetcher.spef: $(ECO_RESULTS)/6_final.def $(call handoff_stam
 	mv $@.new $@
 
 # Abstract
-$(HANDOFF)/delta_prefetcher.lef: $(ECO_RESULTS)/6_final.def $(HANDOFF_WORK)/delta_prefetcher_model_func.sdc \
+$(HANDOFF)/delta_prefetcher.lef: $(HANDOFF_SOURCE)/6_final.def $(HANDOFF_WORK)/delta_prefetcher_model_func.sdc \
   $(call handoff_stamp,handoff_abstract)
 	@mkdir -p $(HANDOFF_WORK)
 	$(HANDOFF_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_abstract.tcl RUN_LOG_NAME_STEM=handoff_abstract \
-	  DATABASE=$(ECO_RESULTS)/6_final.odb MODEL_SDC=$(CURDIR)/$(HANDOFF_WORK)/delta_prefetcher_model_func.sdc \
+	  DATABASE=$(HANDOFF_SOURCE)/6_final.odb MODEL_SDC=$(CURDIR)/$(HANDOFF_WORK)/delta_prefetcher_model_func.sdc \
 	  ABSTRACT_LEF=$(CURDIR)/$@ > /dev/null || { tail -n 20 $(HANDOFF_LOGS)/handoff_abstract.log; exit 1; }
 
 # Timing models, one session for each mode and corner
@@ -105,10 +108,10 @@ endef
 $(foreach mode,$(HANDOFF_MODEL_MODES),$(eval $(call handoff_model_sdc_rule,$(mode))))
 
 define handoff_model_rule
-$(HANDOFF)/$(call model_view,$(1),$(2)): $(ECO_RESULTS)/6_final.def $(HANDOFF)/delta_prefetcher.spef \
+$(HANDOFF)/$(call model_view,$(1),$(2)): $(HANDOFF_SOURCE)/6_final.def $(HANDOFF)/delta_prefetcher.spef \
   $(HANDOFF_WORK)/delta_prefetcher_model_$(1).sdc $(call handoff_stamp,handoff_model)
 	$(HANDOFF_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_model.tcl RUN_LOG_NAME_STEM=handoff_model_$(1)_$(2) \
-	  CORNERS=$(2) MODE=$(1) DATABASE=$(ECO_RESULTS)/6_final.odb PARASITICS=$(CURDIR)/$(HANDOFF)/delta_prefetcher.spef \
+	  CORNERS=$(2) MODE=$(1) DATABASE=$(HANDOFF_SOURCE)/6_final.odb PARASITICS=$(CURDIR)/$(HANDOFF)/delta_prefetcher.spef \
 	  MODEL_SDC=$(CURDIR)/$(HANDOFF_WORK)/delta_prefetcher_model_$(1).sdc LIBERTY_MODEL=$(CURDIR)/$$@ \
 	  > /dev/null || { tail -n 20 $(HANDOFF_LOGS)/handoff_model_$(1)_$(2).log; exit 1; }
 endef
@@ -116,7 +119,7 @@ $(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_model_rule,$(mode),$(corner)))))
 
 # Pin order
-$(HANDOFF)/delta_prefetcher_pins.csv: $(ECO_RESULTS)/6_final.def $(call handoff_stamp,handoff_pins)
+$(HANDOFF)/delta_prefetcher_pins.csv: $(HANDOFF_SOURCE)/6_final.def $(call handoff_stamp,handoff_pins)
 	@mkdir -p $(@D)
 	$(PYTHON) flow/pin_order.py $< --output $@
 

@@ -5,8 +5,8 @@ design = "eco/eco1/design.json"
 # The patched RTL's synthesis, and the layout that the ECO made from release 1.0's final database
 [files]
 synth = "build/eco1/synth/delta_prefetcher.synth.v"
-def = "build/eco1/results/6_final.def"
-gds = "build/eco1/results/6_final.gds"
+def = "build/eco1/flow/results/asap7/delta_prefetcher/base/6_final.def"
+gds = "build/eco1/flow/results/asap7/delta_prefetcher/base/6_final.gds"
 
 # Release 1.0's final database is the start. The block's outside must not change, and the ECO's own goals below hold
 # the cells that it adds and moves.
@@ -96,3 +96,27 @@ reason = "no register has a writable bit above 15 (the widest, EPOCH_LENGTH, has
 # Views of the ECO's layout
 # make eco1-handoff writes them from the ECO's final database into build/eco1/handoff. The abstract and pin order are
 # release 1.0's; the timing models change with the register field.
+
+[[rebuilt]]
+committed = "views/eco1/delta_prefetcher.lef"
+built = "build/eco1/handoff/delta_prefetcher.lef"
+
+[[rebuilt]]
+committed = "views/eco1/delta_prefetcher_slow.lib"
+built = "build/eco1/handoff/delta_prefetcher_slow.lib"
+
+[[rebuilt]]
+committed = "views/eco1/delta_prefetcher_fast.lib"
+built = "build/eco1/handoff/delta_prefetcher_fast.lib"
+
+[[rebuilt]]
+committed = "views/eco1/delta_prefetcher_shift_slow.lib"
+built = "build/eco1/handoff/delta_prefetcher_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/eco1/delta_prefetcher_shift_fast.lib"
+built = "build/eco1/handoff/delta_prefetcher_shift_fast.lib"
+
+[[rebuilt]]
+committed = "views/eco1/delta_prefetcher_pins.csv"
+built = "build/eco1/handoff/delta_prefetcher_pins.csv"

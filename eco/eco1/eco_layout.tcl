@@ -1,0 +1,261 @@
+# Placement and routing of the change on the updated database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] cell_list.tcl]
+read_db $::env(RESULTS_DIR)/6_eco_netlist.odb
+read_sdc $::env(ECO_START)/6_final.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Cells of the start database
+set start_cells [dict create]
+set file [open $::env(RESULTS_DIR)/cells_start.txt]
+while {[gets $file line] >= 0} {
+  set fields [split $line " "]
+  dict set start_cells [lindex $fields 0] [lrange $fields 1 end]
+}
+close $file
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]]} {
+    lappend new_cells $inst
+  }
+}
+utl::info FLW 610 "[llength $new_cells] new cells"
+if {[llength $new_cells] > $::env(ECO_MAX_NEW_CELLS)} {
+  utl::error FLW 615 "more new cells than the change can hold, $::env(ECO_MAX_NEW_CELLS)"
+}
+
+# Incremental routing from the routed state
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+set rerouted {}
+proc touch_net {net} {
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    lappend ::rerouted [$net getName]
+  }
+}
+
+# New flops on the anchor's clock leaf and scan-enable net
+set anchor [find_register $::env(ECO_ANCHOR)]
+set clock_leaf [[$anchor findITerm CLK] getNet]
+set scan_enable [[$anchor findITerm SE] getNet]
+set new_flops {}
+foreach inst $new_cells {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lappend new_flops $inst
+  foreach {pin net} [list CLK $clock_leaf SE $scan_enable] {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] ne $net} {
+      touch_net [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $net
+      touch_net $net
+      utl::info FLW 611 "[$inst getName]/$pin to [$net getName]"
+    }
+  }
+}
+
+# Hold buffers of the anchor's scan input go back, in their released places, onto the link into the first new flop.
+# The netlist update joins that flop straight to its predecessor and drops them, which would cost the shift-mode
+# hold margin that they were put there for.
+set head ""
+foreach inst $new_flops {
+  set driver ""
+  foreach iterm [[[$inst findITerm SI] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver ne "" && [lsearch -exact $new_flops $driver] < 0} {
+    set head $inst
+  }
+}
+set file [open $::env(RESULTS_DIR)/anchor_scan_buffers.txt]
+set buffers [lreverse [split [string trim [read $file]] "\n"]]
+close $file
+if {$head ne ""} {
+  set source [[$head findITerm SI] getNet]
+  foreach entry $buffers {
+    lassign $entry name master x y orient output
+    if {[$block findInst $name] ne "NULL"} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
+    $buffer setOrient $orient
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [$block findNet $output]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block $output]
+    }
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    touch_net $source
+    touch_net $net
+    set source $net
+    utl::info FLW 612 "$name back on the scan input of [$head getName]"
+  }
+  set iterm [$head findITerm SI]
+  if {[$iterm getNet] ne $source} {
+    $iterm disconnect
+    $iterm connect $source
+  }
+}
+global_connect
+
+# Room for the new cells: fill and decap cells within a micron and a half of them go
+set margin [expr {3 * $dbu / 2}]
+set fill_removed 0
+foreach inst $new_cells {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $margin}]
+  set y0 [expr {[$box yMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set y1 [expr {[$box yMax] + $margin}]
+  foreach other [$block getInsts] {
+    if {![[$other getMaster] isFiller]} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$other_box xMax] > $x0 && [$other_box xMin] < $x1 && [$other_box yMax] > $y0 && [$other_box yMin] < $y1} {
+      odb::dbInst_destroy $other
+      incr fill_removed
+    }
+  }
+}
+utl::info FLW 613 "$fill_removed fill and decap cells removed around the new cells"
+
+# Legalize the new cells alone
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_cells $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Buffers where the change gives a slow edge
+# The placement estimate reads each net of a new cell against 90 ps, which leaves room under the 110 ps limit for
+# the routed wires. A new driver gets a buffer right after it; a start cell's net gets one for its new loads only,
+# so that its start loads keep their timing.
+set slew_limit 90.0
+set buffer_master BUFx4_ASAP7_75t_R
+estimate_parasitics -placement
+set checked {}
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [lsearch -exact $checked $net] < 0} {
+      lappend checked $net
+    }
+  }
+}
+set buffers {}
+foreach net $checked {
+  set driver ""
+  set new_loads {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet [$iterm getName]]
+    if {$pin eq "" || [get_property $pin is_clock]} {
+      continue
+    }
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[lsearch -exact $new_cells [$iterm getInst]] >= 0} {
+      lappend new_loads $pin
+    }
+  }
+  if {$driver eq "" || $worst <= $slew_limit} {
+    continue
+  }
+  lassign [$driver getLocation] x y
+  if {[lsearch -exact $new_cells $driver] >= 0} {
+    set buffer [insert_buffer -buffer_cell $buffer_master -net [get_nets [$net getName]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_slew -net_name eco_slew]
+  } else {
+    set x 0
+    set y 0
+    foreach pin $new_loads {
+      lassign [[[$block findITerm [get_full_name $pin]] getInst] getLocation] load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+    }
+    set count [llength $new_loads]
+    set buffer [insert_buffer -buffer_cell $buffer_master -load_pins $new_loads \
+      -location [list [expr {double($x) / $count / $dbu}] [expr {double($y) / $count / $dbu}]] \
+      -buffer_name eco_slew -net_name eco_slew]
+  }
+  lappend buffers [$block findInst [get_full_name $buffer]]
+  utl::info FLW 616 [format "%s: %.1f ps, buffer %s" [$net getName] $worst [get_full_name $buffer]]
+}
+
+# Legalize the buffers alone
+if {[llength $buffers]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $buffers $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  lappend new_cells {*}$buffers
+}
+
+# Reroute the nets whose pins changed or moved
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    touch_net [$iterm getNet]
+  }
+}
+foreach name [lsort -unique $rerouted] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+    incr unrouted
+  }
+}
+utl::info FLW 614 "$unrouted nets to route"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+write_cell_list $::env(RESULTS_DIR)/cells_final.txt
+
+# Database, DEF, netlist and parasitics
+write_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+deleteRoutingObstructions
+write_def $::env(RESULTS_DIR)/6_final.def
+write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells [find_physical_only_masters]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_final.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+set_propagated_clock [all_clocks]
+report_worst_slack -max
+report_worst_slack -min
