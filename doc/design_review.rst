@@ -71,7 +71,10 @@ run that covers it. The last column says where that stands today; "open" means t
      - high
      - History takes the west half; the outline was re-estimated bottom-up at about 13,700 um2.
      - The floorplan check reports the history cells outside the west half after placement (run r02: all inside
-       with the anchor, the west half 69.1% full at 16 entries). Area per module against each region: open.
+       with the anchor, the west half 69.1% full at 16 entries). Area per module against each region: the region
+       check (``make check-regions``, hand-off review V2) holds every region to 65% planned and placed. Run r14:
+       the west half is planned at 52.7% and placed at 66.0% after repair, so the item stays open in
+       signoff/pending.
    * - R9
      - Only the pin-to-tap trunk was planned on M6 and M7, giving a trunk layer share of 17 to 22% against 90%.
      - high
@@ -207,6 +210,66 @@ cases below. Each was fixed at its cause and covered as shown; run r13 is the wh
      - Tool-neutral targets (``equivalence``, ``equivalence-layout``, ``equivalence-placed``); the tool's commands
        stay in ``tools/``.
      - A search of the repository outside ``tools/`` finds no tool name.
+
+Hand-off review
+---------------
+
+A reading of release 1.0 (run r13) as a slice integrator reads a hand-off, by its files alone, gave the cases below.
+The layout, the RTL and the testbench stay as released. Each fix is in the hand-off scripts, the own checks or the
+documents, and run r14 rebuilt the hand-off from release 1.0's database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 27 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - V1
+     - The released models gave ``clk`` and ``cfg_clk`` a max_transition of about 97 ps (97.46 and 93.17 ps in the
+       slow model) where the specification holds clock nets to 60 ps, the abstract marked both clock pins
+       ``USE SIGNAL``, and the models were written from the functional constraints, where ``scan_en`` is held by
+       case analysis, so the tester's budget could not be timed in the slice. A slice that drives ``clk`` with an
+       85 ps edge passed its own timing against the model. The view check failed only on a model without arcs.
+     - high
+     - The model script reads the clock-path transition limit from the constraints and gives it to every clock pin.
+       The abstract marks the constraints' clock sources as clock pins. A shift-mode model per corner is built from
+       the shift constraints and released beside the functional ones. The view check holds each model's clock pins
+       to 60 ps and requires, for every input that the mode's constraints time, an arc against each clock that
+       captures from it.
+     - ``make check-handoff-views`` on run r14's views; ``make test-handoff-views`` fails on a model with a
+       97.46 ps clock-pin transition and on a shift model without ``scan_en``'s arcs.
+   * - V2
+     - The floorplan check printed the west half's utilization and compared it with nothing, so design review R8's
+       region bound was never held, while the README said nothing was open.
+     - medium
+     - A region check holds the west half, the centre and the east to 65%, both as planned from a synthesis that
+       keeps the modules (flops at scan size, macros where they stand) and as placed after every repair. The
+       specification states the regions, the bound and its reason.
+     - ``make check-regions`` on release 1.0's database (run r14): west half 52.7% planned and 66.0% placed, above
+       the bound, listed in signoff/pending; centre 51.4% and 43.5%, east 53.8% and 54.6%.
+       ``make test-regions`` fails on a planned and on a placed excess.
+   * - V3
+     - The specification gave the block the whole 2% IR drop per rail, while the integration notes told the slice
+       to share the 2% with it.
+     - medium
+     - The specification's budgets state that the 2% is measured from the block's M9 straps, each held at its
+       rail's voltage along its length as sign-off feeds them, and that the slice's drop down to the straps is
+       the slice's own. The integration notes say the same and give the feed that the figures assume.
+     - Documents; the IR figures of run r13 (1.61% VDD, 1.32% VSS) quoted with their feed.
+   * - V4
+     - The README's slacks (+95.9 ps setup, +11.8 ps hold, sign-off's extraction) and the integration notes'
+       (+88.0 ps, +12.5 ps, the router's extraction of the same database) disagreed, and the models were built
+       from the router's parasitics.
+     - medium
+     - The two extractions differ in their engine and in the via resistance (run record r14). The hand-off now
+       extracts the final DEF as sign-off does, with the kit's rules and the kit's resistance on every via cut,
+       and its SPEF, timing reports and models come from that extraction. Every quoted slack names its
+       extraction, and the README's targets give the worse one.
+     - Run r14: the hand-off SPEF equals sign-off's but for its date line, and the hand-off timing gives sign-off's
+       +95.9 ps and +11.8 ps.
 
 Left to the design
 ------------------

@@ -7,8 +7,9 @@ one flat ASAP7 layout of 205.2 x 138.24 um with ten SRAM macros inside. It runs 
 specified in the interface document (Delta prefetcher interface), and the function, clocks and floorplan in the
 specification (Delta prefetcher specification).
 
-Every figure on this page was read from the views and reports that ``make handoff`` wrote from the final database of
-run r13, which its closing ECO wrote. They move with each new layout, so the slice should read them again from
+Every figure on this page was read from the views and reports that ``make handoff`` wrote in run r14 from release
+1.0's final database (the layout of run r13, which its closing ECO wrote), with the hand-off's own extraction, unless
+it names another run. They move with each new layout, so the slice should read them again from
 the reports of the run it integrates. The SRAM macros have typical-only timing views, so every figure that rests on a
 path through a macro is marked as an estimate.
 
@@ -25,25 +26,29 @@ File                            Contents
 ``delta_prefetcher.odb``        the final database of the closing ECO, which only the layout tool reads
 ``delta_prefetcher.def``        the same layout as DEF
 ``delta_prefetcher.gds``        the final layout, with the SRAMs as empty cells (see Checks)
-``delta_prefetcher.lef``        abstract: outline, signal pins, the VDD and VSS straps as pins, and an
-                                obstruction over the whole block on every layer from M1 to M9
-``delta_prefetcher_slow.lib``   timing model at SS, 0.63 V, 100 C
-``delta_prefetcher_fast.lib``   timing model at FF, 0.77 V, 0 C
+``delta_prefetcher.lef``        abstract: outline, signal pins with ``clk`` and ``cfg_clk`` marked as clock pins,
+                                the VDD and VSS straps as pins, and an obstruction over the whole block on every
+                                layer from M1 to M9
+``delta_prefetcher_slow.lib``   functional timing model at SS, 0.63 V, 100 C
+``delta_prefetcher_fast.lib``   functional timing model at FF, 0.77 V, 0 C
+``..._shift_slow.lib``,         scan shift timing models at SS and FF (``delta_prefetcher_shift_slow.lib`` and
+``..._shift_fast.lib``          ``delta_prefetcher_shift_fast.lib``)
 ``delta_prefetcher.v``          routed netlist, without fill and tap cells
-``delta_prefetcher.spef``       parasitics of the routed block, one extraction for every corner
+``delta_prefetcher.spef``       parasitics of the routed block, extracted as sign-off extracts them (see below),
+                                one extraction for every corner
 ``delta_prefetcher_func.sdc``   functional constraints, standing alone (see Constraints)
 ``delta_prefetcher_shift.sdc``  scan shift constraints, standing alone
 ``delta_prefetcher_pins.csv``   pin order: name, direction, edge, layer and position along the edge
 ``reports/``                    clock trunks, aged timing, the constraint comparison and the view check
 ==============================  ===============================================================================
 
-The abstract, the two timing models and the pin order are the block's released views. Their copies in ``views/`` are
+The abstract, the four timing models and the pin order are the block's released views. Their copies in ``views/`` are
 the ones that the slice takes, and sign-off compares each of them with the view just built from the current layout,
 so a layout that changes a view fails sign-off until ``make release-views`` copies the new views in. Each file names
 ``make handoff`` in its first line. In the pin order that line starts with ``#``, which the slice's CSV reader must
 skip.
 
-Two builds from one database give the same four files byte for byte (two build folders, two and four threads). The
+Two builds from one database gave the same files byte for byte (two build folders, two and four threads). The
 layout tool heads its LEF and Liberty files with its own name and build number, which would have changed the views
 with every release of the tool, so the hand-off scripts replace that line with their own. There is no typical model,
 because the layout flow defines only the slow and fast corners, but the reports time the typical corner as well.
@@ -90,15 +95,20 @@ VSS    M8        13         y = 5.36 to 125.36, step 10                         
 
 The abstract blocks M8 and M9 over the whole block, so the slice's mesh can't pass over it on those layers. The
 slice must connect to every M9 strap of both nets, either from above with Pad-layer straps and V9 vias, or by
-continuing its own M9 straps onto the block's at exactly these positions. Sign-off analyses the block's static drop
-with every M9 strap fed along its length, so that figure holds only if the slice feeds every strap in that way. The
-slice's own drop down to the straps adds to the block's, and the two must share the 2% per rail of the specification
-(section Budgets).
+continuing its own M9 straps onto the block's at exactly these positions.
+
+The specification's IR-drop limit of 2% per rail (section Budgets) belongs to the block alone. It is measured from the M9
+straps, with every strap held at its rail's voltage along its whole length, which is how sign-off feeds the block.
+Run r13 gives 1.61% on VDD and 1.32% on VSS with that feed (estimates, since the macros' power is typical only). The
+slice's drop down to the straps is not shared with the block and comes out of the slice's own budget. The slice's
+grid must therefore hold every M9 strap of both nets at the rail's voltage along its length, to within the slice's
+own allowance, which means a connection along each strap rather than at its ends or at a few points. Fed only at
+points, the block's own share of the drop would rise above the figures above, and the 2% would no longer hold.
 
 Clocks
 ------
 
-Both clocks enter as pins, and the block builds its own trees. In run r13 the ``clk`` pin's net runs into the core to
+Both clocks enter as pins, and the block builds its own trees. In release 1.0's layout the ``clk`` pin's net runs into the core to
 a root buffer (BUFx24) placed among four hub buffers (BUFx24), and each hub drives the taps of four of the sixteen
 clock regions. Each
 tap feeds its region's leaf trees, its clock gates and the macros of its region (specification, section Clock
@@ -112,10 +122,10 @@ The slice's clock must provide:
   the same pins in scan shift.
 - A transition of at most 60 ps at each clock pin at SS, the limit that the block holds on its own clock nets. The
   constraints assume a BUFx8 (``BUFx8_ASAP7_75t_R``) driving each clock pin. The pins load the slice's clock with
-  10.63 fF (``clk``) and 13.09 fF (``cfg_clk``) in the slow model.
+  10.76 fF (``clk``) and 13.40 fF (``cfg_clk``) in the slow model.
 - A ``clk`` edge that reaches the pin early by the block's insertion delay, so that the block's registers and the tag
   pipeline's flops are clocked together. The slice's tree builder should treat the pin as a sink with the latency of
-  the models' clock-tree arcs, midway between their minimum and maximum: 245.7 ps at SS and 149.9 ps at FF for a
+  the models' clock-tree arcs, midway between their minimum and maximum: 245.8 ps at SS and 150.5 ps at FF for a
   40 ps edge at the pin, before any derate.
 
 The models' clock-tree arcs count from an ideal edge at the pin and carry no derate (see Timing models):
@@ -123,10 +133,10 @@ The models' clock-tree arcs count from an ideal edge at the pin and carry no der
 =======  ========  ===========================  ===========================
 Corner   Clock     Earliest, 0 / 40 ps (ps)     Latest, 0 / 40 ps (ps)
 =======  ========  ===========================  ===========================
-slow     clk       200.4 / 211.1                269.7 / 280.4
-slow     cfg_clk   63.6 / 77.0                  68.7 / 82.0
-fast     clk       123.7 / 130.4                163.0 / 169.5
-fast     cfg_clk   39.7 / 47.4                  43.0 / 50.5
+slow     clk       200.6 / 211.3                269.5 / 280.2
+slow     cfg_clk   64.2 / 77.5                  69.4 / 82.5
+fast     clk       124.1 / 130.7                163.7 / 170.2
+fast     cfg_clk   40.3 / 47.9                  43.7 / 51.0
 =======  ========  ===========================  ===========================
 
 The aged-timing report gives the insertion delay behind the BUFx8 that the constraints put on the pin, late at SS
@@ -135,14 +145,14 @@ The aged-timing report gives the insertion delay behind the BUFx8 that the const
 =========================  ======  =========================  =========================
 Sinks of ``clk``           Count   SS late, min to max (ps)   FF early, min to max (ps)
 =========================  ======  =========================  =========================
-flops                      14303   251.5 to 311.3             123.5 to 152.6
-clock gates                233     126.8 to 230.2             66.2 to 112.0
-delta-table macros         8       245.3 to 286.4             128.3 to 151.5
-filter macros, two pins    4       271.4 to 273.2             142.0 to 143.5
+flops                      14303   251.9 to 311.3             123.9 to 153.0
+clock gates                233     127.5 to 231.4             66.8 to 113.0
+delta-table macros         8       248.0 to 288.8             130.2 to 153.4
+filter macros, two pins    4       273.2 to 275.7             143.4 to 145.1
 =========================  ======  =========================  =========================
 
 The latest aged arrival at SS, 311.3 ps, is within the specification's 350 ps from the ``clk`` pin. The mean flop
-arrival is 288.0 ps late and 234.8 ps early at SS. An excerpt of the trunk report of run r13 (``make handoff``,
+arrival is 288.1 ps late and 234.9 ps early at SS. An excerpt of the trunk report of run r14 (``make handoff``,
 ``reports/clock_trunks.rpt``)::
 
    Clock trunks of clk: nets above the last buffer level
@@ -172,29 +182,29 @@ Port budgets
 
 Port timing counts from the mean clock arrival at the block's registers, not from the clock pin. The constraints set
 that reference with the register whose arrival is nearest the mean at the corner being timed. The budgets are the
-interface document's (section Ports):
+interface document's (section Ports). Slacks of run r14, with the hand-off SPEF:
 
 =====================================  ===========  ================  =================  ============  =========
 Ports                                  Clock        Input delay, max  Output delay, max  Setup slack   Hold
                                                                                          at SS (ps)    slack at
                                                                                                        FF (ps)
 =====================================  ===========  ================  =================  ============  =========
-``trn_*``, ``fb_*``, ``pf_ready``      ``clk``      470 ps                               127.6         18.2
-``mem_pressure``                       ``clk``      640 ps                               243.0         22.4
-``pf_*`` outputs                       ``clk``                        530 ps             251.4         68.6
-``reg_*`` inputs                       ``cfg_clk``  2500 ps                              2212.5        29.6
-``reg_*`` outputs                      ``cfg_clk``                    2500 ps            2213.5        60.1
+``trn_*``, ``fb_*``, ``pf_ready``      ``clk``      470 ps                               137.3         18.3
+``mem_pressure``                       ``clk``      640 ps                               247.2         18.2
+``pf_*`` outputs                       ``clk``                        530 ps             256.3         68.0
+``reg_*`` inputs                       ``cfg_clk``  2500 ps                              2215.5        28.9
+``reg_*`` outputs                      ``cfg_clk``                    2500 ps            2213.1        59.3
 =====================================  ===========  ================  =================  ============  =========
 
 Every minimum delay is 0. In scan shift every tester port, ``scan_en`` included, has 4 ns each way at 100 MHz, and
 the scan ports get their clock's functional budgets in the functional mode. The reset pins are asynchronous, and the
 wire from each to the first flop of its synchronizer is held to one ``clk`` period.
 
-As an example, take a training input at SS. The mean register arrival there is 261.4 ps after the edge at the input
-of the pin's driver, so the input must be stable at its pin 731.4 ps after that edge (261.4 + 470). The setup slack of
-127.6 ps means that the block would still meet timing with a budget of 597.6 ps, so the slice may use up to 127.6 ps
+As an example, take a training input at SS. The mean register arrival there is 261.5 ps after the edge at the input
+of the pin's driver, so the input must be stable at its pin 731.5 ps after that edge (261.5 + 470). The setup slack of
+137.3 ps means that the block would still meet timing with a budget of 607.3 ps, so the slice may use up to 137.3 ps
 more of the cycle on its side of this interface. For hold, the input must not change until the mean arrival has
-passed, 153.6 ps after the edge at FF, and 18.2 ps of hold slack remain there. ``pf_ready`` is the one input that goes
+passed, 154.1 ps after the edge at FF, and 18.3 ps of hold slack remain there. ``pf_ready`` is the one input that goes
 through logic (the output register's load enable and the pop of the granted queue) rather than straight to a
 register. At TT its path to the output register is the block's worst setup path.
 
@@ -224,11 +234,11 @@ committed SDC (one per mode and corner, as sign-off reads it, with the SPEF) rec
 ``at_mean_arrival`` chose, and the hand-off SDC chooses among them by the corner that ``SIGNOFF_ROLE`` names:
 
 ===========  ==============================================================  ==========
-Corner       ``clk`` reference register (run r13)                            Arrival
+Corner       ``clk`` reference register (run r14)                            Arrival
 ===========  ==============================================================  ==========
-slow         ``u_core.u_history.g_entry[35].u_entry.kept_dt2_word[47]``      261.4 ps
-typical      ``u_core.u_history.g_entry[19].u_entry.kept_dt2_word[3]``       192.2 ps
-fast         ``u_core.u_offset.g_group[0].group_confidence[7][1]``           153.6 ps
+slow         ``u_core.u_history.g_entry[13].u_entry.kept_dt2_word[17]``      261.5 ps
+typical      ``u_core.u_history.g_entry[46].u_entry.tag[9]``                 192.5 ps
+fast         ``u_throttle.g_core[2].g_margin[2].held[9]``                    154.1 ps
 ===========  ==============================================================  ==========
 
 The slice must set ``SIGNOFF_ROLE`` to ``slow``, ``typical`` or ``fast`` before it reads a hand-off SDC, because the
@@ -240,32 +250,45 @@ three corners moved the port slacks at SS by up to 2.3 ps on an earlier layout, 
 hold slacks with those of the committed SDC, overall and for every port group, at SS, TT and FF in both modes. It
 fails on a difference above 1 ps, and on any hand-off SDC that reads another file or calls on sign-off's procedures.
 ``make test-handoff-sdc`` shows it failing on a hand-off SDC that sources sign-off's procedures and on one with 5 ps
-more setup uncertainty. Run r13 (``reports/sdc_comparison.rpt``)::
+more setup uncertainty. Run r14 (``reports/sdc_comparison.rpt``)::
 
    delta_prefetcher_func.sdc: reads no other file and calls on no sign-off procedure
    delta_prefetcher_shift.sdc: reads no other file and calls on no sign-off procedure
 
    func_slow: committed committed_func_slow.slacks, hand-off handoff_func_slow.slacks
      Check  Committed   Hand-off     Diff  Paths
-     setup     87.968     87.968    0.000  all
-     hold      39.979     39.979    0.000  all
-     setup    127.626    127.626    0.000  input clk fb_* pf_ready trn_*
+     setup     95.941     95.941    0.000  all
+     hold      40.787     40.787    0.000  all
+     setup    137.257    137.257    0.000  input clk fb_* pf_ready trn_*
 
    PASS hand-off constraints: 120 slacks in 6 sessions agree within 1 ps, at most 0.000 ps apart
 
 Timing models
 -------------
 
-Each model is written in a session of its own with only its corner loaded, from a copy of the functional constraints
-without their ``set_driving_cell`` lines, because the model writer would otherwise count the clock pin's driver into
-every arc. The session names its corner in ``SIGNOFF_ROLE``, so the macros get the scaling of that corner.
+Each model is written in a session of its own with only its mode and corner loaded, from a copy of that mode's
+constraints without their ``set_driving_cell`` lines, because the model writer would otherwise count the clock
+pin's driver into every arc. The session names its corner in ``SIGNOFF_ROLE``, so the macros get the scaling of that
+corner, and reads the hand-off SPEF.
+
+The functional models hold ``scan_en`` at 0 by case analysis, as the functional constraints do, so ``scan_en`` has
+no arc in them. The shift models are written from the shift constraints and carry the tester's budget: ``scan_en``
+has setup and hold arcs to both ``clk`` and ``cfg_clk``, and every scan and functional port has its arcs against
+its clock at the 100 MHz shift period. The slice times scan shift with the shift models and normal operation with
+the functional ones.
+
+Both clock pins carry a max_transition of 60 ps in every model, which is the constraints' clock-path limit
+(``set_max_transition -clock_path``) and the specification's clock-net limit at SS. The model writer alone would
+give each clock pin the limit of the first cell behind it (96.6 ps for ``clk`` and 92.0 ps for ``cfg_clk`` at SS),
+and a slice that drove ``clk`` with an 85 ps edge would then pass its own timing and break the block's limit at
+the root. The slice's clock drivers must therefore deliver 60 ps or less at both pins, at every corner.
 
 The setup and hold arcs include the block's derates (1.09 late on cells for 5% OCV and 4% aging, 1.05 late on nets,
 0.95 early) and the macros' corner scaling on top of them, as the functional constraints set it. The macros' typical
 views are scaled at SS by 1.559 late and 0.850 early on delays and 1.400 on checks, and at FF by 1.190 late and
 0.702 early with checks unscaled (the specification's budgets derive these ratios from the kit's own cells). The
-clock-tree arcs carry no derate. Their earliest clk arc at SS, 200.4 ps, is about the early-derated 190.3 ps that the
-model's session reports, divided by 0.95. A parent that derates the model's cell therefore applies that derate to
+clock-tree arcs carry no derate. Their earliest clk arc at SS, 200.6 ps, is about the early-derated arrival that the
+model's session reports (190.3 ps in run r13), divided by 0.95. A parent that derates the model's cell therefore applies that derate to
 these arcs as it does to its own cells.
 
 The models leave out:
@@ -275,8 +298,8 @@ The models leave out:
 - the block's own clock driver. The arcs count from an ideal edge at the pin, where the sign-off figures above count
   from the input of a BUFx8.
 
-Every figure of a model that includes a macro, such as the minimum period of ``clk`` (1092.8 ps in the slow model and
-664.1 ps in the fast one), is an estimate. The port arcs do not pass through a macro, because every port starts or
+Every figure of a model that includes a macro, such as the minimum period of ``clk`` (1084.8 ps in the slow model and
+663.4 ps in the fast one), is an estimate. The port arcs do not pass through a macro, because every port starts or
 ends at a register.
 
 Aged timing
@@ -285,21 +308,24 @@ Aged timing
 ``reports/aged_timing.rpt`` times the final database in each mode at SS, TT and FF with the committed SDC, one
 session a corner. Each section gives the derates as they were set, the worst setup and hold path of every path group
 with the clock expanded, the table loop's worst paths from and to the eight delta-table macros, every port group
-against its budget, and the insertion delay to flops, clock gates and each macro. Run r13:
+against its budget, and the insertion delay to flops, clock gates and each macro. Run r14, with the hand-off
+SPEF, which is sign-off's extraction (the router's own extraction of the same layout gives +88.0 ps setup at SS and
++12.5 ps hold at FF, run record r14):
 
 =======  ======  ============  =====================================  ============  ===================================
 Mode     Corner  Worst setup   Path                                   Worst hold    Path
                  (ps)                                                 (ps)
 =======  ======  ============  =====================================  ============  ===================================
-func     SS      88.0          throttle, pending count to degree      40.0          training queue to the S2 line
-func     TT      293.1         ``pf_ready`` to the output register    25.1          DT3 kept rank to kept word
-func     FF      367.2         ``mem_pressure`` to its register       12.5          DT2 key to a throttle margin
-shift    SS      302.4         crossing bound, register port          40.0          as in func
-shift    TT      595.0         crossing bound, register port          25.1          as in func
-shift    FF      754.4         crossing bound, register port          12.5          as in func
+func     SS      95.9          throttle, pending count to degree      40.8          training queue to the S2 line
+func     TT      297.7         ``pf_ready`` to the output register    24.8          DT1 kept word to kept word
+func     FF      368.8         ``mem_pressure`` to its register       11.8          DT1 kept word to kept word
+shift    SS      317.3         crossing bound, register port          40.8          as in func
+shift    TT      605.1         crossing bound, register port          24.8          as in func
+shift    FF      761.2         crossing bound, register port          11.8          as in func
 =======  ======  ============  =====================================  ============  ===================================
 
-None of these worst paths passes through a macro. The table loop at SS, all of it an estimate::
+None of these worst paths passes through a macro. The table loop at SS, all of it an estimate (with the router's
+extraction its worst paths read +120.8 ps from the macros and +105.9 ps to them)::
 
    Aged timing: mode func, corner SS (slow, 0.63 V, 100 C)
    Derates as the constraints set them at this corner
@@ -308,16 +334,16 @@ None of these worst paths passes through a macro. The table loop at SS, all of i
 
    Table loop: paths from and to the 8 delta-table macros
    Setup, from the macros, worst endpoints
-   u_core.u_chain.predicted_delta[1]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R) 1378.3 1257.5  120.8 (MET)
+   u_core.u_chain.predicted_delta[1]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R) 1377.5 1253.4  124.2 (MET)
    Setup, to the macros, worst endpoints
-   u_core.u_tables.u_dt3.g_macro[1].u_sram.u_macro/wd_in[55] (fakeram_256x64) 1327.8 1221.9  105.9 (MET)
+   u_core.u_tables.u_dt2.g_macro[1].u_sram.u_macro/wd_in[38] (fakeram_256x64) 1288.4 1169.7  118.7 (MET)
 
 On the worst path from the macros, the DT3 macro's clock-to-output reads 339.9 ps at SS, against its typical 218 ps.
 
 Checks
 ------
 
-``make check-handoff-views`` opens each view once in a fresh session after ``make handoff``. Run r13
+``make check-handoff-views`` opens each view once in a fresh session after ``make handoff``. Run r14
 (``reports/views.rpt``):
 
 ==========================  ===================================================================================
@@ -328,17 +354,23 @@ Database                    read by the layout tool: block ``delta_prefetcher``,
 GDS                         read by KLayout: one top cell, ``delta_prefetcher``, 205.2 x 138.24 um, and the
                             three macro cells empty
 LEF abstract                read by OpenROAD with the technology LEF: class BLOCK, 225 signal pins equal to the
-                            pin order in name, direction, edge, layer and position, and the VDD and VSS pins
-Timing models               both read by OpenROAD: one cell each, with the abstract's 225 pins and directions,
-                            418 timing arc sets
+                            pin order in name, direction, edge, layer and position, the VDD and VSS pins, and
+                            ``clk`` and ``cfg_clk`` marked as clock pins
+Timing models               all four read by OpenROAD: one cell each, with the abstract's 225 pins and
+                            directions and the same clock pins, each clock pin at 60 ps, and an arc for each of
+                            the 106 inputs that the functional constraints time (107 in shift, with
+                            ``scan_en``) against each clock that captures from it; 418 timing arc sets in the
+                            functional models, 422 in the shift models
 Netlist, SPEF and SDCs      netlist linked with the kit's SS libraries and the macros' views (62,278
                             instances, the abstract's 225 ports). The SPEF annotates every driver that has a load;
-                            the 646 it leaves out are outputs of full adders that drive nothing. Each
-                            hand-off SDC was read from the hand-off folder at SS, giving a worst setup of
-                            88.0 ps (func) and 302.4 ps (shift)
+                            the 662 it leaves out drive nothing (outputs of full adders, and the unread
+                            ``reg_wdata[31:16]`` ports). Each hand-off SDC was read from the hand-off folder at
+                            SS, giving a worst setup of 95.9 ps (func) and 317.3 ps (shift) with the hand-off
+                            SPEF
 ==========================  ===================================================================================
 
-``make test-handoff-views`` shows the check failing on a timing model that lacks most of the block's pins. The DEF
+``make test-handoff-views`` shows the check failing on a timing model that lacks most of the block's pins, on a
+model whose ``clk`` pin allows 97.46 ps, and on a shift model without ``scan_en``'s arcs (tests/cases). The DEF
 was read by every timing session of the reports.
 
 Not checked here:
@@ -348,3 +380,19 @@ Not checked here:
 - the timing models inside a parent design, against flat timing of the block in the slice.
 - the hand-off SDCs in any timer other than OpenROAD's.
 - the block's static drop with the slice's real feed points.
+
+Release 1.1: the source switches
+--------------------------------
+
+ECO 1 adds CONTROL bits [7:4], one switch per prediction source in ``pf_source``'s order (4 offset table, 5 DT1,
+6 DT2, 7 DT3). They reset to 1, so CONTROL reads 0x000000F1 after reset and the block behaves as release 1.0 did.
+A source switched off is passed over by the longest-match select from the first select after the write's clk edge,
+including the remaining lookups of a chain in flight, and keeps training (interface document, section Registers).
+Software that sets only the throttle bit must write bits [7:4] back as it read them, since a write of 0 to CONTROL
+now switches every source off.
+
+The ECO is made on release 1.0's final database and changes neither its outline nor its pins: the abstract and the
+pin order in ``views/eco1/`` are byte for byte those of ``views/``. The timing models in ``views/eco1/`` are written
+by the same scripts from the ECO's database and replace the ones in ``views/`` for a slice that takes release 1.1.
+``make eco1`` rebuilds release 1.0's database, makes the ECO, writes its views into ``build/eco1/handoff`` and signs
+it off.

@@ -7,7 +7,7 @@ the placed cell area after placement. Overflow is what global routing left: the 
 adjusted capacity, and whether they still had free tracks. Runs before r05 were not routed. The global-route logs
 of runs r06 to r11 were not kept with their records, so their overflow is not known; run r12's was read again from
 its commit's flow, which gives the same layout. Release 1.0, from the build of run r13, has its own record
-(release_1_0.rst).
+(release_1_0.rst). From run r14 on, WNS and hold are sign-off's, with its own extraction.
 
 .. list-table::
    :header-rows: 1
@@ -166,6 +166,16 @@ its commit's flow, which gives the same layout. Release 1.0, from the build of r
      - 12
      - whole sign-off
      - +95.9
+     - 0
+     - +11.8
+     - 2 edges, free tracks
+     - 0
+     - 10,648
+     - 62,278
+   * - r14 hand-off views and regions of release 1.0's layout (whole sign-off, SIGNOFF PASS; region check open)
+     - 12
+     - whole sign-off
+     - +95.9 (+88.0 in the router's extraction)
      - 0
      - +11.8
      - 2 edges, free tracks
