@@ -33,8 +33,9 @@ check-utilization: $(FLOORPLAN_DEF) $(PLACED_DEF)
 
 # Planned and placed utilization of each floorplan region, by default on the routed design
 REGION_DEF ?= $(PLACED_DEF)
-check-regions: $(REGION_DEF) $(MODULE_USAGE)
-	$(PYTHON) checks/region_utilization.py --def $(REGION_DEF) --lef $(CHECK_LEFS) --usage $(MODULE_USAGE)
+REGION_USAGE ?= $(MODULE_USAGE)
+check-regions: $(REGION_DEF) $(REGION_USAGE)
+	$(PYTHON) checks/region_utilization.py --def $(REGION_DEF) --lef $(CHECK_LEFS) --usage $(REGION_USAGE)
 
 check-insertion-delay:
 	$(CLOCK_LAYOUT) SDC=$(CLOCK_SDC) $(CLOCK_TIMING) checks/insertion_delay.tcl
@@ -49,8 +50,9 @@ check-clock-trunks:
 check-slvt:
 	$(PYTHON) checks/slvt_share.py $(FINAL_DEF) --lef $(CHECK_LEFS)
 
+PLACED_SYNTH ?= $(SYNTH_NETLIST)
 placed-instances:
-	$(PYTHON) checks/placed_instances.py $(FINAL_DEF) --lef $(CHECK_LEFS) --synth $(SYNTH_NETLIST)
+	$(PYTHON) checks/placed_instances.py $(FINAL_DEF) --lef $(CHECK_LEFS) --synth $(PLACED_SYNTH)
 
 check-unloaded:
 	$(PYTHON) checks/unloaded_cells.py $(FINAL_DEF) --lef $(CHECK_LEFS)

@@ -122,7 +122,7 @@ eco1-checks: eco1-layout $(ECO1_MODULE_USAGE)
 	$(MAKE) -k --no-print-directory checks test-checks check-floorplan report-macro-clocks \
 	  CHECK_DEF=$(ECO1_RESULTS)/6_final.def FINAL_DEF=$(ECO1_RESULTS)/6_final.def \
 	  FINAL_NETLIST=$(ECO1_RESULTS)/6_final.v FINAL_SPEF=$(ECO1_RESULTS)/6_final.spef \
-	  SYNTH_NETLIST=$(ECO1_SYNTH_NETLIST) MODULE_USAGE=$(ECO1_MODULE_USAGE) CHECKS_WORK=$(ECO1)/checks \
+	  PLACED_SYNTH=$(ECO1_SYNTH_NETLIST) REGION_USAGE=$(ECO1_MODULE_USAGE) CHECKS_WORK=$(ECO1)/checks \
 	  || status=1; \
 	$(MAKE) --no-print-directory eco1-equivalence eco1-xcheck eco1-compare || status=1; \
 	exit $$status
