@@ -622,7 +622,8 @@ answers (S3 for the first lookup, and the answer cycle of each chained lookup). 
 so every select after that edge, including the rest of a chain in flight, uses the new value. The path from an enable
 flop to the predicted-delta registers is a whole cycle of a few gates. On the table loop the change adds the AND gate
 between a table's way compare and the select, about one gate delay (20 to 30 ps aged at SS) against the loop's
-+105.9 ps in run r13, where synthesis does not fold it into the select.
++105.9 ps in run r13 (the router's extraction; +118.7 ps in sign-off's), where synthesis does not fold it into the
+select.
 
 The ECO's size, estimated from the RTL difference before any layout run: the register bank synthesized alone grows by
 26 cells with the change (4 flops and 22 cells of write and read-back logic), and chain control by the 4 AND gates
