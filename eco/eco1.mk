@@ -81,15 +81,18 @@ $(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_final.def
 eco1-layout: $(ECO1_RESULTS)/6_final.gds
 
 # Cells added, removed, resized and moved against the start, by name
-eco1-compare: $(ECO1_RESULTS)/6_final.def
+$(ECO1_RESULTS)/cells_compare.txt $(ECO1_RESULTS)/cells_added.txt &: $(ECO1_RESULTS)/6_final.def
 	$(PYTHON) eco/eco1/compare_cells.py $(ECO1_RESULTS)/cells_start.txt $(ECO1_RESULTS)/cells_final.txt \
-	  --added $(ECO1_RESULTS)/cells_added.txt | tee $(ECO1_RESULTS)/cells_compare.txt
+	  --added $(ECO1_RESULTS)/cells_added.txt > $(ECO1_RESULTS)/cells_compare.txt
+
+eco1-compare: $(ECO1_RESULTS)/cells_compare.txt
+	cat $<
 
 # Table loop before and after, at SS and FF, on each database's hand-off extraction
 ECO1_TIMING := $(ECO1)/timing
 define eco1_table_loop
 $(ECO1_TIMING)/table_loop_$(1)_$(2).rpt: $(3)/delta_prefetcher.def $(3)/delta_prefetcher.spef \
-  $(call handoff_gates,$(call kit_corner,$(2))) $(ECO1_RESULTS)/6_final.def
+  $(call handoff_gates,$(call kit_corner,$(2))) $(ECO1_RESULTS)/cells_added.txt
 	@mkdir -p $$(@D)
 	MODE=func CORNER=$(2) KIT_CORNER=$(call kit_corner,$(2)) SDC=constraints/delta_prefetcher_func.sdc \
 	  PROCS=$(SIGNOFF_PROCS) PROJECT=$(CURDIR) LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
