@@ -8,25 +8,8 @@ read_sdc $::env(ECO_START)/6_final.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 write_cell_list $::env(RESULTS_DIR)/cells_start.txt
 
-# Buffers on the anchor's scan input, which the netlist update may drop when the new flops take that link
-set block [ord::get_db_block]
-set file [open $::env(RESULTS_DIR)/anchor_scan_buffers.txt w]
-set net [[[find_register $::env(ECO_ANCHOR)] findITerm SI] getNet]
-while 1 {
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq ""} {
-    break
-  }
-  lassign [$driver getLocation] x y
-  puts $file [list [$driver getName] [[$driver getMaster] getName] $x $y [$driver getOrient] [$net getName]]
-  set net [[$driver findITerm A] getNet]
-}
-close $file
+# Buffers on the scan links that the new flops take over, which the netlist update may drop
+write_link_buffers $::env(ECO_SCAN_LINKS) $::env(RESULTS_DIR)/link_buffers.txt
 
 # Cells that still serve stay where they are; new ones are put near their logic, not yet legally.
 set changed_nets [update_netlist $::env(ECO_NETLIST)]
