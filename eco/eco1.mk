@@ -50,13 +50,18 @@ $(ECO1_START)/6_final.odb: $(ECO_RESULTS)/6_final.gds
 	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef $(@D)/
 	cp $(RESULTS)/6_final.sdc $(@D)/6_final.sdc
 
-# The changed netlist in the released scan form: every flop keeps its released master and chain place, and the
-# four new flops go into the chain just ahead of the register that they sit beside.
+# The changed netlist in the released scan form: every flop keeps its released master and chain place, and each new
+# flop goes into one of the shortest clk chains, so that chains 0 to 14 stay balanced within one flop, just ahead of
+# that chain's flop nearest to the register that the new flops sit beside. The links file names each new flop with
+# the flop that it now precedes.
 ECO1_ANCHOR := u_registers.throttle_enable
-$(ECO1_NETLISTS)/delta_prefetcher.scan.v: $(ECO1_SYNTH_NETLIST) $(ECO1_START)/6_final.odb $(call stamp,eco1_layout)
+ECO1_LINKS := $(ECO1_NETLISTS)/scan_links.txt
+$(ECO1_NETLISTS)/delta_prefetcher.scan.v $(ECO1_LINKS) &: $(ECO1_SYNTH_NETLIST) $(ECO1_START)/6_final.odb \
+  $(call stamp,eco1_layout)
 	mkdir -p $(@D)
-	$(PYTHON) eco/eco1/scan_netlist.py $(ECO1_SYNTH_NETLIST) $(ECO1_START)/6_final.v --output $@ \
-	  --ahead-of '$(ECO1_ANCHOR)'
+	$(PYTHON) eco/eco1/scan_netlist.py $(ECO1_SYNTH_NETLIST) $(ECO1_START)/6_final.v \
+	  --output $(ECO1_NETLISTS)/delta_prefetcher.scan.v --near '$(ECO1_ANCHOR)' --def $(ECO1_START)/6_final.def \
+	  --links $(ECO1_LINKS)
 
 # CONTROL's read-back as an addition to the released read mux. Synthesis rebuilt the whole mux of bits 7:4, which
 # the netlist update would otherwise take over cell by cell.
@@ -67,9 +72,9 @@ $(ECO1_NETLISTS)/delta_prefetcher.eco.v: $(ECO1_NETLISTS)/delta_prefetcher.scan.
 # new flops, slew buffers, routing of the changed nets, fill and the final outputs
 ECO1_FLOW = $(FLOW) WORK_HOME=$(ECO1_WORK) NUM_CORES=$(ECO_THREADS) ECO_START=$(ECO1_START) \
   ECO_NETLIST=$(CURDIR)/$(ECO1_NETLISTS)/delta_prefetcher.eco.v ECO_ANCHOR=$(ECO1_ANCHOR) ECO_MAX_NEW_CELLS=80 \
-  ECO1_SCRIPTS=$(CURDIR)/eco/eco1
+  ECO_SCAN_LINKS=$(CURDIR)/$(ECO1_LINKS) ECO1_SCRIPTS=$(CURDIR)/eco/eco1
 
-$(ECO1_RESULTS)/6_eco_netlist.odb: $(ECO1_NETLISTS)/delta_prefetcher.eco.v
+$(ECO1_RESULTS)/6_eco_netlist.odb: $(ECO1_NETLISTS)/delta_prefetcher.eco.v $(ECO1_LINKS)
 	$(ECO1_FLOW) run RUN_SCRIPT=$(ECO1_NETLIST_UPDATE) RUN_LOG_NAME_STEM=6_eco_netlist
 
 $(addprefix $(ECO1_RESULTS)/6_final.,odb def v spef) &: $(ECO1_RESULTS)/6_eco_netlist.odb

@@ -40,7 +40,7 @@ proc touch_net {net} {
   }
 }
 
-# New flops on the anchor's clock leaf and scan-enable net
+# New flops on the clock leaf and scan-enable net of the register that they sit beside
 set anchor [find_register $::env(ECO_ANCHOR)]
 set clock_leaf [[$anchor findITerm CLK] getNet]
 set scan_enable [[$anchor findITerm SE] getNet]
@@ -62,29 +62,19 @@ foreach inst $new_cells {
   }
 }
 
-# Hold buffers of the anchor's scan input go back, in their released places, onto the link into the first new flop.
-# The netlist update joins that flop straight to its predecessor and drops them, which would cost the shift-mode
-# hold margin that they were put there for.
-set head ""
-foreach inst $new_flops {
-  set driver ""
-  foreach iterm [[[$inst findITerm SI] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver ne "" && [lsearch -exact $new_flops $driver] < 0} {
-    set head $inst
-  }
-}
-set file [open $::env(RESULTS_DIR)/anchor_scan_buffers.txt]
-set buffers [lreverse [split [string trim [read $file]] "\n"]]
+# Hold buffers of each scan link that a new flop took over go back, in their released places, onto the link into
+# that new flop. The netlist update joins the new flop straight to its predecessor and drops them, which would cost
+# the shift-mode hold margin that they were put there for.
+set file [open $::env(RESULTS_DIR)/link_buffers.txt]
+set entries [lreverse [split [string trim [read $file]] "\n"]]
 close $file
-if {$head ne ""} {
+set heads [lsort -unique [lmap entry $entries {lindex $entry 6}]]
+foreach head_name $heads {
+  set head [find_plain $head_name]
   set source [[$head findITerm SI] getNet]
-  foreach entry $buffers {
-    lassign $entry name master x y orient output
-    if {[$block findInst $name] ne "NULL"} {
+  foreach entry $entries {
+    lassign $entry name master x y orient output entry_head
+    if {$entry_head ne $head_name || [$block findInst $name] ne "NULL"} {
       continue
     }
     set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
@@ -104,6 +94,7 @@ if {$head ne ""} {
   }
   set iterm [$head findITerm SI]
   if {[$iterm getNet] ne $source} {
+    touch_net [$iterm getNet]
     $iterm disconnect
     $iterm connect $source
   }

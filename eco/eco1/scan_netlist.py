@@ -102,6 +102,25 @@ def released_chains(instances, chain_count):
     return chains, odd
 
 
+def plain(name):
+    """Instance name without Verilog's or DEF's escapes"""
+    return name.strip().lstrip("\\").replace("\\", "")
+
+
+def flop_places(path):
+    """Placed origin of every component of a DEF, in microns, by plain name."""
+    places = {}
+    units = 1000.0
+    component = re.compile(r"\s*-\s+(\S+)\s+\S+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    for line in open(path):
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            units = float(line.split()[3])
+        match = component.match(line)
+        if match:
+            places[plain(match.group(1))] = (int(match.group(2)) / units, int(match.group(3)) / units)
+    return places
+
+
 def scan_input_buffers(instances, flop):
     """Buffers and inverters on a flop's released scan input, from the flop back to the source."""
     by_output = {pins.get("Y"): (master, name, pins) for master, name, pins, _ in instances
@@ -120,8 +139,11 @@ def main():
     parser.add_argument("synthesized", help="netlist of the changed RTL, flops as DFFHQN")
     parser.add_argument("released", help="netlist of the released layout")
     parser.add_argument("--output", required=True)
-    parser.add_argument("--ahead-of", required=True, help="register of the released layout that the new flops precede")
+    parser.add_argument("--near", required=True, help="register of the released layout that the new flops sit beside")
+    parser.add_argument("--def", dest="def_file", required=True, help="released layout, for the flops' places")
+    parser.add_argument("--links", required=True, help="list of each new flop and the flop that it now precedes")
     parser.add_argument("--chains", type=int, default=16)
+    parser.add_argument("--balanced", type=int, default=15, help="chains 0 to N-1 stay within one flop of each other")
     args = parser.parse_args()
 
     # Released chains and flop masters
@@ -142,18 +164,33 @@ def main():
         sys.exit(f"{len(dropped)} released flops are gone from the netlist, such as {dropped[0]}")
     print(f"new flops: {' '.join(added)}")
 
-    # New flops join the chain just ahead of the given register
-    anchor_flop = next((name for name in masters if name.lstrip("\\").startswith(args.ahead_of + "$")), None)
-    anchor = next((chain for chain in chains if anchor_flop in chain), None)
-    if anchor is None:
-        sys.exit(f"{args.ahead_of} is in no chain")
-    place = anchor.index(anchor_flop)
-    anchor[place:place] = added
-    for name in added:
-        masters[name] = NEW_FLOP_MASTER
+    # Each new flop joins one of the shortest of the balanced chains, so that they stay within one flop of each other,
+    # just ahead of that chain's flop nearest to the register that the new flops sit beside. Among chains of equal
+    # length the one that passes nearest goes first.
+    places = flop_places(args.def_file)
+    near = next((name for name in masters if name.lstrip("\\").startswith(args.near + "$")), None)
+    if near is None or plain(near) not in places:
+        sys.exit(f"{args.near} is no placed scan flop of the released layout")
+    near_x, near_y = places[plain(near)]
 
-    # The anchor's hold buffers stay on the link that now enters the first new flop
-    link_buffers = scan_input_buffers(released, anchor_flop)
+    def distance(name):
+        x, y = places[plain(name)]
+        return abs(x - near_x) + abs(y - near_y)
+
+    links = []
+    for name in added:
+        index = min(range(args.balanced),
+                    key=lambda i: (len(chains[i]), min(distance(flop) for flop in chains[i] if flop not in added)))
+        chain = chains[index]
+        anchor_flop = min((flop for flop in chain if flop not in added), key=distance)
+        chain.insert(chain.index(anchor_flop), name)
+        masters[name] = NEW_FLOP_MASTER
+        # The anchor's hold buffers stay on the link that now enters the new flop
+        links.append((name, anchor_flop, index, scan_input_buffers(released, anchor_flop)))
+        print(f"{name}: chain {index}, ahead of {anchor_flop} ({distance(anchor_flop):.1f} um from {args.near})")
+    lengths = [len(chain) for chain in chains[:args.balanced]]
+    if max(lengths) - min(lengths) > 1:
+        sys.exit(f"chains 0 to {args.balanced - 1} are {min(lengths)} to {max(lengths)} flops long")
 
     # Scan inputs from the predecessor's QN, a net made where QN was open
     wires = []
@@ -169,12 +206,15 @@ def main():
             previous = flops[name]["QN"]
 
     link_cells = []
-    if added and link_buffers:
-        head = added[0]
+    for head, _, _, link_buffers in links:
         for index, (master, name, pins) in enumerate(reversed(link_buffers)):
             link_cells.append((master, name, {"A": scan_inputs[head] if index == 0 else pins["A"], "Y": pins["Y"]}))
             wires.append(pins["Y"])
-        scan_inputs[head] = link_buffers[0][2]["Y"]
+        if link_buffers:
+            scan_inputs[head] = link_buffers[0][2]["Y"]
+    with open(args.links, "w") as stream:
+        for head, anchor_flop, index, _ in links:
+            stream.write(f"{plain(head)} {plain(anchor_flop)} {index}\n")
 
     # scan_out takes the chain end's QN net by name; the tie-low drivers of the port go
     # A port that the released layout drives through an odd count of inverters keeps its driver as an inverter.
@@ -235,8 +275,8 @@ def main():
     body = "".join(f"\n  wire {net};" for net in wires) + body
     result = result[:body_start] + body + result[body_end:]
     Path(args.output).write_text(result)
-    print(f"{sum(len(chain) for chain in chains)} scan flops in {len(chains)} chains, {len(removed)} tie-low cells "
-          f"removed, chain {chains.index(anchor)} now {len(anchor)} long")
+    print(f"{sum(len(chain) for chain in chains)} scan flops in {len(chains)} chains of "
+          f"{' '.join(str(len(chain)) for chain in chains)} flops, {len(removed)} tie-low cells removed")
     return 0
 
 
