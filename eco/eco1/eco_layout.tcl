@@ -209,6 +209,54 @@ if {[llength $buffers]} {
   lappend new_cells {*}$buffers
 }
 
+# Hold on the scan links into the new flops
+# The new flops hang on the configuration clock gate's leaf, which arrives about 35 ps after the leaves of the
+# flops that now precede them in their chains, so a short link can miss hold at FF. Each scan input below the
+# flow's hold margin on the placement estimate gets a buffer beside its flop, one round at a time.
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set hold_buffers {}
+set_propagated_clock [all_clocks]
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set added_now {}
+  foreach inst $new_flops {
+    set pin [get_pins [$inst getName]/SI]
+    set slack [get_property $pin slack_min]
+    if {$slack >= $hold_margin} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_hold -net_name eco_hold]
+    lappend added_now [$block findInst [get_full_name $buffer]]
+    utl::info FLW 617 [format "%s/SI: hold slack %.1f ps, buffer %s" [$inst getName] $slack [get_full_name $buffer]]
+  }
+  if {![llength $added_now]} {
+    break
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added_now $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  lappend hold_buffers {*}$added_now
+}
+estimate_parasitics -placement
+foreach inst $new_flops {
+  set slack [get_property [get_pins [$inst getName]/SI] slack_min]
+  utl::info FLW 618 [format "%s/SI: hold slack %.1f ps on the placement estimate" [$inst getName] $slack]
+  if {$slack < 0} {
+    utl::error FLW 619 "hold on the scan input of [$inst getName] still missed after three rounds"
+  }
+}
+lappend new_cells {*}$hold_buffers
+
 # Reroute the nets whose pins changed or moved
 foreach inst $new_cells {
   foreach iterm [$inst getITerms] {
