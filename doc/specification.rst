@@ -616,14 +616,15 @@ first lookup and in every chained lookup, and it keeps training (updates, replac
 that it can come back without a cold start. With the offset table off a new page's chain has no first delta, and with
 every source off no request is issued while every event is still admitted and trained.
 
-The four enable flops stand in the register bank beside CONTROL[0], behind the configuration clock gate. Each enable
-meets its table's hit in one AND gate ahead of the priority select in chain control, in the cycle in which the select
-answers (S3 for the first lookup, and the answer cycle of each chained lookup). A write takes effect at its clk edge,
-so every select after that edge, including the rest of a chain in flight, uses the new value. The path from an enable
-flop to the predicted-delta registers is a whole cycle of a few gates. On the table loop the change adds the AND gate
-between a table's way compare and the select, about one gate delay (20 to 30 ps aged at SS) against the loop's
-+105.9 ps in run r13 (the router's extraction; +118.7 ps in sign-off's), where synthesis does not fold it into the
-select.
+The four enable flops stand in the register bank beside CONTROL[0], behind the configuration clock gate. As scan flops
+they join four of the shortest clk chains, one each, just ahead of the flop of that chain nearest to them, so that
+chains 0 to 14 stay balanced within one flop. Each enable meets its table's hit in one AND gate ahead of the priority
+select in chain control, in the cycle in which the select answers (S3 for the first lookup, and the answer cycle of each
+chained lookup). A write takes effect at its clk edge, so every select after that edge, including the rest of a chain in
+flight, uses the new value. The path from an enable flop to the predicted-delta registers is a whole cycle of a few
+gates. On the table loop the change adds the AND gate between a table's way compare and the select, about one gate delay
+(20 to 30 ps aged at SS) against the loop's +105.9 ps in run r13 (the router's extraction; +118.7 ps in sign-off's),
+where synthesis does not fold it into the select.
 
 The ECO's size, estimated from the RTL difference before any layout run: the register bank synthesized alone grows by
 26 cells with the change (4 flops and 22 cells of write and read-back logic), and chain control by the 4 AND gates
