@@ -182,3 +182,14 @@ its commit's flow, which gives the same layout. Release 1.0, from the build of r
      - 0
      - 10,648
      - 62,278
+   * - r15 ECO 1, source switches on release 1.0's layout (whole sign-off of the ECO, SIGNOFF PASS; region check
+       open; two earlier runs failed the chain balance and then hold)
+     - 12
+     - whole sign-off
+     - +96.5
+     - 0
+     - +11.8
+     - not rerun (the ECO routes 104 nets again)
+     - 0
+     - 10,653
+     - 62,323
