@@ -19,24 +19,28 @@ badly can be passed over in the field (interface document, section Registers). T
 behaves as release 1.0. The change was made as an ECO on release 1.0's final database: the frozen RTL, bench and
 model stay as released, the changes to them are patches in [eco/eco1](eco/eco1), and the layout change is a script
 on that database with its own sign-off configuration. Its figures come from run r15, `make eco1` on a clean checkout
-of commit COMMIT_R15 ([record](runs/r15_eco1_source_switches.rst)):
+of commit a058f1c with an empty build folder ([record](runs/r15_eco1_source_switches.rst)):
 
     make eco1
-    SIGNOFF_LINE_R15
+    SIGNOFF PASS delta_prefetcher_eco1: 30 passed; not applicable: antenna, levels, faults, record
+    FAIL region west half: ... planned 52.8% (6868.8 um2 of synthesized cells), placed 66.0% (8654.8 um2 of cells), bound 65%
 
 | ECO figure | Target | Run r15 |
 |---|---|---|
-| Cells added | at most 70 (twice the estimate of 35) | 47 |
+| Cells added | at most 70 (twice the estimate of 35) | 51: 4 flops, 31 cells of logic, 3 tie cells, 9 slew and 4 hold buffers |
 | Start cells moved | 0 | 0 |
 | Cells removed, resized | replaced cells removed | 6 removed, none resized, none left without a load |
-| Nets routed again | | R15_NETS |
-| Worst setup and hold | met | R15_SLACK |
-| Table loop at SS | met | R15_LOOP_README |
-| Equivalence with the patched RTL | proved | R15_EQUIV |
-| Directed runs against the patched model | pass | 12 of 12 bench runs, mutants 100% and 100%, coverage 100% of lines and 99.2% of branches |
+| Nets routed again | | 104 |
+| Scan chains 0 to 14 | balanced within one flop | 953 to 954 flops; the four new flops in four chains |
+| Worst setup and hold | met | setup +96.5 ps (func SS), hold +11.8 ps (FF), sign-off's extraction |
+| Table loop at SS | met | +118.7 ps into the macros, unchanged; +119.8 ps out of them (release +124.2); estimate on the macros' typical views |
+| Equivalence with the patched RTL | proved | sign-off's equiv passes; own run EQUIVALENT (scan_en at 0) |
+| Directed runs against the patched model | pass | 16 of 16 bench items, mutants 100% and 100%, coverage 100% of lines and 99.2% of branches |
 
 Release 1.1 waits with release 1.0.1: the ECO moves no cell, so the west half stays at 66.0% against the region
-bound of 65%. `make signoff` still rebuilds and signs off release 1.0's layout unchanged.
+bound of 65%, and `signoff run --release` was not run. Every other own check passes on the ECO's database. On the
+same checkout, `make signoff` rebuilds and signs off release 1.0's layout unchanged (SIGNOFF PASS with 30 checks,
+and the same own-check results as run r14).
 
 ## Release 1.0.1 (waiting)
 
