@@ -33,7 +33,7 @@ of commit a058f1c with an empty build folder ([record](runs/r15_eco1_source_swit
 | Nets routed again | | 104 |
 | Scan chains 0 to 14 | balanced within one flop | 953 to 954 flops; the four new flops in four chains |
 | Worst setup and hold | met | setup +96.5 ps (func SS), hold +11.8 ps (FF), sign-off's extraction |
-| Table loop at SS | met | +118.7 ps into the macros, unchanged; +119.8 ps out of them (release +124.2); estimate on the macros' typical views |
+| Table loop at SS | met | +118.7 ps into the macros, unchanged; +119.8 ps out of them (release +124.2); sign-off's extraction, estimate on the macros' typical views |
 | Equivalence with the patched RTL | proved | sign-off's equiv passes; own run EQUIVALENT (scan_en at 0) |
 | Directed runs against the patched model | pass | 16 of 16 bench items, mutants 100% and 100%, coverage 100% of lines and 99.2% of branches |
 
