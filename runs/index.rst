@@ -193,3 +193,25 @@ its commit's flow, which gives the same layout. Release 1.0, from the build of r
      - 0
      - 10,653
      - 62,323
+   * - r16 region experiment A, centre anchors on release 1.0's netlist (whole sign-off fails only the views and
+       the record, as a new layout must; not a release)
+     - 12
+     - whole sign-off
+     - +63.0
+     - 0
+     - +10.0
+     - 11 edges, free tracks
+     - 0
+     - 10,670
+     - 62,730
+   * - r16 region experiment C, centre anchors and west modules held west but the request queues (as A; not a
+       release)
+     - 12
+     - whole sign-off
+     - +62.0
+     - 0
+     - +9.7
+     - 7 edges, free tracks
+     - 0
+     - 10,781
+     - 63,059
