@@ -251,7 +251,9 @@ documents, and run r14 rebuilt the hand-off from release 1.0's database.
      - ``make check-regions`` on release 1.0's database (run r14): west half 52.7% planned and 66.0% placed, above
        the bound, listed in signoff/pending; centre 51.4% and 43.5%, east 53.8% and 54.6%.
        ``make test-regions`` fails on a planned and on a placed excess. Run r15: ECO 1's database, which moves no
-       cell, 52.8% planned and 66.0% placed in the west half.
+       cell, 52.8% planned and 66.0% placed in the west half. Run r16, an experiment on new layouts that no
+       release uses: with the centre's cells held in the centre band during global placement and the request
+       queues planned into the centre, the west half is 62.6% placed.
    * - V3
      - The specification gave the block the whole 2% IR drop per rail, while the integration notes told the slice
        to share the 2% with it.

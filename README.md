@@ -109,7 +109,13 @@ Open, in signoff/pending:
 - `region_utilization`: the west half is 66.0% full after repair against the region bound of 65% (planned 52.7%).
   The repairs, the clock and scan-enable trees and the hold buffers add 1,790 um2 there, and part of the centre's
   logic stands west of the middle. About 135 um2 of cells would have to move into the centre (43.5% full), which
-  takes a new layout. Release 1.0.1 and release 1.1 wait on it.
+  takes a new layout. Release 1.0.1 and release 1.1 wait on it. Run r16, an experiment on the same netlist and
+  not a release ([record](runs/r16_region_anchors_experiment.rst)), found what a new layout needs: with the
+  centre's cells held in the centre band during global placement and the request queues planned into the centre
+  (its layout C), the west half is 62.6% placed and 49.5% planned, the centre 51.0% and 59.3%, the east 56.9% and
+  53.8%; every own check passes on that layout with the module table as it stands, and
+  sign-off fails only on the committed views and the recorded figures, as any new layout must (setup +62.0 ps,
+  hold +9.7 ps, insertion delay up to 341.8 ps of the 350 ps cap).
 
 Known limits of what was checked:
 
