@@ -108,7 +108,8 @@ The setup slack falls by 33 to 34 ps in A and C. A's worst path runs from a filt
 filter compare to a drop counter in the register bank (``u_registers.event_count``), which stays west of the
 middle. C's runs inside the throttle, as the release's does (``u_throttle.pending_outcome[0]`` to
 ``u_throttle.degree[2][1]``). C's insertion delay reaches 341.8 ps against the cap of 350 ps, 30 ps
-more than A and the release; which clock region gives it was not read. C's scan-shift setup at SS falls from +317
+more than A and the release, at a history flop (``u_core.u_history.g_entry[46].u_entry.kept_dt3_word[49]``)
+as in A; why its branch is slower was not read. C's scan-shift setup at SS falls from +317
 to +161 ps. The test pins on the south edge, and in C the register pins and ``cfg_clk`` on the north edge, take
 new places along their edges, since the pin placer follows the cells. Global routing ended with 11 and 7 gcell edges over
 their adjusted capacity, all with free tracks. Detailed routing ended as the release's, with the one spacing
