@@ -50,12 +50,14 @@ $(foreach mode,$(HANDOFF_MODEL_MODES),\
 STAMP_FILES_handoff_pins = flow/pin_order.py
 STAMP_FILES_handoff_timing = $(addprefix flow/scripts/handoff_,load.tcl timing.tcl aged_timing.tcl trunks.tcl)
 STAMP_FILES_handoff_sdc = flow/scripts/handoff_load.tcl flow/scripts/handoff_sdc.tcl
-STAMP_FILES_handoff_views = $(addprefix flow/scripts/handoff_,load.tcl views.tcl database.tcl)
+STAMP_FILES_handoff_views = $(addprefix flow/scripts/handoff_,load.tcl views.tcl database.tcl) flow/pin_places.py \
+                            $(RELEASE_ABSTRACT)
 $(foreach mode,$(HANDOFF_MODES),\
   $(eval STAMP_FILES_handoff_constraints_$(mode) = constraints/delta_prefetcher_$(mode).sdc))
 
 .PHONY: handoff handoff-views handoff-reports release-views check-handoff-sdc check-handoff-views \
-        test-handoff-sdc test-handoff-views clean-handoff
+        test-handoff-sdc test-handoff-views test-handoff-abstract pin-places check-pin-places check-release-pins \
+        test-pin-places clean-handoff
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKED)
 handoff-views: $(addprefix $(HANDOFF)/,$(RELEASED_VIEWS))
@@ -232,8 +234,12 @@ test-handoff-sdc: $(HANDOFF_TIMING)/committed_func_slow.slacks $(HANDOFF)/delta_
 	@echo "the comparison fails on both bad hand-off constraints"
 
 # Each view opened once in a fresh session: the database in the layout tool, the GDS in KLayout, the abstract, pin
-# order and models in OpenROAD, and the netlist linked with the kit's libraries, its SPEF and each mode's SDC
+# order and models in OpenROAD, and the netlist linked with the kit's libraries, its SPEF and each mode's SDC. The
+# slice integrates release 1.0's abstract, so every signal pin of the new abstract must also keep release 1.0's
+# direction, layer, edge and rectangle.
 check-handoff-views: $(HANDOFF_REPORTS)/views.rpt
+
+RELEASE_ABSTRACT := views/release-1.0/delta_prefetcher.lef
 
 HANDOFF_VIEW_SESSION = LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" TECH_LEF=$(TECH_LEF) \
   ABSTRACT=$(HANDOFF)/delta_prefetcher.lef PINS=$(HANDOFF)/delta_prefetcher_pins.csv \
@@ -267,6 +273,8 @@ $(HANDOFF_REPORTS)/views.rpt: $(HANDOFF_VIEWS) $(call handoff_gates,SS) $(call h
 	  > $(HANDOFF_WORK)/views/views_abstract.log 2>&1 \
 	  || $(call handoff_session_failed,$(HANDOFF_WORK)/views/views_abstract.log)
 	grep -E '^(PASS|FAIL) ' $(HANDOFF_WORK)/views/views_abstract.log >> $@.log
+	$(PYTHON) flow/pin_places.py $(RELEASE_ABSTRACT) --compare $(HANDOFF)/delta_prefetcher.lef | tee -a $@.log; \
+	  test $${PIPESTATUS[0]} -eq 0
 	mv $@.log $@
 	cat $@
 
@@ -277,7 +285,7 @@ HANDOFF_INPUT_LISTS = $(foreach mode,$(HANDOFF_MODEL_MODES),INPUTS_$(mode)=$(HAN
 # The view check must fail on a timing model that lacks most of the block's pins, on one whose clock pin allows a
 # 97 ps transition, and on a shift model without scan_en's arcs. The bad models come with short lists of the inputs
 # that their mode reads.
-test-handoff-views: $(HANDOFF)/delta_prefetcher.lef $(HANDOFF)/delta_prefetcher_pins.csv
+test-handoff-views: test-handoff-abstract $(HANDOFF)/delta_prefetcher.lef $(HANDOFF)/delta_prefetcher_pins.csv
 	@mkdir -p $(HANDOFF_WORK)/views
 	@echo "abstract and pin order with bad timing models"
 	@! VIEW=abstract MODELS="func tests/cases/handoff_model_missing_pins.lib \
@@ -292,6 +300,61 @@ test-handoff-views: $(HANDOFF)/delta_prefetcher.lef $(HANDOFF)/delta_prefetcher_
 	grep "FAIL timing model handoff_model_shift_no_scan_en.lib: 2 arcs missing for inputs read in shift mode, first {scan_en from cfg_clk} {scan_en from clk}" \
 	  $(HANDOFF_WORK)/views/views_bad_model.log
 	@echo "the view check fails on each bad timing model"
+
+# The comparison with release 1.0's abstract must pass on that abstract itself and on release 1.0.1's, and fail on
+# one with a pin moved along its edge, on one with a pin on another layer, and on a file that is not there
+HANDOFF_ABSTRACT_TEST := $(HANDOFF_WORK)/views/release_abstract
+test-handoff-abstract:
+	@mkdir -p $(HANDOFF_ABSTRACT_TEST)
+	$(PYTHON) flow/pin_places.py $(RELEASE_ABSTRACT) --compare $(RELEASE_ABSTRACT) > $(HANDOFF_ABSTRACT_TEST)/same.log
+	grep "^PASS abstract $(RELEASE_ABSTRACT) against $(RELEASE_ABSTRACT): 225 signal pins" \
+	  $(HANDOFF_ABSTRACT_TEST)/same.log
+	$(PYTHON) flow/pin_places.py $(RELEASE_ABSTRACT) --compare views/delta_prefetcher.lef \
+	  > $(HANDOFF_ABSTRACT_TEST)/release_1.0.1.log
+	grep "^PASS abstract views/delta_prefetcher.lef against $(RELEASE_ABSTRACT): 225 signal pins" \
+	  $(HANDOFF_ABSTRACT_TEST)/release_1.0.1.log
+	! $(PYTHON) flow/pin_places.py $(RELEASE_ABSTRACT) --compare tests/cases/handoff_abstract_moved_pin.lef \
+	  > $(HANDOFF_ABSTRACT_TEST)/moved_pin.log
+	grep "^FAIL abstract .*: 1 of 225 pins differ, first fb_valid rectangle 0 67.584 0.084 67.608 instead of 0 67.776 0.084 67.8$$" \
+	  $(HANDOFF_ABSTRACT_TEST)/moved_pin.log
+	! $(PYTHON) flow/pin_places.py $(RELEASE_ABSTRACT) --compare tests/cases/handoff_abstract_other_layer.lef \
+	  > $(HANDOFF_ABSTRACT_TEST)/other_layer.log
+	grep "^FAIL abstract .*: 1 of 225 pins differ, first fb_core\[0\] layer M6 instead of M4$$" \
+	  $(HANDOFF_ABSTRACT_TEST)/other_layer.log
+	rm -f $(HANDOFF_ABSTRACT_TEST)/absent.lef
+	! $(PYTHON) flow/pin_places.py $(RELEASE_ABSTRACT) --compare $(HANDOFF_ABSTRACT_TEST)/absent.lef \
+	  > $(HANDOFF_ABSTRACT_TEST)/absent.log
+	grep "^FAIL abstract .*absent.lef against .*: .*absent.lef" $(HANDOFF_ABSTRACT_TEST)/absent.log
+	@echo "the comparison with release 1.0's abstract passes on its releases and fails on each bad abstract"
+
+# Pin places for the flow, written from release 1.0's abstract
+pin-places:
+	$(PYTHON) flow/pin_places.py $(RELEASE_ABSTRACT) --output flow/pin_places.csv
+
+# The abstract just built against release 1.0's
+check-release-pins: $(HANDOFF)/delta_prefetcher.lef
+	$(PYTHON) flow/pin_places.py $(RELEASE_ABSTRACT) --compare $<
+
+# A generated file must be what its generator writes: the pin places written again from release 1.0's abstract,
+# byte for byte
+PIN_PLACES ?= flow/pin_places.csv
+check-pin-places:
+	@mkdir -p $(HANDOFF_WORK)
+	$(PYTHON) flow/pin_places.py $(RELEASE_ABSTRACT) --output $(HANDOFF_WORK)/pin_places.csv
+	@cmp $(PIN_PLACES) $(HANDOFF_WORK)/pin_places.csv || \
+	  { diff $(PIN_PLACES) $(HANDOFF_WORK)/pin_places.csv | head -n 12; \
+	  echo "FAIL pin places: $(PIN_PLACES) is not what flow/pin_places.py writes from $(RELEASE_ABSTRACT)"; exit 1; }
+	@echo "PASS pin places: $(PIN_PLACES) is what flow/pin_places.py writes from $(RELEASE_ABSTRACT)"
+
+# The check must fail on a copy of the pin places with one pin on another layer
+test-pin-places:
+	@mkdir -p $(HANDOFF_WORK)
+	sed '3s/,M5,/,M7,/' flow/pin_places.csv > $(HANDOFF_WORK)/pin_places_other_layer.csv
+	! $(MAKE) --no-print-directory check-pin-places PIN_PLACES=$(HANDOFF_WORK)/pin_places_other_layer.csv \
+	  > $(HANDOFF_WORK)/pin_places_other_layer.log 2>&1
+	grep "^FAIL pin places: $(HANDOFF_WORK)/pin_places_other_layer.csv is not what" \
+	  $(HANDOFF_WORK)/pin_places_other_layer.log
+	@echo "the pin places check fails on an edited copy"
 
 clean-handoff:
 	rm -rf $(HANDOFF)

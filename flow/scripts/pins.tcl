@@ -1,32 +1,28 @@
-# Pin sides
+# Pin places
+# The slice has integrated release 1.0's abstract, so every signal pin goes back to the layer, edge and rectangle
+# that release 1.0 gave it: flow/pin_places.csv, written from release 1.0's abstract by flow/pin_places.py. The
+# pins of that layout were placed beside their logic: training, feedback and requests in the middle of the west
+# edge with clk at its centre, pressure, register port and cfg_clk on the west half of the north edge, and the test
+# pins on the west half of the south edge.
 
-set block [ord::get_db_block]
-set die [$block getDieArea]
-set dbu [$block getDbUnitsPerMicron]
-set die_width [expr {[$die dx] / double($dbu)}]
-set die_height [expr {[$die dy] / double($dbu)}]
-set middle [expr {$die_height / 2}]
+set places_file [file join [file dirname [info script]] .. pin_places.csv]
+set stream [open $places_file]
+set placed 0
+while {[gets $stream line] >= 0} {
+  if {[string match "#*" $line] || [string match "name,*" $line]} {
+    continue
+  }
+  lassign [split $line ,] name direction layer edge x1 y1 x2 y2
+  place_pin -pin_name $name -layer $layer \
+    -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+    -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+  incr placed
+}
+close $stream
 
-# clk at the centre of the west edge, facing the tag pipeline
-place_pin -pin_name clk -layer M4 -location [list 0 $middle] -force_to_die_boundary
-
-# Training and feedback below clk, requests above it, each bus in bit order
-set west_span 24
-set training [concat rst_n [get_ports {trn_*}] [get_ports {fb_*}]]
-set request [get_ports {pf_*}]
-set_io_pin_constraint -pin_names $training \
-  -region left:[expr {$middle - $west_span}]-[expr {$middle - 0.5}]
-set_io_pin_constraint -pin_names $request \
-  -region left:[expr {$middle + 0.5}]-[expr {$middle + $west_span}]
-set_io_pin_constraint -group -order -pin_names [get_ports {trn_line[*]}]
-set_io_pin_constraint -group -order -pin_names [get_ports {pf_line[*]}]
-
-# Pressure and register port on the west half of the north edge
-set register_port [concat [get_ports {mem_pressure*}] [get_ports {cfg_*}] [get_ports {reg_*}]]
-set_io_pin_constraint -pin_names $register_port -region top:0-[expr {$die_width / 2}]
-set_io_pin_constraint -group -order -pin_names [get_ports {reg_wdata[*]}]
-set_io_pin_constraint -group -order -pin_names [get_ports {reg_rdata[*]}]
-
-# Test pins on the west half of the south edge
-set test [concat [get_ports scan_en] [get_ports {scan_in[*]}] [get_ports {scan_out[*]}]]
-set_io_pin_constraint -pin_names $test -region bottom:0-[expr {$die_width / 2}]
+# Every signal port of the netlist has a place in the list, and the list names no other
+set ports [llength [get_ports *]]
+if {$placed != $ports} {
+  utl::error FLW 101 "$placed pin places in $places_file for $ports ports"
+}
+utl::info FLW 102 "$placed pins placed as in release 1.0's abstract"
