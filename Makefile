@@ -34,7 +34,7 @@ RESULTS := $(FLOW_WORK)/results/asap7/delta_prefetcher/base
 ECO_WORK := $(CURDIR)/build/eco
 ECO_RESULTS := $(ECO_WORK)/results/asap7/delta_prefetcher/base
 FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,floorplan.tcl pins.tcl macros.tcl tapcell.tcl pdn.tcl)
-PLACE_SCRIPTS := $(addprefix flow/scripts/,first_placement.tcl scan_stitch.tcl history_anchor.tcl history_release.tcl)
+PLACE_SCRIPTS := $(addprefix flow/scripts/,first_placement.tcl scan_stitch.tcl region_anchor.tcl region_release.tcl)
 CTS_SCRIPTS := $(addprefix flow/scripts/,clock_tree_pre.tcl clock_procs.tcl clock_regions.tcl clock_trunk.tcl \
                clock_gated_trees.tcl clock_tree_post.tcl clock_tap_roots.tcl clock_region_balance.tcl clock_macros.tcl clock_slew.tcl \
                clock_trunk_rule.tcl scan_restitch.tcl clock_tree_repair.tcl)
@@ -192,7 +192,7 @@ equivalence-placed: $(PLACED_NETLIST)
 # Continuous integration: function, constraints, synthesis and the flow through global placement
 ci: check-cases check-derates xcheck signoff-function synth place check-placed test-check-placed check-floorplan \
     test-check-floorplan check-regions-placed test-regions check-unloaded-placed test-unloaded equivalence-placed signoff-early \
-    eco1-function
+    eco1-function check-pin-places test-pin-places test-handoff-abstract
 
 # Region utilization as CI leaves the design, after global placement
 check-regions-placed: $(RESULTS)/3_3_place_gp.def
@@ -216,6 +216,7 @@ signoff: eco $(SIGNOFF_NETLIST_DEFS)
 	signoff run signoff/delta_prefetcher.toml -j $(SIGNOFF_THREADS) --out build/signoff/delta_prefetcher $(SIGNOFF_ARGS)
 	status=0; \
 	$(MAKE) -k --no-print-directory checks test-checks check-floorplan xcheck report-macro-clocks \
+	  check-release-pins check-pin-places test-pin-places test-handoff-abstract \
 	  CHECK_DEF=$(ECO_RESULTS)/6_final.def \
 	  FINAL_DEF=$(ECO_RESULTS)/6_final.def FINAL_NETLIST=$(ECO_RESULTS)/6_final.v FINAL_SPEF=$(ECO_RESULTS)/6_final.spef \
 	  || status=1; \

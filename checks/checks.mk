@@ -98,7 +98,7 @@ test-regions:
 	$(call expect_failure,region_planned_over,\
 	  $(PYTHON) checks/region_utilization.py --def tests/cases/region_planned_over.def --lef $(CHECK_LEFS) \
 	    --usage tests/cases/region_usage_west_over.txt,\
-	  FAIL region west half: .* planned 85.1% .* placed 28.9%)
+	  FAIL region west half: .* planned 96.8% .* placed 28.9%)
 	$(call expect_failure,region_placed_over,\
 	  $(PYTHON) checks/region_utilization.py --def tests/cases/region_placed_over.def --lef $(CHECK_LEFS) \
 	    --usage tests/cases/region_usage_small.txt,\

@@ -447,9 +447,10 @@ Die, with a 2.16 um margin                  205.20 x 138.24 um
 These figures are from the netlist at 12 history entries per core (``make outline`` writes them to the flow's
 settings). The outline is fixed from this netlist at RTL freeze.
 
-The data flow sets the floorplan. Events arrive on the west edge, the history and its 48 tag comparators sit in
-the west half near them, the way compares and the longest match sit between the history and the tables, and the
-tables fill the east.
+The data flow sets the floorplan. Events arrive on the west edge, and the history and its 48 tag comparators sit
+in the west half near them. The history's read feeds the key hashing and the table addresses, the tables fill the
+east, and each table's way compare sits beside the pins that it reads. The longest match, the chain and the
+request queues sit in the centre between them.
 
 The regions are bands across the core, from west to east.
 
@@ -457,36 +458,56 @@ The regions are bands across the core, from west to east.
 Region                         Contents
 =============================  ==========================================================================
 West half (x 0 to 100.44 um    input registers, training queue, history entries and comparators, offset
-of the core)                   table, request queues and output register, register port, configuration
-                               and status registers
-Centre (x 100.44 to 140.64)    key hashing, way compare, longest match, chain control, filter compare,
-                               throttle and table sweep; the two filter macros on the south edge, facing
-                               each other across a pin channel across the middle of the core
+of the core)                   table, the prediction core's stage registers, key hashing and table
+                               addresses, register port, configuration and status registers
+Centre (x 100.44 to 140.64)    DT1 and DT2 way compares, longest match, chain control, request queues and
+                               output register, filter compare, throttle and table sweep; the two filter
+                               macros on the south edge, facing each other across a pin channel across
+                               the middle of the core
 East (x 140.64 to 200.88)      DT3 and DT2 in two rows along the north and south edges, each row one DT2
                                macro facing west and a DT3 pair facing each other across a pin channel at
-                               the east edge; DT1's two macros stacked at the east edge, mid-height
+                               the east edge; DT1's two macros stacked at the east edge, mid-height; DT3's
+                               way compare in the band between the rows (about 60 x 44 um), where both
+                               rows' pin channels open
 =============================  ==========================================================================
 
-The first plan gave the register port, the configuration registers and the throttle a north-west corner of their
-own. They are placed near the north pins instead, the registers in the west half and the throttle in the centre,
-and are counted there.
+The register port, the configuration registers and the throttle are placed near the north pins, the registers in
+the west half and the throttle in the centre. The request queues follow the chain that fills them into the centre,
+and their requests travel to the west edge from the output register. DT3 reads four macros of 64 bits, the
+widest read of the block, so its compare sits in the east band and only its hit and delta cross to the longest
+match. DT1 and DT2 read fewer bits through pins that face the centre, and their compares stay there.
 
 Each region may hold at most 65% of its area in cells and macros, so that the router keeps room where the logic is
-dense (design review R8). The bound holds for the plan, which is the synthesized area of the region's modules with
-every flop at its scan twin's size (from a synthesis that keeps the modules, ``make synth-modules``) plus the macros
-that stand in the region, and for the placed design after the clock tree and every repair. The centre ends where
-the rows of table macros begin. A module that the table does not name counts in the region of the module that
-contains it.
+dense (design review R8). The bound holds for the plan and for the placed design after the clock tree and every
+repair. The centre ends where the rows of table macros begin. The plan takes the synthesized area of the region's
+modules, with every flop at its scan twin's size (from a synthesis that keeps the modules, ``make
+synth-modules``), grows it by the region's growth, and adds the macros that stand in the region. A module that the
+table does not name counts in the region of the module that contains it.
 
-=============  ========  ======  ==========================================================================
-Region         Planned   Placed  Note (run r14, final database of run r13)
-=============  ========  ======  ==========================================================================
-West half      52.7%     66.0%   above the bound: timing and slew repair, the clock and scan-enable trees
-                                 and the hold buffers add 1,790 um2 here, and part of the centre's logic is
-                                 placed west of the middle
-Centre         51.4%     43.5%
-East           53.8%     54.6%   macros, with the compare logic kept west of them
-=============  ========  ======  ==========================================================================
+The growth is what the clock and scan-enable trees, slew and timing repair, hold buffers, sizing, and the tap and
+end cells add to the synthesized cells. It was measured on release 1.0's final database (run r17), as the area of
+every cell standing in a region over the synthesized area of the synthesized cells standing there: 1.208 in the
+west half and 1.176 in the centre. Release 1.0 placed almost no logic in the east, so the east's logic takes the
+larger factor, 1.208, and its own 61.0 um2 of taps, end cells, macro clock stages and buffers at the macros' pins
+are added as measured.
+
+=============  ===========  ======  =======  ======================================================
+Region         Synthesized  Growth  Planned  Placed (run r17, final database)
+=============  ===========  ======  =======  ======================================================
+West half      6,780.8 um2  1.208   62.6%    62.6%
+Centre         2,069.9 um2  1.176   51.4%    48.7%
+East           437.4 um2    1.208   61.1%    57.7%
+=============  ===========  ======  =======  ======================================================
+
+Release 1.0's plan counted the synthesized area alone (west 52.7%) and left no room for the growth, and its
+placement let the centre's logic drift west of the middle, so its west half came out at 66.0% (run r14). During
+the main global placement, the named cells of each module are now drawn into the band of their region in
+proportion to their first place and held there: the west modules into the west half, the centre's into the
+centre, and DT3's compare into the east band. The unnamed logic follows its connections. All are freed again for
+an incremental pass before repair and legalization (run r02 explains why a fence did not work). The prediction
+core's stage registers are drawn into the centre for the main pass, which lays the hashing and table address logic
+out between the history and the tables, and they settle beside the history read after the spread. The plan
+counts them in the west half, where they end.
 
 The macros' pins are on their M4 west edge, so R0 points the pins west and MY east. Each pin channel is 10.08 um
 wide, which gives a facing pair of 256 x 64 macros about 640 tracks on M3, M5 and M7 for its 278 signals. Macros
@@ -496,7 +517,9 @@ explains why a fence did not work).
 
 Training, feedback and request pins are in the middle of the west edge, with ``clk`` at its centre. Pressure,
 register port and ``cfg_clk`` pins are on the west half of the north edge, test pins on the west half of the
-south edge.
+south edge. The slice integrates release 1.0's abstract, so every pin keeps the layer, edge and place that release
+1.0 gave it: the flow places each pin from ``flow/pin_places.csv``, which ``flow/pin_places.py`` writes from
+release 1.0's abstract (``views/release-1.0/``), and the view check compares every new abstract with it.
 
 The power grid has followpins on M1 and M2, pairs of M5 straps (0.12 um, a pair every 2.16 um) across the rows
 and over the macros, and a mesh of 1.6 um straps, a pair every 10 um, on M8 and M9, which also forms the block's

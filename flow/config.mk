@@ -39,7 +39,7 @@ export IO_PLACER_V = M5
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/first_placement.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/history_release.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/region_release.tcl
 export PLACE_DENSITY = 0.62
 # Placement without timing-driven repair: that repair buffered the netlist early, with the cells still clumped,
 # and kept 22% more area in buffers; repair after placement needs fewer (run r11).
