@@ -52,8 +52,8 @@ $(ECO1_START)/6_final.odb: $(ECO_RESULTS)/6_final.gds
 
 # The changed netlist in the released scan form: every flop keeps its released master and chain place, and each new
 # flop goes into one of the shortest clk chains, so that chains 0 to 14 stay balanced within one flop, just ahead of
-# that chain's flop nearest to the register that the new flops sit beside. The links file names each new flop with
-# the flop that it now precedes.
+# that chain's flop nearest to the register that the new flops sit beside. The chains, their clocks and the flops'
+# places come from the start's netlist and DEF. The links file names each new flop with the flop that it now precedes.
 ECO1_ANCHOR := u_registers.throttle_enable
 ECO1_LINKS := $(ECO1_NETLISTS)/scan_links.txt
 $(ECO1_NETLISTS)/delta_prefetcher.scan.v $(ECO1_LINKS) &: $(ECO1_SYNTH_NETLIST) $(ECO1_START)/6_final.odb \
@@ -68,8 +68,9 @@ $(ECO1_NETLISTS)/delta_prefetcher.scan.v $(ECO1_LINKS) &: $(ECO1_SYNTH_NETLIST) 
 $(ECO1_NETLISTS)/delta_prefetcher.eco.v: $(ECO1_NETLISTS)/delta_prefetcher.scan.v $(SYNTH_NETLIST)
 	$(PYTHON) eco/eco1/control_read_back.py $< $(SYNTH_NETLIST) --output $@
 
-# Netlist update on the routed database, then placement of the new cells, the clock and scan-enable pins of the
-# new flops, slew buffers, routing of the changed nets, fill and the final outputs
+# Netlist update on the routed database, then the clock and scan-enable pins of the new flops, placement of the new
+# cells on the free sites nearest them, slew buffers, routing of the changed nets, fill and the final outputs
+ECO_THREADS ?= 4
 ECO1_FLOW = $(FLOW) WORK_HOME=$(ECO1_WORK) NUM_CORES=$(ECO_THREADS) ECO_START=$(ECO1_START) \
   ECO_NETLIST=$(CURDIR)/$(ECO1_NETLISTS)/delta_prefetcher.eco.v ECO_ANCHOR=$(ECO1_ANCHOR) ECO_MAX_NEW_CELLS=80 \
   ECO_SCAN_LINKS=$(CURDIR)/$(ECO1_LINKS) ECO1_SCRIPTS=$(CURDIR)/eco/eco1

@@ -101,40 +101,19 @@ foreach head_name $heads {
 }
 global_connect
 
-# Room for the new cells: fill and decap cells within a micron and a half of them go
-set margin [expr {3 * $dbu / 2}]
-set fill_removed 0
+# New flops beside the register that they share a clock leaf with; the other new cells where the update put them,
+# near their logic
+lassign [$anchor getLocation] anchor_x anchor_y
+set targets {}
+foreach inst $new_flops {
+  lappend targets [list $inst $anchor_x $anchor_y]
+}
 foreach inst $new_cells {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $margin}]
-  set y0 [expr {[$box yMin] - $margin}]
-  set x1 [expr {[$box xMax] + $margin}]
-  set y1 [expr {[$box yMax] + $margin}]
-  foreach other [$block getInsts] {
-    if {![[$other getMaster] isFiller]} {
-      continue
-    }
-    set other_box [$other getBBox]
-    if {[$other_box xMax] > $x0 && [$other_box xMin] < $x1 && [$other_box yMax] > $y0 && [$other_box yMin] < $y1} {
-      odb::dbInst_destroy $other
-      incr fill_removed
-    }
+  if {[lsearch -exact $new_flops $inst] < 0} {
+    lappend targets [list $inst {*}[$inst getLocation]]
   }
 }
-utl::info FLW 613 "$fill_removed fill and decap cells removed around the new cells"
-
-# Legalize the new cells alone
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_cells $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+place_on_free_sites $targets
 
 # Buffers where the change gives a slow edge
 # The placement estimate reads each net of a new cell against 90 ps, which leaves room under the 110 ps limit for
@@ -153,6 +132,7 @@ foreach inst $new_cells {
   }
 }
 set buffers {}
+set targets {}
 foreach net $checked {
   set driver ""
   set new_loads {}
@@ -185,40 +165,35 @@ foreach net $checked {
       set y [expr {$y + $load_y}]
     }
     set count [llength $new_loads]
+    set x [expr {$x / $count}]
+    set y [expr {$y / $count}]
     set buffer [insert_buffer -buffer_cell $buffer_master -load_pins $new_loads \
-      -location [list [expr {double($x) / $count / $dbu}] [expr {double($y) / $count / $dbu}]] \
-      -buffer_name eco_slew -net_name eco_slew]
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_slew -net_name eco_slew]
   }
-  lappend buffers [$block findInst [get_full_name $buffer]]
+  set buffer_inst [$block findInst [get_full_name $buffer]]
+  lappend buffers $buffer_inst
+  lappend targets [list $buffer_inst $x $y]
   utl::info FLW 616 [format "%s: %.1f ps, buffer %s" [$net getName] $worst [get_full_name $buffer]]
 }
 
-# Legalize the buffers alone
+# Buffers on the free sites nearest their places
 if {[llength $buffers]} {
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $buffers $inst] < 0} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  place_on_free_sites $targets
   lappend new_cells {*}$buffers
 }
 
 # Hold on the scan links into the new flops
-# The new flops hang on the configuration clock gate's leaf, which arrives about 35 ps after the leaves of the
-# flops that now precede them in their chains, so a short link can miss hold at FF. Each scan input below the
-# flow's hold margin on the placement estimate gets a buffer beside its flop, one round at a time.
+# The new flops hang on the configuration clock gate's leaf, which can arrive well after the leaves of the flops
+# that now precede them in their chains (about 35 ps at FF on release 1.0's layout), so a short link can miss hold.
+# Each scan input below the flow's hold margin on the placement estimate gets a buffer beside its flop, one round at
+# a time.
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 set hold_buffers {}
 set_propagated_clock [all_clocks]
 for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
   set added_now {}
+  set targets {}
   foreach inst $new_flops {
     set pin [get_pins [$inst getName]/SI]
     set slack [get_property $pin slack_min]
@@ -228,23 +203,15 @@ for {set round 1} {$round <= 3} {incr round} {
     lassign [$inst getLocation] x y
     set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_hold -net_name eco_hold]
-    lappend added_now [$block findInst [get_full_name $buffer]]
+    set buffer_inst [$block findInst [get_full_name $buffer]]
+    lappend added_now $buffer_inst
+    lappend targets [list $buffer_inst $x $y]
     utl::info FLW 617 [format "%s/SI: hold slack %.1f ps, buffer %s" [$inst getName] $slack [get_full_name $buffer]]
   }
   if {![llength $added_now]} {
     break
   }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added_now $inst] < 0} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  place_on_free_sites $targets
   lappend hold_buffers {*}$added_now
 }
 estimate_parasitics -placement

@@ -12,6 +12,7 @@ CONNECTION = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
 PASS_THROUGH = re.compile(r"(BUF|HB|INV)\w*_ASAP7_75t_")
 INVERTING = re.compile(r"INV\w*_ASAP7_75t_")
 SCAN_FLOP = re.compile(r"SDFH\w*_ASAP7_75t_")
+CLOCK_GATE = re.compile(r"ICG\w*_ASAP7_75t_")
 PLAIN_FLOP = re.compile(r"DFFHQN\w*_ASAP7_75t_")
 NEW_FLOP_MASTER = "SDFHx1_ASAP7_75t_R"
 
@@ -42,6 +43,32 @@ def read_instances_text(text, path="the netlist"):
         master, name, connections = match.groups()
         instances.append((master, name.rstrip(), dict(CONNECTION.findall(connections)), span))
     return text, instances
+
+
+def chain_count(text):
+    """Number of scan chains, from the width of the scan_in port"""
+    match = re.search(r"^\s*input\s+(?:\[(\d+):(\d+)\]\s+)?scan_in\s*;", text, flags=re.M)
+    if match is None:
+        sys.exit("no scan_in port in the released netlist")
+    return abs(int(match.group(1)) - int(match.group(2))) + 1 if match.group(1) else 1
+
+
+def clock_roots(instances):
+    """Net at the root of each scan flop's clock, traced back through the clock tree's buffers, inverters and gates"""
+    upstream = {}
+    for master, name, pins, _ in instances:
+        if PASS_THROUGH.match(master) and "Y" in pins:
+            upstream[pins["Y"]] = pins["A"]
+        elif CLOCK_GATE.match(master) and "GCLK" in pins:
+            upstream[pins["GCLK"]] = pins["CLK"]
+    roots = {}
+    for master, name, pins, _ in instances:
+        if SCAN_FLOP.match(master):
+            net = pins["CLK"]
+            while net in upstream:
+                net = upstream[net]
+            roots[name] = net
+    return roots
 
 
 def released_chains(instances, chain_count):
@@ -142,14 +169,12 @@ def main():
     parser.add_argument("--near", required=True, help="register of the released layout that the new flops sit beside")
     parser.add_argument("--def", dest="def_file", required=True, help="released layout, for the flops' places")
     parser.add_argument("--links", required=True, help="list of each new flop and the flop that it now precedes")
-    parser.add_argument("--chains", type=int, default=16)
-    parser.add_argument("--balanced", type=int, default=15, help="chains 0 to N-1 stay within one flop of each other")
     args = parser.parse_args()
 
     # Released chains and flop masters
-    _, released = read_instances(args.released)
+    released_text, released = read_instances(args.released)
     masters = {name: master for master, name, _, _ in released if SCAN_FLOP.match(master)}
-    chains, odd = released_chains(released, args.chains)
+    chains, odd = released_chains(released, chain_count(released_text))
     inverted_ports = {name for name in odd if name.startswith("scan_out")}
     if set(odd) - inverted_ports:
         sys.exit(f"scan links through an odd count of inverters: {' '.join(sorted(set(odd) - inverted_ports)[:10])}")
@@ -164,14 +189,22 @@ def main():
         sys.exit(f"{len(dropped)} released flops are gone from the netlist, such as {dropped[0]}")
     print(f"new flops: {' '.join(added)}")
 
-    # Each new flop joins one of the shortest of the balanced chains, so that they stay within one flop of each other,
-    # just ahead of that chain's flop nearest to the register that the new flops sit beside. Among chains of equal
-    # length the one that passes nearest goes first.
+    # Each new flop joins one of the shortest chains of the clock that it shares with the register that the new flops
+    # sit beside, so that those chains stay within one flop of each other, just ahead of that chain's flop nearest to
+    # the register. Among chains of equal length the one that passes nearest goes first.
     places = flop_places(args.def_file)
     near = next((name for name in masters if name.lstrip("\\").startswith(args.near + "$")), None)
     if near is None or plain(near) not in places:
         sys.exit(f"{args.near} is no placed scan flop of the released layout")
     near_x, near_y = places[plain(near)]
+
+    # Chains of that clock, by the clock root of their flops
+    roots = clock_roots(released)
+    clock = roots[near]
+    balanced = [index for index, chain in enumerate(chains) if chain and all(roots[flop] == clock for flop in chain)]
+    if not balanced:
+        sys.exit(f"no chain holds {clock} flops alone")
+    print(f"chains of {clock}: {' '.join(str(index) for index in balanced)}")
 
     def distance(name):
         x, y = places[plain(name)]
@@ -179,7 +212,7 @@ def main():
 
     links = []
     for name in added:
-        index = min(range(args.balanced),
+        index = min(balanced,
                     key=lambda i: (len(chains[i]), min(distance(flop) for flop in chains[i] if flop not in added)))
         chain = chains[index]
         anchor_flop = min((flop for flop in chain if flop not in added), key=distance)
@@ -188,9 +221,9 @@ def main():
         # The anchor's hold buffers stay on the link that now enters the new flop
         links.append((name, anchor_flop, index, scan_input_buffers(released, anchor_flop)))
         print(f"{name}: chain {index}, ahead of {anchor_flop} ({distance(anchor_flop):.1f} um from {args.near})")
-    lengths = [len(chain) for chain in chains[:args.balanced]]
+    lengths = [len(chains[index]) for index in balanced]
     if max(lengths) - min(lengths) > 1:
-        sys.exit(f"chains 0 to {args.balanced - 1} are {min(lengths)} to {max(lengths)} flops long")
+        sys.exit(f"chains of {clock} are {min(lengths)} to {max(lengths)} flops long")
 
     # Scan inputs from the predecessor's QN, a net made where QN was open
     wires = []
