@@ -306,3 +306,151 @@ The review did not reach the following. Each is settled in the specification and
        repaired in both modes.
      - Scan shift simulation through all 16 chains on the routed netlist (``make check-scan-shift``); sign-off's
        hold in the shift mode at every corner (runs r06, r07).
+
+Review of release 1.0's layout for a new one
+--------------------------------------------
+
+Release 1.0's layout was read together with the region experiment of run r16 before a new layout was made. The
+cases below are the ones that a new layout must answer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 27 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - W1
+     - The region table left no margin in the west half. The plan counted synthesized area only, and the west half
+       grew by 13.3 points after that (run r14: 52.7% planned, 66.0% final). A placement that follows the table
+       exactly (run r16, layout B) reached 65.0%.
+     - high
+     - Each region's plan grows its synthesized area by the growth measured on release 1.0's final database (1.208
+       west, 1.176 centre). The request queues follow the chain into the centre, DT3's way compare moves into the
+       band between the east macro rows, and the prediction core's own logic is planned beside the history read,
+       where the placement puts it. Each module's named cells are held in their region during the main global
+       placement.
+     - Run r17: planned 62.6%, 51.4% and 61.1% (west, centre, east), placed 62.6%, 48.7% and 57.7%; ``make check-regions`` in
+       ``make signoff``, and on the globally placed design in CI.
+   * - W2
+     - Every layout of run r16 moved pins (the test pins on the south edge, and in C the register-port pins and
+       ``cfg_clk``), although the slice has integrated release 1.0's abstract.
+     - high
+     - The flow places every pin from ``flow/pin_places.csv``, written from release 1.0's abstract by
+       ``flow/pin_places.py``. The view check compares each pin's direction, layer, edge and rectangle with release
+       1.0's abstract.
+     - ``make check-release-pins`` in ``make signoff`` (run r17: 225 pins equal); ``make test-handoff-abstract``
+       fails on a pin moved along its edge and on one on another layer; ``make check-pin-places`` holds the list to
+       its generator.
+   * - W3
+     - Layout C met the bound but gave away margin with no cause read: setup at func SS from +95.9 to +62.0 ps
+       (inside the throttle, ``pending_outcome`` to ``degree``), and the latest aged clock arrival from 311.3 to
+       341.8 ps, at a history flop.
+     - medium
+     - Both read on C, rebuilt from its patch (run record r17). The throttle path launches from a register four
+       buffer levels below its tap and is captured through the degree registers' clock gate, which arrives about
+       35 ps earlier, and in some layouts the degree registers are pulled 25 um west of their logic by the training
+       queue's admit muxes. C's latest sink is a history keep word 40 um from its entry's clock gate, behind three
+       tree levels. The new layout keeps DT3's compare in the east band, so the keep words are not drawn to the
+       middle. Holding the degree registers and placing every clock gate at the centre of its registers were tried
+       and dropped (they cost 12 to 32 ps of setup elsewhere).
+     - Run r17: setup +86.2 ps at func SS in sign-off's extraction (release 1.0: +95.9 ps), its worst path from a filter macro to a drop counter of the register bank, and the throttle's path at +93.3 ps in the router's extraction; latest aged clock arrival 262.9 to 315.0 ps; ``make check-insertion-delay``.
+   * - W4
+     - 11,752 of 62,278 placed instances (19%) came from slew and timing repair, the largest share of the west
+       half's growth, and no run had read which nets they serve.
+     - medium
+     - Read on the new layout (run record r17): of 848.6 um2 of repair cells in the west half,
+       204.1 um2 buffer the nets that write the tables' kept words into all 48 history entries, and most of
+       the rest serve other nets with 17 or more loads in the history. Their loads span the west half by design, so
+       synthesis could only build the same trees earlier, and run r11 showed that buffering before placement keeps
+       22% more area. Nothing was changed.
+     - Run r17's repair breakdown; the region check holds the result.
+
+Review of the region plan
+-------------------------
+
+The region plan of run r17 was reviewed once more before the layout was released, from the requirements, the
+specification and the plan alone, by working failing cases through it. Each case is answered below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 27 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - P1
+     - The planned figures could not be reproduced from the table: the west half gives 60.9% and the centre 55.7%
+       if the filter macros are counted whole in the centre and not at all in the west.
+     - low
+     - The table now gives each region's area and the macro area standing in it (227.1 um2 of the filter macros in
+       the west half, 334.7 um2 in the centre), states that straddling cells count by their part in each band and
+       that fill does not count, and gives the total of the synthesis that keeps the modules.
+     - ``make check-regions`` prints every term; the specification's table matches run r17's lines.
+   * - P2
+     - The east's own added cells (61.0 um2) looked too small against the 318 um2 of cells placed there. If DT1's
+       compare followed its pins east as well, the east would reach 65.7%.
+     - high
+     - The 318 um2 placed in the east are mostly DT3's compare, which the plan grows to 589.4 um2, so the plan
+       over-predicts the east. DT1's compare is placed with the longest match (mean x 73.5 um in run r17).
+     - Run r17: east 57.7% placed against 61.1% planned; the region check on every build.
+   * - P3
+     - Cells drift across band edges: if 26% of the throttle settles west of the middle, or the prediction core's
+       own logic stays in the centre, the west half or the centre passes 65%.
+     - high
+     - The placed figure, not the plan, is the bound's test, and it is checked on every build. The record lists
+       each module's area by band.
+     - Run r17: the throttle's named cells stay 82% in the centre; placed figures as in W1; the region check after
+       global placement (CI) and on the final database (``make signoff``).
+   * - P4
+     - The specification said only DT3's hit and delta cross back west, but the word it chose must reach the 48
+       history entries, and the update's write data must reach the east macros in S2.
+     - medium
+     - The specification now names the chosen word that crosses back. Those paths are timed with the rest.
+     - Sign-off's slack at every corner in run r17; the worst paths of the record include the history's
+       select into DT3's pending word.
+   * - P5
+     - The S4 chained lookup's address logic and its wire length were not stated; macro clocks up to 40 ps early
+       take margin from S2 and S4.
+     - medium
+     - Timed as placed; the macros' clock arrivals are reported.
+     - Sign-off's slack at SS (run r17); ``make report-macro-clocks``.
+   * - P6
+     - The S2 address path's figure (about 1000 ps) is from run r04, and its wires reach 175 to 220 um.
+     - medium
+     - Timed as placed.
+     - Sign-off's slack at func SS (run r17), the worst paths in the record.
+   * - P7
+     - DT1's pins face the centre across 50 um of the east band, so its compare might drift east.
+     - low
+     - DT1's compare is planned with the longest match, and its place is read.
+     - Run r17's module table by band.
+   * - P8
+     - The latest clock sinks could be in the east, or behind history clock gates whose keep words lie in bit
+       slices 100 um wide; the 76 ps edge quoted at the east hub breaks the 60 ps clock limit if current.
+     - high
+     - The insertion delay is checked at every flop and macro clock pin, aged, and the clock-pin transition at
+       every sink. The 76 ps edge is the first layout's, before the root moved (specification, clock tree).
+     - ``make check-insertion-delay`` and ``make check-clock-transition`` in run r17 (262.9 to 315.0 ps).
+   * - P9
+     - The request queues in the centre put ``pf_ready`` 100 to 140 um from the output register's load enable and
+       pop, within its 640 ps, and the 51 output bits cross the densest band.
+     - medium
+     - The output register is placed with the queues in the centre and drives the request pins across the west
+       half. The budgets of ``pf_ready`` and of the request outputs are in the SDC and timed with the rest.
+     - Sign-off's slack at SS on the port paths (run r17: ``pf_ready`` +160.2 ps, the request outputs +217.0 ps at func SS in the router's extraction).
+   * - P10
+     - The placed column seemed to come from release 1.0's floorplan and could not verify the new plan.
+     - low
+     - The column is run r17's, the new layout, and says so.
+     - Run r17's region lines.
+   * - P11
+     - The check's rules were unstated: straddling cells, fill, and the difference between the outline's area
+       (8,937 um2) and the plan's (9,288.1 um2).
+     - low
+     - Stated in the specification's floorplan section (see P1).
+     - ``make test-regions`` fails on a planned and on a placed excess.

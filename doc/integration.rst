@@ -7,18 +7,25 @@ one flat ASAP7 layout of 205.2 x 138.24 um with ten SRAM macros inside. It runs 
 specified in the interface document (Delta prefetcher interface), and the function, clocks and floorplan in the
 specification (Delta prefetcher specification).
 
-Every figure on this page was read from the views and reports that ``make handoff`` wrote in run r14 from release
-1.0's final database (the layout of run r13, which its closing ECO wrote), with the hand-off's own extraction, unless
-it names another run. They move with each new layout, so the slice should read them again from
-the reports of the run it integrates. The SRAM macros have typical-only timing views, so every figure that rests on a
+Release 1.0.1 hands off a new layout, that of run r17. Its placement, clock tree and routing are new, and with them
+every timing figure, the clock reports and the timing models' arcs. The RTL, the outline and the constraints are
+those of release 1.0, and every signal pin keeps the layer, edge, rectangle and order of release 1.0's abstract, so a
+slice that has integrated release 1.0 keeps its pin connections. The abstract and the pin order are byte for byte
+those that release 1.0.1 first handed off from release 1.0's layout (run r14). The view check compares the abstract
+pin by pin with release 1.0's, which is kept in ``views/release-1.0/`` (see Checks).
+
+Every figure on this page was read from the views and reports that ``make handoff`` wrote in run r17 from release
+1.0.1's final database (the layout of run r17, which its closing ECO wrote), with the hand-off's own extraction,
+unless it names another run. They move with each new layout, so the slice should read them again from the reports
+of the run it integrates. The SRAM macros have typical-only timing views, so every figure that rests on a
 path through a macro is marked as an estimate.
 
 Views
 -----
 
 ``make handoff`` copies the final database into ``build/handoff/`` and writes the other views from it. With
-``-j4`` it takes about 12 minutes, most of it in twelve timing sessions (two modes at three corners, each with the
-committed and with the hand-off constraints).
+``-j4`` it took about 12 minutes in run r14, most of it in twelve timing sessions (two modes at three corners, each
+with the committed and with the hand-off constraints).
 
 ==============================  ===============================================================================
 File                            Contents
@@ -48,18 +55,20 @@ so a layout that changes a view fails sign-off until ``make release-views`` copi
 ``make handoff`` in its first line. In the pin order that line starts with ``#``, which the slice's CSV reader must
 skip.
 
-Two builds from one database gave the same files byte for byte (two build folders, two and four threads). The
-layout tool heads its LEF and Liberty files with its own name and build number, which would have changed the views
-with every release of the tool, so the hand-off scripts replace that line with their own. There is no typical model,
-because the layout flow defines only the slow and fast corners, but the reports time the typical corner as well.
+In run r14, two builds from one database gave the same files byte for byte (two build folders, two and four
+threads). The layout tool heads its LEF and Liberty files with its own name and build number, which would have
+changed the views with every release of the tool, so the hand-off scripts replace that line with their own. There is
+no typical model, because the layout flow defines only the slow and fast corners, but the reports time the typical
+corner as well.
 
 Outline and pins
 ----------------
 
-The outline is a 3:2 rectangle of 205.2 x 138.24 um (LEF ``SIZE``), wider east to west. The block is placed
-unrotated, with its west edge facing the tag pipeline. Signal pins are 24 nm wide and 84 nm deep, on M4 on the west
-edge and on M5 on the north and south edges, and stand 0.096 um apart within a group. Positions are measured along
-the edge from its south end (west edge) or its west end (north and south edges), as in the pin order.
+The outline and the pins below are those of release 1.0's abstract, which run r17's layout keeps. The outline is a
+3:2 rectangle of 205.2 x 138.24 um (LEF ``SIZE``), wider east to west. The block is placed unrotated, with its west
+edge facing the tag pipeline. Signal pins are 24 nm wide and 84 nm deep, on M4 on the west edge and on M5 on the
+north and south edges, and stand 0.096 um apart within a group. Positions are measured along the edge from its south
+end (west edge) or its west end (north and south edges), as in the pin order.
 
 =====  =====  =====  ==================  ======================================================================
 Edge   Pins   Layer  Span (um)           Order along the edge
@@ -97,24 +106,26 @@ The abstract blocks M8 and M9 over the whole block, so the slice's mesh can't pa
 slice must connect to every M9 strap of both nets, either from above with Pad-layer straps and V9 vias, or by
 continuing its own M9 straps onto the block's at exactly these positions.
 
-The specification's IR-drop limit of 2% per rail (section Budgets) belongs to the block alone. It is measured from the M9
-straps, with every strap held at its rail's voltage along its whole length, which is how sign-off feeds the block.
-Run r13 gives 1.61% on VDD and 1.32% on VSS with that feed (estimates, since the macros' power is typical only). The
-slice's drop down to the straps is not shared with the block and comes out of the slice's own budget. The slice's
-grid must therefore hold every M9 strap of both nets at the rail's voltage along its length, to within the slice's
-own allowance, which means a connection along each strap rather than at its ends or at a few points. Fed only at
-points, the block's own share of the drop would rise above the figures above, and the 2% would no longer hold.
+The specification's IR-drop limit of 2% per rail (section Budgets) belongs to the block alone. It is measured from
+the M9 straps, with every strap held at its rail's voltage along its whole length, which is how sign-off feeds the
+block. Sign-off of run r17 gives 1.61% (11.3 mV) on VDD and 1.32% (9.27 mV) on VSS with that feed (estimates, since
+the macros' power is typical only). The slice's drop down to the straps is not shared with the block and comes out of
+the slice's own budget. The slice's grid must therefore hold every M9 strap of both nets at the rail's voltage along
+its length, to within the slice's own allowance, which means a connection along each strap rather than at its ends
+or at a few points. Fed only at points, the block's own share of the drop would rise above the figures above, and the
+2% would no longer hold.
 
 Clocks
 ------
 
-Both clocks enter as pins, and the block builds its own trees. In release 1.0's layout the ``clk`` pin's net runs into the core to
-a root buffer (BUFx24) placed among four hub buffers (BUFx24), and each hub drives the taps of four of the sixteen
-clock regions. Each
-tap feeds its region's leaf trees, its clock gates and the macros of its region (specification, section Clock
-tree). The nets above the last buffer level are routed on M6 and M7. ``cfg_clk`` drives one buffer and a small tree
-behind it. Buffer names change from one layout to the next, so the reports find the tree by cell function, not by
-name.
+Both clocks enter as pins, and the block builds its own trees. In release 1.0.1's layout (run r17) the ``clk``
+pin's net runs 75.9 um into the core, almost all of it on M6 and M7, to a root buffer (BUFx24) placed among four
+hub buffers (BUFx24), and each hub drives the taps of four of the sixteen clock regions. Each tap feeds its region's
+leaf trees, its clock gates and the macros of its region (specification, section Clock tree). The nets above the
+last buffer level are routed on M6 and M7, which carry 96.60% of their wire in run r17. Six buffers at their largest
+size have a twin (``clock_twin_1`` to ``clock_twin_6``, BUFx24) beside the far half of their loads. ``cfg_clk``
+drives one buffer (BUFx16f) and a small tree behind it. Buffer names change from one layout to the next, so the
+reports find the tree by cell function, not by name.
 
 The slice's clock must provide:
 
@@ -122,91 +133,94 @@ The slice's clock must provide:
   the same pins in scan shift.
 - A transition of at most 60 ps at each clock pin at SS, the limit that the block holds on its own clock nets. The
   constraints assume a BUFx8 (``BUFx8_ASAP7_75t_R``) driving each clock pin. The pins load the slice's clock with
-  10.76 fF (``clk``) and 13.40 fF (``cfg_clk``) in the slow model.
+  12.45 fF (``clk``) and 3.10 fF (``cfg_clk``) in the slow model of run r17.
 - A ``clk`` edge that reaches the pin early by the block's insertion delay, so that the block's registers and the tag
   pipeline's flops are clocked together. The slice's tree builder should treat the pin as a sink with the latency of
-  the models' clock-tree arcs, midway between their minimum and maximum: 245.8 ps at SS and 150.5 ps at FF for a
-  40 ps edge at the pin, before any derate.
+  the models' clock-tree arcs, midway between their minimum and maximum: 250.5 ps at SS and 154.8 ps at FF for a
+  40 ps edge at the pin, before any derate (run r17).
 
-The models' clock-tree arcs count from an ideal edge at the pin and carry no derate (see Timing models):
+The models' clock-tree arcs count from an ideal edge at the pin and carry no derate (see Timing models). The rising
+arcs of run r17's models, for an edge of 0 and of 40 ps at the pin:
 
 =======  ========  ===========================  ===========================
 Corner   Clock     Earliest, 0 / 40 ps (ps)     Latest, 0 / 40 ps (ps)
 =======  ========  ===========================  ===========================
-slow     clk       200.6 / 211.3                269.5 / 280.2
-slow     cfg_clk   64.2 / 77.5                  69.4 / 82.5
-fast     clk       124.1 / 130.7                163.7 / 170.2
-fast     cfg_clk   40.3 / 47.9                  43.7 / 51.0
+slow     clk       208.5 / 218.9                271.7 / 282.1
+slow     cfg_clk   53.5 / 68.0                  58.3 / 72.7
+fast     clk       127.3 / 133.4                170.1 / 176.1
+fast     cfg_clk   30.1 / 40.3                  33.0 / 43.1
 =======  ========  ===========================  ===========================
 
-The aged-timing report gives the insertion delay behind the BUFx8 that the constraints put on the pin, late at SS
-(aged, as for setup) and early at FF (without aging, as for hold):
+The aged-timing report of run r17 gives the insertion delay behind the BUFx8 that the constraints put on the pin,
+late at SS (aged, as for setup) and early at FF (without aging, as for hold):
 
 =========================  ======  =========================  =========================
 Sinks of ``clk``           Count   SS late, min to max (ps)   FF early, min to max (ps)
 =========================  ======  =========================  =========================
-flops                      14303   251.9 to 311.3             123.9 to 153.0
-clock gates                233     127.5 to 231.4             66.8 to 113.0
-delta-table macros         8       248.0 to 288.8             130.2 to 153.4
-filter macros, two pins    4       273.2 to 275.7             143.4 to 145.1
+flops                      14303   264.3 to 315.1             126.9 to 157.8
+clock gates                233     136.0 to 223.2             69.9 to 109.8
+delta-table macros         8       267.5 to 282.3             139.5 to 146.8
+filter macros, two pins    4       278.9 to 279.2             147.5 to 147.6
 =========================  ======  =========================  =========================
 
-The latest aged arrival at SS, 311.3 ps, is within the specification's 350 ps from the ``clk`` pin. The mean flop
-arrival is 288.1 ps late and 234.9 ps early at SS. An excerpt of the trunk report of run r14 (``make handoff``,
+The latest aged arrival at SS, 315.1 ps, is within the specification's 350 ps from the ``clk`` pin. The mean flop
+arrival is 289.5 ps late and 236.1 ps early at SS. An excerpt of the trunk report of run r17 (``make handoff``,
 ``reports/clock_trunks.rpt``)::
 
    Clock trunks of clk: nets above the last buffer level
-   2314 clk nets, 966 of them above the last buffer level; 14548 register, clock-gate and macro clock pins
-   Trunk wire 23724.9 um, 95.96% on M6 and M7
+   2248 clk nets, 945 of them above the last buffer level; 14548 register, clock-gate and macro clock pins
+   Trunk wire 24464.3 um, 96.60% on M6 and M7
 
    Level   Nets    Wire um    M6+M7
-   0          1       65.0    99.9%
-   1          1      122.4    99.8%
-   2          4      255.5    97.9%
-   3         16      602.4    80.2%
-   4        166     1006.9    71.5%
-   5        275     2767.3    91.9%
-   6        299     7906.2    97.8%
-   7        200    10877.8    98.7%
-   8          4      121.4    98.3%
+   0          1       75.9    99.8%
+   1          1      133.4    99.5%
+   2          4      217.5    98.9%
+   3         16      787.2    77.4%
+   4        200      875.1    74.9%
+   5        279     4546.3    96.2%
+   6        281     9836.8    98.3%
+   7        162     7990.3    98.9%
+   8          1        1.7     0.0%
 
    Level Net                                      M1       M2       M3       M4       M5       M6       M7  Total um   M6+M7
-   0     clk                                     0.0      0.0      0.0      0.1      0.0     60.2      4.7      65.0   99.9%
-   1     clock_root_out                          0.0      0.1      0.0      0.1      0.1     80.9     41.2     122.4   99.8%
+   0     clk                                     0.0      0.0      0.0      0.1      0.0     65.4     10.4      75.9   99.8%
+   1     clock_root_out                          0.0      0.0      0.1      0.2      0.3    100.5     32.2     133.4   99.5%
 
-   Transition at every clock-net load pin at SS, worst first (16697 pins, worst 50.5 ps)
-       50.5 ps  clk     clkbuf_leaf_6__015066_/A (BUFx12f_ASAP7_75t_L)
+   Transition at every clock-net load pin at SS, worst first (16632 pins, worst 52.3 ps)
+       52.3 ps  clk     clock_twin_6/A (BUFx24_ASAP7_75t_L)
 
 Port budgets
 ------------
 
 Port timing counts from the mean clock arrival at the block's registers, not from the clock pin. The constraints set
 that reference with the register whose arrival is nearest the mean at the corner being timed. The budgets are the
-interface document's (section Ports). Slacks of run r14, with the hand-off SPEF:
+interface document's (section Ports). Slacks of run r17, with the hand-off SPEF:
 
 =====================================  ===========  ================  =================  ============  =========
 Ports                                  Clock        Input delay, max  Output delay, max  Setup slack   Hold
                                                                                          at SS (ps)    slack at
                                                                                                        FF (ps)
 =====================================  ===========  ================  =================  ============  =========
-``trn_*``, ``fb_*``, ``pf_ready``      ``clk``      470 ps                               137.3         18.3
-``mem_pressure``                       ``clk``      640 ps                               247.2         18.2
-``pf_*`` outputs                       ``clk``                        530 ps             256.3         68.0
-``reg_*`` inputs                       ``cfg_clk``  2500 ps                              2215.5        28.9
-``reg_*`` outputs                      ``cfg_clk``                    2500 ps            2213.1        59.3
+``trn_*``, ``fb_*``, ``pf_ready``      ``clk``      470 ps                               167.3         16.5
+``mem_pressure``                       ``clk``      640 ps                               270.4         23.0
+``pf_*`` outputs                       ``clk``                        530 ps             222.0         93.1
+``reg_*`` inputs                       ``cfg_clk``  2500 ps                              2317.0        10.7
+``reg_*`` outputs                      ``cfg_clk``                    2500 ps            2257.8        53.7
 =====================================  ===========  ================  =================  ============  =========
 
 Every minimum delay is 0. In scan shift every tester port, ``scan_en`` included, has 4 ns each way at 100 MHz, and
 the scan ports get their clock's functional budgets in the functional mode. The reset pins are asynchronous, and the
-wire from each to the first flop of its synchronizer is held to one ``clk`` period.
+wire from each to the first flop of its synchronizer is held to one ``clk`` period. The hold slack of the ``reg_*``
+inputs at FF is the block's worst hold slack in run r17.
 
-As an example, take a training input at SS. The mean register arrival there is 261.5 ps after the edge at the input
-of the pin's driver, so the input must be stable at its pin 731.5 ps after that edge (261.5 + 470). The setup slack of
-137.3 ps means that the block would still meet timing with a budget of 607.3 ps, so the slice may use up to 137.3 ps
-more of the cycle on its side of this interface. For hold, the input must not change until the mean arrival has
-passed, 154.1 ps after the edge at FF, and 18.3 ps of hold slack remain there. ``pf_ready`` is the one input that goes
-through logic (the output register's load enable and the pop of the granted queue) rather than straight to a
-register. At TT its path to the output register is the block's worst setup path.
+As an example, take a training input at SS in run r17. The mean register arrival there is 262.8 ps after the edge
+at the input of the pin's driver, so the input must be stable at its pin 732.8 ps after that edge (262.8 + 470). The
+setup slack of 167.3 ps means that the block would still meet timing with a budget of 637.3 ps, so the slice may use
+up to 167.3 ps more of the cycle on its side of this interface. For hold, the input must not change until the mean
+arrival has passed, 155.8 ps after the edge at FF, and 16.5 ps of hold slack remain there. ``pf_ready`` is the one
+input that goes through logic (the output register's load enable and the pop of the granted queue) rather than
+straight to a register. At TT its path to the register bank's ``ISSUED`` counter is the block's worst setup path in
+run r17.
 
 Resets
 ------
@@ -234,11 +248,11 @@ committed SDC (one per mode and corner, as sign-off reads it, with the SPEF) rec
 ``at_mean_arrival`` chose, and the hand-off SDC chooses among them by the corner that ``SIGNOFF_ROLE`` names:
 
 ===========  ==============================================================  ==========
-Corner       ``clk`` reference register (run r14)                            Arrival
+Corner       ``clk`` reference register (run r17)                            Arrival
 ===========  ==============================================================  ==========
-slow         ``u_core.u_history.g_entry[13].u_entry.kept_dt2_word[17]``      261.5 ps
-typical      ``u_core.u_history.g_entry[46].u_entry.tag[9]``                 192.5 ps
-fast         ``u_throttle.g_core[2].g_margin[2].held[9]``                    154.1 ps
+slow         ``u_core.u_history.entry_rank[1][1]``                           262.8 ps
+typical      ``u_core.u_history.entry_rank[16][3]``                          194.1 ps
+fast         ``u_core.u_history.g_entry[16].u_entry.tag[15]``                155.8 ps
 ===========  ==============================================================  ==========
 
 The slice must set ``SIGNOFF_ROLE`` to ``slow``, ``typical`` or ``fast`` before it reads a hand-off SDC, because the
@@ -250,16 +264,16 @@ three corners moved the port slacks at SS by up to 2.3 ps on an earlier layout, 
 hold slacks with those of the committed SDC, overall and for every port group, at SS, TT and FF in both modes. It
 fails on a difference above 1 ps, and on any hand-off SDC that reads another file or calls on sign-off's procedures.
 ``make test-handoff-sdc`` shows it failing on a hand-off SDC that sources sign-off's procedures and on one with 5 ps
-more setup uncertainty. Run r14 (``reports/sdc_comparison.rpt``)::
+more setup uncertainty. Run r17 (``reports/sdc_comparison.rpt``)::
 
    delta_prefetcher_func.sdc: reads no other file and calls on no sign-off procedure
    delta_prefetcher_shift.sdc: reads no other file and calls on no sign-off procedure
 
    func_slow: committed committed_func_slow.slacks, hand-off handoff_func_slow.slacks
      Check  Committed   Hand-off     Diff  Paths
-     setup     95.941     95.941    0.000  all
-     hold      40.787     40.787    0.000  all
-     setup    137.257    137.257    0.000  input clk fb_* pf_ready trn_*
+     setup      86.15      86.15    0.000  all
+     hold      33.635     33.635    0.000  all
+     setup    167.302    167.302    0.000  input clk fb_* pf_ready trn_*
 
    PASS hand-off constraints: 120 slacks in 6 sessions agree within 1 ps, at most 0.000 ps apart
 
@@ -279,17 +293,17 @@ the functional ones.
 
 Both clock pins carry a max_transition of 60 ps in every model, which is the constraints' clock-path limit
 (``set_max_transition -clock_path``) and the specification's clock-net limit at SS. The model writer alone would
-give each clock pin the limit of the first cell behind it (96.6 ps for ``clk`` and 92.0 ps for ``cfg_clk`` at SS),
-and a slice that drove ``clk`` with an 85 ps edge would then pass its own timing and break the block's limit at
-the root. The slice's clock drivers must therefore deliver 60 ps or less at both pins, at every corner.
+give each clock pin the limit of the first cell behind it (92.7 ps for ``clk`` and 108.9 ps for ``cfg_clk`` at SS in
+run r17), and a slice that drove ``clk`` with an 85 ps edge would then pass its own timing and break the block's
+limit at the root. The slice's clock drivers must therefore deliver 60 ps or less at both pins, at every corner.
 
 The setup and hold arcs include the block's derates (1.09 late on cells for 5% OCV and 4% aging, 1.05 late on nets,
 0.95 early) and the macros' corner scaling on top of them, as the functional constraints set it. The macros' typical
 views are scaled at SS by 1.559 late and 0.850 early on delays and 1.400 on checks, and at FF by 1.190 late and
 0.702 early with checks unscaled (the specification's budgets derive these ratios from the kit's own cells). The
-clock-tree arcs carry no derate. Their earliest clk arc at SS, 200.6 ps, is about the early-derated arrival that the
-model's session reports (190.3 ps in run r13), divided by 0.95. A parent that derates the model's cell therefore applies that derate to
-these arcs as it does to its own cells.
+clock-tree arcs carry no derate. Their earliest clk arc at SS, 208.5 ps, is about the early-derated arrival that the
+model's session reports (198.0 ps in run r17), divided by 0.95. A parent that derates the model's cell therefore
+applies that derate to these arcs as it does to its own cells.
 
 The models leave out:
 
@@ -298,9 +312,9 @@ The models leave out:
 - the block's own clock driver. The arcs count from an ideal edge at the pin, where the sign-off figures above count
   from the input of a BUFx8.
 
-Every figure of a model that includes a macro, such as the minimum period of ``clk`` (1084.8 ps in the slow model and
-663.4 ps in the fast one), is an estimate. The port arcs do not pass through a macro, because every port starts or
-ends at a register.
+Every figure of a model that includes a macro, such as the minimum period of ``clk`` (1090.0 ps in the slow model
+and 681.1 ps in the fast one, run r17), is an estimate. The port arcs do not pass through a macro, because every port
+starts or ends at a register.
 
 Aged timing
 -----------
@@ -308,70 +322,81 @@ Aged timing
 ``reports/aged_timing.rpt`` times the final database in each mode at SS, TT and FF with the committed SDC, one
 session a corner. Each section gives the derates as they were set, the worst setup and hold path of every path group
 with the clock expanded, the table loop's worst paths from and to the eight delta-table macros, every port group
-against its budget, and the insertion delay to flops, clock gates and each macro. Run r14, with the hand-off
-SPEF, which is sign-off's extraction (the router's own extraction of the same layout gives +88.0 ps setup at SS and
-+12.5 ps hold at FF, run record r14):
+against its budget, and the insertion delay to flops, clock gates and each macro. Run r17, with the hand-off
+SPEF, which is sign-off's extraction (the router's own extraction of the same layout gives +83.9 ps setup at SS and
++10.7 ps hold at FF, record of run r17):
 
-=======  ======  ============  =====================================  ============  ===================================
-Mode     Corner  Worst setup   Path                                   Worst hold    Path
-                 (ps)                                                 (ps)
-=======  ======  ============  =====================================  ============  ===================================
-func     SS      95.9          throttle, pending count to degree      40.8          training queue to the S2 line
-func     TT      297.7         ``pf_ready`` to the output register    24.8          DT1 kept word to kept word
-func     FF      368.8         ``mem_pressure`` to its register       11.8          DT1 kept word to kept word
-shift    SS      317.3         crossing bound, register port          40.8          as in func
-shift    TT      605.1         crossing bound, register port          24.8          as in func
-shift    FF      761.2         crossing bound, register port          11.8          as in func
-=======  ======  ============  =====================================  ============  ===================================
+=======  ======  ============  =======================================  ============  =================================
+Mode     Corner  Worst setup   Path                                     Worst hold    Path
+                 (ps)                                                   (ps)
+=======  ======  ============  =======================================  ============  =================================
+func     SS      86.1          filter macro to ``FILTER_HITS`` counter  33.6          ``reg_addr`` to the register port
+func     TT      319.6         ``pf_ready`` to ``ISSUED`` counter       16.9          ``reg_addr`` to the register port
+func     FF      380.5         ``mem_pressure`` to its register         10.7          ``reg_addr`` to the register port
+shift    SS      198.8         crossing bound, register port            33.6          as in func
+shift    TT      519.2         crossing bound, register port            16.9          as in func
+shift    FF      694.5         crossing bound, register port            10.7          as in func
+=======  ======  ============  =======================================  ============  =================================
 
-None of these worst paths passes through a macro. The table loop at SS, all of it an estimate (with the router's
-extraction its worst paths read +120.8 ps from the macros and +105.9 ps to them)::
+The report gives the worst setup slack at func SS as 86.149979 ps, which sign-off's own run of the same database
+gives as +86.2 ps. Only that path passes through a macro, so its slack is an estimate. It starts at the read data of
+a filter macro (``u_filter.g_bank[1]``) and ends at a bit of the ``FILTER_HITS`` counter in the register bank
+(``u_registers.event_count[1][12]``). The worst hold path at every corner runs from the ``reg_addr`` inputs to the
+register port's address register. The table loop at SS, all of it an estimate (its worst paths were not read with
+the router's extraction for run r17)::
 
    Aged timing: mode func, corner SS (slow, 0.63 V, 100 C)
    Derates as the constraints set them at this corner
-     set_timing_derate -late -cell_delay 1.559 {fakeram7_64x21/fakeram7_64x21 fakeram_256x64/fakeram_256x64 ...}
-     set_timing_derate -late -cell_check 1.4 {fakeram7_64x21/fakeram7_64x21 fakeram_256x64/fakeram_256x64 ...}
+     set_timing_derate -late -cell_delay 1.559 {fakeram7_64x21/fakeram7_64x21 fakeram_256x64/fakeram_256x64 fakeregfile_128x64/fakeregfile_128x64}
+     set_timing_derate -late -cell_check 1.4 {fakeram7_64x21/fakeram7_64x21 fakeram_256x64/fakeram_256x64 fakeregfile_128x64/fakeregfile_128x64}
 
    Table loop: paths from and to the 8 delta-table macros
    Setup, from the macros, worst endpoints
-   u_core.u_chain.predicted_delta[1]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R) 1377.5 1253.4  124.2 (MET)
+   u_core.u_chain.predicted_delta[6]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R) 1358.3 1260.2   98.1 (MET)
    Setup, to the macros, worst endpoints
-   u_core.u_tables.u_dt2.g_macro[1].u_sram.u_macro/wd_in[38] (fakeram_256x64) 1288.4 1169.7  118.7 (MET)
+   u_core.u_tables.u_dt3.g_macro[0].u_sram.u_macro/addr_in[5] (fakeram_256x64) 1305.4 1180.0  125.5 (MET)
 
-On the worst path from the macros, the DT3 macro's clock-to-output reads 339.9 ps at SS, against its typical 218 ps.
+On the worst path from the macros, the DT2 macro's clock-to-output reads 339.9 ps at SS in run r17, against its
+typical 218 ps.
 
 Checks
 ------
 
-``make check-handoff-views`` opens each view once in a fresh session after ``make handoff``. Run r14
+``make check-handoff-views`` opens each view once in a fresh session after ``make handoff``. Run r17
 (``reports/views.rpt``):
 
 ==========================  ===================================================================================
 View                        Result
 ==========================  ===================================================================================
 Database                    read by the layout tool: block ``delta_prefetcher``, die 205.2 x 138.24 um as in
-                            the abstract, 134,068 instances with taps and fill
+                            the abstract, 133,986 instances with taps and fill
 GDS                         read by KLayout: one top cell, ``delta_prefetcher``, 205.2 x 138.24 um, and the
                             three macro cells empty
 LEF abstract                read by OpenROAD with the technology LEF: class BLOCK, 225 signal pins equal to the
                             pin order in name, direction, edge, layer and position, the VDD and VSS pins, and
-                            ``clk`` and ``cfg_clk`` marked as clock pins
+                            ``clk`` and ``cfg_clk`` marked as clock pins. Every signal pin has the direction,
+                            layer, edge and rectangle of release 1.0's abstract (``views/release-1.0/``)
 Timing models               all four read by OpenROAD: one cell each, with the abstract's 225 pins and
                             directions and the same clock pins, each clock pin at 60 ps, and an arc for each of
                             the 106 inputs that the functional constraints time (107 in shift, with
                             ``scan_en``) against each clock that captures from it; 418 timing arc sets in the
                             functional models, 422 in the shift models
-Netlist, SPEF and SDCs      netlist linked with the kit's SS libraries and the macros' views (62,278
-                            instances, the abstract's 225 ports). The SPEF annotates every driver that has a load;
-                            the 662 it leaves out drive nothing (outputs of full adders, and the unread
-                            ``reg_wdata[31:16]`` ports). Each hand-off SDC was read from the hand-off folder at
-                            SS, giving a worst setup of 95.9 ps (func) and 317.3 ps (shift) with the hand-off
-                            SPEF
+Netlist, SPEF and SDCs      netlist linked with the kit's SS libraries and the macros' views (62,612
+                            instances, the abstract's 225 ports). The SPEF annotates every driver that has a load,
+                            and the 663 drivers it leaves out have no load. Each hand-off SDC was read from the
+                            hand-off folder at SS, giving a worst setup of 86.1 ps (func) and 198.8 ps (shift)
+                            with the hand-off SPEF
 ==========================  ===================================================================================
 
+The comparison with release 1.0's abstract, run r17::
+
+   PASS abstract build/handoff/delta_prefetcher.lef against views/release-1.0/delta_prefetcher.lef: 225 signal pins, each with the same direction, layer, edge and rectangle
+
 ``make test-handoff-views`` shows the check failing on a timing model that lacks most of the block's pins, on a
-model whose ``clk`` pin allows 97.46 ps, and on a shift model without ``scan_en``'s arcs (tests/cases). The DEF
-was read by every timing session of the reports.
+model whose ``clk`` pin allows 97.46 ps, and on a shift model without ``scan_en``'s arcs (tests/cases). It also
+shows the comparison with release 1.0's abstract passing on that abstract and on the one in ``views/``, and failing
+on an abstract with one pin moved along its edge, on one with a pin on another layer, and on a file that is not
+there. The DEF was read by every timing session of the reports.
 
 Not checked here:
 
@@ -391,8 +416,8 @@ including the remaining lookups of a chain in flight, and keeps training (interf
 Software that sets only the throttle bit must write bits [7:4] back as it read them, since a write of 0 to CONTROL
 now switches every source off.
 
-The ECO is made on release 1.0's final database and changes neither its outline nor its pins: the abstract and the
+The ECO is made on release 1.0.1's final database and changes neither its outline nor its pins: the abstract and the
 pin order in ``views/eco1/`` are byte for byte those of ``views/``. The timing models in ``views/eco1/`` are written
 by the same scripts from the ECO's database and replace the ones in ``views/`` for a slice that takes release 1.1.
-``make eco1`` rebuilds release 1.0's database, makes the ECO, writes its views into ``build/eco1/handoff`` and signs
+``make eco1`` rebuilds release 1.0.1's database, makes the ECO, writes its views into ``build/eco1/handoff`` and signs
 it off.

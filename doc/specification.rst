@@ -474,8 +474,10 @@ East (x 140.64 to 200.88)      DT3 and DT2 in two rows along the north and south
 The register port, the configuration registers and the throttle are placed near the north pins, the registers in
 the west half and the throttle in the centre. The request queues follow the chain that fills them into the centre,
 and their requests travel to the west edge from the output register. DT3 reads four macros of 64 bits, the
-widest read of the block, so its compare sits in the east band and only its hit and delta cross to the longest
-match. DT1 and DT2 read fewer bits through pins that face the centre, and their compares stay there.
+widest read of the block, so its compare sits in the east band. What crosses back west is its hit and delta for
+the longest match and the one word that it chose, which every history entry may keep for the later update (64
+bits with the macro index), instead of all four words. DT2's pins face the centre, and its compare stays there.
+DT1's macros stand at the east edge, but its compare is small and is placed with the longest match.
 
 Each region may hold at most 65% of its area in cells and macros, so that the router keeps room where the logic is
 dense (design review R8). The bound holds for the plan and for the placed design after the clock tree and every
@@ -491,13 +493,20 @@ west half and 1.176 in the centre. Release 1.0 placed almost no logic in the eas
 larger factor, 1.208, and its own 61.0 um2 of taps, end cells, macro clock stages and buffers at the macros' pins
 are added as measured.
 
-=============  ===========  ======  =======  ======================================================
-Region         Synthesized  Growth  Planned  Placed (run r17, final database)
-=============  ===========  ======  =======  ======================================================
-West half      6,780.8 um2  1.208   62.6%    62.6%
-Centre         2,069.9 um2  1.176   51.4%    48.7%
-East           437.4 um2    1.208   61.1%    57.7%
-=============  ===========  ======  =======  ======================================================
+=============  ==========  ===========  ======  ===========  =======  ==========================================
+Region         Area        Synthesized  Growth  Macros       Planned  Placed (run r17, this layout's final
+                                                                      database)
+=============  ==========  ===========  ======  ===========  =======  ==========================================
+West half      13,450.9    6,780.8 um2  1.208   227.1 um2    62.6%    62.6%
+Centre         5,383.6     2,069.9 um2  1.176   334.7 um2    51.4%    48.7%
+East           8,067.3     437.4 um2    1.208   4,336.9 um2  61.1%    57.7%
+=============  ==========  ===========  ======  ===========  =======  ==========================================
+
+Areas are in um2. The filter macros stand across the middle of the core, so 227.1 um2 of them count in the west
+half and 334.7 um2 in the centre. A cell or macro that straddles a band edge counts in each band by the part that
+lies there, and filler cells do not count. The synthesized areas come from the synthesis that keeps the modules
+(9,288.1 um2 in all, with the top level's own 54.7 um2 and the reset synchronizers), which sizes some cells
+differently from the flat synthesis that the outline is drawn from (8,937 um2).
 
 Release 1.0's plan counted the synthesized area alone (west 52.7%) and left no room for the growth, and its
 placement let the centre's logic drift west of the middle, so its west half came out at 66.0% (run r14). During
@@ -629,8 +638,9 @@ ECO 1, a switch for each prediction source
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The slice can switch each prediction source off on its own, so that a table that trains badly on some workload is
-passed over without switching the prefetcher off. The change is made after release 1.0 as an ECO on its final
-database (``eco/``), and release 1.0 still builds unchanged.
+passed over without switching the prefetcher off. The change is made as an ECO on the final database of the layout
+that release 1.0.1 hands off (``eco/``), and release 1.0.1 still builds unchanged. The ECO's scripts find the scan
+chains, the clock leaf and the free sites on that database, so they serve any layout of the frozen netlist.
 
 CONTROL gains bits [7:4], one per source in ``pf_source``'s order: bit 4 the offset table, 5 DT1, 6 DT2 and 7 DT3.
 They reset to 1 with the rest of the configuration, so CONTROL resets to 0x000000F1 and the block behaves after reset
@@ -646,8 +656,8 @@ select in chain control, in the cycle in which the select answers (S3 for the fi
 chained lookup). A write takes effect at its clk edge, so every select after that edge, including the rest of a chain in
 flight, uses the new value. The path from an enable flop to the predicted-delta registers is a whole cycle of a few
 gates. On the table loop the change adds the AND gate between a table's way compare and the select, about one gate delay
-(20 to 30 ps aged at SS) against the loop's +105.9 ps in run r13 (the router's extraction; +118.7 ps in sign-off's),
-where synthesis does not fold it into the select.
+(20 to 30 ps aged at SS) against the loop's +98.1 ps out of the macros in release 1.0.1's layout (run r17, sign-off's
+extraction), where synthesis does not fold it into the select.
 
 The ECO's size, estimated from the RTL difference before any layout run: the register bank synthesized alone grows by
 26 cells with the change (4 flops and 22 cells of write and read-back logic), and chain control by the 4 AND gates

@@ -215,3 +215,13 @@ its commit's flow, which gives the same layout. Release 1.0, from the build of r
      - 0
      - 10,781
      - 63,059
+   * - r17 region plan with growth, every module held in its region, release 1.0's pins (release 1.0.1's layout)
+     - 12
+     - whole sign-off
+     - +86.2
+     - 0
+     - +10.7
+     - 15 edges (20 first pass), free tracks
+     - 0
+     - 10,728
+     - 62,602

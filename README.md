@@ -8,9 +8,10 @@ block at 850 MHz (SS 0.63 V 100 C, 5% OCV plus 4% aging) with ten SRAM macros.
 
 ![Routed layout](doc/layout.png)
 
-*Routed layout after the closing ECO (run r13): cells, pins and the routing layers M1 to M7 with the power grid's
-followpins and M5 straps; the supply mesh on M8 and M9 is hidden. Each SRAM macro is named by its table.
-[The clk tree](doc/clock_tree.png) and [the placed design](doc/layout_placed.png) are drawn from the same run.*
+*Routed layout of release 1.0.1 after the closing ECO (run r17): cells, pins and the routing layers M1 to M7 with
+the power grid's followpins and M5 straps; the supply mesh on M8 and M9 is hidden. Each SRAM macro is named by its
+table. [The clk tree](doc/clock_tree.png) and [the placed design](doc/layout_placed.png) are drawn from the same
+run.*
 
 ## Release 1.1 (waiting): ECO 1, a switch for each prediction source
 
@@ -42,45 +43,56 @@ bound of 65%, and `signoff run --release` was not run. Every other own check pas
 same checkout, `make signoff` rebuilds and signs off release 1.0's layout unchanged (SIGNOFF PASS with 30 checks,
 and the same own-check results as run r14).
 
-## Release 1.0.1 (waiting)
+## Release 1.0.1: a layout that holds every region to its bound, with release 1.0's pins
 
-Release 1.0.1 hands off release 1.0's layout again with views that tell the slice what the block is: both clock pins
-at the 60 ps limit in every timing model and marked as clocks in the abstract, scan-shift models at SS and FF, and
-parasitics extracted as sign-off extracts them. The layout, the RTL and the testbench are release 1.0's. Its figures
-come from run r14, made by the flow of commit 153615c from a clean checkout with an empty build folder
-([record](runs/r14_handoff_views_and_regions.rst)):
+Release 1.0.1 hands off a new layout of the same frozen RTL. Release 1.0's placed the west half at 66.0% against
+the region bound of 65%; run r17's plan grows each region's synthesized area by the growth measured on release
+1.0's database, moves the request queues into the centre and DT3's way compare into the band between the east
+macro rows, and holds each module's cells in its region during global placement. Every pin keeps the layer, edge
+and rectangle of release 1.0's abstract, which the slice has integrated. The views add what run r14 gave release
+1.0.1 first: both clock pins at the 60 ps limit in every model and marked as clocks in the abstract, scan-shift
+models at SS and FF, and parasitics extracted as sign-off extracts them. Its figures come from run r17,
+`make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit 793a9b2 with an empty build folder, and the
+release bars on the same build at commit 063740f ([record](runs/r17_region_plan_and_pins.rst),
+[release](runs/release_1_0_1.rst)):
 
     make signoff
-    SIGNOFF PASS delta_prefetcher: 30 passed; not applicable: frozen, antenna, levels, faults
-    FAIL region west half: ... planned 52.7% (6857.6 um2 of synthesized cells), placed 66.0% (8650.1 um2 of cells), bound 65%
+    SIGNOFF PASS delta_prefetcher: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    pass region west half: ... planned 62.6% (6780.8 um2 of synthesized cells, 8191.3 um2 grown by 1.208), placed 62.6% (8195.7 um2 of cells), bound 65%
+    PASS abstract build/handoff/delta_prefetcher.lef against views/release-1.0/delta_prefetcher.lef: 225 signal pins, each with the same direction, layer, edge and rectangle
+    signoff run signoff/delta_prefetcher.toml --release
+    SIGNOFF PASS delta_prefetcher: 30 passed; not applicable: frozen, antenna, levels, faults (release bars applied)
 
-**The release waits, and the block is not signed off.** The new region check finds the west half 66.0% full after
-repair against the region bound of 65% (planned at 52.7%). It stands in signoff/pending, and only a new layout can
-change it, so `signoff run --release` was not run. Every other own check passes.
+The new layout gives away 9.7 ps of setup (+86.2 against +95.9 ps, sign-off's extraction) at a path from a filter
+macro to a drop counter in the register bank, which the plan keeps at the north-west corner with the register port,
+1.1 ps of hold, and 3.7 ps of insertion-delay margin. Global routing ends with 15 gcell edges over their adjusted
+capacity, all with free tracks (release 1.0: 2).
 
-Release 1.0 (run r13, commit 7efd407) handed off the same layout with SIGNOFF PASS at 30 checks; its views gave the
+Release 1.0 (run r13) stays buildable from its own commit, 7efd407: a clean checkout of it with an empty build
+folder and `make signoff` build its layout and hand-off, which give the slice the same pins. Its views gave the
 clock pins about 97 ps, had no shift models, and came from the router's parasitics.
 
 The RTL is commit dfb823f (frozen, 12 history entries per core). Figures that rest on the SRAM macros'
 typical-only timing views (every path through a macro, the table loop, power and IR drop) are estimates.
 
-| Target | Specification | Measured (run r14, release 1.0's layout) |
+| Target | Specification | Measured (run r17, release 1.0.1's layout) |
 |---|---|---|
 | Training throughput at degree 1 | one event per 2 cycles, no drops | 2.00 cycles per event, 0 drops, 4,200 events |
 | First-request latency | at most 8 cycles | 7 |
 | Chained table reads | at most 2 cycles apart | 2 |
 | History entries per core | 12 to 24 | 12 |
-| Placed instances, without taps and fill | planned 62,769 (measured in run r12; the first estimate of about 50,000 counted synthesis alone) | 62,278: 46,039 synthesized cells, 10 macros, 2,085 clock-tree buffers, 1,936 in the scan-enable tree, 11,752 from slew and timing repair, 456 hold buffers |
-| Utilization | 52% at the floorplan | 51.85% at the floorplan, 58.07% placed after repair |
-| Region utilization | at most 65% planned and placed in each region | west half 52.7% planned, **66.0% placed (open)**; centre 51.4% and 43.5%; east 53.8% and 54.6% |
+| Placed instances, without taps and fill | planned 62,769 (measured in run r12; the first estimate of about 50,000 counted synthesis alone) | 62,612: 46,001 synthesized cells, 10 macros, 2,020 clock-tree buffers, 2,004 in the scan-enable tree, 12,080 from slew and timing repair, 497 hold buffers |
+| Utilization | 52% at the floorplan | 51.85% at the floorplan, 58.37% placed after repair |
+| Region utilization | at most 65% planned and placed in each region | west half 62.6% planned and 62.6% placed; centre 51.4% and 48.7%; east 61.1% and 57.7% |
+| Pins | release 1.0's abstract | all 225 signal pins on release 1.0's layer, edge and rectangle |
 | Outline (die area) | at most 28,367 um2, fixed at RTL freeze | 205.2 x 138.24 um, 28,366.8 um2 |
-| Setup and hold, every mode and corner | met | worst setup +88.0 ps (func SS, the router's extraction; +95.9 ps in sign-off's), worst hold +11.8 ps (func FF, sign-off's extraction; +12.5 ps in the router's); met in func and shift at SS, TT and FF (estimate through the macros) |
-| Macro timing at SS | scaled by the kit's own cells | 1.559 late, 1.40 on checks; table loop at least +105.9 ps (router's extraction; +118.7 ps in sign-off's; estimate) |
-| Insertion delay, aged, to every flop and macro | at most 350 ps | 245.3 to 311.3 ps |
-| Clock-pin transition at SS | at most 60 ps | 50.5 ps, before and after the closing ECO; 60 ps in every timing model |
-| Clock trunks on M6 and M7 | at least 90% | 95.96%, no net both trunk and leaf |
+| Setup and hold, every mode and corner | met | worst setup +83.9 ps (func SS, the router's extraction; +86.2 ps in sign-off's), worst hold +10.7 ps (func FF, sign-off's extraction); met in func and shift at SS, TT and FF (estimate through the macros) |
+| Macro timing at SS | scaled by the kit's own cells | 1.559 late, 1.40 on checks; table loop +98.1 ps out of the macros and +125.5 ps into them (sign-off's extraction; estimate) |
+| Insertion delay, aged, to every flop and macro | at most 350 ps | 262.9 to 315.0 ps |
+| Clock-pin transition at SS | at most 60 ps | 51.4 ps, before and after the closing ECO; 60 ps in every timing model |
+| Clock trunks on M6 and M7 | at least 90% | 96.60%, no net both trunk and leaf |
 | SLVT share | at most 25% | 0% |
-| Static IR drop | at most 2% per rail, from the M9 straps | 1.61% VDD, 1.32% VSS with every M9 strap fed along its length (estimate, run r13) |
+| Static IR drop | at most 2% per rail, from the M9 straps | 1.61% VDD, 1.32% VSS with every M9 strap fed along its length (estimate) |
 | Mutants caught | sign-off's pass mark (not a requirement of the block): 26 of 30, 14 of 20 | 30 of 30, 20 of 20 |
 | RTL coverage | sign-off's pass mark: 90% of lines and branches | 100% of lines, 99.2% of branches |
 
@@ -95,38 +107,37 @@ requirements and port budgets. [runs/](runs/index.rst) has the record of every r
 
 Closed: the specification, the reference model and its vectors, the whole RTL at full size, the self-checking
 testbench (eleven runs, every cycle of the request port compared with the model, plus a four-state run),
-constraints for both modes with the macros scaled to each corner, synthesis, the floorplan, power grid, pins, scan
-(16 chains, stitched again in clock-tree order), the clock tree (16 regions that include the macros, hubs among
-their taps, each macro on its own region's tree), routing, fill, GDS and a closing ECO that only acts on routed
-clock edges, the hand-off views of both modes with the clock pins at their limit, and the whole sign-off run, which
-passes. The project's own checks pass for utilization, insertion delay, clock-pin transition, trunk share (on the
-database before the ECO too), SLVT share, cells without a load, the floorplan and scan targets, the views, and the
-scan shift simulation through all 16 chains. ECO 1 (the source switches, below) is made, proved and signed off on
-release 1.0's layout.
+constraints for both modes with the macros scaled to each corner, synthesis, the floorplan and its region plan with
+measured growth, the power grid, pins placed as in release 1.0's abstract, scan (16 chains, stitched again in
+clock-tree order), the clock tree (16 regions that include the macros, hubs among their taps, each macro on its own
+region's tree), routing, fill, GDS and a closing ECO that only acts on routed clock edges, the hand-off views of both
+modes with the clock pins at their limit, and the whole sign-off run, which passes. The project's own checks pass
+for utilization, every region's planned and placed utilization, insertion delay, clock-pin transition, trunk share
+(on the database before the ECO too), SLVT share, cells without a load, the floorplan and scan targets, the views
+and the abstract's pins against release 1.0's, and the scan shift simulation through all 16 chains. ECO 1 (the
+source switches, above) is made on release 1.0.1's layout.
 
-Open, in signoff/pending:
-
-- `region_utilization`: the west half is 66.0% full after repair against the region bound of 65% (planned 52.7%).
-  The repairs, the clock and scan-enable trees and the hold buffers add 1,790 um2 there, and part of the centre's
-  logic stands west of the middle. About 135 um2 of cells would have to move into the centre (43.5% full), which
-  takes a new layout. Release 1.0.1 and release 1.1 wait on it. Run r16, an experiment on the same netlist and
-  not a release ([record](runs/r16_region_anchors_experiment.rst)), found what a new layout needs: with the
-  centre's cells held in the centre band during global placement and the request queues planned into the centre
-  (its layout C), the west half is 62.6% placed and 49.5% planned, the centre 51.0% and 59.3%, the east 56.9% and
-  53.8%; every own check passes on that layout with the module table as it stands, and
-  sign-off fails only on the committed views and the recorded figures, as any new layout must (setup +62.0 ps,
-  hold +9.7 ps, insertion delay up to 341.8 ps of the 350 ps cap).
+Open: nothing in signoff/pending.
 
 Known limits of what was checked:
 
 - The SRAM macros have typical-only timing views and no layout in the kit. Every path through them is an estimate,
   scaled to the corners as the specification's budgets derive, and the GDS holds them as empty cells, so DRC and
   LVS do not see inside them.
-- The macros' clocks come from their own regions' trees but arrive 12 to 55 ps before the flops that capture their
-  data at SS (run r13), which the read half of the table loop uses and the write half can afford.
+- The macros' clocks come from their own regions' trees and arrive between 30.5 ps before and 5.8 ps after the mean
+  of the flops that capture their data at SS (run r17), which the read half of the table loop uses and the write
+  half can afford.
 - The flow's router leaves one M4 spacing marker among cells that it does not count; sign-off's DRC finds none.
 - The flow's own reports time the layout with the router's extraction, which reads 10% more capacitance than
-  sign-off's and the hand-off's (run r14); the flow is therefore about 8 ps pessimistic on setup at SS.
+  sign-off's and the hand-off's (run r14); the flow is therefore 2 to 8 ps pessimistic on setup at SS (runs r14
+  and r17).
+- The region plan's growth was measured on one layout, release 1.0's. The east held no logic there, so its logic
+  takes the west half's factor, and the west half's plan equals its placed figure (62.6%), 2.4 points under the
+  bound. The placed figure is checked on every build, which is what holds the bound.
+- ECO 1's scripts find free sites by distance from each cell's origin, without regard to pin access, and hang the
+  new flops on the anchor register's clock leaf without checking that leaf's transition during the ECO; sign-off's
+  DRC and the own clock-transition check read both afterwards. The count of added cells moves by a few between
+  layouts with the nets that sit near the 90 ps slew trigger (51 to 56 seen).
 - The bench prints BENCH PASS after a failed check of the register port's own directed tasks; the run still fails,
   because a BENCH FAIL line is present, which sign-off and the run script both read.
 
@@ -141,11 +152,11 @@ Known limits of what was checked:
     make handoff     # database, GDS, LEF, Liberty per mode and corner, netlist, SPEF, standalone SDC, pin order and
                      # the trunk and aged-timing reports in build/handoff (-j4 is safe here); make release-views
                      # copies the rebuilt views to views/
-    make eco1        # release 1.0's database, ECO 1 on it, its views in build/eco1/handoff, its whole sign-off and
+    make eco1        # release 1.0.1's database, ECO 1 on it, its views in build/eco1/handoff, its whole sign-off and
                      # the own checks on its database; make eco1-release-views copies its views to views/eco1
 
-`make signoff` builds release 1.0's layout and signs it off; `make eco1` builds the same layout and then release 1.1
-from it. Run both without -j, because the flow's stages must not run side by side. `make synth`, `floorplan`,
+`make signoff` builds release 1.0.1's layout and signs it off; `make eco1` builds the same layout and then release
+1.1 from it. Run both without -j, because the flow's stages must not run side by side. `make synth`, `floorplan`,
 `place`, `detail`, `cts`, `global-route`, `route`, `final` and `gds` run the flow stage by stage, each from the saved database of the stage before, and redo a stage only when the content of its inputs
 changes. `make equivalence-placed` proves the placed netlist equal to the RTL. `make pictures` draws the three
 pictures. The tools the project needs are the `signoff` command (the project's sign-off), the OpenROAD flow scripts,
@@ -165,7 +176,7 @@ synthesis, layout, simulation and equivalence tools named in [tools/README.rst](
 | flow/ | flow settings and the floorplan, pin, macro, power-grid, scan, placement, clock-tree, routing, closing-ECO, picture and hand-off scripts |
 | eco/ | ECO 1: the RTL, model and bench patches, the layout ECO's scripts and its design description |
 | checks/ | the project's own checks of what sign-off does not measure |
-| signoff/ | sign-off configurations (release 1.0 and ECO 1), the locked limits and the open items |
-| views/ | the released abstract, timing models and pin order, which sign-off compares with the ones rebuilt; views/eco1 those of ECO 1's layout |
+| signoff/ | sign-off configurations (release 1.0.1 and ECO 1), the locked limits and the open items |
+| views/ | the released abstract, timing models and pin order, which sign-off compares with the ones rebuilt; views/eco1 those of ECO 1's layout; views/release-1.0 release 1.0's abstract, which every layout's pins must match |
 | runs/ | the table of runs and a record of each run that decided something |
 | tools/ | everything that names the team's tools |
