@@ -166,7 +166,7 @@ and on the same build, with the recorded figures committed (063740f)::
 Figure                          Release 1.0           This run
 ==============================  ====================  ====================
 Setup, func SS (sign-off)       +95.9 ps              +86.2 ps
-Setup, func SS (router)         +88.0 ps              +83.9 ps
+Setup, func SS (router's)       +83.2 ps              +83.9 ps
 Hold, func FF (sign-off)        +11.8 ps              +10.7 ps
 Insertion delay, aged           245.3 to 311.3 ps     262.9 to 315.0 ps
 Wire length                     474.5 mm              470.7 mm
@@ -180,8 +180,10 @@ x 114 um) through its compare to a drop counter of the register bank (``u_regist
 stands with the register port at the north-west corner: the drop event crosses about 110 um west and 64 um north
 through five repeaters. Release 1.0 left the register bank free, and its worst path was the throttle's. Holding the
 register bank in the centre moved the worst path back into the throttle at +70.8 ps (second row above), so this run
-gives away 9.7 ps of setup and 1.1 ps of hold against release 1.0, and the latest aged clock arrival rises by 3.7
-ps, 35 ps under the cap.
+gives away 9.7 ps of setup in sign-off's extraction and 1.1 ps of hold against release 1.0, and the latest aged
+clock arrival rises by 3.7 ps, 35 ps under the cap. In the router's extraction, as the closing ECO reports it, the
+two layouts are level (+83.9 against +83.2 ps, release 1.0 rebuilt from commit 7efd407 in this run); why the two
+extractions part by 10 ps on release 1.0 and by 2 ps on this layout was not read.
 
 Every own check passed on the same build, on the closing ECO's database and, for the clock checks, on the
 database before it:

@@ -36,4 +36,6 @@ delta_prefetcher_pins.csv           unchanged
 ==================================  ==========================================================================
 
 Release 1.0 stays buildable from its own commit, 7efd407: a clean checkout of that commit with an empty build
-folder and ``make signoff`` rebuilds its layout and hand-off.
+folder and ``make signoff`` rebuilds its layout and hand-off. In run r17 such a checkout built the layout through its
+closing ECO (``make eco``) to the same final database, byte for byte, as run r15's build of release 1.0's layout.
+Its whole sign-off was not run again.

@@ -69,7 +69,9 @@ macro to a drop counter in the register bank, which the plan keeps at the north-
 capacity, all with free tracks (release 1.0: 2).
 
 Release 1.0 (run r13) stays buildable from its own commit, 7efd407: a clean checkout of it with an empty build
-folder and `make signoff` build its layout and hand-off, which give the slice the same pins. Its views gave the
+folder and `make signoff` build its layout and hand-off, which give the slice the same pins. In run r17 a clean
+checkout of 7efd407 built the layout through its closing ECO (`make eco`) to the same final database, byte for
+byte, as run r15's build of release 1.0's layout; its whole sign-off was not run again. Its views gave the
 clock pins about 97 ps, had no shift models, and came from the router's parasitics.
 
 The RTL is commit dfb823f (frozen, 12 history entries per core). Figures that rest on the SRAM macros'
