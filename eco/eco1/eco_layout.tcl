@@ -117,8 +117,9 @@ place_on_free_sites $targets
 
 # Buffers where the change gives a slow edge
 # The placement estimate reads each net of a new cell against 90 ps, which leaves room under the 110 ps limit for
-# the routed wires. A new driver gets a buffer right after it; a start cell's net gets one for its new loads only,
-# so that its start loads keep their timing.
+# the routed wires. A new driver gets a buffer right after it. A start cell's net gets one for its new loads only,
+# also beside the driver, so that the new wire hangs on the buffer and the start loads keep their timing: a buffer
+# among the far new loads left the long wire on the start driver's net, with 176 ps at the buffer's input.
 set slew_limit 90.0
 set buffer_master BUFx4_ASAP7_75t_R
 estimate_parasitics -placement
@@ -157,16 +158,6 @@ foreach net $checked {
     set buffer [insert_buffer -buffer_cell $buffer_master -net [get_nets [$net getName]] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_slew -net_name eco_slew]
   } else {
-    set x 0
-    set y 0
-    foreach pin $new_loads {
-      lassign [[[$block findITerm [get_full_name $pin]] getInst] getLocation] load_x load_y
-      set x [expr {$x + $load_x}]
-      set y [expr {$y + $load_y}]
-    }
-    set count [llength $new_loads]
-    set x [expr {$x / $count}]
-    set y [expr {$y / $count}]
     set buffer [insert_buffer -buffer_cell $buffer_master -load_pins $new_loads \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_slew -net_name eco_slew]
   }
@@ -180,6 +171,85 @@ foreach net $checked {
 if {[llength $buffers]} {
   place_on_free_sites $targets
   lappend new_cells {*}$buffers
+}
+
+# Repeaters on the nets that are still slow
+# A switch's output runs from the register bank to its table's select, up to 170 um when that is DT3's in the east
+# band, which one buffer cannot drive within the limit. Each net driven by a new cell that still reads above 90 ps
+# gets a repeater halfway between its driver and the centre of its far loads (beyond 20 um and beyond half the
+# farthest one), which the repeater then drives, one round at a time.
+set reach [expr {20 * $dbu}]
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set repeaters {}
+  set targets {}
+  set nets {}
+  foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+      }
+    }
+  }
+  foreach net $nets {
+    set driver ""
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      set pin [get_pins -quiet [$iterm getName]]
+      if {$pin eq "" || [get_property $pin is_clock]} {
+        continue
+      }
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || $worst <= $slew_limit || [lsearch -exact $new_cells $driver] < 0} {
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set loads {}
+    set farthest 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      set distance [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
+      set farthest [expr {max($farthest, $distance)}]
+      lappend loads [list $iterm $load_x $load_y $distance]
+    }
+    set far {}
+    set x 0
+    set y 0
+    foreach load $loads {
+      lassign $load iterm load_x load_y distance
+      if {$distance > max($reach, $farthest / 2)} {
+        lappend far [get_pins [$iterm getName]]
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+      }
+    }
+    if {[llength $far] == 0} {
+      utl::error FLW 625 [format "%s: %.1f ps with every load within 20 um of its driver" [$net getName] $worst]
+    }
+    set x [expr {($driver_x + $x / [llength $far]) / 2}]
+    set y [expr {($driver_y + $y / [llength $far]) / 2}]
+    set repeater [insert_buffer -buffer_cell $buffer_master -load_pins $far \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_repeat -net_name eco_repeat]
+    set repeater_inst [$block findInst [get_full_name $repeater]]
+    lappend repeaters $repeater_inst
+    lappend targets [list $repeater_inst $x $y]
+    utl::info FLW 624 [format "%s: %.1f ps, repeater %s for %d loads" [$net getName] $worst [get_full_name $repeater] \
+      [llength $far]]
+  }
+  if {[llength $repeaters] == 0} {
+    break
+  }
+  place_on_free_sites $targets
+  lappend new_cells {*}$repeaters
+  lappend buffers {*}$repeaters
 }
 
 # Hold on the scan links into the new flops
