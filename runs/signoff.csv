@@ -22,16 +22,16 @@ delta_prefetcher_eco1,bench_first_request_latency_cycles,7
 delta_prefetcher_eco1,bench_workload_cycles_per_event,2
 delta_prefetcher_eco1,bench_workload_drops,0
 delta_prefetcher_eco1,bench_workload_events,4200
-delta_prefetcher_eco1,cell_area_um2,10653.4
+delta_prefetcher_eco1,cell_area_um2,10733.6
 delta_prefetcher_eco1,core_area_um2,26901.8
 delta_prefetcher_eco1,die_area_um2,28366.8
 delta_prefetcher_eco1,excepted_endpoints,15016
 delta_prefetcher_eco1,exceptions,13
-delta_prefetcher_eco1,hold_slack_ns,0.011761
+delta_prefetcher_eco1,hold_slack_ns,0.009151
 delta_prefetcher_eco1,max_delays_ns,1.176
 delta_prefetcher_eco1,period_ns,1.176
-delta_prefetcher_eco1,power_mw,52.1996
-delta_prefetcher_eco1,setup_slack_ns,0.096534
+delta_prefetcher_eco1,power_mw,52.2701
+delta_prefetcher_eco1,setup_slack_ns,0.075742
 delta_prefetcher_eco1,synth_cells,46571
 delta_prefetcher_eco1,timed_endpoints,74320
-delta_prefetcher_eco1,wire_length_um,475142
+delta_prefetcher_eco1,wire_length_um,472282
