@@ -410,7 +410,8 @@ Release 1.1: the source switches
 --------------------------------
 
 ECO 1 adds CONTROL bits [7:4], one switch per prediction source in ``pf_source``'s order (4 offset table, 5 DT1,
-6 DT2, 7 DT3). They reset to 1, so CONTROL reads 0x000000F1 after reset and the block behaves as release 1.0 did.
+6 DT2, 7 DT3). They reset to 1, so CONTROL reads 0x000000F1 after reset and the block behaves as releases 1.0 and
+1.0.1 did.
 A source switched off is passed over by the longest-match select from the first select after the write's clk edge,
 including the remaining lookups of a chain in flight, and keeps training (interface document, section Registers).
 Software that sets only the throttle bit must write bits [7:4] back as it read them, since a write of 0 to CONTROL

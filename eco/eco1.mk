@@ -1,7 +1,7 @@
-# ECO 1, a switch for each prediction source, made on release 1.0's final database
+# ECO 1, a switch for each prediction source, made on release 1.0.1's final database
 # The frozen RTL, bench, model and vectors stay as released. The ECO's changes to them are patches, applied here to
 # a copy of the frozen sources in build/eco1/src, where the patched model writes every run's vectors again. The
-# layout change is scripted on a copy of release 1.0's final database, which make signoff's flow builds first.
+# layout change is scripted on a copy of release 1.0.1's final database, which make signoff's flow builds first.
 
 ECO1 := build/eco1
 ECO1_SRC := $(ECO1)/src
@@ -42,7 +42,7 @@ eco1-function: $(ECO1_APPLIED)
 
 include tools/eco1.mk
 
-# Start: release 1.0's final database, copied so that the release's own results stay as they are
+# Start: release 1.0.1's final database, copied so that the release's own results stay as they are
 STAMP_FILES_eco1_layout = $(addprefix eco/eco1/,scan_netlist.py control_read_back.py cell_list.tcl eco_layout.tcl) \
                           tools/eco1_netlist.tcl
 $(ECO1_START)/6_final.odb: $(ECO_RESULTS)/6_final.gds
@@ -136,5 +136,5 @@ eco1-checks: eco1-layout $(ECO1_MODULE_USAGE)
 	$(MAKE) --no-print-directory eco1-equivalence eco1-xcheck eco1-compare || status=1; \
 	exit $$status
 
-# Release 1.0's database, the ECO on it, its views, its sign-off and the own checks
+# Release 1.0.1's database, the ECO on it, its views, its sign-off and the own checks
 eco1: eco1-signoff eco1-checks

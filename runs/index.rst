@@ -225,3 +225,13 @@ its commit's flow, which gives the same layout. Release 1.0, from the build of r
      - 0
      - 10,728
      - 62,602
+   * - r17 ECO 1 made again on release 1.0.1's layout (release 1.1)
+     - 12
+     - whole sign-off
+     - +75.7
+     - 0
+     - +9.2
+     - not read
+     - 0
+     - 10,734
+     - 62,653

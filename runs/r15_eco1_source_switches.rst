@@ -1,5 +1,5 @@
-ECO 1: a switch for each prediction source, on release 1.0's layout
-===================================================================
+ECO 1: a switch for each prediction source
+==========================================
 
 CONTROL gains bits [7:4], one switch per prediction source, and each table's hit meets its switch in one gate ahead
 of the longest-match select (specification, section Changes after release). The change was asked for after release,
@@ -175,10 +175,91 @@ What failed on the way
 - A parallel make of the whole target (``make -j2 eco1``) ran the flow's placement stages side by side and failed at
   the first one; ``make eco1`` runs without -j.
 
+Made again on release 1.0.1's layout (run r17)
+----------------------------------------------
+
+Release 1.1 is ECO 1 on release 1.0.1's final database, the new layout of run r17, unchanged in function: the same
+patches, goals (at most 70 cells added, none moved) and sign-off configuration, with the database of run r17 as its
+frozen start. The layout step's scripts now find what they need on the start database: the chains that stay
+balanced are those whose flops share the anchor register's clock root (traced from the start netlist), the new
+flops go to the free sites nearest ``u_registers.throttle_enable``, whose clock leaf they share, and every buffer
+to the free sites nearest its place, found by scanning the rows for sites that hold only fill. On release 1.0's
+database the scripts gave 52 cells added against 51, with the same scan links and setup and hold within 0.2 ps.
+
+The first whole run on the new layout failed sign-off's slew check (26 pins over 110 ps at SS, worst 176 ps): a
+start driver's slew buffer stood among its far new loads, which left the long wire on the start driver's net (an
+INVx1 at the north pins driving 64 um), and DT3's switch now runs about 170 um from the register bank to DT3's
+select in the east band. The buffer now stands beside its driver, and each net driven by a new cell that still
+reads above 90 ps on the placement estimate gets a repeater halfway to its far loads (five, in two rounds).
+
+=============================  ============  ============================================================
+Figure                         Run r17       Note
+=============================  ============  ============================================================
+Cells added                    58            goal at most 70: 4 flops, 31 cells of logic, 3 tie cells, 20
+                                             slew buffers and repeaters (BUFx4); no hold buffer was needed
+Cells removed                  7
+Cells resized                  0
+Cells moved                    0             goal 0
+Scan chains 0 to 14            953 to 954    the four new flops in four chains
+=============================  ============  ============================================================
+
+The table loop, re-read before and after on the new database (``make eco1-timing``, the hand-off extraction):
+
+=======================================================  ============  ============  ==========================
+Path (setup at SS, hold at FF)                           Release       ECO 1         Note
+                                                         1.0.1
+=======================================================  ============  ============  ==========================
+Worst from a table macro, setup                          +98.1         +75.7         DT3 macro 1 to
+                                                                                     ``predicted_delta[0]``
+                                                                                     through the new AO331
+Worst into a table macro, setup                          +125.5        +125.5        ``select[30]`` to DT3
+                                                                                     macro 0, unchanged
+Worst from a table macro, hold                           +128.2        +128.1
+Worst into a table macro, hold                           +43.7         +43.7
+Worst through an added cell, hold                                      +15.0
+=======================================================  ============  ============  ==========================
+
+The switch costs DT3's path 22.4 ps, within the specification's estimate of one gate (20 to 30 ps), because on
+this layout DT3's way compare and its AO331 stand in the east band and the path runs through the new gate; on
+release 1.0's layout the worst path out of the macros did not.
+
+``make eco1 SIGNOFF_ARGS=--record`` on a clean checkout of commit b068fd2 with an empty build folder took 36
+minutes: release 1.0.1's synthesis and layout, the ECO, its hand-off views, its whole sign-off at eight threads and
+the own checks. The recorded figures were committed (4781833), and the release bars ran on the same build::
+
+    SIGNOFF PASS delta_prefetcher_eco1: 30 passed; not applicable: antenna, levels, faults, record
+    signoff run signoff/delta_prefetcher_eco1.toml --release
+    SIGNOFF PASS delta_prefetcher_eco1: 31 passed; not applicable: antenna, levels, faults
+
+==================================================  ===================================================================
+Check on the ECO's database                         Run r17
+==================================================  ===================================================================
+Setup, worst (sign-off's extraction)                +75.7 ps func SS (release 1.0.1: +86.2), DT3's table path through
+                                                    the switch; +153.1 ps shift SS
+Hold, worst (sign-off's extraction)                 +9.2 ps at FF in both modes (release 1.0.1: +10.7), the scan link
+                                                    from ``u_throttle.epoch_timer[11]`` into ``source_enable[1]``, which
+                                                    read 14.4 ps on the placement estimate and so took no buffer
+Frozen start (ports, pins, pin order, outline)      pass; 58 cells added, 7 removed, 0 resized, 0 moved
+Equivalence with the patched RTL's synthesis        sign-off's equiv passes; the project's own run, scan_en at 0:
+                                                    EQUIVALENT
+Insertion delay, aged                               262.9 to 315.1 ps (at most 350)
+Clock-pin transition at SS                          51.4 ps (at most 60)
+Clock trunks on M6 and M7                           96.60%, no mixed net
+Static IR drop                                      1.61% VDD (sign-off's figure, as release 1.0.1)
+DRC and LVS                                         0 DRC violations; LVS passes (wiring traced to the cells' pins)
+Scan chains                                         16 chains, 14,371 flops, chains 0 to 14 at 953 to 954 flops; the
+                                                    shift simulation passes through every chain
+Bench on the patched RTL                            16 of 16 items; mutants 100% and 100%; 100% of lines and 99.2% of
+                                                    branches; four-state run passes
+Region utilization                                  west half 62.7% planned and placed, centre 51.7% and 48.7%, east
+                                                    61.1% and 57.7%
+Pins                                                the ECO's abstract keeps release 1.0's 225 pins
+==================================================  ===================================================================
+
+Every own check passes, and the checks' own tests fail on their bad inputs as they must.
+
 Open
 ----
 
 - The netlist update kept a released select cell (an OA331) with three inputs tied high by new tie cells, where an
   OA31 would do without them. It is proved equal and costs three cells.
-- The region check fails on the ECO's layout as on release 1.0's (the ECO moves no cell), so release 1.1 waits with
-  release 1.0.1.

@@ -1,8 +1,8 @@
-# Sign-off configuration of ECO 1 (a switch for each prediction source), made on release 1.0's final database
+# Sign-off configuration of ECO 1 (a switch for each prediction source), made on release 1.0.1's final database
 include = "signoff/delta_prefetcher.limits.toml"
 design = "eco/eco1/design.json"
 
-# The patched RTL's synthesis, and the layout that the ECO made from release 1.0's final database
+# The patched RTL's synthesis, and the layout that the ECO made from release 1.0.1's final database
 [files]
 synth = "build/eco1/synth/delta_prefetcher.synth.v"
 def = "build/eco1/flow/results/asap7/delta_prefetcher/base/6_final.def"

@@ -13,35 +13,32 @@ the power grid's followpins and M5 straps; the supply mesh on M8 and M9 is hidde
 table. [The clk tree](doc/clock_tree.png) and [the placed design](doc/layout_placed.png) are drawn from the same
 run.*
 
-## Release 1.1 (waiting): ECO 1, a switch for each prediction source
+## Release 1.1: ECO 1, a switch for each prediction source
 
 CONTROL bits [7:4] switch each prediction source off at the longest-match select, so that a table that trains
 badly can be passed over in the field (interface document, section Registers). They reset to 1, and the block then
-behaves as release 1.0. The change was made as an ECO on release 1.0's final database: the frozen RTL, bench and
-model stay as released, the changes to them are patches in [eco/eco1](eco/eco1), and the layout change is a script
-on that database with its own sign-off configuration. Its figures come from run r15, `make eco1` on a clean checkout
-of commit a058f1c with an empty build folder ([record](runs/r15_eco1_source_switches.rst)):
+behaves as release 1.0.1. The change is an ECO on release 1.0.1's final database: the frozen RTL, bench and model
+stay as released, the changes to them are patches in [eco/eco1](eco/eco1), and the layout change is a script on
+that database, which finds the scan chains, clock leaf and free sites by query, with its own sign-off
+configuration. Its figures come from run r17's ECO, `make eco1 SIGNOFF_ARGS=--record` on a clean checkout of commit
+b068fd2 with an empty build folder, and the release bars on the same build at commit 4781833
+([record](runs/r15_eco1_source_switches.rst)):
 
-    make eco1
+    make eco1 SIGNOFF_ARGS=--record
     SIGNOFF PASS delta_prefetcher_eco1: 30 passed; not applicable: antenna, levels, faults, record
-    FAIL region west half: ... planned 52.8% (6868.8 um2 of synthesized cells), placed 66.0% (8654.8 um2 of cells), bound 65%
+    signoff run signoff/delta_prefetcher_eco1.toml --release
+    SIGNOFF PASS delta_prefetcher_eco1: 31 passed; not applicable: antenna, levels, faults
 
-| ECO figure | Target | Run r15 |
+| ECO figure | Target | Run r17 |
 |---|---|---|
-| Cells added | at most 70 (twice the estimate of 35) | 51: 4 flops, 31 cells of logic, 3 tie cells, 9 slew and 4 hold buffers |
+| Cells added | at most 70 (twice the estimate of 35) | 58: 4 flops, 31 cells of logic, 3 tie cells, 15 slew buffers and 5 repeaters |
 | Start cells moved | 0 | 0 |
-| Cells removed, resized | replaced cells removed | 6 removed, none resized, none left without a load |
-| Nets routed again | | 104 |
+| Cells removed, resized | replaced cells removed | 7 removed, none resized, none left without a load |
 | Scan chains 0 to 14 | balanced within one flop | 953 to 954 flops; the four new flops in four chains |
-| Worst setup and hold | met | setup +96.5 ps (func SS), hold +11.8 ps (FF), sign-off's extraction |
-| Table loop at SS | met | +118.7 ps into the macros, unchanged; +119.8 ps out of them (release +124.2); sign-off's extraction, estimate on the macros' typical views |
+| Worst setup and hold | met | setup +75.7 ps (func SS), hold +9.2 ps (func FF, the scan link into a new flop; release 1.0.1: +10.7), sign-off's extraction |
+| Table loop at SS | met | +75.7 ps out of the macros (release 1.0.1: +98.1, the switch's gate on DT3's path), +125.5 ps into them, unchanged; sign-off's extraction, estimate on the macros' typical views |
 | Equivalence with the patched RTL | proved | sign-off's equiv passes; own run EQUIVALENT (scan_en at 0) |
 | Directed runs against the patched model | pass | 16 of 16 bench items, mutants 100% and 100%, coverage 100% of lines and 99.2% of branches |
-
-Release 1.1 waits with release 1.0.1: the ECO moves no cell, so the west half stays at 66.0% against the region
-bound of 65%, and `signoff run --release` was not run. Every other own check passes on the ECO's database. On the
-same checkout, `make signoff` rebuilds and signs off release 1.0's layout unchanged (SIGNOFF PASS with 30 checks,
-and the same own-check results as run r14).
 
 ## Release 1.0.1: a layout that holds every region to its bound, with release 1.0's pins
 
@@ -56,12 +53,12 @@ models at SS and FF, and parasitics extracted as sign-off extracts them. Its fig
 release bars on the same build at commit 063740f ([record](runs/r17_region_plan_and_pins.rst),
 [release](runs/release_1_0_1.rst)):
 
-    make signoff
+    make signoff SIGNOFF_ARGS=--record
     SIGNOFF PASS delta_prefetcher: 29 passed; not applicable: frozen, antenna, levels, faults, record
     pass region west half: ... planned 62.6% (6780.8 um2 of synthesized cells, 8191.3 um2 grown by 1.208), placed 62.6% (8195.7 um2 of cells), bound 65%
     PASS abstract build/handoff/delta_prefetcher.lef against views/release-1.0/delta_prefetcher.lef: 225 signal pins, each with the same direction, layer, edge and rectangle
     signoff run signoff/delta_prefetcher.toml --release
-    SIGNOFF PASS delta_prefetcher: 30 passed; not applicable: frozen, antenna, levels, faults (release bars applied)
+    SIGNOFF PASS delta_prefetcher: 30 passed; not applicable: frozen, antenna, levels, faults
 
 The new layout gives away 9.7 ps of setup (+86.2 against +95.9 ps, sign-off's extraction) at a path from a filter
 macro to a drop counter in the register bank, which the plan keeps at the north-west corner with the register port,
