@@ -103,6 +103,11 @@ This run, clock gates at their registers' centre              62.1 / 48.4 / 57.7
 Run r16's C, rebuilt from its patch                           62.6 / 51.0 / 56.9  +45.5   +10.2   341.8 ps    no
 ============================================================  ==================  ======  ======  ==========  ====
 
+The flow runs from the floorplan to the routed and filled database in about a minute at eight threads, so every
+variant was read through detailed routing, on the region check at global placement and on the final database,
+the global router's overflow and the closing ECO's timing; the placed picture was drawn for this run's layout
+only. None ended global routing with an edge short of tracks.
+
 Holding the stage registers in the west half, or the register bank in the centre, cost 13 to 25 ps of setup, and
 holding only the history, DT3 and the request queues left the west half at 64.0%. The last two variants answer
 run r16's open paths.

@@ -142,7 +142,7 @@ Known limits of what was checked:
 
 ## Using it
 
-    make ci          # what CI runs (about 12 minutes): vectors against their generator, derates, the four-state
+    make ci          # what CI runs (about 5 minutes): vectors against their generator, derates, the four-state
                      # run, sign-off's lock, design, bench, mutants and coverage, synthesis, placement, the
                      # placed-design gate, the floorplan and unloaded-cell checks, equivalence, and sign-off's
                      # early checks
