@@ -18,7 +18,10 @@ passed. The recorded figures were committed (063740f), and on the same build, at
     signoff run signoff/delta_prefetcher.toml --release
     SIGNOFF PASS delta_prefetcher: 30 passed; not applicable: frozen, antenna, levels, faults
 
-The release's report gives the verdict PASS with the release bars applied and nothing left out. ``make handoff
+The release's report gives the verdict PASS with the release bars applied and nothing left out. On the checkout and
+build of release 1.1's run (b068fd2 from an empty build folder, pulled to 794324a, which changes only documents,
+comments and recorded figures), ``make signoff SIGNOFF_ARGS=--release`` gave the same SIGNOFF PASS with 30 checks,
+and every own check passed, so releases 1.0.1 and 1.1 pass their release bars from one checkout. ``make handoff
 test-handoff-views test-handoff-sdc`` on the same layout wrote the views and reports that the integration notes
 quote, and passed the view and constraint checks.
 

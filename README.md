@@ -60,6 +60,11 @@ release bars on the same build at commit 063740f ([record](runs/r17_region_plan_
     signoff run signoff/delta_prefetcher.toml --release
     SIGNOFF PASS delta_prefetcher: 30 passed; not applicable: frozen, antenna, levels, faults
 
+Both releases also passed their release bars from one clean checkout and build: the checkout of release 1.1's run
+(b068fd2 with an empty build folder, then pulled to 794324a, which changes only documents, comments and the
+recorded figures) gave the ECO's release run above, and then `make signoff SIGNOFF_ARGS=--release` on the same
+build gave SIGNOFF PASS with 30 checks for release 1.0.1, with every own check passing.
+
 The new layout gives away 9.7 ps of setup (+86.2 against +95.9 ps, sign-off's extraction) at a path from a filter
 macro to a drop counter in the register bank, which the plan keeps at the north-west corner with the register port,
 1.1 ps of hold, and 3.7 ps of insertion-delay margin. Global routing ends with 15 gcell edges over their adjusted
