@@ -356,7 +356,7 @@ cases below are the ones that a new layout must answer.
        tree levels. The new layout keeps DT3's compare in the east band, so the keep words are not drawn to the
        middle. Holding the degree registers and placing every clock gate at the centre of its registers were tried
        and dropped (they cost 12 to 32 ps of setup elsewhere).
-     - Run r17: setup +86.2 ps at func SS in sign-off's extraction (release 1.0: +95.9 ps), its worst path from a filter macro to a drop counter of the register bank, and the throttle's path at +93.3 ps in the router's extraction; latest aged clock arrival 262.9 to 315.0 ps; ``make check-insertion-delay``.
+     - Run r17: setup +86.2 ps at func SS in sign-off's extraction (release 1.0: +95.9 ps), its worst path from a filter macro to the register bank's ``FILTER_HITS`` counter, and the throttle's path at +93.3 ps in the router's extraction; latest aged clock arrival 262.9 to 315.0 ps; ``make check-insertion-delay``.
    * - W4
      - 11,752 of 62,278 placed instances (19%) came from slew and timing repair, the largest share of the west
        half's growth, and no run had read which nets they serve.

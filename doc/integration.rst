@@ -323,8 +323,8 @@ Aged timing
 session a corner. Each section gives the derates as they were set, the worst setup and hold path of every path group
 with the clock expanded, the table loop's worst paths from and to the eight delta-table macros, every port group
 against its budget, and the insertion delay to flops, clock gates and each macro. Run r17, with the hand-off
-SPEF, which is sign-off's extraction (the router's own extraction of the same layout gives +83.9 ps setup at SS and
-+10.7 ps hold at FF, record of run r17):
+SPEF, which is sign-off's extraction (the router's own extraction of the same layout gives +84.5 ps setup at SS in
+the same session and +83.9 ps in the closing ECO's, and +10.7 ps hold at FF, record of run r17):
 
 =======  ======  ============  =======================================  ============  =================================
 Mode     Corner  Worst setup   Path                                     Worst hold    Path

@@ -118,8 +118,8 @@ cells in one cluster at x 117 to 123 um, but it launches from a register four bu
 and is captured through the degree registers' clock gate, one level below the tap (238.0 ps with the early derate),
 and the degree registers stand 30 um west of their logic at (90.5, 109.9), pulled there by their loads, the
 training queue's admit muxes at the west edge and the register bank. Holding the degree registers with their logic
-through the spread (fourth row) raised that path by 7 ps but left the filter's drop counters the worst. In this
-run the path is at +93.3 ps, below the worst.
+through the spread (fourth row) raised that path by 7 ps but left the path into the ``FILTER_HITS`` counter the
+worst. In this run the path is at +93.3 ps, below the worst.
 
 Layout C's latest clock sink is ``u_core.u_history.g_entry[46].u_entry.kept_dt3_word[60]`` at 341.4 ps. The
 entry's DT3 clock gate stands with the entry's control at (68.1, 46.7), while the keep words lie in bit slices
@@ -171,7 +171,8 @@ and on the same build, with the recorded figures committed (063740f)::
 Figure                          Release 1.0           This run
 ==============================  ====================  ====================
 Setup, func SS (sign-off)       +95.9 ps              +86.2 ps
-Setup, func SS (router's)       +83.2 ps              +83.9 ps
+Setup, func SS (router's)       +88.0 ps              +84.5 ps
+Setup, closing ECO's session    +83.2 ps              +83.9 ps
 Hold, func FF (sign-off)        +11.8 ps              +10.7 ps
 Insertion delay, aged           245.3 to 311.3 ps     262.9 to 315.0 ps
 Wire length                     474.5 mm              470.7 mm
@@ -180,15 +181,9 @@ Placed cells (sign-off)         62,278                62,602
 IR drop                         1.61% VDD             1.61% VDD, 1.32% VSS
 ==============================  ====================  ====================
 
-The worst setup path at func SS runs from a filter macro's read data (``u_filter.g_bank[1]``, on the south edge at
-x 114 um) through its compare to a drop counter of the register bank (``u_registers.event_count[1][12]``), which
-stands with the register port at the north-west corner: the drop event crosses about 110 um west and 64 um north
-through five repeaters. Release 1.0 left the register bank free, and its worst path was the throttle's. Holding the
-register bank in the centre moved the worst path back into the throttle at +70.8 ps (second row above), so this run
-gives away 9.7 ps of setup in sign-off's extraction and 1.1 ps of hold against release 1.0, and the latest aged
-clock arrival rises by 3.7 ps, 35 ps under the cap. In the router's extraction, as the closing ECO reports it, the
-two layouts are level (+83.9 against +83.2 ps, release 1.0 rebuilt from commit 7efd407 in this run); why the two
-extractions part by 10 ps on release 1.0 and by 2 ps on this layout was not read.
+The router's row times the router's own extraction in the hand-off's session, one corner at a time, as the
+release 1.0 figure of +88.0 ps was made (run r14); the closing ECO's session times the same extraction with the
+flow's constraints and both corners loaded. Where each margin went is read path by path below.
 
 Every own check passed on the same build, on the closing ECO's database and, for the clock checks, on the
 database before it:
@@ -205,3 +200,62 @@ database before it:
     PASS pin places: flow/pin_places.csv is what flow/pin_places.py writes from views/release-1.0/delta_prefetcher.lef
 
 The floorplan and scan targets were met, and each own check failed on its bad input as it must.
+
+Margins against release 1.0, path by path
+-----------------------------------------
+
+Read after the run on this run's final database and on release 1.0's (run r15's build of its layout, which the
+rebuild of commit 7efd407 in this run matched byte for byte), with ``runs/r17/read_paths.tcl`` in the hand-off's
+timing session and ``runs/r17/read_eco_paths.tcl`` as the closing ECO's run script, for the endpoints that
+``runs/r17/read_endpoints.txt`` lists. Each script says how it is started. Slacks in ps, func mode.
+
+===========================================================  =============  ============
+Path and extraction                                          Release 1.0    This run
+===========================================================  =============  ============
+Filter macro to ``FILTER_HITS`` bit 12, SS, sign-off's       +125.5         +86.2
+Throttle ``pending[0]`` to ``degree[3][2]``, SS, sign-off's  +95.9          +110.0
+Filter macro to ``FILTER_HITS`` bit 12, SS, router's         +120.9         +84.5
+Throttle ``pending[0]`` to ``degree[3][2]``, SS, router's    +88.0          +103.9
+The same two, closing ECO's session                          +120.8, +83.2  +84.4, +99.8
+``reg_addr[6]`` to the register port, FF, sign-off's (hold)  +56.5          +10.7
+===========================================================  =============  ============
+
+Setup. The worst path now starts at the read data of filter macro 1 (south edge, x 114 um, where both layouts
+keep it) and ends at bit 12 of the ``FILTER_HITS`` counter (``u_registers.event_count[1][12]``). The region plan
+holds the register bank in the west half with the register port, and the counter stands at (15.0, 104.8) um
+where release 1.0 placed it at (98.4, 108.0), about 80 um farther from the macro. Of the 39.4 ps lost on this path,
+32.0 ps is data delay after the macro (624.1 against 656.1 ps, 15 cells against 18, five repeaters on the way
+west and north), 6.8 ps is clock reconvergence credit (15.3 against 8.5 ps: the counter's clock now parts from the
+macro's higher in the tree) and 5.9 ps a later launch at the macro (273.3 against 279.2 ps), against 1.6 ps of later
+capture and 3.6 ps of smaller setup time that come back. Release 1.0's worst path, the throttle's margin
+arithmetic, gains 14.1 ps in this layout. The counter was left where the plan puts it: holding the register bank in the
+centre moved the worst path back into the throttle at +70.8 ps (router's extraction, second row of the variants).
+
+The two extractions. The router's extraction reads the short nets of a logic chain about 2 to 4% higher in
+capacitance than sign-off's (2.90 against 2.83 fF at the throttle path's first gate) and the long, repeated nets
+about the same or lower (8.48 against 8.68 fF at ``load_slew5072``). Release 1.0's worst path is 26 cells on short
+nets, whose data arrives 7.2 ps later in the router's extraction (+88.0 against +95.9 ps); this run's worst path is
+the macro's read and five repeaters, 1.7 ps later (+84.5 against +86.2 ps). So the two extractions part by 8 ps
+on release 1.0 and by 2 ps here, and against release 1.0 this layout gives away 9.7 ps in sign-off's extraction
+and 3.5 ps in the router's.
+
+The closing ECO's session reads release 1.0's throttle path 4.8 ps lower than the hand-off's session on the same
+parasitics (+83.2 against +88.0 ps). The whole difference sits in one cell, ``_050330_`` (AO33x2, input A1
+rising): 42.96 ps there against 39.12 ps in the hand-off's session, with the same input transition (18.4 ps) and
+the same load (1.42 fF). The library gives that arc seven timing groups, six of them for a state of the other
+inputs, and the two sessions' timers take different delays from them; which group each took was not read. The same
+cell makes the 4.1 ps between the sessions on this run's throttle path (44.15 against 40.33 ps), while on this
+run's worst path the two agree within 0.1 ps.
+
+Hold. The worst hold path at FF runs from the ``reg_addr`` inputs into the register port's address register
+(``reg_addr[6]`` to ``u_register_port.request_address[6]``): the input's budget counts from the clock arrival at
+the register port's first address flop, and the capturing flop's leaf is 6.7 ps later. Release 1.0 placed the
+register port's address flops about 69 um east of their pins, at (93.4, 130.1) um, so the input passed two repair
+buffers on its way (76.8 ps from the pin to the flop, +56.5 ps of hold); this layout holds the register port in the
+west half beside its pins at (35.8, 131.5) um, and the same input reaches the flop through its input buffer and one
+gate in 28.9 ps (+10.7 ps). The worst hold path of ``clk`` is a scan link between history entries at +11.4 ps,
+like release 1.0's +11.8 ps. Both are above the hold repair's 10 ps target, and the 1.1 ps given away is the
+register port now standing at its pins.
+
+Insertion delay. The latest aged clock arrival, 315.0 ps against 311.3, is a history keep word 47 um from its
+entry's clock gate, read in full above.

@@ -65,9 +65,11 @@ Both releases also passed their release bars from one clean checkout and build: 
 recorded figures) gave the ECO's release run above, and then `make signoff SIGNOFF_ARGS=--release` on the same
 build gave SIGNOFF PASS with 30 checks for release 1.0.1, with every own check passing.
 
-The new layout gives away 9.7 ps of setup (+86.2 against +95.9 ps, sign-off's extraction) at a path from a filter
-macro to a drop counter in the register bank, which the plan keeps at the north-west corner with the register port,
-1.1 ps of hold, and 3.7 ps of insertion-delay margin. Global routing ends with 15 gcell edges over their adjusted
+The new layout gives away 9.7 ps of setup in sign-off's extraction (+86.2 against +95.9 ps) and 3.5 ps in the
+router's (+84.5 against +88.0 ps) at a path from a filter macro to the `FILTER_HITS` counter in the register bank,
+which the plan keeps at the north-west corner with the register port; 1.1 ps of hold at the register port's
+address inputs, which now reach their flops from pins 11 um away; and 3.7 ps of insertion-delay margin. The run
+record reads each path against release 1.0's. Global routing ends with 15 gcell edges over their adjusted
 capacity, all with free tracks (release 1.0: 2).
 
 Release 1.0 (run r13) stays buildable from its own commit, 7efd407: a clean checkout of it with an empty build
@@ -90,7 +92,7 @@ typical-only timing views (every path through a macro, the table loop, power and
 | Region utilization | at most 65% planned and placed in each region | west half 62.6% planned and 62.6% placed; centre 51.4% and 48.7%; east 61.1% and 57.7% |
 | Pins | release 1.0's abstract | all 225 signal pins on release 1.0's layer, edge and rectangle |
 | Outline (die area) | at most 28,367 um2, fixed at RTL freeze | 205.2 x 138.24 um, 28,366.8 um2 |
-| Setup and hold, every mode and corner | met | worst setup +83.9 ps (func SS, the router's extraction; +86.2 ps in sign-off's), worst hold +10.7 ps (func FF, sign-off's extraction); met in func and shift at SS, TT and FF (estimate through the macros) |
+| Setup and hold, every mode and corner | met | worst setup +83.9 ps (func SS, the router's extraction in the closing ECO's session; +84.5 ps in the hand-off's session, +86.2 ps in sign-off's extraction), worst hold +10.7 ps (func FF, sign-off's extraction); met in func and shift at SS, TT and FF (estimate through the macros) |
 | Macro timing at SS | scaled by the kit's own cells | 1.559 late, 1.40 on checks; table loop +98.1 ps out of the macros and +125.5 ps into them (sign-off's extraction; estimate) |
 | Insertion delay, aged, to every flop and macro | at most 350 ps | 262.9 to 315.0 ps |
 | Clock-pin transition at SS | at most 60 ps | 51.4 ps, before and after the closing ECO; 60 ps in every timing model |
