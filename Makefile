@@ -192,7 +192,7 @@ equivalence-placed: $(PLACED_NETLIST)
 # Continuous integration: function, constraints, synthesis and the flow through global placement
 ci: check-cases check-derates xcheck signoff-function synth place check-placed test-check-placed check-floorplan \
     test-check-floorplan check-regions-placed test-regions check-unloaded-placed test-unloaded equivalence-placed signoff-early \
-    eco1-function check-pin-places test-pin-places test-handoff-abstract
+    check-pin-places test-pin-places test-handoff-abstract
 
 # Region utilization as CI leaves the design, after global placement
 check-regions-placed: $(RESULTS)/3_3_place_gp.def
@@ -228,5 +228,3 @@ signoff: eco $(SIGNOFF_NETLIST_DEFS)
 # Hand-off views for slice integration
 include flow/handoff.mk
 
-# ECO 1 on release 1.0's final database
-include eco/eco1.mk

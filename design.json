@@ -70,7 +70,8 @@
       "+test=regport",
       "+test=filter",
       "+test=random",
-      "+test=own_update"
+      "+test=own_update",
+      "+test=source_enables"
     ]
   },
   "spec": "doc/specification.rst",

@@ -406,19 +406,23 @@ Not checked here:
 - the hand-off SDCs in any timer other than OpenROAD's.
 - the block's static drop with the slice's real feed points.
 
-Release 1.1: the source switches
---------------------------------
+Releases
+--------
 
-ECO 1 adds CONTROL bits [7:4], one switch per prediction source in ``pf_source``'s order (4 offset table, 5 DT1,
-6 DT2, 7 DT3). They reset to 1, so CONTROL reads 0x000000F1 after reset and the block behaves as releases 1.0 and
-1.0.1 did.
-A source switched off is passed over by the longest-match select from the first select after the write's clk edge,
-including the remaining lookups of a chain in flight, and keeps training (interface document, section Registers).
-Software that sets only the throttle bit must write bits [7:4] back as it read them, since a write of 0 to CONTROL
-now switches every source off.
+Releases 1.0 and 1.0.1 have no source switches. From release 1.1 on, CONTROL bits [7:4] switch each prediction
+source on or off, in ``pf_source``'s order (4 offset table, 5 DT1, 6 DT2, 7 DT3). They reset to 1, so CONTROL reads
+0x000000F1 after reset and the block behaves as releases 1.0 and 1.0.1 did. A source switched off is passed over by
+the longest-match select from the first select after the write's clk edge, including the remaining lookups of a
+chain in flight, and keeps training (interface document, section Registers). Software that sets only the throttle
+bit must write bits [7:4] back as it read them, since a write of 0 to CONTROL switches every source off.
 
-The ECO is made on release 1.0.1's final database and changes neither its outline nor its pins: the abstract and the
-pin order in ``views/eco1/`` are byte for byte those of ``views/``. The timing models in ``views/eco1/`` are written
-by the same scripts from the ECO's database and replace the ones in ``views/`` for a slice that takes release 1.1.
-``make eco1`` rebuilds release 1.0.1's database, makes the ECO, writes its views into ``build/eco1/handoff`` and signs
-it off.
+Release 1.1 added the switches as an ECO on release 1.0.1's layout and changed neither its outline nor its pins:
+its abstract and pin order are byte for byte those of release 1.0.1. Its views are in ``views/eco1/`` at commit
+0a48a4b, and ``make eco1`` at that commit builds them (into ``build/eco1/handoff``). A slice that takes release 1.1
+takes those views.
+
+From release 1.2 on, the source switches are in the RTL, and the views in ``views/`` are written from the layout of
+the sources. The figures on this page are release 1.0.1's (run r17) until the run record of release 1.2's layout
+replaces them, and the block's power and leakage are added here from that record.
+
+.. release 1.2 figures: to be filled from the run record

@@ -116,9 +116,9 @@ are ignored. Every counter saturates at its largest value and is cleared by a cl
 ========  ==============  ===  ================================================================  ============
 Number    Name            R/W  Fields                                                            Reset
 ========  ==============  ===  ================================================================  ============
-0x00      CONTROL         RW   [0] throttle: epochs change the degrees. From release 1.1,        0x000000F1
-                               [7:4] source enables: 4 offset table, 5 DT1, 6 DT2, 7 DT3         (0x00000001
-                               (``pf_source`` order). A source at 0 is passed over.              before 1.1)
+0x00      CONTROL         RW   [0] throttle: epochs change the degrees. [7:4] source enables:    0x000000F1
+                               4 offset table, 5 DT1, 6 DT2, 7 DT3 (``pf_source`` order). A
+                               source at 0 is passed over.
 0x01      EPOCH_LENGTH    RW   [15:0] the epoch is this many cycles plus one                      0x000003FF
 0x02      DEGREE          RW   [2:0] core 0, [6:4] core 1, [10:8] core 2, [14:12] core 3.        0x00002222
                                A written 0 becomes 1 and a value above 4 becomes 4.
@@ -136,15 +136,18 @@ A register access is performed on the clk side at one edge. A write takes effect
 value that the register had in the cycle before it. The whole access takes about six cfg_clk cycles from
 ``reg_req`` to ``reg_ack``.
 
-The source enables (release 1.1) act at the longest-match select. A source whose bit is 0 is treated as if its table
-had no hit, in the first lookup and in every chained lookup, and the longest hit among the sources still on gives
-the request's line and ``pf_source``. With the offset table off, a new page gives no request. With every source off
-no request is issued, and every training event is still admitted and trained. A table that is off keeps training,
-so it predicts from what it learnt as soon as its bit is set again. The throttle and the feedback counters are not
-affected.
+The source enables act at the longest-match select. A source whose bit is 0 is treated as if its table had no hit,
+in the first lookup and in every chained lookup, and the longest hit among the sources still on gives the request's
+line and ``pf_source``. With the offset table off, a new page gives no request. With every source off no request is
+issued, and every training event is still admitted and trained. A table that is off keeps training, so it predicts
+from what it learnt as soon as its bit is set again. The throttle and the feedback counters are not affected. After
+reset every source is on, and the block behaves exactly as release 1.0.
 
 Each select uses the enables as they stand in its own cycle: the first lookup's answer cycle (S3) and each chained
 lookup's answer cycle. A write to CONTROL at edge e therefore acts on every select after e, including the remaining
 lookups of a chain that is already in flight, and on none before. The outcome is defined for every cycle, and no
 order is free. Software that changes only the throttle bit must write bits [7:4] back as it read them (a write of 0
-to CONTROL switches every source off). Release 1.0's CONTROL reads 0 in bits [7:4] and ignores writes to them.
+to CONTROL switches every source off). A clk reset sets bits [7:4] to 1; a cfg reset alone leaves them unchanged.
+
+Releases 1.0 and 1.0.1 have no source enables: their CONTROL resets to 0x00000001, reads 0 in bits [7:4] and
+ignores writes to them.

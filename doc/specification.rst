@@ -65,7 +65,9 @@ Total                                               62,769
 ==================================================  ===========  ===================================================
 
 Synthesis reports 46,741 cells for that netlist, which are the 46,731 standard cells and the 10 macros. The
-breakdown comes from ``checks/placed_instances.py`` with the synthesized netlist.
+breakdown comes from ``checks/placed_instances.py`` with the synthesized netlist. Run r12's netlist has no source
+enables (see Source enables). They add four scan flops to the register bank, their write and read-back logic, and
+four AND gates in chain control.
 
 Normal operation
 ----------------
@@ -78,7 +80,8 @@ New page (history miss)
 
 The core's victim entry is taken: its lowest-numbered invalid entry, or else its least recently used one. It is
 filled with the tag, the event's offset as the last offset, a delta count of 0, and no kept table words. The offset
-table entry indexed by the event's offset gives the first prediction, if its confidence is not 0.
+table entry indexed by the event's offset gives the first prediction, if its confidence is not 0 and the offset
+table is switched on (see Source enables).
 
 Known page (history hit)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -96,8 +99,9 @@ Otherwise the entry holds deltas (h3, h2, h1), h1 the newest, of which the first
 2. **Update.** The old history teaches the tables that it leads to d0: DT1 key (h1) if count >= 1, DT2 key (h2, h1)
    if count >= 2, DT3 key (h3, h2, h1) if count = 3. If count = 0 (the second distinct line of the page), the
    offset table entry indexed by the last offset learns d0 instead.
-3. **Prediction.** The longest table that hit in the first lookup gives the first predicted delta p1 and the
-   source: 3 for DT3, 2 for DT2, 1 for DT1. No hit means no prediction.
+3. **Prediction.** The longest table that hit in the first lookup, among the tables switched on (see Source
+   enables), gives the first predicted delta p1 and the source: 3 for DT3, 2 for DT2, 1 for DT1. No hit means no
+   prediction.
 4. **Chain.** Further predictions follow from the speculative history, see Chaining.
 
 The history entry's last offset becomes the event's offset, its deltas shift and its count rises as in step 1,
@@ -110,12 +114,41 @@ Chaining
 An event has an effective degree D from 1 to 4 (see Throttle). The first predicted delta gives candidate 1 at
 offset o1 = offset + p1. For k = 2 to D, the history extended by p1 ... p(k-1) (newest last, at most three deltas
 kept, count rising to at most 3) is looked up like a first lookup, in the tables *after* the event's update, and the
-longest hit gives pk and candidate k at ok = o(k-1) + pk. The chain stops at the first step with no hit, and at the
-first candidate whose offset leaves 0 to 63, which is not sent. A new page's chain starts from the offset table's
-delta p1 with a speculative history of (p1), count 1.
+longest hit among the tables switched on gives pk and candidate k at ok = o(k-1) + pk. The chain stops at the first
+step with no hit, and at the first candidate whose offset leaves 0 to 63, which is not sent. A new page's chain
+starts from the offset table's delta p1 with a speculative history of (p1), count 1.
 
 Each candidate is the line {page, ok}, with the event's core and the source of the table that predicted pk
 (0 for the offset table).
+
+Source enables
+~~~~~~~~~~~~~~
+
+CONTROL bits [7:4] switch each prediction source on or off on its own, in ``pf_source``'s order: bit 4 the offset
+table, bit 5 DT1, bit 6 DT2 and bit 7 DT3. A table that trains badly on some workload can thus be passed over
+without switching the prefetcher off. The bits reset to 1 with the rest of the configuration, so CONTROL resets to
+0x000000F1, and after reset the block behaves exactly as release 1.0.
+
+The longest-match select passes over a source that is off as if its table had no hit, in the first lookup and in
+every chained lookup. The longest hit among the sources still on gives the predicted delta and the source. A table
+that is off keeps training: its updates, its replacement, the kept words and the sweep go on unchanged, so it
+predicts from what it has learnt, with no cold start, as soon as its bit is set again. With the offset table off, a
+new page's chain has no first delta and gives no candidate. With every source off, no request is issued, while
+every event is still admitted and trained. The throttle and the feedback counters do not depend on the enables.
+
+Each select uses the enables as they stand in its own cycle, the cycle in which the tables answer: the cycle that
+ends at S3's edge for the first lookup, and the answer cycle of each chained lookup (see Pipeline). A write to
+CONTROL takes effect at the clk edge at which the clk side performs it. Every select after that edge uses the new
+value, including the remaining lookups of a chain in flight, and no select before it does.
+
+The four enable flops stand in the register bank beside the throttle bit, behind the configuration registers' clock
+gate (see Clock gating). A clk reset sets them to 1; a cfg reset alone leaves them unchanged. Like every other flop
+they are scan flops on the clk chains, stitched after placement with the rest (see Modes). In chain control each
+enable meets its table's hit in one AND gate ahead of the priority select, so the select keeps its shape. The path
+from an enable flop to the predicted hit, delta and source registers is a whole cycle through a few gates. On the
+table loop the gate stands between a table's way compare and the select: one gate delay where synthesis does not
+fold it into the select. In release 1.0.1's layout, which has no enables, the table loop's worst setup slack from
+the macros is +98.1 ps at SS (run r17, sign-off's extraction).
 
 Filter and issue
 ~~~~~~~~~~~~~~~~
@@ -226,7 +259,9 @@ S6     7       arbiter into the output register; ``pf_valid`` is high in cycle 7
 
 Candidate k of an event admitted at edge a is read from the filter at edge a + 3 + 2(k - 1) and pushed at edge
 a + 4 + 2(k - 1). Its chained delta-table read is at edge a + 1 + 2(k - 1). The first request of an idle block is
-therefore in cycle 7, within the limit of 8, and a chain reads the tables every 2 cycles, the limit.
+therefore in cycle 7, within the limit of 8, and a chain reads the tables every 2 cycles, the limit. The
+longest-match select of candidate k is made in cycle a + 1 + 2(k - 1), that is in cycles a + 1, a + 3, a + 5 and
+a + 7, with the source enables of that cycle (see Source enables).
 
 Admission
 ~~~~~~~~~
@@ -358,7 +393,7 @@ round-robin pointer                         0 (core 0 first)
 feedback counters, event counters           0
 epoch timer                                 0
 degree of every core                        2
-``CONTROL``                                 0x1 (throttle on)
+``CONTROL``                                 0x000000F1 (throttle on, every source on)
 ``EPOCH_LENGTH``                            1023
 registered ``mem_pressure``                 0
 sweep                                       busy, row 0
@@ -414,7 +449,8 @@ Clock gating
 
 Registers that load rarely are clocked through a clock gate: each history entry, each training queue entry, each
 request queue entry, the offset table in groups of eight entries, the feedback counters of each core, and the
-configuration registers. Each gate's enable is the load enable of its group.
+configuration registers (the throttle bit, the four source enables and ``EPOCH_LENGTH``). Each gate's enable is the
+load enable of its group; the configuration registers' gate also opens during a clk reset.
 
 Verification
 ------------
@@ -589,9 +625,9 @@ Cycle at SS            1176 ps less 35 ps of setup uncertainty. Late derates are
                        and 1.05 on nets, early 0.95. The macros are scaled to each corner as given below the table.
                        About 1000 ps remain for logic and wires, about 20 gate delays.
 Table loop             The macro clock-to-output is 218 ps typical and 340 ps at SS with the macro derate of 1.559.
-                       That leaves about 720 ps in S3 for the way compare and the longest match. S4 has a whole
-                       cycle less the macros' setup (50 ps typical, 70 ps at SS) for the keys, the hash and the wires
-                       to eight macros.
+                       That leaves about 720 ps in S3 for the way compare, the source enables' AND gate and the
+                       longest match. S4 has a whole cycle less the macros' setup (50 ps typical, 70 ps at SS) for the
+                       keys, the hash and the wires to eight macros.
 S2 address path        history select, a 48-way one-hot read, the new delta, the hash and the wires from the west
                        half to the east macros, about 1000 ps; this is the worst path after placement (run r04).
 pf_ready               470 ps input budget, 35 ps uncertainty and the flop's setup leave about 640 ps for the load
@@ -630,37 +666,3 @@ any        1.559       0.702        1.400
 
 Sign-off names the corner to the func and shift SDCs. Synthesis and the layout flow time no single corner, so they
 take the harsher of slow and fast on each side (the row "any").
-
-Changes after release
----------------------
-
-ECO 1, a switch for each prediction source
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The slice can switch each prediction source off on its own, so that a table that trains badly on some workload is
-passed over without switching the prefetcher off. The change is made as an ECO on the final database of the layout
-that release 1.0.1 hands off (``eco/``), and release 1.0.1 still builds unchanged. The ECO's scripts find the scan
-chains, the clock leaf and the free sites on that database, so they serve any layout of the frozen netlist.
-
-CONTROL gains bits [7:4], one per source in ``pf_source``'s order: bit 4 the offset table, 5 DT1, 6 DT2 and 7 DT3.
-They reset to 1 with the rest of the configuration, so CONTROL resets to 0x000000F1 and the block behaves after reset
-exactly as release 1.0. A table that is off is passed over by the longest-match select as if it had no hit, in the
-first lookup and in every chained lookup, and it keeps training (updates, replacement, kept words and the sweep) so
-that it can come back without a cold start. With the offset table off a new page's chain has no first delta, and with
-every source off no request is issued while every event is still admitted and trained.
-
-The four enable flops stand in the register bank beside CONTROL[0], behind the configuration clock gate. As scan flops
-they join four of the shortest clk chains, one each, just ahead of the flop of that chain nearest to them, so that
-chains 0 to 14 stay balanced within one flop. Each enable meets its table's hit in one AND gate ahead of the priority
-select in chain control, in the cycle in which the select answers (S3 for the first lookup, and the answer cycle of each
-chained lookup). A write takes effect at its clk edge, so every select after that edge, including the rest of a chain in
-flight, uses the new value. The path from an enable flop to the predicted-delta registers is a whole cycle of a few
-gates. On the table loop the change adds the AND gate between a table's way compare and the select, about one gate delay
-(20 to 30 ps aged at SS) against the loop's +98.1 ps out of the macros in release 1.0.1's layout (run r17, sign-off's
-extraction), where synthesis does not fold it into the select.
-
-The ECO's size, estimated from the RTL difference before any layout run: the register bank synthesized alone grows by
-26 cells with the change (4 flops and 22 cells of write and read-back logic), and chain control by the 4 AND gates
-(synthesized alone it shrinks by 7 cells, because the gates fold into the select). We estimate 35 cells added and 10
-cells changed or removed on the database, and about 40 nets routed again. The ECO's own targets allow at most twice
-that many cells added (70) and no start cell moved.

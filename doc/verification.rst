@@ -33,18 +33,20 @@ previous request of the same chain, given only on the first cycle of a request w
 
 ``cycle op number data``
 
-``cycle`` is decimal. ``op`` is ``W`` (``data`` is written) or ``R`` (``data`` is the expected read value). The
-bench raises ``reg_req`` at the first cfg_clk edge after clk cycle ``cycle`` starts, and the access must finish
-within 64 clk cycles. The generator places each access in a window of 64 cycles in which its outcome does not
-depend on the exact cycle at which the clk side performs it: no epoch end, no admitted event and no counter change
-for a read, and nothing that uses the register for a write. The model applies a write at the window's first cycle.
+``cycle`` is decimal. ``op`` is ``W`` (``data`` is written), ``R`` (``data`` is the expected read value) or ``C``
+(``number`` is 0, and ``cfg_rst_n`` is held low for ``data`` cfg_clk cycles with no access). The bench raises
+``reg_req`` at the first cfg_clk edge after clk cycle ``cycle`` starts, and the access must finish within 64 clk
+cycles. The generator places each access in a window of 64 cycles in which its outcome does not depend on the exact
+cycle at which the clk side performs it: no epoch end, no admitted event and no counter change for a read, and
+nothing that uses the register for a write. The model applies a write at the window's first cycle. The timed
+accesses of ``source_enables`` are the exception (see The source-enable runs).
 
 The stimulus holds both resets low for the first 24 clk cycles (more than four cfg_clk cycles).
 
 Runs
 ----
 
-Each run is one ``+test=NAME`` of the bench. Together they take under 40 seconds.
+Each run is one ``+test=NAME`` of the bench. The bench has twelve runs. Together they take under 40 seconds.
 
 ========================  ===============================================================================
 Run                       What it shows
@@ -77,6 +79,8 @@ own_update                from swept tables, an event whose update writes the ro
                           0, 1, 2, 4 (DT1), and update and lookup keys sharing one DT2 and one DT3 word;
                           events 10 and 2 cycles apart (kept and forwarded words); a probe page then shows
                           a lost write in its predicted delta or source
+source_enables            the source enables (CONTROL bits [7:4]): five parts played one after another,
+                          each after its own clk reset (see The source-enable runs)
 ========================  ===============================================================================
 
 Every run that sees a measured first request or chain step prints ``FIGURE first_request_latency_cycles`` and
@@ -86,28 +90,19 @@ A four-state run of the simulator, outside the sign-off bench, resets the block,
 new pages per core with two cores requesting together, and fails if any control output (``pf_valid``, ``reg_ack``
 and the request fields while ``pf_valid`` is high) is unknown after reset.
 
-ECO 1 runs
-----------
+The bench has one known defect. After a failed check in the register port's directed tasks it prints
+``BENCH PASS`` after its ``BENCH FAIL`` line. The ``BENCH FAIL`` line still fails the run. The bench is locked as
+release 1.1's, so the defect is not mended.
 
-ECO 1 (a switch for each prediction source, release 1.1) changes the model and the bench by patches in ``eco/eco1``,
-which ``make eco1-sources`` applies to a copy of the frozen sources in ``build/eco1/src``. There the patched model
-writes every run's vectors again, and ``signoff/delta_prefetcher_eco1.toml`` runs the bench on the patched RTL.
+The source-enable runs
+~~~~~~~~~~~~~~~~~~~~~~
 
-The release runs keep their stimulus and expected requests byte for byte. Their CONTROL accesses change, since a
-write of 0 would now switch every source off: workload, own_update, throttle and random write 0xF0 or 0xF1 where
-they wrote 0 or 1, and the reads of CONTROL in latency, reset_clk, regport and workload expect bits [7:4]. The
-bench's CONTROL reset value is 0x000000F1, and regport also writes and reads back each enable bit alone and checks
-that CONTROL survives its 24 cfg resets.
-
-The new runs need a CONTROL write at a known clk edge in mid-traffic. For them the generator works out the edge from
-the bench's clocks and the handshake as the specification gives it (two cfg flops, two synchronizer flops, the
-access at the next clk edge), and lists an access only where its request lies at least 150 ps from every clk edge.
-Each new run first reads STATUS around three cycles of distinct ``mem_pressure`` values, which returns 0x30 only if
-the access lands at the predicted edge, so a change of the handshake fails there first. A ``.reg`` line
-``cycle C 0 N`` holds ``cfg_rst_n`` low for N cfg_clk cycles.
+The generator (``model/gen_cases.py``) writes five runs for the source enables into ``tests/cases``, and concatenates
+them, each after a clk reset of its own, into ``source_enables``. The sign-off bench holds twelve runs at most, so the
+five are played as that one run.
 
 ========================  ===============================================================================
-Run                       What it shows
+Part                      What it shows
 ========================  ===============================================================================
 source_off                each source switched off and on again in mid-traffic by a timed write, with its
                           read-back; a probe page that chains through all four sources gives the next
@@ -125,16 +120,28 @@ control_write_timing      a write at each edge from one before to nine after an 
                           a chain, which act on the chain's later lookups; degree-1 pages across the write
 control_reset             clk reset alone puts bits [7:4] back to 1, cfg reset alone keeps them, each with a
                           register access and a training event in the first cycle after the reset
-source_enables            the five runs above one after another, each after its own clk reset; the only new
-                          entry of the sign-off bench, which holds twelve runs at most
 ========================  ===============================================================================
 
-Seventeen faults put into copies of the patched RTL each failed ``source_enables`` (among them an enable read a
-cycle late, enables latched at the first lookup, chained lookups that ignore them, a switched-off table that ends
-the chain, the bits in reverse order, no training while off, and a cfg reset that sets them). Five wrong models
-used to write the new vectors each failed three or four of the five runs against the patched RTL. Release 1.0's
-RTL fails every new run. Sign-off's mutants on the ECO configuration catch 100% and 100%, with 100% of lines and
-99.2% of branches covered.
+These parts need a CONTROL write at a known clk edge in mid-traffic. For them the generator works out the edge from
+the bench's clocks and the handshake as the specification gives it (two cfg flops, two synchronizer flops, the
+access at the next clk edge), and lists an access only where its request lies at least 150 ps from every clk edge.
+Each part first reads STATUS around three cycles of distinct ``mem_pressure`` values, which returns pressure 3
+(0x31, with the sweep still busy) only if the access lands at the predicted edge, so a change of the handshake fails
+there first.
+
+The other runs' CONTROL accesses keep every source on, since a write of 0 switches every source off: workload,
+own_update, throttle and random write 0xF0 or 0xF1 where release 1.0's vectors wrote 0 or 1, and the reads of
+CONTROL in latency, reset_clk, regport and workload expect bits [7:4]. Their stimulus and expected requests are
+those of release 1.0, byte for byte. The bench's CONTROL reset value is 0x000000F1, and regport also writes and
+reads back each enable bit alone and checks that CONTROL survives its 24 cfg resets.
+
+Seventeen faults put into copies of the RTL each failed ``source_enables`` (among them an enable read a cycle late,
+enables latched at the first lookup, chained lookups that ignore them, a switched-off table that ends the chain, the
+bits in reverse order, no training while off, and a cfg reset that sets them). Five wrong models used to write the
+new vectors each failed three or four of the five parts, and release 1.0's RTL failed every part. These trials were
+run in release 1.1's ECO work, on the RTL as patched there, and were not repeated on the main line. Sign-off's
+mutants on release 1.1's ECO configuration caught 100% and 100%, with 100% of lines and 99.2% of branches covered.
+The figures for the sources with the source enables folded in are in the run record of release 1.2.
 
 Layout checks
 -------------

@@ -4,8 +4,8 @@ from dataclasses import dataclass
 from pathlib import Path
 
 from delta_prefetcher_model import (
-    CONTROL, COUNTERS, DEGREE, EPOCH_LENGTH, FEEDBACK, REGISTERS, RESET_VALUES, STATUS, SWEEP_ROWS, degree_field,
-    DeltaPrefetcherModel, Inputs, register_name,
+    CONTROL, CONTROL_SOURCES, CONTROL_THROTTLE, COUNTERS, DEGREE, EPOCH_LENGTH, FEEDBACK, REGISTERS, RESET_VALUES,
+    STATUS, SWEEP_ROWS, degree_field, DeltaPrefetcherModel, Inputs, register_name,
 )
 
 GENERATOR = "model/gen_cases.py"
@@ -15,10 +15,49 @@ WINDOW = 64
 QUIET_SEARCH_LIMIT = 70000
 REGISTER_INDEX = {number: i for i, number in enumerate(REGISTERS)}
 
+# The bench's clocks in ps: the clk edge that opens cycle n rises at 588 + 1176 n, cfg_clk rises at 2870 + 5000 k.
+CLK_PERIOD_PS = 1176
+CLK_FIRST_EDGE_PS = 588
+CFG_PERIOD_PS = 5000
+CFG_FIRST_EDGE_PS = 2870
+DRIVE_DELAY_PS = 100
+
+# An exactly timed access needs the bench idle when it starts, and its request should not reach the clk
+# synchronizer within this margin of a clk edge.
+TIMED_SPACING = 96
+HANDSHAKE_MARGIN_PS = 150
+CFG_RESET_CYCLES = 6
+
+
+def clk_edge_time(n):
+    return CLK_FIRST_EDGE_PS + CLK_PERIOD_PS * n
+
+
+def cfg_edge_after(time):
+    return CFG_FIRST_EDGE_PS + CFG_PERIOD_PS * max(0, (time - CFG_FIRST_EDGE_PS) // CFG_PERIOD_PS + 1)
+
+
+def clk_edge_after(time):
+    """Number of the first clk edge after time, which is also the cycle that it opens."""
+    return max(0, (time - CLK_FIRST_EDGE_PS) // CLK_PERIOD_PS + 1)
+
+
+def performed_edge(cycle):
+    """The clk edge at which the bench's access listed for cycle is performed, and the margin of that count.
+
+    The bench raises reg_req just after the first cfg_clk edge in the cycle. The cfg side registers it at the next
+    edge and raises its request at the one after, two flops take the request into clk, and the clk side performs
+    the access at the edge after them.
+    """
+    request = cfg_edge_after(clk_edge_time(cycle)) + 2 * CFG_PERIOD_PS
+    first = clk_edge_after(request)
+    margin = min(clk_edge_time(first) - request, request - clk_edge_time(first - 1))
+    return first + 2, margin
+
 
 def written_value(number, data):
     if number == CONTROL:
-        return data & 1
+        return data & (CONTROL_THROTTLE | CONTROL_SOURCES)
     if number == EPOCH_LENGTH:
         return data & 0xFFFF
     return sum(degree_field(data >> 4 * core & 7) << 4 * core for core in range(4))
@@ -34,6 +73,7 @@ class Access:
     op: str
     number: int
     data: int = 0
+    edge: int = None
 
 
 class CaseBuilder:
@@ -53,6 +93,7 @@ class CaseBuilder:
         self.extra = {}
         self.checked = False
         self._pending_write = None
+        self._timed_writes = {}
         self.idle(RESET_CYCLES)
         self.rst_n = 1
 
@@ -85,6 +126,8 @@ class CaseBuilder:
         self.snapshots.append(self.model.registers())
         self.exp.append(self.model.request_port())
         write, self._pending_write = self._pending_write, None
+        if self.cycle + 1 in self._timed_writes:
+            write = self._timed_writes.pop(self.cycle + 1)
         info = self.model.step(inputs, write)
         self.trace.append(info)
         self.stim.append(inputs.stimulus_line())
@@ -96,6 +139,11 @@ class CaseBuilder:
 
     def settle(self):
         while not self.model.idle():
+            self.tick()
+
+    def settle_selects(self):
+        """Settle, and also wait for the last select of every chain and for every timed write to land."""
+        while not self.model.idle() or self.model.chains or self._timed_writes:
             self.tick()
 
     def reset(self, cycles):
@@ -111,6 +159,53 @@ class CaseBuilder:
 
     def read(self, number):
         self.accesses.append(Access(self.cycle, "R", number))
+
+    # Exactly timed accesses
+
+    def timed_edge(self):
+        """The edge at which an access listed now would be performed, or None if that can't be known here."""
+        edge, margin = performed_edge(self.cycle)
+        spaced = not self.accesses or self.cycle >= self.accesses[-1].cycle + TIMED_SPACING
+        if margin < HANDSHAKE_MARGIN_PS or not spaced or self.cycle < FIRST_ACCESS_CYCLE:
+            return None
+        return edge
+
+    def write_timed(self, number, data):
+        edge = self.timed_edge()
+        if edge is None:
+            raise QuietWindowError(f"{self.name}: no timed write can start in cycle {self.cycle}")
+        self.accesses.append(Access(self.cycle, "W", number, data, edge))
+        self._timed_writes[edge] = (number, data)
+        return edge
+
+    def read_timed(self, number):
+        edge = self.timed_edge()
+        if edge is None:
+            raise QuietWindowError(f"{self.name}: no timed read can start in cycle {self.cycle}")
+        self.accesses.append(Access(self.cycle, "R", number, edge=edge))
+        return edge
+
+    def probe_handshake(self):
+        """A STATUS read that shows the edge of a timed access: the registered pressure is 3 only in its cycle."""
+        while not (self.model.idle() and self.timed_edge()):
+            self.tick()
+        edge = self.read_timed(STATUS)
+        pattern = {edge - 3: 1, edge - 2: 3, edge - 1: 2}
+        while self.cycle <= edge:
+            self.tick(pressure=pattern.get(self.cycle, 0))
+        return edge
+
+    def cfg_reset(self):
+        """cfg_rst_n low for CFG_RESET_CYCLES cfg_clk cycles from the first cfg_clk edge in this cycle.
+
+        Returns the cycle in which cfg_rst_n rises, and the first cycle after the cfg domain leaves reset two
+        cfg_clk edges later. An access listed for the first starts at the first cfg_clk edge after the reset.
+        """
+        if self.accesses and self.cycle < self.accesses[-1].cycle + WINDOW:
+            raise QuietWindowError(f"{self.name}: cfg reset in cycle {self.cycle} overlaps an access")
+        last = cfg_edge_after(clk_edge_time(self.cycle)) + CFG_RESET_CYCLES * CFG_PERIOD_PS
+        self.accesses.append(Access(self.cycle, "C", 0, CFG_RESET_CYCLES))
+        return clk_edge_after(last + DRIVE_DELAY_PS) - 1, clk_edge_after(last + 2 * CFG_PERIOD_PS)
 
     def quiet(self, epoch_limit=None):
         """Idle up to the first cycle that can open a quiet window."""
@@ -180,11 +275,25 @@ class CaseBuilder:
         window = range(start, start + WINDOW)
         if start < FIRST_ACCESS_CYCLE:
             self._fail(access, f"before cycle {FIRST_ACCESS_CYCLE}")
-        if previous is not None and start < previous.cycle + WINDOW:
+        after_cfg_reset = previous is not None and previous.op == "C"
+        if previous is not None and start < previous.cycle + WINDOW and not after_cfg_reset:
             self._fail(access, f"window overlaps the access at cycle {previous.cycle}")
         if start + WINDOW > self.cycle:
             self._fail(access, "window runs past the end of the stimulus")
+        if access.op == "C":
+            return
         number = access.number
+
+        # exactly timed accesses
+        if access.edge is not None:
+            if previous is not None and start < previous.cycle + TIMED_SPACING:
+                self._fail(access, f"bench may still be busy with the access at cycle {previous.cycle}")
+            if performed_edge(start)[0] != access.edge:
+                self._fail(access, "edge does not follow from the bench's clocks")
+            if access.op == "R":
+                access.data = self._value(access.edge - 1, number)
+            return
+
         epoch_ends = [t for t in window if self.trace[t].epoch_end]
         admissions = [t for t in window if self.trace[t].admitted is not None]
         resets = [t for t in window if self.trace[t].in_reset]
@@ -194,9 +303,12 @@ class CaseBuilder:
             values = {self._value(t, number) for t in window}
             if len(values) > 1:
                 self._fail(access, f"value changes in the window ({sorted(values)})")
-            if epoch_ends:
+
+            # A configuration register changes only at a write or an epoch end, so a steady value is enough.
+            configuration = number in (CONTROL, EPOCH_LENGTH, DEGREE)
+            if epoch_ends and not configuration:
                 self._fail(access, f"epoch ends in cycle {epoch_ends[0]}")
-            if admissions:
+            if admissions and not configuration:
                 self._fail(access, f"event admitted in cycle {admissions[0]}")
             access.data = values.pop()
             return
@@ -208,8 +320,14 @@ class CaseBuilder:
         new = written_value(number, access.data)
         if resets and not old == new == RESET_VALUES[number]:
             self._fail(access, f"clk reset in cycle {resets[0]}")
-        if number == CONTROL and (old ^ new) & 1 and epoch_ends:
+        if number == CONTROL and (old ^ new) & CONTROL_THROTTLE and epoch_ends:
             self._fail(access, f"throttle changes and the epoch ends in cycle {epoch_ends[0]}")
+        if number == CONTROL and (old ^ new) & CONTROL_SOURCES:
+            longest = self.model.longest
+            for t in window:
+                for lookup in self.trace[t].selects:
+                    if longest(lookup.predictions, old) != longest(lookup.predictions, new):
+                        self._fail(access, f"select in cycle {t} depends on when the write lands")
         if number == EPOCH_LENGTH:
             for t in window:
                 timer = self.trace[t].timer

@@ -41,7 +41,9 @@ REGISTER_NAMES = {
     PREFETCH_HITS: "PREFETCH_HITS",
 }
 
-RESET_CONTROL = 0x1
+CONTROL_THROTTLE = 0x01
+CONTROL_SOURCES = 0xF0
+RESET_CONTROL = CONTROL_THROTTLE | CONTROL_SOURCES
 RESET_EPOCH_LENGTH = 0x3FF
 RESET_DEGREE = 2
 RESET_VALUES = {CONTROL: RESET_CONTROL, EPOCH_LENGTH: RESET_EPOCH_LENGTH, DEGREE: 0x2222, STATUS: 0x1}
@@ -252,6 +254,23 @@ class Request:
 
 
 @dataclass
+class Lookup:
+    cycle: int
+    predictions: dict
+    match: tuple = None
+
+
+@dataclass
+class Chain:
+    event: Event
+    page: int
+    offset: int
+    history: list
+    first: dict
+    lookups: list = field(default_factory=list)
+
+
+@dataclass
 class HistoryEntry:
     rank: int
     valid: bool = False
@@ -276,6 +295,7 @@ class CycleInfo:
     filter_hits: list = field(default_factory=list)
     queue_drops: list = field(default_factory=list)
     train_drop: Event = None
+    selects: list = field(default_factory=list)
 
 
 class ModelError(Exception):
@@ -300,6 +320,7 @@ class DeltaPrefetcherModel:
         self.training_queue = deque()
         self.slot_edge = 0
         self.pushes = {}
+        self.chains = []
         self.history = [[HistoryEntry(rank=i) for i in range(self.history_entries)] for _ in range(CORES)]
         self.offset_table = [(0, 0)] * PAGE_LINES
 
@@ -355,7 +376,7 @@ class DeltaPrefetcherModel:
 
     def _write(self, number, data):
         if number == CONTROL:
-            self.control = data & 1
+            self.control = data & (CONTROL_THROTTLE | CONTROL_SOURCES)
         elif number == EPOCH_LENGTH:
             self.epoch_length = data & 0xFFFF
         elif number == DEGREE:
@@ -417,7 +438,7 @@ class DeltaPrefetcherModel:
             info.feedback_at_epoch_end = increment is not None
             if increment is not None:
                 self.coverage["feedback in an epoch-end cycle"] += 1
-            if self.control & 1:
+            if self.control & CONTROL_THROTTLE:
                 new_degrees = self._throttle(info)
             self.feedback = [[[0] * OUTCOMES for _ in range(SOURCES)] for _ in range(CORES)]
             self.epoch_timer = 0
@@ -430,6 +451,9 @@ class DeltaPrefetcherModel:
         self.feedback_register = None
         if inputs.fb_valid:
             self.feedback_register = (inputs.fb_core, inputs.fb_source, inputs.fb_outcome, inputs.fb_count + 1)
+
+        # longest-match selects of this cycle, before an admission can update the tables
+        self._select_cycle(cycle, info)
 
         # admission
         arriving = self.input_register
@@ -572,9 +596,10 @@ class DeltaPrefetcherModel:
         if event.prefetch_hit:
             self._count(PREFETCH_HITS)
         info.admitted = event
-        for rank, (line, source) in enumerate(self._train(event)):
-            request = Request(event, rank, line, source, edge + 4 + 2 * rank)
-            self.pushes.setdefault(request.push_edge, []).append(request)
+        chain = self._train(event)
+        if chain is not None:
+            self._plan(chain, 0)
+            self.chains.append(chain)
 
     def _touch(self, entries, entry):
         for other in entries:
@@ -601,17 +626,14 @@ class DeltaPrefetcherModel:
             entry.valid, entry.tag, entry.last_offset, entry.deltas, entry.kept = True, tag, offset, [], {}
             self._touch(entries, entry)
             delta, confidence = self.offset_table[offset]
-            if confidence == 0:
-                return []
-            self.coverage["new page predicted by the offset table"] += 1
-            return self._chain(page, offset, [], (delta, SOURCE_OFFSET_TABLE), event.degree)
+            return Chain(event, page, offset, [], {SOURCE_OFFSET_TABLE: delta if confidence else None})
 
         # known page
         self._touch(entries, entry)
         d0 = offset - entry.last_offset
         if d0 == 0:
             self.coverage["repeat"] += 1
-            return []
+            return None
         if abs(d0) == 63:
             self.coverage[f"delta {d0:+d} trained"] += 1
         old = entry.deltas
@@ -621,10 +643,7 @@ class DeltaPrefetcherModel:
         entry.kept = kept
         entry.last_offset = offset
         entry.deltas = history
-        first = self._longest(probes)
-        if first is None:
-            return []
-        return self._chain(page, offset, history, first, event.degree)
+        return Chain(event, page, offset, history, self._predictions(probes))
 
     def _probe(self, history):
         probes = {1: (dt1_predict(self.dt1[dt1_key(history)]), None)}
@@ -644,10 +663,17 @@ class DeltaPrefetcherModel:
                 self.coverage["DT3 lookup with two hitting ways"] += 1
         return probes
 
-    def _longest(self, probes):
-        for source in (3, 2, 1):
-            if source in probes and probes[source][0] is not None:
-                return probes[source][0], source
+    @staticmethod
+    def _predictions(probes):
+        return {source: probe[0] for source, probe in probes.items()}
+
+    @staticmethod
+    def longest(predictions, control):
+        """The longest hit among the sources that CONTROL leaves on, as (delta, source)."""
+        for source in (3, 2, 1, SOURCE_OFFSET_TABLE):
+            on = control >> 4 + source & 1
+            if on and predictions.get(source) is not None:
+                return predictions[source], source
         return None
 
     def _first_lookup(self, history):
@@ -702,23 +728,67 @@ class DeltaPrefetcherModel:
         else:
             self.offset_table[offset] = (d0, 1)
 
-    def _chain(self, page, offset, history, first, degree):
-        delta, source = first
-        candidates = []
-        position = offset
-        for rank in range(degree):
-            if rank:
-                history = (history + [delta])[-3:]
-                match = self._longest(self._probe(history))
-                if match is None:
-                    self.coverage["chain stopped by a table miss"] += 1
-                    break
-                delta, source = match
-            position += delta
-            if abs(delta) == 63:
-                self.coverage[f"delta {delta:+d} predicted"] += 1
-            if not 0 <= position < PAGE_LINES:
-                self.coverage["chain stopped at the page boundary"] += 1
+    # Chain
+
+    def _plan(self, chain, start):
+        """Candidates of a chain from rank start on, with the sources that CONTROL leaves on now.
+
+        The tables stand still from the event's own update to the next admission, so a chained lookup can be
+        worked out ahead. A select that finds other enables in its own cycle plans the chain again from there.
+        """
+        event = chain.event
+        edge = event.admitted
+        for rank in range(start, event.degree):
+            requests = self.pushes.get(edge + 4 + 2 * rank, [])
+            requests[:] = [request for request in requests if request.event is not event]
+            if not requests:
+                self.pushes.pop(edge + 4 + 2 * rank, None)
+        del chain.lookups[start:]
+
+        history = list(chain.history)
+        position = chain.offset
+        for lookup in chain.lookups:
+            history = (history + [lookup.match[0]])[-3:]
+            position += lookup.match[0]
+        for rank in range(start, event.degree):
+            predictions = self._predictions(self._probe(history)) if rank else chain.first
+            match = self.longest(predictions, self.control)
+            chain.lookups.append(Lookup(edge + 1 + 2 * rank, predictions, match))
+            if match is None:
                 break
-            candidates.append((page << 6 | position, source))
-        return candidates
+            delta, source = match
+            position += delta
+            if not 0 <= position < PAGE_LINES:
+                break
+            request = Request(event, rank, chain.page << 6 | position, source, edge + 4 + 2 * rank)
+            self.pushes.setdefault(request.push_edge, []).append(request)
+            history = (history + [delta])[-3:]
+
+    def _select_cycle(self, cycle, info):
+        for chain in list(self.chains):
+            rank = next((rank for rank, lookup in enumerate(chain.lookups) if lookup.cycle == cycle), None)
+            if rank is not None:
+                if self.longest(chain.lookups[rank].predictions, self.control) != chain.lookups[rank].match:
+                    self.coverage["chain planned again after a CONTROL write"] += 1
+                    self._plan(chain, rank)
+                info.selects.append(chain.lookups[rank])
+                self._cover(chain, rank)
+            if chain.lookups[-1].cycle <= cycle:
+                self.chains.remove(chain)
+
+    def _cover(self, chain, rank):
+        lookup = chain.lookups[rank]
+        if lookup.match != self.longest(lookup.predictions, CONTROL_SOURCES):
+            self.coverage[f"select passed over a source switched off, rank {rank}"] += 1
+        if lookup.match is None:
+            if rank:
+                self.coverage["chain stopped by a table miss"] += 1
+            return
+        delta, source = lookup.match
+        if rank == 0 and source == SOURCE_OFFSET_TABLE:
+            self.coverage["new page predicted by the offset table"] += 1
+        if abs(delta) == 63:
+            self.coverage[f"delta {delta:+d} predicted"] += 1
+        position = chain.offset + sum(step.match[0] for step in chain.lookups[:rank + 1])
+        if not 0 <= position < PAGE_LINES:
+            self.coverage["chain stopped at the page boundary"] += 1

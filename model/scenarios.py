@@ -7,7 +7,7 @@ import random
 
 from case_builder import WINDOW
 from delta_prefetcher_model import (
-    CONTROL, DEGREE, EPOCH_LENGTH, FEEDBACK, FILTER_HITS, STATUS, TRAIN_DROPS,
+    CONTROL, CONTROL_SOURCES, DEGREE, EPOCH_LENGTH, FEEDBACK, FILTER_HITS, RESET_CONTROL, STATUS, TRAIN_DROPS,
     Inputs, dt2_key, dt2_set, dt3_key, dt3_set, feedback_number,
 )
 
@@ -102,7 +102,7 @@ def first_drop(b, events):
 def workload(b, rng):
     b.read_quiet(STATUS)
     b.write_quiet(DEGREE, 0x1111)
-    b.write_quiet(CONTROL, 0)
+    b.write_quiet(CONTROL, CONTROL_SOURCES)
     b.write_quiet(EPOCH_LENGTH, 0xFFFF)
     b.start_traffic()
 
@@ -456,12 +456,12 @@ def throttle(b, rng):
 
     # with the throttle off the degrees stay
     next_epoch(b)
-    b.write_quiet(CONTROL, 0)
+    b.write_quiet(CONTROL, CONTROL_SOURCES)
     next_epoch(b)
     throttle_feedback(b, spread(2, 2, 20) + spread(3, 3, 20))
     next_epoch(b)
     b.read_quiet(DEGREE)
-    b.write_quiet(CONTROL, 1)
+    b.write_quiet(CONTROL, CONTROL_SOURCES | 1)
 
     # +1 learned on core 2
     b.write_quiet(DEGREE, 0x4444)
@@ -714,7 +714,7 @@ def random_run(b, rng):
         elif choice == 1:
             b.write_quiet(EPOCH_LENGTH, rng.randint(100, 600))
         else:
-            b.write_quiet(CONTROL, rng.getrandbits(1))
+            b.write_quiet(CONTROL, CONTROL_SOURCES | rng.getrandbits(1))
         b.read_quiet(rng.choice([TRAIN_DROPS, FILTER_HITS, DEGREE, STATUS]))
         if phase == 2:
             b.rst_n = 0
@@ -744,7 +744,7 @@ def own_update_case(b, rng, table, gap):
     """One case of OWN_UPDATE_CASES from a fresh clk reset: the walk at the given event spacing, then the probe."""
     deltas, probe = OWN_UPDATE_CASES[table]
     b.write_quiet(DEGREE, 0x1111)
-    b.write_quiet(CONTROL, 0)
+    b.write_quiet(CONTROL, CONTROL_SOURCES)
     b.write_quiet(EPOCH_LENGTH, 0xFFFF)
     b.start_traffic()
     offsets = list(itertools.accumulate(deltas, initial=0)) if table == "DT1" else walk(deltas)
@@ -802,6 +802,375 @@ def regport(b, rng):
     b.read_counters(*feedback_share(3))
 
 
+# source enables
+
+# Once PROBE_WALKS are learnt, a new page at PROBE_OFFSET chains through every source in turn: the offset table
+# gives +2, DT1 (2) +3, DT2 (2, 3) +5 and DT3 (2, 3, 5) +7. The two other walks make each shorter table disagree
+# with the longer one, so that a table passed over shows in the line as well as in pf_source: DT1 (3) gives +4
+# where DT2 (2, 3) gives +5, and DT2 (3, 5) gives +8 where DT3 (2, 3, 5) gives +7.
+PROBE_OFFSET = 10
+PROBE_WALKS = [(PROBE_OFFSET, (2, 3, 5, 7), 2), (44, (3, 4), 7), (40, (1, 3, 5, 8), 3)]
+
+# Background streams never start a page at a probed offset (8 to 23) and use none of the probed deltas.
+BACKGROUND_PATTERNS = [(1,), (-1,), (-2,), (8,), (-1, -1, -2), (1, 1, -1), (-4, 1)]
+
+ALL_ON = RESET_CONTROL
+ALL_OFF = RESET_CONTROL & ~CONTROL_SOURCES
+SOURCE_NAMES = ["offset table", "DT1", "DT2", "DT3"]
+
+
+def sources_off(*sources):
+    value = RESET_CONTROL
+    for source in sources:
+        value &= ~(0x10 << source)
+    return value
+
+
+def probe_chain(control):
+    """(offset, source) of each request of a probe page, by the sources that control leaves on."""
+    on = [control >> 4 + source & 1 for source in range(4)]
+    if not on[0]:
+        return []
+    if not on[1]:
+        return [(12, 0)]
+    if not on[2]:
+        return [(12, 0), (15, 1), (19, 1)]
+    return [(12, 0), (15, 1), (20, 2), (27, 3) if on[3] else (28, 2)]
+
+
+def walk_from(offset, deltas):
+    return list(itertools.accumulate(deltas, initial=offset))
+
+
+def train_walks(b, rng, walks, core=3, gap=10):
+    """Each walk on fresh pages of one core, as many times as it says."""
+    for offset, deltas, times in walks:
+        for _ in range(times):
+            spaced(b, core, rng.getrandbits(40), walk_from(offset, deltas), gap)
+    b.settle_selects()
+
+
+def chain_of(event):
+    return [(request.line & 63, request.source) for _, request in sorted(event.pushed.items())]
+
+
+def write_timed(b, number, data):
+    while b.timed_edge() is None:
+        b.tick()
+    return b.write_timed(number, data)
+
+
+def present_at(b, admission, event):
+    """Present event so that an idle block admits it at edge admission, and return it."""
+    if not b.model.idle() or b.model.chains:
+        raise ValueError(f"{b.name}: block busy before cycle {admission - 2}")
+    while b.cycle < admission - 2:
+        b.tick()
+    b.tick(event=event)
+    presented = b.model.input_register
+    b.tick()
+    if presented.admitted != admission:
+        raise ValueError(f"{b.name}: event admitted at edge {presented.admitted}, not {admission}")
+    return presented
+
+
+class EnableTraffic:
+    """Background streams on cores 0 to 2, and a new page at PROBE_OFFSET on core 3 every probe_every cycles."""
+
+    def __init__(self, b, rng, rate=0.08, probe_every=48):
+        self.b = b
+        self.rng = rng
+        self.rate = rate
+        self.probe_every = probe_every
+        self.streams = [Stream(rng, rng.choice(BACKGROUND_PATTERNS)) for _ in range(3)]
+        self.probes = []
+        self.count = 0
+
+    def tick(self):
+        b, rng = self.b, self.rng
+        self.count += 1
+        event = None
+        probe = self.count % self.probe_every == 0
+        if probe:
+            event = (3, line(rng.getrandbits(40), PROBE_OFFSET))
+        elif rng.random() < self.rate:
+            core = rng.randrange(3)
+            event = (core, self.streams[core].next_line(), int(rng.random() < 0.1))
+        info = b.tick(event=event)
+        if probe:
+            self.probes.append(b.model.input_register)
+        return info
+
+    def run(self, cycles):
+        for _ in range(cycles):
+            self.tick()
+
+    def wait_for_timed_access(self):
+        while self.b.timed_edge() is None:
+            self.tick()
+
+    def write(self, number, data):
+        self.wait_for_timed_access()
+        return self.b.write_timed(number, data)
+
+    def read(self, number):
+        self.wait_for_timed_access()
+        return self.b.read_timed(number)
+
+    def note_chains(self, values):
+        """Note each CONTROL value under which every probe that ran wholly under it gave its expected chain."""
+        b = self.b
+        edges = [access.edge for access in b.accesses if access.op == "W" and access.edge is not None]
+        seen = {}
+        for event in self.probes:
+            if event.admitted < 0 or any(event.presented < edge <= event.admitted + 8 for edge in edges):
+                continue
+            control = b.snapshots[event.admitted][0]
+            seen.setdefault(control, []).append(chain_of(event) == probe_chain(control))
+        for value in values:
+            if seen.get(value) and all(seen[value]):
+                b.notes.append(f"probe chains under CONTROL 0x{value:02x}")
+
+
+# source_off
+
+def source_off(b, rng):
+    b.probe_handshake()
+    b.write_quiet(DEGREE, 0x4444)
+    b.start_traffic()
+    train_walks(b, rng, PROBE_WALKS)
+    traffic = EnableTraffic(b, rng)
+    traffic.run(200)
+    for source in range(4):
+        traffic.write(CONTROL, sources_off(source))
+        traffic.run(250)
+        traffic.read(CONTROL)
+        traffic.run(100)
+        traffic.write(CONTROL, ALL_ON)
+        traffic.run(150)
+    b.settle_selects()
+    traffic.note_chains([ALL_ON] + [sources_off(source) for source in range(4)])
+    b.read_counters(CONTROL)
+
+
+# sources_all_off
+
+def sources_all_off(b, rng):
+    b.probe_handshake()
+    b.write_quiet(DEGREE, 0x1111)
+    b.start_traffic()
+    train_walks(b, rng, PROBE_WALKS)
+
+    # One event every 2 cycles at degree 1, every source switched off after 150 events. The feedback reports
+    # unused lines, which holds every degree at 1.
+    streams = [Stream(rng, rng.choice(BACKGROUND_PATTERNS)) for _ in range(4)]
+    edge = None
+    start = b.cycle
+    for i in range(1200):
+        if i >= 150 and edge is None and b.timed_edge() is not None:
+            edge = b.write_timed(CONTROL, ALL_OFF)
+        core = rng.randrange(4)
+        address = line(rng.getrandbits(40), PROBE_OFFSET) if i % 25 == 0 else streams[core].next_line()
+        feedback = (core, rng.randrange(4), 2, rng.randrange(4)) if i % 7 == 0 else None
+        b.tick(event=(core, address, int(rng.random() < 0.2)), feedback=feedback)
+        b.tick()
+    b.settle_selects()
+    last_request = max(t for t in range(start, b.cycle) if b.exp[t].startswith("1 "))
+    admitted = sum(info.admitted is not None for info in b.trace[start:])
+    if last_request < edge + 8 and admitted == 1200:
+        b.notes.append("every event admitted and no request with every source off")
+    b.read_counters(CONTROL, feedback_number(0, 0, 2), feedback_number(1, 1, 2), feedback_number(2, 3, 2))
+
+    # bursts overflow the training queue as they do with the sources on
+    b.write_quiet(DEGREE, 0x4444)
+    for length in (11, 12, 20):
+        for i in range(length):
+            b.tick(event=(i % 4, streams[i % 4].next_line()))
+        b.settle_selects()
+        b.read_quiet(TRAIN_DROPS)
+
+    # a walk learnt with every source off is predicted in full once they are on
+    train_walks(b, rng, [(50, (-3, -6, -9, -12), 2)])
+    edge = write_timed(b, CONTROL, ALL_ON)
+    event = present_at(b, edge, (0, line(rng.getrandbits(40), 50)))
+    b.settle_selects()
+    if chain_of(event) == [(47, 0), (41, 1), (32, 2), (20, 3)]:
+        b.notes.append("walk learnt with every source off predicted by all four")
+    b.read_counters(CONTROL)
+
+
+# source_on_again
+
+# For each source: the page offset and walk that it learns while off, and walks taught beforehand that make the
+# table below it give another delta, so that a prediction of the table switched on again stands out. While DT3 is
+# off DT2 (4, -3) gives -5, and while DT2 is off DT1 (-6) gives +13.
+ON_AGAIN = {
+    3: (8, (6, 4, -3, 9), [(40, (12, 4, -3, -5), 7)]),
+    2: (20, (10, -6, 11, -7), [(50, (-6, 13), 7)]),
+    1: (12, (14, -9, 15, -10), []),
+    0: (22, (16, -11, 17, -12), []),
+}
+
+
+def source_on_again(b, rng):
+    b.probe_handshake()
+    b.write_quiet(DEGREE, 0x4444)
+    b.start_traffic()
+    for source in (3, 2, 1, 0):
+        offset, deltas, decoys = ON_AGAIN[source]
+        learnt = walk_from(offset, deltas)
+        train_walks(b, rng, decoys)
+        edge = write_timed(b, CONTROL, sources_off(source))
+        b.idle(edge - b.cycle)
+        train_walks(b, rng, [(offset, deltas, 2)])
+        off = present_at(b, b.cycle + 2, (3, line(rng.getrandbits(40), offset)))
+        b.settle_selects()
+
+        # The write's edge falls in the cycle of this source's select in the next chain.
+        edge = write_timed(b, CONTROL, ALL_ON)
+        on = present_at(b, edge - 1 - 2 * source, (3, line(rng.getrandbits(40), offset)))
+        b.settle_selects()
+        expected = [(learnt[rank + 1], rank) for rank in range(4)]
+        if chain_of(on) == expected and chain_of(off)[source:source + 1] != expected[source:source + 1]:
+            b.notes.append(f"{SOURCE_NAMES[source]} predicts what it learnt while off at its first select")
+    b.read_counters(CONTROL)
+
+
+# control_write_timing
+
+def known_page_probe(b, rng):
+    """A fresh page of core 2 walked with +1 at degree 1, so that its next line looks up DT3 with (1, 1, 1)."""
+    page = rng.getrandbits(40)
+    b.pressure = 3
+    spaced(b, 2, page, [40, 41, 42, 43], 4)
+    b.settle_selects()
+    b.pressure = 0
+    b.idle(2)
+    return 2, line(page, 44)
+
+
+def timing_case(b, rng, old, new, step, known_page):
+    """A probe admitted at edge a with the write of new over old at edge a + step."""
+    if b.model.control != old:
+        b.write_quiet(CONTROL, old)
+    event = known_page_probe(b, rng) if known_page else (3, line(rng.getrandbits(40), PROBE_OFFSET))
+    edge = write_timed(b, CONTROL, new)
+    probe = present_at(b, edge - step, event)
+    b.settle_selects()
+    selects_before = sum(1 for rank in range(4) if edge - step + 1 + 2 * rank < edge)
+    b.notes.append(f"CONTROL write at admission edge {step:+d}, {selects_before} selects before it")
+    return chain_of(probe)
+
+
+def degree_one_run(b, rng, old, new, phase):
+    """New pages at degree 1 admitted every 2 cycles, with the write landing phase cycles after one admission."""
+    if b.model.control != old:
+        b.write_quiet(CONTROL, old)
+    b.pressure = 3
+    b.idle(2)
+    edge = write_timed(b, CONTROL, new)
+    first = edge - phase - 8
+    while b.cycle < first - 2:
+        b.tick()
+    for i in range(10):
+        b.tick(event=(i % 4, line(rng.getrandbits(40), PROBE_OFFSET)))
+        b.tick()
+    b.settle_selects()
+    b.pressure = 0
+    b.idle(2)
+
+
+def control_write_timing(b, rng):
+    b.probe_handshake()
+    b.write_quiet(DEGREE, 0x4444)
+    b.start_traffic()
+    train_walks(b, rng, PROBE_WALKS)
+
+    # one walk ahead, so that DT3 holds (1, 1, 1) from the first known-page case on
+    known_page_probe(b, rng)
+
+    # every source off, the write from one edge before the admission to after the last select
+    staircase = {}
+    for known_page in (False, True):
+        for step in range(-1, 10):
+            chain = timing_case(b, rng, ALL_ON, ALL_OFF, step, known_page)
+            staircase[known_page, step] = len(chain)
+    if all(count == min(4, max(0, step // 2)) for (_, step), count in staircase.items()):
+        b.notes.append("each select takes the enables of its own cycle")
+
+    # sources switched on at the edges around the select that they change
+    for old, steps in [(ALL_OFF, (1, 2)), (sources_off(1), (3, 4)), (sources_off(2), (5, 6)),
+                       (sources_off(3), (7, 8))]:
+        for step in steps:
+            timing_case(b, rng, old, ALL_ON, step, False)
+    for step in (1, 2, 3):
+        timing_case(b, rng, sources_off(3), ALL_ON, step, True)
+
+    # a run of degree-1 events across the write, on both phases of the admissions
+    for phase in (0, 1):
+        degree_one_run(b, rng, ALL_ON, ALL_OFF, phase)
+        degree_one_run(b, rng, ALL_OFF, ALL_ON, phase)
+    b.write_quiet(CONTROL, ALL_ON)
+    b.read_counters(CONTROL)
+
+
+# control_reset
+
+def control_reset(b, rng):
+    b.probe_handshake()
+    b.write_quiet(DEGREE, 0x4444)
+    b.start_traffic()
+    train_walks(b, rng, PROBE_WALKS)
+    traffic = EnableTraffic(b, rng)
+
+    # clk reset alone in mid-traffic, with DT3 and the throttle switched off
+    written = sources_off(3) & ~1
+    traffic.write(CONTROL, written)
+    traffic.run(400)
+    b.rst_n = 0
+    traffic.run(20)
+    b.rst_n = 1
+    while b.model.in_reset:
+        traffic.tick()
+    b.read(CONTROL)
+    b.tick(event=(3, line(rng.getrandbits(40), PROBE_OFFSET)))
+    b.notes.append("CONTROL read and an event in the first cycle out of a clk reset")
+    while b.model.sweep_busy:
+        traffic.tick()
+    b.settle_selects()
+    b.write_quiet(DEGREE, 0x4444)
+    train_walks(b, rng, PROBE_WALKS)
+    traffic.run(400)
+
+    # cfg reset alone in mid-traffic, with DT2 and the throttle switched off
+    kept = sources_off(2) & ~1
+    traffic.write(CONTROL, kept)
+    traffic.run(WINDOW + 100)
+    release, first_out = b.cfg_reset()
+    while b.cycle < release:
+        traffic.tick()
+    b.read(CONTROL)
+    while b.cycle < first_out:
+        traffic.tick()
+    b.tick(event=(3, line(rng.getrandbits(40), PROBE_OFFSET)))
+    b.notes.append("CONTROL read and an event in the first cycle out of a cfg reset")
+    traffic.run(400)
+    b.settle_selects()
+    traffic.note_chains([written, ALL_ON, kept])
+    b.read_counters(CONTROL)
+
+
+# The runs above as one bench run, each after a clk reset of its own
+ENABLE_RUNS = [source_off, sources_all_off, source_on_again, control_write_timing, control_reset]
+
+
+def source_enables(b, rng):
+    for number, scenario in enumerate(ENABLE_RUNS):
+        if number:
+            b.reset(24)
+        scenario(b, random.Random(rng.getrandbits(32)))
+
+
 RUNS = {
     "workload": (workload, 11),
     "latency": (latency, 12),
@@ -814,4 +1183,10 @@ RUNS = {
     "filter": (filter_run, 19),
     "random": (random_run, 20),
     "own_update": (own_update, 21),
+    "source_off": (source_off, 22),
+    "sources_all_off": (sources_all_off, 23),
+    "source_on_again": (source_on_again, 24),
+    "control_write_timing": (control_write_timing, 25),
+    "control_reset": (control_reset, 26),
+    "source_enables": (source_enables, 27),
 }

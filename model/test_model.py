@@ -7,12 +7,14 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from case_builder import CaseBuilder, QuietWindowError  # noqa: E402
+from case_builder import WINDOW, CaseBuilder, QuietWindowError, performed_edge  # noqa: E402
 from delta_prefetcher_model import (  # noqa: E402
-    DEGREE, STATUS, TRAIN_DROPS, dt1_key, dt1_predict, dt1_train, dt1_word, dt2_key, dt3_key, filter_index,
-    filter_tag, train_word_pair, way_confidence, way_delta, way_word,
+    CONTROL, DEGREE, STATUS, TRAIN_DROPS, DeltaPrefetcherModel, dt1_key, dt1_predict, dt1_train, dt1_word, dt2_key,
+    dt3_key, filter_index, filter_tag, train_word_pair, way_confidence, way_delta, way_word,
 )
-from scenarios import own_update_case  # noqa: E402
+from scenarios import (  # noqa: E402
+    ALL_OFF, ALL_ON, PROBE_WALKS, own_update_case, probe_chain, sources_off, timing_case, train_walks,
+)
 
 
 def line(page, offset):
@@ -145,6 +147,61 @@ class OwnUpdate(unittest.TestCase):
             self.assertEqual(probe[-1], (33, 3))
 
 
+class SourceEnables(unittest.TestCase):
+    def test_control_field(self):
+        model = DeltaPrefetcherModel()
+        self.assertEqual(model.register(CONTROL), 0xF1)
+        model._write(CONTROL, 0xFFFFFF0E)
+        self.assertEqual(model.register(CONTROL), 0)
+        model._write(CONTROL, 0xFFFFFFFF)
+        self.assertEqual(model.register(CONTROL), 0xF1)
+
+    def test_longest_among_sources_on(self):
+        predictions = {1: 5, 2: 7, 3: None}
+        longest = DeltaPrefetcherModel.longest
+        self.assertEqual(longest(predictions, ALL_ON), (7, 2))
+        self.assertEqual(longest(predictions, sources_off(2)), (5, 1))
+        self.assertEqual(longest(predictions, sources_off(1, 2)), None)
+        self.assertEqual(longest({0: 4}, sources_off(1, 2, 3)), (4, 0))
+        self.assertEqual(longest({0: 4}, sources_off(0)), None)
+
+    def trained(self):
+        b = CaseBuilder("enables")
+        b.write_quiet(DEGREE, 0x4444)
+        b.start_traffic()
+        train_walks(b, random.Random(1), PROBE_WALKS)
+        return b
+
+    def test_probe_page_by_enables(self):
+        # every combination of enables on the probe page, written while the block is idle
+        b = self.trained()
+        rng = random.Random(2)
+        for control in range(0x01, 0x101, 0x10):
+            chain = timing_case(b, rng, control, control, 0, False)
+            self.assertEqual(chain, probe_chain(control))
+
+    def test_write_edge_against_the_selects(self):
+        # A new page admitted at edge a selects at a + 1, a + 3, a + 5 and a + 7. Every source off from edge
+        # a + step leaves the selects before that edge.
+        b = self.trained()
+        rng = random.Random(3)
+        for step in range(-1, 10):
+            chain = timing_case(b, rng, ALL_ON, ALL_OFF, step, False)
+            self.assertEqual(chain, probe_chain(ALL_ON)[:min(4, max(0, step // 2))])
+
+    def test_access_edge_from_the_bench_clocks(self):
+        # Cycle 292 opens at 343,980 ps. reg_req rises after the cfg_clk edge at 347,870 ps, the cfg side's
+        # request after the edge at 357,870 ps, and the first clk edge after that opens cycle 304.
+        self.assertEqual(performed_edge(292)[0], 306)
+
+    def test_timed_read_takes_the_value_before_its_edge(self):
+        b = CaseBuilder("probe")
+        edge = b.probe_handshake()
+        b.finish()
+        self.assertEqual(b.accesses[0].edge, edge)
+        self.assertEqual(b.accesses[0].data, 0x31)
+
+
 class QuietWindows(unittest.TestCase):
     def test_read_during_traffic_fails(self):
         b = CaseBuilder("busy")
@@ -160,6 +217,18 @@ class QuietWindows(unittest.TestCase):
         b.start_traffic()
         b.write(DEGREE, 0x3333)
         b.tick(event=(0, line(0x3000, 3)))
+        with self.assertRaises(QuietWindowError):
+            b.finish()
+
+    def test_enable_write_during_a_chain_fails(self):
+        b = CaseBuilder("enables")
+        b.write_quiet(DEGREE, 0x4444)
+        b.start_traffic()
+        train_walks(b, random.Random(1), PROBE_WALKS)
+        b.quiet()
+        b.write(CONTROL, ALL_OFF)
+        b.tick(event=(3, line(0x4000, 10)))
+        b.idle(WINDOW)
         with self.assertRaises(QuietWindowError):
             b.finish()
 

@@ -26,6 +26,7 @@ module chain_control (
   input  logic [6:0]  dt2_delta,
   input  logic        dt3_hit,
   input  logic [6:0]  dt3_delta,
+  input  logic [3:0]  source_enable,
 
   // chained lookup, read at the coming edge
   output logic        lookup_dt1,
@@ -60,21 +61,33 @@ module chain_control (
 
   assign answer = start | waiting;
 
+  // A source switched off counts as no hit. Each enable meets its hit ahead of the priority select, so the
+  // table loop gains one gate and the select keeps its shape.
+  logic offset_enabled_hit;
+  logic dt1_enabled_hit;
+  logic dt2_enabled_hit;
+  logic dt3_enabled_hit;
+
+  assign offset_enabled_hit = offset_hit & source_enable[0];
+  assign dt1_enabled_hit = dt1_hit & source_enable[1];
+  assign dt2_enabled_hit = dt2_hit & source_enable[2];
+  assign dt3_enabled_hit = dt3_hit & source_enable[3];
+
   always_comb begin
     if (start && start_new_page) begin
-      next_hit = offset_hit;
+      next_hit = offset_enabled_hit;
       next_delta = offset_delta;
       next_source = 2'd0;
-    end else if (dt3_hit) begin
+    end else if (dt3_enabled_hit) begin
       next_hit = 1'b1;
       next_delta = dt3_delta;
       next_source = 2'd3;
-    end else if (dt2_hit) begin
+    end else if (dt2_enabled_hit) begin
       next_hit = 1'b1;
       next_delta = dt2_delta;
       next_source = 2'd2;
     end else begin
-      next_hit = dt1_hit;
+      next_hit = dt1_enabled_hit;
       next_delta = dt1_delta;
       next_source = 2'd1;
     end

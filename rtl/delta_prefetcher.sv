@@ -90,6 +90,7 @@ module delta_prefetcher #(
   );
 
   // Prediction
+  logic [3:0]  source_enable;
   logic        cand_valid;
   logic [45:0] cand_line;
   logic [1:0]  cand_core;
@@ -98,19 +99,20 @@ module delta_prefetcher #(
   prediction_core #(
     .HISTORY_ENTRIES (HISTORY_ENTRIES)
   ) u_core (
-    .clk          (clk),
-    .rst          (rst),
-    .scan_en      (scan_en),
-    .admit        (admit),
-    .admit_core   (admit_core),
-    .admit_line   (admit_line),
-    .admit_degree (admit_degree),
-    .sweep_active (sweep_active),
-    .sweep_row    (sweep_row),
-    .cand_valid   (cand_valid),
-    .cand_line    (cand_line),
-    .cand_core    (cand_core),
-    .cand_source  (cand_source)
+    .clk           (clk),
+    .rst           (rst),
+    .scan_en       (scan_en),
+    .admit         (admit),
+    .admit_core    (admit_core),
+    .admit_line    (admit_line),
+    .admit_degree  (admit_degree),
+    .sweep_active  (sweep_active),
+    .sweep_row     (sweep_row),
+    .source_enable (source_enable),
+    .cand_valid    (cand_valid),
+    .cand_line     (cand_line),
+    .cand_core     (cand_core),
+    .cand_source   (cand_source)
   );
 
   // Filter and issue
@@ -226,6 +228,7 @@ module delta_prefetcher #(
     .acknowledge     (acknowledge),
     .response_rdata  (response_rdata),
     .throttle_enable (throttle_enable),
+    .source_enable   (source_enable),
     .epoch_length    (epoch_length),
     .degree_write    (degree_write),
     .degree_wdata    (degree_wdata),

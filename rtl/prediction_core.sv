@@ -18,6 +18,8 @@ module prediction_core #(
   input  logic        sweep_active,
   input  logic [7:0]  sweep_row,
 
+  input  logic [3:0]  source_enable,
+
   output logic        cand_valid,
   output logic [45:0] cand_line,
   output logic [1:0]  cand_core,
@@ -284,6 +286,7 @@ module prediction_core #(
     .dt2_delta      (dt2_delta),
     .dt3_hit        (dt3_hit),
     .dt3_delta      (dt3_delta),
+    .source_enable  (source_enable),
     .lookup_dt1     (chain_dt1),
     .lookup_dt2     (chain_dt2),
     .lookup_dt3     (chain_dt3),

@@ -13,6 +13,7 @@ module register_bank (
   output logic        acknowledge,
   output logic [31:0] response_rdata,
   output logic        throttle_enable,
+  output logic [3:0]  source_enable,
   output logic [15:0] epoch_length,
   output logic        degree_write,
   output logic [15:0] degree_wdata,
@@ -87,10 +88,13 @@ module register_bank (
   always_ff @(posedge config_clk) begin
     if (rst) begin
       throttle_enable <= 1'b1;
+      source_enable <= 4'b1111;
       epoch_length <= 16'd1023;
     end else begin
-      if (control_write)
+      if (control_write) begin
         throttle_enable <= request_wdata[0];
+        source_enable <= request_wdata[7:4];
+      end
       if (epoch_write)
         epoch_length <= request_wdata[15:0];
     end
@@ -116,7 +120,7 @@ module register_bank (
 
   always_comb begin
     case (request_address)
-      CONTROL:       read_value = {31'd0, throttle_enable};
+      CONTROL:       read_value = {24'd0, source_enable, 3'd0, throttle_enable};
       EPOCH_LENGTH:  read_value = {16'd0, epoch_length};
       DEGREE:        read_value = {16'd0, degree_value};
       STATUS:        read_value = {26'd0, pressure, 3'd0, sweep_busy};

@@ -107,3 +107,8 @@ max = 2
 [[goal]]
 figure = "die_area_um2"
 max = 28367.0
+
+# Power on the workload at the typical corner, the macros' budgets included: 10% under release 1.1's 52.27 mW
+[[goal]]
+figure = "power_mw"
+max = 47.0

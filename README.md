@@ -13,12 +13,26 @@ the power grid's followpins and M5 straps; the supply mesh on M8 and M9 is hidde
 table. [The clk tree](doc/clock_tree.png) and [the placed design](doc/layout_placed.png) are drawn from the same
 run.*
 
+## Releases
+
+| Release | Content | Builds from | Command |
+|---|---|---|---|
+| 1.2 (in work) | the source switches in the RTL, and the block's power on the workload brought under 47.0 mW | main | `make signoff` |
+| 1.1 | ECO 1, a switch for each prediction source, made on release 1.0.1's final database | commit 0a48a4b | `make eco1` |
+| 1.0.1 | a layout that holds every region to its bound, with release 1.0's pins | commit 0a48a4b | `make signoff` |
+| 1.0 | the first release | commit 7efd407 | `make signoff` |
+
+Each command runs from a clean checkout of its commit with an empty build folder. From release 1.2 on, the source
+switches are part of the RTL, the model, the bench and the vectors (specification, section Source enables), and
+ECO 1's patches, layout scripts and sign-off configuration have left the main line. The bench and the twelve runs'
+vectors are release 1.1's, locked.
+
 ## Release 1.1: ECO 1, a switch for each prediction source
 
 CONTROL bits [7:4] switch each prediction source off at the longest-match select, so that a table that trains
 badly can be passed over in the field (interface document, section Registers). They reset to 1, and the block then
 behaves as release 1.0.1. The change is an ECO on release 1.0.1's final database: the frozen RTL, bench and model
-stay as released, the changes to them are patches in [eco/eco1](eco/eco1), and the layout change is a script on
+stay as released, the changes to them are patches in eco/eco1 at commit 0a48a4b, and the layout change is a script on
 that database, which finds the scan chains, clock leaf and free sites by query, with its own sign-off
 configuration. Its figures come from run r17's ECO, `make eco1 SIGNOFF_ARGS=--record` on a clean checkout of commit
 b068fd2 with an empty build folder, and the release bars on the same build at commit 4781833
@@ -78,7 +92,7 @@ checkout of 7efd407 built the layout through its closing ECO (`make eco`) to the
 byte, as run r15's build of release 1.0's layout; its whole sign-off was not run again. Its views gave the
 clock pins about 97 ps, had no shift models, and came from the router's parasitics.
 
-The RTL is commit dfb823f (frozen, 12 history entries per core). Figures that rest on the SRAM macros'
+Release 1.0.1's RTL is commit dfb823f (12 history entries per core). Figures that rest on the SRAM macros'
 typical-only timing views (every path through a macro, the table loop, power and IR drop) are estimates.
 
 | Target | Specification | Measured (run r17, release 1.0.1's layout) |
@@ -112,7 +126,7 @@ requirements and port budgets. [runs/](runs/index.rst) has the record of every r
 ## What is closed and what is open
 
 Closed: the specification, the reference model and its vectors, the whole RTL at full size, the self-checking
-testbench (eleven runs, every cycle of the request port compared with the model, plus a four-state run),
+testbench (twelve runs, every cycle of the request port compared with the model, plus a four-state run),
 constraints for both modes with the macros scaled to each corner, synthesis, the floorplan and its region plan with
 measured growth, the power grid, pins placed as in release 1.0's abstract, scan (16 chains, stitched again in
 clock-tree order), the clock tree (16 regions that include the macros, hubs among their taps, each macro on its own
@@ -120,8 +134,8 @@ region's tree), routing, fill, GDS and a closing ECO that only acts on routed cl
 modes with the clock pins at their limit, and the whole sign-off run, which passes. The project's own checks pass
 for utilization, every region's planned and placed utilization, insertion delay, clock-pin transition, trunk share
 (on the database before the ECO too), SLVT share, cells without a load, the floorplan and scan targets, the views
-and the abstract's pins against release 1.0's, and the scan shift simulation through all 16 chains. ECO 1 (the
-source switches, above) is made on release 1.0.1's layout.
+and the abstract's pins against release 1.0's, and the scan shift simulation through all 16 chains, all for release 1.0.1. ECO 1 (the
+source switches, above) was made on release 1.0.1's layout for release 1.1, and is now part of the RTL.
 
 Open: nothing in signoff/pending.
 
@@ -140,12 +154,12 @@ Known limits of what was checked:
 - The region plan's growth was measured on one layout, release 1.0's. The east held no logic there, so its logic
   takes the west half's factor, and the west half's plan equals its placed figure (62.6%), 2.4 points under the
   bound. The placed figure is checked on every build, which is what holds the bound.
-- ECO 1's scripts find free sites by distance from each cell's origin, without regard to pin access, and hang the
-  new flops on the anchor register's clock leaf without checking that leaf's transition during the ECO; sign-off's
-  DRC and the own clock-transition check read both afterwards. The count of added cells moves by a few between
-  layouts with the nets that sit near the 90 ps slew trigger (51 to 56 seen).
+- Release 1.1: ECO 1's scripts found free sites by distance from each cell's origin, without regard to pin access,
+  and hung the new flops on the anchor register's clock leaf without checking that leaf's transition during the
+  ECO; sign-off's DRC and the own clock-transition check read both afterwards.
 - The bench prints BENCH PASS after a failed check of the register port's own directed tasks; the run still fails,
-  because a BENCH FAIL line is present, which sign-off and the run script both read.
+  because a BENCH FAIL line is present, which sign-off and the run script both read. The bench is locked as
+  release 1.1's, so this is not mended.
 
 ## Using it
 
@@ -158,11 +172,9 @@ Known limits of what was checked:
     make handoff     # database, GDS, LEF, Liberty per mode and corner, netlist, SPEF, standalone SDC, pin order and
                      # the trunk and aged-timing reports in build/handoff (-j4 is safe here); make release-views
                      # copies the rebuilt views to views/
-    make eco1        # release 1.0.1's database, ECO 1 on it, its views in build/eco1/handoff, its whole sign-off and
-                     # the own checks on its database; make eco1-release-views copies its views to views/eco1
 
-`make signoff` builds release 1.0.1's layout and signs it off; `make eco1` builds the same layout and then release
-1.1 from it. Run both without -j, because the flow's stages must not run side by side. `make synth`, `floorplan`,
+`make signoff` builds the layout of the sources and signs it off. Run it without -j, because the flow's stages must
+not run side by side. `make synth`, `floorplan`,
 `place`, `detail`, `cts`, `global-route`, `route`, `final` and `gds` run the flow stage by stage, each from the saved database of the stage before, and redo a stage only when the content of its inputs
 changes. `make equivalence-placed` proves the placed netlist equal to the RTL. `make pictures` draws the three
 pictures. The tools the project needs are the `signoff` command (the project's sign-off), the OpenROAD flow scripts,
@@ -180,9 +192,8 @@ synthesis, layout, simulation and equivalence tools named in [tools/README.rst](
 | tests/cases/ | vectors and the bad inputs of the project's own checks |
 | constraints/ | SDC for the func, shift and flow modes, and the derivation of the macros' corner scaling |
 | flow/ | flow settings and the floorplan, pin, macro, power-grid, scan, placement, clock-tree, routing, closing-ECO, picture and hand-off scripts |
-| eco/ | ECO 1: the RTL, model and bench patches, the layout ECO's scripts and its design description |
 | checks/ | the project's own checks of what sign-off does not measure |
-| signoff/ | sign-off configurations (release 1.0.1 and ECO 1), the locked limits and the open items |
-| views/ | the released abstract, timing models and pin order, which sign-off compares with the ones rebuilt; views/eco1 those of ECO 1's layout; views/release-1.0 release 1.0's abstract, which every layout's pins must match |
+| signoff/ | the sign-off configuration, the locked limits and the open items |
+| views/ | the released abstract, timing models and pin order, which sign-off compares with the ones rebuilt (release 1.0.1's until release 1.2's are written); views/release-1.0 release 1.0's abstract, which every layout's pins must match |
 | runs/ | the table of runs and a record of each run that decided something |
 | tools/ | everything that names the team's tools |
