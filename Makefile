@@ -205,6 +205,7 @@ check-unloaded-placed: $(RESULTS)/3_3_place_gp.def
 # Closing ECO on the routed design
 include flow/eco.mk
 include flow/pictures.mk
+include flow/power.mk
 
 # Sign-off: the layout to GDS and its closing ECO, the whole sign-off run, and the project's own checks of what it
 # does not measure. The clock checks also run on the routed database before the ECO, which must meet them alone.

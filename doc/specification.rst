@@ -442,7 +442,11 @@ shift     scan shift: ``scan_en`` at 1, both clocks at 100 MHz from their pins
 Every flop is a scan flop. There are 16 chains, one per bit of ``scan_in`` and ``scan_out``. Chain 15 holds the
 cfg_clk flops alone, and chains 0 to 14 share the clk flops, balanced within one flop. No chain ends on a
 synchronizer's first stage. Clock gates are ICG cells behind a wrapper, with ``scan_en`` as the test enable, so every
-gated flop shifts. In the RTL ``scan_out`` is tied low. The chains are stitched after placement.
+gated flop shifts. The macros' gates have the same test enable, so in shift mode the macros are clocked at every
+edge, as they were before they had gates, and their chip enables follow the shifting flops. The macros hold no scan
+state, so what they read or write during shift is lost, and a return to the functional mode starts with a clk
+reset, whose sweep clears the tables. The gate latches its test enable with its enable, so a change of ``scan_en``
+gives no short pulse. In the RTL ``scan_out`` is tied low. The chains are stitched after placement.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -451,6 +455,109 @@ Registers that load rarely are clocked through a clock gate: each history entry,
 request queue entry, the offset table in groups of eight entries, the feedback counters of each core, and the
 configuration registers (the throttle bit, the four source enables and ``EPOCH_LENGTH``). Each gate's enable is the
 load enable of its group; the configuration registers' gate also opens during a clk reset.
+
+Each SRAM macro's clock pin, and each of the two clock pins of a filter register file, is clocked through a gate of
+its own whose enable is the macro's access request in that cycle (a read, a write or a clear; the register file's
+read port on its read enable and its write port on an insert or a clear). The gate stands in the macro's wrapper,
+with ``scan_en`` as its test enable like every other gate, and the macro keeps its own chip enable. See Power.
+
+Power
+-----
+
+The block's power is judged on the workload run (one event every 2 cycles at degree 1, 4,200 events) at the typical
+corner in the functional mode, averaged over the whole run, with the macros' fixed budgets of the specification
+(1.6 mW for each 256 x 64 macro, 1.0 mW for each register file and 0.3 mW for each 64 x 21 macro, 12.2 mW in all) on
+top of what their views give. The goal is at most 47.0 mW, 10% under release 1.1's 52.27 mW. At 48 blocks a die the
+goal is 2.26 W.
+
+Where it goes
+~~~~~~~~~~~~~
+
+Run r18, the first layout of the sources with the source enables, gives 52.16 mW. Sign-off's per-instance table
+splits it as below (``runs/power/power_breakdown.py``; a register's clock pin is what it draws with its data and
+outputs still, the rest is its data). The macros' views charge 1.345 pJ at each edge of each clock pin, enabled or
+not, which is 2.29 mW a clock pin at 850 MHz. Twelve clock pins free-running make up 27.4 of the macros' 27.5 mW;
+their reads and writes add under 0.1 mW. Leakage at the typical corner is small in every threshold voltage.
+
+====================================  =========  =====================================================
+Class                                 Power mW   Cells and notes
+====================================  =========  =====================================================
+Macros, clock pins free-running       27.54      10 macros, 12 clock pins
+Macros' fixed budgets                 12.20      from the specification's limits
+Macros' leakage                       1.29
+Repair buffers                        2.64       11,487 from placement and timing repair
+Clock tree above the gates            2.22       380 buffers and their wires
+Combinational logic                   2.08       26,125 cells
+Register data                         1.48       D, scan and output power of 14,371 flops
+Register clock pins, free-running     1.22       1,297 flops
+Register clock pins, behind a gate    0.48       13,074 flops
+Clock tree below the gates            0.43       1,530 buffers and their wires
+Synthesis buffers and inverters       0.37       5,587 cells
+Clock gates                           0.09       233 gates
+Hold buffers                          0.09       485 cells
+Scan-enable tree                      0.00       2,011 buffers, still in the functional mode
+Cell leakage                          0.03       LVT 0.02, RVT 0.01, no SLVT
+Total                                 52.16
+====================================  =========  =====================================================
+
+By module, the delta tables and the filter hold the macros (DT3 16.9 mW, the filter 11.7, DT2 8.6, DT1 5.7), and
+the history entries are the largest block of logic (4.0 mW, most of it their tag compares and kept-word writes).
+The run record of run r18 gives the whole table by module and class.
+
+Of the 14,371 flops, 1,297 are clocked at every cycle of the workload. They are not gated for one of these reasons:
+
+====================================================  =====  =================================================
+Group                                                 Flops  Why free-running
+====================================================  =====  =================================================
+pipeline registers: S2 and S3, chain control, filter    390  they load in every cycle that an event or a
+lookup, request output, training input, feedback             candidate moves, which on the workload is one
+input                                                        cycle in two or more, and their enables are the
+                                                             stages' valid bits, which change every cycle
+history ranks and select                                241  the LRU ranks and the one-hot select change at
+                                                             every event
+table write buffers, lookup keys and indices            301  loaded at every lookup and update
+register bank counters and read data                    193  the ten event counters count events, one every
+                                                             few cycles; a gate for each would save at most
+                                                             0.16 mW
+request queue pointers, throttle timer and pressure,     95  the epoch timer counts every cycle, and the
+training queue count and slot timer                          pointers and counts move at every push and pop
+register port on cfg_clk, and the synchronizers          68  the register port's flops load at every access
+                                                             handshake, and synchronizers are never gated
+sweep                                                     9  idle after reset, too few to gate
+====================================================  =====  =================================================
+
+Recovery plan
+~~~~~~~~~~~~~
+
+The goal asks for 5.2 mW. Every class outside the macros together is 11.1 mW, so the plan starts where the power is.
+
+1. **Macro clock gates** (taken). Each macro clock pin gets a gate on its access request, as above. On the workload
+   the requests are high in 24% and 53% of the cycles for the two DT1 macros, 72% and 38% for DT2, 69% and 36% (three
+   macros) for DT3, and 18% to 20% for each filter port, which leaves 7.6 of the 12 clock pins' worth idle: a saving
+   of about 17 mW, less about 0.05 mW for 12 gates and their leaf buffers. The gates go beside the macros' clock pins
+   and the tree hangs each on its region's tree through a branch and a leaf buffer, as it hung the macro, so the
+   macros' clock arrives as before plus one gate delay, which the branch's choice of net takes back. Cost to read:
+   the request's setup into the gate, one gate delay earlier than into the macro, and the clock pin's transition.
+2. **Rarely loaded register groups on a free clock** (not taken). The 1,297 free-running flops draw 1.22 mW at
+   their clock pins. Gating the groups above that idle most (the register bank's counters, the filter lookup and
+   the request output) saves at most about 0.4 mW and adds gates to the tree's balance.
+3. **A whole unit idle between events** (not taken). The history, chain control and tables' logic run free in
+   their pipeline registers only; their gated entries already stop. Gating S2 and S3 by the valid bit saves at most
+   0.3 mW at one event every 2 cycles.
+4. **The clock tree** (not taken). 2.65 mW in 1,910 buffers and their wires; the leaf fanout and sizes are set by
+   the 60 ps clock-pin limit and the insertion cap, and a tree with fewer, larger leaves would trade power for skew
+   that the throttle and table paths cannot give. At most about 0.5 mW.
+5. **Wide buses into logic that ignores them** (not taken). The training address reaches every history entry's
+   tag compare, and the kept-word write buses every entry; holding them still between events (operand isolation)
+   saves at most about 0.5 mW of the history's 2.6 mW of logic and adds a gate delay to S1.
+6. **Macro reads that nobody uses** (not taken). DT3's four ways and both DT2 macros are read at every lookup;
+   a way-predicted read would save part of 1 to 3 mW once the clocks are gated, but it changes the pipeline.
+7. **Repair buffers** (not taken). 2.64 mW in 11,487 buffers, most of them on long nets between the west half and
+   the east macros. Better synthesis of those nets could save perhaps 1 mW at a risk to the timing margins.
+8. **LVT cells** (not taken). Leakage at the typical corner is 0.03 mW for all cells, so a threshold swap gives
+   nothing on this goal.
+
+Step 1 alone should bring the workload to about 35 mW, 12 mW under the goal, so the others stay as options.
 
 Verification
 ------------
@@ -577,7 +684,7 @@ Clock tree
 The clk tree is built in four levels of placed buffers above the leaf trees. The registers and the macros are cut
 into 16 clock regions of about equal weight: each cut halves the weight across the longer side of its box, first
 into four hub groups and then each group into four regions. A register counts 1, a clock gate counts for the
-registers behind it, and a macro counts for a quarter of its connected signal pins. That weight pulls the cuts in
+registers behind it, and a macro counts for a quarter of its connected signal pins, shared among its clock pins. That weight pulls the cuts in
 the east out to the tables, so that every macro falls into a region with the logic around it, while each region
 keeps enough registers for a leaf tree of the usual depth. In the present layout the DT1 and south DT2 and DT3
 macros share one region with the filter, and the north DT2 and DT3 macros share another.
@@ -592,8 +699,10 @@ Tap                    one buffer at the centre of its region's registers, drivi
                        is placed among the registers and not among the macros, since most of its load is there.
 Region tree            built by the tree builder below each tap, after the trees behind the clock gates, so
                        that it balances against their latency
-Macro branch           one branch buffer beside the driver of a strong net of the macro's own region tree, and
-                       one leaf buffer beside the macro's clock pin
+Macro branch           for each macro clock pin, one branch buffer beside the driver of a strong net of the
+                       macro's own region tree, the pin's clock gate beside the pin (or at the nearest legal
+                       place), and one leaf buffer beside the gate that drives the pin. The tree builder builds
+                       nothing below a macro's gate, and the gate counts in its region with its macro's weight.
 =====================  ======================================================================================
 
 Once the region trees stand, the regions are balanced at their taps: a region whose registers arrive more than
@@ -633,7 +742,8 @@ S2 address path        history select, a 48-way one-hot read, the new delta, the
 pf_ready               470 ps input budget, 35 ps uncertainty and the flop's setup leave about 640 ps for the load
                        enable of the output register and the pop.
 Insertion delay        at most 350 ps aged to every flop and macro clock pin, so about 320 ps unaged at SS: trunk
-                       about 150 ps, clock gate 50 ps, leaves 100 ps.
+                       about 150 ps, clock gate 50 ps, leaves 100 ps. A macro's path (branch, gate and leaf) is
+                       chosen to end near the median register latency.
 Transition at SS       60 ps on clock nets, 110 ps on data nets.
 SLVT                   at most 25% of cells. No SLVT cell is used: synthesis maps to RVT and LVT, and the layout
                        flow loads no SLVT library, so its repairs and clock buffers are RVT and LVT as well.
