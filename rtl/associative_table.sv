@@ -142,6 +142,7 @@ module associative_table #(
   for (genvar m = 0; m < MACROS; m++) begin : g_macro
     sram_256x64 u_sram (
       .clk          (clk),
+      .scan_en      (scan_en),
       .read_enable  (read_enable),
       .read_row     (read_row),
       .write_enable (pending & (pending_macro == MACRO_WIDTH'(m))),

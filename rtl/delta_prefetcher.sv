@@ -128,6 +128,7 @@ module delta_prefetcher #(
   prefetch_filter u_filter (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .sweep_active (sweep_active),
     .sweep_row    (sweep_row[6:0]),
     .cand_valid   (cand_valid),

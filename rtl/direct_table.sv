@@ -112,6 +112,7 @@ module direct_table (
   for (genvar m = 0; m < 2; m++) begin : g_macro
     sram_64x21 u_sram (
       .clk          (clk),
+      .scan_en      (scan_en),
       .read_enable  (read_enable & (read_key[0] == m[0])),
       .read_row     (read_key[6:1]),
       .write_enable (pending & (pending_key[0] == m[0])),

@@ -5,6 +5,7 @@
 module prefetch_filter (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        sweep_active,
   input  logic [6:0]  sweep_row,
   input  logic        cand_valid,
@@ -92,6 +93,7 @@ module prefetch_filter (
     regfile_128x64 u_bank (
       .clk          (clk),
       .rst          (rst),
+      .scan_en      (scan_en),
       .read_enable  (cand_valid && cand_index[0] == 1'(m)),
       .read_row     (cand_index[7:1]),
       .read_data    (read_data[m]),

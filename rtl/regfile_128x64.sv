@@ -1,6 +1,7 @@
 // Wrapper of one 128 x 64 filter register file, with the insert and the sweep sharing its write port
 module regfile_128x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst,
   input  logic        read_enable,
   input  logic [6:0]  read_row,
@@ -23,12 +24,30 @@ module regfile_128x64 (
   assign macro_write_data = clear_enable ? 64'd0 : write_data;
   assign macro_write_mask = clear_enable ? {64{1'b1}} : write_mask;
 
+  // Each port draws its clock power at every edge, enabled or not, so its clock stops between accesses.
+  logic read_clk;
+  logic write_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (macro_write),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
   fakeregfile_128x64 u_macro (
-    .rclk      (clk),
+    .rclk      (read_clk),
     .ren_in    (read_enable),
     .raddr_in  (read_row),
     .rdata_out (read_data),
-    .wclk      (clk),
+    .wclk      (write_clk),
     .wen_in    (macro_write),
     .waddr_in  (macro_write_row),
     .wdata_in  (macro_write_data),

@@ -1,6 +1,7 @@
 // Wrapper of the 64 x 21 single-port macro with separate read, write and clear requests
 module sram_64x21 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        read_enable,
   input  logic [5:0]  read_row,
   input  logic        write_enable,
@@ -17,6 +18,16 @@ module sram_64x21 (
   logic [20:0] data_in;
 
   assign chip_enable = read_enable | write_enable | clear_enable;
+
+  // The macro draws its clock power at every edge, enabled or not, so its clock stops between accesses.
+  logic macro_clk;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (chip_enable),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
   assign write_mode = write_enable | clear_enable;
 
   // read row last, it arrives late
@@ -28,7 +39,7 @@ module sram_64x21 (
     .addr_in (row),
     .we_in   (write_mode),
     .wd_in   (data_in),
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (chip_enable)
   );
 

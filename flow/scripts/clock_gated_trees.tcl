@@ -11,7 +11,7 @@ foreach net [$block getNets] {
 }
 set gated_nets {}
 foreach inst [$block getInsts] {
-  if {[is_clock_gate $inst]} {
+  if {[is_clock_gate $inst] && ![is_macro_gate $inst]} {
     lappend gated_nets [[clock_output $inst] getName]
   }
 }

@@ -49,7 +49,8 @@ utl::info FLW 512 [format "median register clock latency %.1f" $target]
 # the way to the macro on the trunk layers, and a leaf buffer beside the clock pin. Every strong net of the region
 # is tried and timed, and the macro keeps the one that brings its clock pin nearest below the median register
 # latency, since extra stages can make up a lead but nothing makes up a lag. Each macro already on a net counts
-# 20 ps against it, because every branch slows the net's driver.
+# 20 ps against it, because every branch slows the net's driver, and so does each register clock gate on the net,
+# whose registers that slows too.
 set macro_pins [dict create]
 set region_feeds [dict create]
 dict for {iterm tap_net} $::macro_tap_nets {
@@ -66,13 +67,23 @@ dict for {macro_name pins} $macro_pins {
   set branch_net [clock_net_create clock_macro_branch_${index}_out]
   [$branch findITerm Y] connect $branch_net
   set leaf [place_buffer clock_macro_$index BUFx12f_ASAP7_75t_L $pin_x $pin_y]
-  [$leaf findITerm A] connect $branch_net
   set leaf_net [clock_net_create clock_macro_${index}_out]
   [$leaf findITerm Y] connect $leaf_net
-  foreach iterm $pins {
-    $iterm connect $leaf_net
+  if {[is_macro_gate [[lindex $pins 0] getInst]]} {
+    # A macro's own clock gate comes between the branch and the leaf, so that it drives one buffer beside it and
+    # the leaf drives the way to the macro's pin.
+    set macro_pin [macro_clock_pin [lindex $pins 0]]
+    [$leaf findITerm A] connect [$macro_pin getNet]
+    $macro_pin disconnect
+    $macro_pin connect $leaf_net
+    [lindex $pins 0] connect $branch_net
+  } else {
+    [$leaf findITerm A] connect $branch_net
+    foreach iterm $pins {
+      $iterm connect $leaf_net
+    }
   }
-  set pin_name $macro_name/[[[lindex $pins 0] getMTerm] getName]
+  set pin_name [macro_clock_pin_name [lindex $pins 0]]
 
   set best ""
   set arrivals {}
@@ -80,6 +91,8 @@ dict for {macro_name pins} $macro_pins {
     move_branch $branch $feed
     estimate_parasitics -placement
     set load [expr {[dict exists $feed_load $feed] ? [dict get $feed_load $feed] : 0}]
+    set gates [llength [lsearch -all -inline [lmap inst [load_insts $feed] {is_clock_gate $inst}] 1]]
+    incr load $gates
     set arrival [get_property [get_pins $pin_name] arrival_max_rise]
     lappend arrivals [format %.0f $arrival]
     set cost [expr {($arrival <= $target + 5 ? $target - $arrival : 1000 + $arrival - $target) + 20 * $load}]
@@ -102,7 +115,7 @@ dict for {macro_name pins} $macro_pins {
 set stages 0
 foreach entry $::macro_branches {
   lassign $entry branch leaf pin
-  set pin_name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+  set pin_name [macro_clock_pin_name $pin]
   for {set extra 0} {$extra < 3} {incr extra} {
     estimate_parasitics -placement
     if {[get_property [get_pins $pin_name] arrival_max_rise] >= $target - 20} {
@@ -124,7 +137,7 @@ foreach entry $::macro_branches {
   lassign $entry branch leaf pin
   $branch setDoNotTouch 1
   $leaf setDoNotTouch 1
-  set pin_name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+  set pin_name [macro_clock_pin_name $pin]
   utl::info FLW 513 [format "%s clocked at %.1f from %s" $pin_name [get_property [get_pins $pin_name] arrival_max_rise] \
     [[[$branch findITerm A] getNet] getName]]
 }

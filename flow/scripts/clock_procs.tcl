@@ -17,6 +17,44 @@ proc is_clock_sink {inst} {
   expr {[$master isBlock] || [string match SDF* [$master getName]] || [string match DFF* [$master getName]]}
 }
 
+# A macro gate clocks nothing but macro pins. The tree takes its clock pin for the macro's.
+proc is_macro_gate {inst} {
+  if {![is_clock_gate $inst]} {
+    return 0
+  }
+  set loads [load_insts [clock_output $inst]]
+  foreach load $loads {
+    if {![[$load getMaster] isBlock]} {
+      return 0
+    }
+  }
+  expr {[llength $loads] > 0}
+}
+
+proc is_macro_sink {iterm} {
+  set inst [$iterm getInst]
+  expr {[[$inst getMaster] isBlock] || [is_macro_gate $inst]}
+}
+
+# The macro clock pin behind a macro sink, through the gate and any buffers after it
+proc macro_clock_pin {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    return $iterm
+  }
+  foreach load [[clock_output $inst] getITerms] {
+    if {[$load getIoType] eq "INPUT"} {
+      return [macro_clock_pin $load]
+    }
+  }
+  return ""
+}
+
+proc macro_clock_pin_name {iterm} {
+  set pin [macro_clock_pin $iterm]
+  return [[$pin getInst] getName]/[[$pin getMTerm] getName]
+}
+
 proc load_insts {net} {
   set loads {}
   foreach iterm [$net getITerms] {

@@ -6,11 +6,24 @@ set clock_net [[$block findBTerm clk] getNet]
 # Macros off clk
 # The tree builder would give the macros a tree of their own, clocked well before the registers. Their clock pins
 # leave the net here, count as sinks of a region, and join that region's tree once it is built.
+# A macro's clock gate goes beside the macro's clock pin, on the side away from the macro.
+set dbu [$block getDbUnitsPerMicron]
 set ::macro_clock_pins {}
 foreach iterm [$clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend ::macro_clock_pins $iterm
-    $iterm disconnect
+  set inst [$iterm getInst]
+  if {![is_macro_sink $iterm]} {
+    continue
+  }
+  lappend ::macro_clock_pins $iterm
+  $iterm disconnect
+  if {[is_macro_gate $inst]} {
+    set macro_pin [macro_clock_pin $iterm]
+    lassign [$macro_pin getAvgXY] found pin_x pin_y
+    set macro_x [[[$macro_pin getInst] getBBox] xMin]
+    set width [[$inst getMaster] getWidth]
+    set x [expr {$pin_x < $macro_x + $dbu ? $macro_x - $width - $dbu : $pin_x + $dbu}]
+    $inst setLocation $x $pin_y
+    $inst setPlacementStatus PLACED
   }
 }
 utl::info FLW 501 "[llength $::macro_clock_pins] macro clock pins taken off clk"
@@ -30,14 +43,14 @@ foreach iterm [$clock_net getITerms] {
   lappend sinks [list $iterm $x $y $weight]
 }
 foreach iterm $::macro_clock_pins {
-  set macro [$iterm getInst]
+  set macro [[macro_clock_pin $iterm] getInst]
   set signals 0
   foreach pin [$macro getITerms] {
     if {[$pin getNet] ne "NULL" && [$pin getSigType] eq "SIGNAL"} {
       incr signals
     }
   }
-  set clock_pins [llength [lsearch -all [lmap pin $::macro_clock_pins {$pin getInst}] $macro]]
+  set clock_pins [llength [lsearch -all [lmap pin $::macro_clock_pins {[macro_clock_pin $pin] getInst}] $macro]]
   set weight [expr {$signals / $clock_pins / 4}]
   lassign [$iterm getAvgXY] found x y
   lappend sinks [list $iterm $x $y $weight]
@@ -60,7 +73,7 @@ foreach entry $::clock_regions {
   lassign $entry hub region
   lassign [sink_centre $region] x y
   set weight [tcl::mathop::+ {*}[lmap sink $region {lindex $sink 3}]]
-  set macros [llength [lsearch -all -inline -exact [lmap sink $region {[[[lindex $sink 0] getInst] getMaster] isBlock}] 1]]
+  set macros [llength [lsearch -all -inline -exact [lmap sink $region {is_macro_sink [lindex $sink 0]}] 1]]
   utl::info FLW 502 [format "region %d of hub %d, centre (%.1f, %.1f): %d sinks, weight %d, %d macro pins" \
     $index $hub [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $region] $weight $macros]
   incr index

@@ -43,7 +43,7 @@ foreach entry $::clock_regions {
   lassign $entry hub region
   set registers {}
   foreach sink $region {
-    if {![[[[lindex $sink 0] getInst] getMaster] isBlock]} {
+    if {![is_macro_sink [lindex $sink 0]]} {
       lappend registers $sink
     }
   }
@@ -52,7 +52,7 @@ foreach entry $::clock_regions {
   [$tap findITerm Y] connect $tap_net
   foreach sink $region {
     set iterm [lindex $sink 0]
-    if {[[[$iterm getInst] getMaster] isBlock]} {
+    if {[is_macro_sink $iterm]} {
       dict set ::macro_tap_nets $iterm $tap_net
       continue
     }
