@@ -6,24 +6,11 @@ set clock_net [[$block findBTerm clk] getNet]
 # Macros off clk
 # The tree builder would give the macros a tree of their own, clocked well before the registers. Their clock pins
 # leave the net here, count as sinks of a region, and join that region's tree once it is built.
-# A macro's clock gate goes beside the macro's clock pin, on the side away from the macro.
-set dbu [$block getDbUnitsPerMicron]
 set ::macro_clock_pins {}
 foreach iterm [$clock_net getITerms] {
-  set inst [$iterm getInst]
-  if {![is_macro_sink $iterm]} {
-    continue
-  }
-  lappend ::macro_clock_pins $iterm
-  $iterm disconnect
-  if {[is_macro_gate $inst]} {
-    set macro_pin [macro_clock_pin $iterm]
-    lassign [$macro_pin getAvgXY] found pin_x pin_y
-    set macro_x [[[$macro_pin getInst] getBBox] xMin]
-    set width [[$inst getMaster] getWidth]
-    set x [expr {$pin_x < $macro_x + $dbu ? $macro_x - $width - $dbu : $pin_x + $dbu}]
-    $inst setLocation $x $pin_y
-    $inst setPlacementStatus PLACED
+  if {[is_macro_sink $iterm]} {
+    lappend ::macro_clock_pins $iterm
+    $iterm disconnect
   }
 }
 utl::info FLW 501 "[llength $::macro_clock_pins] macro clock pins taken off clk"
