@@ -454,3 +454,67 @@ specification and the plan alone, by working failing cases through it. Each case
      - low
      - Stated in the specification's floorplan section (see P1).
      - ``make test-regions`` fails on a planned and on a placed excess.
+
+Releases 1.0.1 and 1.1, read for the next respin
+------------------------------------------------
+
+Releases 1.0.1 and 1.1 were read once more for the respin that takes the block again from its sources. Each case is
+answered below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 27 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - Y1
+     - Nothing said where the block's power goes: the README, the runs and the recorded figures gave only the total
+       on the workload, 52.27 mW at the typical corner, and no run had read the clock, sequential, combinational
+       and leakage shares, the power by module, or how many of the flops the workload clocks every cycle.
+     - high
+     - The specification's Power section gives the power by class and by module on the first layout of the
+       folded sources, the 1,297 free-running flops by group with the reason that each is not gated, and a
+       recovery plan by class that adds up to the goal with margin.
+     - ``make power-breakdown`` on sign-off's per-instance table, before the change (run r18) and after it
+       (run r19), in run r19's record.
+   * - Y2
+     - ECO 1's switch gate sat on DT3's read path in the table loop: out of the macros the loop fell from +98.1 to
+       +75.7 ps (run r17), because the ECO could only add a gate after the released compare.
+     - medium
+     - With the switches in the RTL, synthesis takes each enable in with the compare and the select.
+     - Run r18's table loop in the hand-off's timing session: +110.9 ps out of the macros, +107.9 ps into them.
+       Run r19's figures are in its record.
+   * - Y3
+     - The bench prints BENCH PASS after a failed check of the register port's directed tasks. The verdict is
+       still a failure, because the BENCH FAIL line is printed and read.
+     - low
+     - None: the bench is locked as release 1.1's.
+     - The README's known limits.
+   * - Y4
+     - After ECO 1 the main line held two forms of one function, the frozen RTL and patches applied to a copy, and
+       every later change would have carried the patches again.
+     - medium
+     - The patches went into rtl/, model/, tb/ and the vectors, and the ECO's patches, scripts and configuration
+       left the main line. Releases 1.0, 1.0.1 and 1.1 build from their own commits, which the README names.
+     - Sign-off's lock check against release 1.1's locked bench and vectors (run r18 onwards); the README's
+       release table.
+
+Review of the power plan
+------------------------
+
+The power plan (specification, section Power) adds a clock gate to each macro clock pin, a change to clock gating.
+Before layout it was reviewed once, from the requirements and the specification alone, by trying to break it. Each
+case is answered below; the figures are run r19's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 27 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
