@@ -465,10 +465,12 @@ Power
 -----
 
 The block's power is judged on the workload run (one event every 2 cycles at degree 1, 4,200 events) at the typical
-corner in the functional mode, averaged over the whole run, with the macros' fixed budgets of the specification
-(1.6 mW for each 256 x 64 macro, 1.0 mW for each register file and 0.3 mW for each 64 x 21 macro, 12.2 mW in all) on
-top of what their views give. The goal is at most 47.0 mW, 10% under release 1.1's 52.27 mW. At 48 blocks a die the
-goal is 2.26 W.
+corner in the functional mode, averaged over the whole run. The figure is sign-off's: what the cells' and the macros'
+views give, plus each macro's fixed budget from the limits (1.6 mW for each 256 x 64 macro, 1.0 mW for each
+register file and 0.3 mW for each 64 x 21 macro, 12.2 mW in all). The budgets are also the macros' power in the IR
+analysis. A macro's share thus counts both its view's energy and its budget, and every figure through the macros is
+an estimate, because their views are typical-only models. The goal is at most 47.0 mW, 10% under release 1.1's
+52.27 mW (run r17's ECO). At 48 blocks a die the goal is 2.26 W.
 
 Where it goes
 ~~~~~~~~~~~~~
@@ -482,7 +484,7 @@ their reads and writes add under 0.1 mW. Leakage at the typical corner is small 
 ====================================  =========  =====================================================
 Class                                 Power mW   Cells and notes
 ====================================  =========  =====================================================
-Macros, clock pins free-running       27.54      10 macros, 12 clock pins
+Macros' views, clocks free-running    27.54      10 macros, 12 clock pins; accesses under 0.1
 Macros' fixed budgets                 12.20      from the specification's limits
 Macros' leakage                       1.29
 Repair buffers                        2.64       11,487 from placement and timing repair
@@ -534,10 +536,13 @@ The goal asks for 5.2 mW. Every class outside the macros together is 11.1 mW, so
 1. **Macro clock gates** (taken). Each macro clock pin gets a gate on its access request, as above. On the workload
    the requests are high in 24% and 53% of the cycles for the two DT1 macros, 72% and 38% for DT2, 69% and 36% (three
    macros) for DT3, and 18% to 20% for each filter port, which leaves 7.6 of the 12 clock pins' worth idle: a saving
-   of about 17 mW, less about 0.05 mW for 12 gates and their leaf buffers. The gates go beside the macros' clock pins
-   and the tree hangs each on its region's tree through a branch and a leaf buffer, as it hung the macro, so the
-   macros' clock arrives as before plus one gate delay, which the branch's choice of net takes back. Cost to read:
-   the request's setup into the gate, one gate delay earlier than into the macro, and the clock pin's transition.
+   of about 17 mW in sign-off's figure, less a few hundredths of a milliwatt for 12 gates. Placement puts each gate
+   at its macro's clock pin, and the tree hangs it on its region's tree through the macro's branch buffer, with the
+   leaf buffer after the gate, so that the branch's choice of net and its extra stages still bring the macro's
+   clock near the median register latency. Costs to read: the request's setup into the gate, which samples a gate
+   and a leaf delay earlier than the macro, the clock pins' transition, the insertion cap, the table loop out of
+   the macros, and the scan shift. The saving rests on the macros' views, which charge an idle edge as an access;
+   a macro that stops its own clock when its chip enable is low would save less in silicon (design review G1).
 2. **Rarely loaded register groups on a free clock** (not taken). The 1,297 free-running flops draw 1.22 mW at
    their clock pins. Gating the groups above that idle most (the register bank's counters, the filter lookup and
    the request output) saves at most about 0.4 mW and adds gates to the tree's balance.
@@ -550,14 +555,17 @@ The goal asks for 5.2 mW. Every class outside the macros together is 11.1 mW, so
 5. **Wide buses into logic that ignores them** (not taken). The training address reaches every history entry's
    tag compare, and the kept-word write buses every entry; holding them still between events (operand isolation)
    saves at most about 0.5 mW of the history's 2.6 mW of logic and adds a gate delay to S1.
-6. **Macro reads that nobody uses** (not taken). DT3's four ways and both DT2 macros are read at every lookup;
-   a way-predicted read would save part of 1 to 3 mW once the clocks are gated, but it changes the pipeline.
+6. **Macro reads that nobody uses** (not taken). DT3's four macros (eight ways) are read together at each lookup
+   long enough for DT3, though at most one word is used. A way-predicted read would
+   save part of 1 to 3 mW once the clocks are gated, but it changes the pipeline.
 7. **Repair buffers** (not taken). 2.64 mW in 11,487 buffers, most of them on long nets between the west half and
    the east macros. Better synthesis of those nets could save perhaps 1 mW at a risk to the timing margins.
 8. **LVT cells** (not taken). Leakage at the typical corner is 0.03 mW for all cells, so a threshold swap gives
    nothing on this goal.
 
-Step 1 alone should bring the workload to about 35 mW, 12 mW under the goal, so the others stay as options.
+Step 1 alone should bring the workload to about 35 mW, 12 mW under the goal, so the others stay as options. Run
+r19 measured 35.17 mW with it (16.99 mW saved), at a cost of 5.7 ps of setup, 2.6 ps of hold and 12.8 ps of
+insertion delay against release 1.0.1, each read in its record.
 
 Verification
 ------------

@@ -141,7 +141,8 @@ bits in reverse order, no training while off, and a cfg reset that sets them). F
 new vectors each failed three or four of the five parts, and release 1.0's RTL failed every part. These trials were
 run in release 1.1's ECO work, on the RTL as patched there, and were not repeated on the main line. Sign-off's
 mutants on release 1.1's ECO configuration caught 100% and 100%, with 100% of lines and 99.2% of branches covered.
-The figures for the sources with the source enables folded in are in the run record of release 1.2.
+On the sources with the enables folded in, and with the macros' clock gates, sign-off's mutants catch 30 of 30 and
+20 of 20, and the runs cover 100% of lines and 99.2% of branches (runs r18 and r19).
 
 Layout checks
 -------------
