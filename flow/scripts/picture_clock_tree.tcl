@@ -10,9 +10,11 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Net that a cell passes the clock on to
 # A cell with one input (buffer or inverter) passes it whatever its output net is marked, because nets that the
-# layout's own scripts create can be left as signal nets. A clock gate drives a clock net.
+# layout's own scripts create can be left as signal nets. So does a clock gate (the kit's ICG cells): a macro's
+# gate drives a net that synthesis made.
 proc tree_output {inst} {
   set inputs 0
+  set gate [string match ICG* [[$inst getMaster] getName]]
   foreach mterm [[$inst getMaster] getMTerms] {
     if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} {
       incr inputs
@@ -20,7 +22,7 @@ proc tree_output {inst} {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {[$iterm isOutputSignal] && $net ne "NULL" && ($inputs == 1 || [$net getSigType] eq "CLOCK")} {
+    if {[$iterm isOutputSignal] && $net ne "NULL" && ($inputs == 1 || $gate || [$net getSigType] eq "CLOCK")} {
       return $net
     }
   }
