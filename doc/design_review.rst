@@ -518,3 +518,80 @@ case is answered below; the figures are run r19's.
      - Severity
      - Fix
      - Covering test or run
+   * - G1
+     - The saving is the macros' views': they charge 1.345 pJ at an idle clock edge as at an access, a 64 x 21
+       macro the same as a 256 x 64, so holding the gates' enables high with the same accesses would read about
+       17 mW more. A real macro whose chip enable stops its own clock draws little at an idle edge. The goal adds
+       the specification's fixed budgets to the views' energy, so a macro's power counts both.
+     - high
+     - The goal stands as the limits define it, on sign-off's figure, and the design meets it there. The
+       specification's Power section, the run record and the README say that the saving rests on the views and
+       is an estimate, and that a macro which gates its own clock would save less in silicon. The fixed budgets
+       and the views are the kit's and the limits', and are not changed.
+     - Runs r18 (gates absent, the same accesses: 52.16 mW) and r19 (35.17 mW), both with ``make power-breakdown``;
+       the README's known limits.
+   * - G2
+     - The enable must arrive a gate and a leaf delay earlier than the macro's chip enable did, and the first
+       lookup's requests come through the S2 path, the worst after placement. The filter's write request is the
+       compare of the filter's own read data in the same cycle.
+     - high
+     - The enable is the chip enable itself, so nothing is added ahead of the gate. Setup into each gate is read
+       at SS with the hand-off's extraction.
+     - Sign-off's setup in func mode at SS, which checks the gates' enables (run r19: every path met); run r19's
+       record lists each gate: +123.1 ps at worst (DT3 macro 0, from the history's select), the filter's write
+       gates +290.2 ps or more.
+   * - G3
+     - The gate's delay might not be taken back: a macro whose branch already hangs on its region's earliest
+       net would arrive a gate delay late, past the insertion cap or into the table loop's margin.
+     - medium
+     - The leaf buffer goes after the gate, so the gate drives one buffer beside it, and each macro pin's branch
+       net and extra stages are chosen on the pin's arrival, as before. The first layout, with the gate driving
+       the way to the pin, missed the cap and was not kept.
+     - ``make check-insertion-delay`` (266.5 to 327.8 ps); ``make report-macro-clocks`` (macros at 272.2 to
+       295.2 ps, 10 to 47 ps before their capture flops); the table loop in the hand-off's timing report (+86.5 ps
+       out of the macros, run r19).
+   * - G4
+     - A gate enable that misses an access loses it with no timing report to show it: the sweep's clears after a
+       clk reset, an update to one kept macro, or a select after a CONTROL write.
+     - medium
+     - The gate's enable and the macro's chip enable are one net in the wrapper, so they cannot differ, and the
+       enable does not depend on CONTROL[7:4].
+     - Bench runs ``reset_clk``, ``own_update`` and ``source_enables`` on RTL and, in sign-off's gatesim, on both
+       netlists; in run r19's activity each macro clock pin toggles in the same share of cycles as its chip
+       enable is high.
+   * - G5
+     - The tree scripts treated every gate alike: a macro's gate would get a tree of its own and be balanced to
+       the registers, and the macros' hanging step would find no macro pin.
+     - medium
+     - The scripts take a macro's gate for the macro: it leaves clk with the macro pins, counts with the macro's
+       weight, hangs through the macro's branch, and gets no tree of its own. The specification's clock-tree
+       table has the row.
+     - The clock-tree log's macro lines in run r19; the insertion-delay and clock-transition checks.
+   * - G6
+     - In shift mode the macros are clocked at every edge and written by whatever the shifting flops ask, and a
+       change of ``scan_en`` while the clock runs could cut a pulse.
+     - low
+     - As before the gates: the macros were clocked at every edge and hold no scan state. The gate latches its
+       test enable with its enable, so no short pulse comes from it. The specification's Modes section says that
+       the functional mode starts with a clk reset, whose sweep clears the tables.
+     - ``make check-scan-shift`` through all 16 chains (run r19); sign-off's timing in the shift mode.
+   * - G7
+     - A filter register file's two ports are now on two gated clocks: a read at the edge after an insert to the
+       same row has a cycle less their skew, and the views have no check between the pins.
+     - low
+     - Same-edge reads and writes of one row never happen (an assertion in the wrapper). The two ports' clocks
+       are read by the macro clock report.
+     - ``make report-macro-clocks``: 0.5 and 0.7 ps between each file's ports at SS (run r19); bench run
+       ``filter`` (filter hits across events).
+   * - G8
+     - The net from a gate to its leaf drives a buffer, so the trunk rule would route it on M6 and M7, a via
+       stack over 1 to 2 um.
+     - low
+     - The trunk check counts it with the trunk nets; it is a few microns among 23,374 um of trunk wire.
+     - ``make check-clock-trunks``: 95.77% on M6 and M7 and no mixed net (run r19).
+   * - G9
+     - Parts of the specification did not cover the gates: the clock-tree table, the insertion budget, the modes,
+       and the Power section's statements on estimates and on what the figure counts.
+     - low
+     - Updated. The Sizes table stays run r12's measurement, with a note on what has been added since.
+     - The specification.

@@ -7,18 +7,25 @@ one flat ASAP7 layout of 205.2 x 138.24 um with ten SRAM macros inside. It runs 
 specified in the interface document (Delta prefetcher interface), and the function, clocks and floorplan in the
 specification (Delta prefetcher specification).
 
-Release 1.0.1 hands off a new layout, that of run r17. Its placement, clock tree and routing are new, and with them
-every timing figure, the clock reports and the timing models' arcs. The RTL, the outline and the constraints are
-those of release 1.0, and every signal pin keeps the layer, edge, rectangle and order of release 1.0's abstract, so a
-slice that has integrated release 1.0 keeps its pin connections. The abstract and the pin order are byte for byte
-those that release 1.0.1 first handed off from release 1.0's layout (run r14). The view check compares the abstract
-pin by pin with release 1.0's, which is kept in ``views/release-1.0/`` (see Checks).
+This page describes release 1.2, which hands off a new layout, that of run r19, built from commit 753cd2a. Release
+1.2 takes the block again from its sources: the source switches are in the RTL (see Releases), and each SRAM macro
+clock pin is clocked through a clock gate of its own, enabled by the macro's access request (see Clocks and Power).
+Its placement, clock tree and routing are new, and with them every timing figure, the clock reports and the timing
+models' arcs. The outline and the constraints are those of release 1.0, and every signal pin keeps the layer, edge,
+rectangle and order of release 1.0's abstract, so a slice that has integrated release 1.0, 1.0.1 or 1.1 keeps its pin
+connections. The abstract and the pin order are byte for byte those of releases 1.0.1 and 1.1. The view check
+compares the abstract pin by pin with release 1.0's, which is kept in ``views/release-1.0/`` (see Checks).
 
-Every figure on this page was read from the views and reports that ``make handoff`` wrote in run r17 from release
-1.0.1's final database (the layout of run r17, which its closing ECO wrote), with the hand-off's own extraction,
-unless it names another run. They move with each new layout, so the slice should read them again from the reports
-of the run it integrates. The SRAM macros have typical-only timing views, so every figure that rests on a
-path through a macro is marked as an estimate.
+Release 1.0.1 handed off run r17's layout of release 1.0's RTL, and release 1.1 added the source switches to that
+layout as an ECO (see Releases).
+
+Every figure on this page was read from the views and reports that ``make handoff`` wrote in run r19 from release
+1.2's final database (the layout of run r19, which its closing ECO wrote), with the hand-off's own extraction,
+unless it names another run or sign-off. The power and IR-drop figures are sign-off's, from its own extraction of
+the same layout. A figure that was not read again for release 1.2 is marked as run r17's (release 1.0.1's). The
+figures move with each new layout, so the slice should read them again from the reports of the run it integrates.
+The SRAM macros have typical-only timing views, so every figure that rests on a path through a macro is marked as
+an estimate.
 
 Views
 -----
@@ -64,7 +71,7 @@ corner as well.
 Outline and pins
 ----------------
 
-The outline and the pins below are those of release 1.0's abstract, which run r17's layout keeps. The outline is a
+The outline and the pins below are those of release 1.0's abstract, which run r19's layout keeps. The outline is a
 3:2 rectangle of 205.2 x 138.24 um (LEF ``SIZE``), wider east to west. The block is placed unrotated, with its west
 edge facing the tag pipeline. Signal pins are 24 nm wide and 84 nm deep, on M4 on the west edge and on M5 on the
 north and south edges, and stand 0.096 um apart within a group. Positions are measured along the edge from its south
@@ -108,119 +115,147 @@ continuing its own M9 straps onto the block's at exactly these positions.
 
 The specification's IR-drop limit of 2% per rail (section Budgets) belongs to the block alone. It is measured from
 the M9 straps, with every strap held at its rail's voltage along its whole length, which is how sign-off feeds the
-block. Sign-off of run r17 gives 1.61% (11.3 mV) on VDD and 1.32% (9.27 mV) on VSS with that feed (estimates, since
-the macros' power is typical only). The slice's drop down to the straps is not shared with the block and comes out of
-the slice's own budget. The slice's grid must therefore hold every M9 strap of both nets at the rail's voltage along
-its length, to within the slice's own allowance, which means a connection along each strap rather than at its ends
-or at a few points. Fed only at points, the block's own share of the drop would rise above the figures above, and the
-2% would no longer hold.
+block. Sign-off of run r19 (release 1.2) gives 0.87% (6.07 mV) on VDD and 0.72% (5.07 mV) on VSS with that feed,
+both at ``u_core.u_tables.u_dt1.g_macro[1]`` (estimates, since the macros' power is typical only; see Power). The
+slice's drop down to the straps is not shared with the block and comes out of the slice's own budget. The slice's
+grid must therefore hold every M9 strap of both nets at the rail's voltage along its length, to within the slice's
+own allowance, which means a connection along each strap rather than at its ends or at a few points. Fed only at
+points, the block's own share of the drop would rise above the figures above, and the 2% would no longer hold.
+
+Power
+-----
+
+For the slice's power and IR budgets, sign-off of run r19 (release 1.2) gives the block 35.17 mW on the workload
+(specification, section Power), at the typical corner in the functional mode, against the specification's goal of
+at most 47.0 mW. The figure is an estimate, because it runs through the macros, which have typical-only views. It
+includes the macros' fixed budgets (1.6 mW for each 256 x 64 macro, 1.0 mW for each register file and 0.3 mW for
+each 64 x 21 macro, 12.2 mW in all), which sign-off also takes as the macros' power in the IR analysis:
+
+==================================  =========
+Part, run r19                       Power mW
+==================================  =========
+Macros' fixed budgets               12.20
+Macros' views, dynamic              10.18
+Macros' views, leakage              1.29
+Standard cells                      11.5
+Total                               35.17
+==================================  =========
+
+The block's leakage at the typical corner is 1.31 mW, of which 1.29 mW is the macros' and 0.02 mW the cells'. The
+macros' dynamic power rests on their clock gates: each macro's clock pin toggles only in the cycles in which the
+macro is accessed (see Clocks).
 
 Clocks
 ------
 
-Both clocks enter as pins, and the block builds its own trees. In release 1.0.1's layout (run r17) the ``clk``
-pin's net runs 75.9 um into the core, almost all of it on M6 and M7, to a root buffer (BUFx24) placed among four
-hub buffers (BUFx24), and each hub drives the taps of four of the sixteen clock regions. Each tap feeds its region's
-leaf trees, its clock gates and the macros of its region (specification, section Clock tree). The nets above the
-last buffer level are routed on M6 and M7, which carry 96.60% of their wire in run r17. Six buffers at their largest
-size have a twin (``clock_twin_1`` to ``clock_twin_6``, BUFx24) beside the far half of their loads. ``cfg_clk``
-drives one buffer (BUFx16f) and a small tree behind it. Buffer names change from one layout to the next, so the
-reports find the tree by cell function, not by name.
+Both clocks enter as pins, and the block builds its own trees. In release 1.2's layout (run r19) the ``clk`` pin's
+net runs 77.7 um into the core, almost all of it on M6 and M7, to a root buffer (BUFx24) placed among four hub
+buffers (BUFx24), and each hub drives the taps of four of the sixteen clock regions. Each tap feeds its region's
+leaf trees, its clock gates and the macros of its region (specification, section Clock tree). Each SRAM macro clock
+pin is clocked through its own clock gate (ICG), enabled by the macro's access request: the gate stands behind a
+branch buffer and is followed by a leaf buffer that drives the macro's pin (on some macros behind stage buffers,
+``clock_macro_stage_*`` in the trunk report). The filter register files have a gate for each port (``rclk`` and
+``wclk``), so twelve of the block's 245 clock gates are the macros'. The nets above the last buffer level are routed
+on M6 and M7, which carry 95.77% of their wire in run r19. Four buffers at their largest size have a twin
+(``clock_twin_1`` to ``clock_twin_4``, BUFx24) beside the far half of their loads. ``cfg_clk`` drives one buffer
+(BUFx24 in run r19) and a small tree behind it. Buffer names change from one layout to the next, so the reports find
+the tree by cell function, not by name.
 
 The slice's clock must provide:
 
 - ``clk`` at 850 MHz (1176 ps) and ``cfg_clk`` at 200 MHz, asynchronous to each other, and both at 100 MHz from
   the same pins in scan shift.
-- A transition of at most 60 ps at each clock pin at SS, the limit that the block holds on its own clock nets. The
-  constraints assume a BUFx8 (``BUFx8_ASAP7_75t_R``) driving each clock pin. The pins load the slice's clock with
-  12.45 fF (``clk``) and 3.10 fF (``cfg_clk``) in the slow model of run r17.
+- A transition of at most 60 ps at each clock pin at SS, the limit that the block holds on its own clock nets
+  (sign-off of run r19 gives 52.5 ps at worst on them). The constraints assume a BUFx8 (``BUFx8_ASAP7_75t_R``)
+  driving each clock pin. The pins load the slice's clock with 13.14 fF (``clk``) and 4.95 fF (``cfg_clk``) in the
+  slow model of run r19.
 - A ``clk`` edge that reaches the pin early by the block's insertion delay, so that the block's registers and the tag
   pipeline's flops are clocked together. The slice's tree builder should treat the pin as a sink with the latency of
-  the models' clock-tree arcs, midway between their minimum and maximum: 250.5 ps at SS and 154.8 ps at FF for a
-  40 ps edge at the pin, before any derate (run r17).
+  the models' clock-tree arcs, midway between their minimum and maximum: 253.0 ps at SS and 154.0 ps at FF for a
+  40 ps edge at the pin, before any derate (run r19).
 
 The models' clock-tree arcs count from an ideal edge at the pin and carry no derate (see Timing models). The rising
-arcs of run r17's models, for an edge of 0 and of 40 ps at the pin:
+arcs of run r19's models, for an edge of 0 and of 40 ps at the pin:
 
 =======  ========  ===========================  ===========================
 Corner   Clock     Earliest, 0 / 40 ps (ps)     Latest, 0 / 40 ps (ps)
 =======  ========  ===========================  ===========================
-slow     clk       208.5 / 218.9                271.7 / 282.1
-slow     cfg_clk   53.5 / 68.0                  58.3 / 72.7
-fast     clk       127.3 / 133.4                170.1 / 176.1
-fast     cfg_clk   30.1 / 40.3                  33.0 / 43.1
+slow     clk       212.0 / 217.8                282.5 / 288.3
+slow     cfg_clk   64.4 / 79.4                  69.8 / 84.7
+fast     clk       127.1 / 130.7                173.8 / 177.2
+fast     cfg_clk   37.4 / 48.4                  41.3 / 52.2
 =======  ========  ===========================  ===========================
 
-The aged-timing report of run r17 gives the insertion delay behind the BUFx8 that the constraints put on the pin,
-late at SS (aged, as for setup) and early at FF (without aging, as for hold):
+The aged-timing report of run r19 gives the insertion delay behind the BUFx8 that the constraints put on the pin,
+late at SS (aged, as for setup) and early at FF (without aging, as for hold). The macros' rows are their clock pins,
+behind their gates:
 
 =========================  ======  =========================  =========================
 Sinks of ``clk``           Count   SS late, min to max (ps)   FF early, min to max (ps)
 =========================  ======  =========================  =========================
-flops                      14303   264.3 to 315.1             126.9 to 157.8
-clock gates                233     136.0 to 223.2             69.9 to 109.8
-delta-table macros         8       267.5 to 282.3             139.5 to 146.8
-filter macros, two pins    4       278.9 to 279.2             147.5 to 147.6
+flops                      14307   266.9 to 327.4             126.8 to 161.7
+clock gates                245     141.4 to 244.1             71.7 to 120.3
+delta-table macros         8       274.3 to 296.8             138.4 to 150.0
+filter macros, two pins    4       282.8 to 286.7             138.6 to 142.6
 =========================  ======  =========================  =========================
 
-The latest aged arrival at SS, 315.1 ps, is within the specification's 350 ps from the ``clk`` pin. The mean flop
-arrival is 289.5 ps late and 236.1 ps early at SS. An excerpt of the trunk report of run r17 (``make handoff``,
+The latest aged arrival at SS, 327.4 ps (327.8 ps in sign-off's own run, whose earliest is 266.5 ps), is within the
+specification's 350 ps from the ``clk`` pin. The mean flop arrival is 299.8 ps late and 245.1 ps early at SS. Run
+r19's record (``make report-macro-clocks``) puts the macros' clocks at 272.2 to 295.2 ps at SS, 10 to 47 ps before
+the flops that capture their data. An excerpt of the trunk report of run r19 (``make handoff``,
 ``reports/clock_trunks.rpt``)::
 
    Clock trunks of clk: nets above the last buffer level
-   2248 clk nets, 945 of them above the last buffer level; 14548 register, clock-gate and macro clock pins
-   Trunk wire 24464.3 um, 96.60% on M6 and M7
+   2342 clk nets, 1009 of them above the last buffer level; 14564 register, clock-gate and macro clock pins
+   Trunk wire 23373.9 um, 95.77% on M6 and M7
 
    Level   Nets    Wire um    M6+M7
-   0          1       75.9    99.8%
-   1          1      133.4    99.5%
-   2          4      217.5    98.9%
-   3         16      787.2    77.4%
-   4        200      875.1    74.9%
-   5        279     4546.3    96.2%
-   6        281     9836.8    98.3%
-   7        162     7990.3    98.9%
-   8          1        1.7     0.0%
+   0          1       77.7    99.5%
+   1          1      137.3    99.4%
+   2          4      247.2    99.2%
+   3         16      806.7    78.5%
+   4        191      875.6    70.0%
+   5        280     3494.9    93.2%
+   6        303     9024.9    97.9%
+   7        185     7196.8    98.5%
+   8         28     1512.8    98.8%
 
-   Level Net                                      M1       M2       M3       M4       M5       M6       M7  Total um   M6+M7
-   0     clk                                     0.0      0.0      0.0      0.1      0.0     65.4     10.4      75.9   99.8%
-   1     clock_root_out                          0.0      0.0      0.1      0.2      0.3    100.5     32.2     133.4   99.5%
-
-   Transition at every clock-net load pin at SS, worst first (16632 pins, worst 52.3 ps)
-       52.3 ps  clk     clock_twin_6/A (BUFx24_ASAP7_75t_L)
+   Transition at every clock-net load pin at SS, worst first (16729 pins, worst 51.6 ps)
+       51.6 ps  clk     clock_macro_10/A (BUFx24_ASAP7_75t_L)
 
 Port budgets
 ------------
 
 Port timing counts from the mean clock arrival at the block's registers, not from the clock pin. The constraints set
 that reference with the register whose arrival is nearest the mean at the corner being timed. The budgets are the
-interface document's (section Ports). Slacks of run r17, with the hand-off SPEF:
+interface document's (section Ports). Slacks of run r19, with the hand-off SPEF:
 
 =====================================  ===========  ================  =================  ============  =========
 Ports                                  Clock        Input delay, max  Output delay, max  Setup slack   Hold
                                                                                          at SS (ps)    slack at
                                                                                                        FF (ps)
 =====================================  ===========  ================  =================  ============  =========
-``trn_*``, ``fb_*``, ``pf_ready``      ``clk``      470 ps                               167.3         16.5
-``mem_pressure``                       ``clk``      640 ps                               270.4         23.0
-``pf_*`` outputs                       ``clk``                        530 ps             222.0         93.1
-``reg_*`` inputs                       ``cfg_clk``  2500 ps                              2317.0        10.7
-``reg_*`` outputs                      ``cfg_clk``                    2500 ps            2257.8        53.7
+``trn_*``, ``fb_*``, ``pf_ready``      ``clk``      470 ps                               117.0         19.5
+``mem_pressure``                       ``clk``      640 ps                               233.7         32.6
+``pf_*`` outputs                       ``clk``                        530 ps             211.6         85.7
+``reg_*`` inputs                       ``cfg_clk``  2500 ps                              2311.8        11.1
+``reg_*`` outputs                      ``cfg_clk``                    2500 ps            2245.6        54.0
 =====================================  ===========  ================  =================  ============  =========
 
 Every minimum delay is 0. In scan shift every tester port, ``scan_en`` included, has 4 ns each way at 100 MHz, and
 the scan ports get their clock's functional budgets in the functional mode. The reset pins are asynchronous, and the
-wire from each to the first flop of its synchronizer is held to one ``clk`` period. The hold slack of the ``reg_*``
-inputs at FF is the block's worst hold slack in run r17.
+wire from each to the first flop of its synchronizer is held to one ``clk`` period. In run r19 the least port hold
+slack at FF is that of the ``scan_in[14:0]`` inputs in the functional mode, 11.0 ps, and then that of the ``reg_*``
+inputs, 11.1 ps. The block's worst hold slack, 8.1 ps at FF, is inside the block (see Aged timing).
 
-As an example, take a training input at SS in run r17. The mean register arrival there is 262.8 ps after the edge
-at the input of the pin's driver, so the input must be stable at its pin 732.8 ps after that edge (262.8 + 470). The
-setup slack of 167.3 ps means that the block would still meet timing with a budget of 637.3 ps, so the slice may use
-up to 167.3 ps more of the cycle on its side of this interface. For hold, the input must not change until the mean
-arrival has passed, 155.8 ps after the edge at FF, and 16.5 ps of hold slack remain there. ``pf_ready`` is the one
+As an example, take a training input at SS in run r19. The mean register arrival there is 272.4 ps after the edge
+at the input of the pin's driver, so the input must be stable at its pin 742.4 ps after that edge (272.4 + 470). The
+setup slack of 117.0 ps means that the block would still meet timing with a budget of 587.0 ps, so the slice may use
+up to 117.0 ps more of the cycle on its side of this interface. For hold, the input must not change until the mean
+arrival has passed, 160.8 ps after the edge at FF, and 19.5 ps of hold slack remain there. ``pf_ready`` is the one
 input that goes through logic (the output register's load enable and the pop of the granted queue) rather than
-straight to a register. At TT its path to the register bank's ``ISSUED`` counter is the block's worst setup path in
-run r17.
+straight to a register. At TT its path to the output register (``u_issue.pf_line[27]``) is the block's worst setup
+path in run r19.
 
 Resets
 ------
@@ -248,11 +283,11 @@ committed SDC (one per mode and corner, as sign-off reads it, with the SPEF) rec
 ``at_mean_arrival`` chose, and the hand-off SDC chooses among them by the corner that ``SIGNOFF_ROLE`` names:
 
 ===========  ==============================================================  ==========
-Corner       ``clk`` reference register (run r17)                            Arrival
+Corner       ``clk`` reference register (run r19)                            Arrival
 ===========  ==============================================================  ==========
-slow         ``u_core.u_history.entry_rank[1][1]``                           262.8 ps
-typical      ``u_core.u_history.entry_rank[16][3]``                          194.1 ps
-fast         ``u_core.u_history.g_entry[16].u_entry.tag[15]``                155.8 ps
+slow         ``u_core.u_history.g_entry[28].u_entry.tag[8]``                 272.4 ps
+typical      ``u_core.u_history.g_entry[28].u_entry.deltas[8]``              200.8 ps
+fast         ``u_core.u_history.g_entry[33].u_entry.kept_dt1_word[12]``      160.8 ps
 ===========  ==============================================================  ==========
 
 The slice must set ``SIGNOFF_ROLE`` to ``slow``, ``typical`` or ``fast`` before it reads a hand-off SDC, because the
@@ -264,7 +299,8 @@ three corners moved the port slacks at SS by up to 2.3 ps on an earlier layout, 
 hold slacks with those of the committed SDC, overall and for every port group, at SS, TT and FF in both modes. It
 fails on a difference above 1 ps, and on any hand-off SDC that reads another file or calls on sign-off's procedures.
 ``make test-handoff-sdc`` shows it failing on a hand-off SDC that sources sign-off's procedures and on one with 5 ps
-more setup uncertainty. Run r17 (``reports/sdc_comparison.rpt``)::
+more setup uncertainty. The comparison below is run r17's (release 1.0.1's), not re-read for release 1.2
+(``reports/sdc_comparison.rpt``)::
 
    delta_prefetcher_func.sdc: reads no other file and calls on no sign-off procedure
    delta_prefetcher_shift.sdc: reads no other file and calls on no sign-off procedure
@@ -294,15 +330,17 @@ the functional ones.
 Both clock pins carry a max_transition of 60 ps in every model, which is the constraints' clock-path limit
 (``set_max_transition -clock_path``) and the specification's clock-net limit at SS. The model writer alone would
 give each clock pin the limit of the first cell behind it (92.7 ps for ``clk`` and 108.9 ps for ``cfg_clk`` at SS in
-run r17), and a slice that drove ``clk`` with an 85 ps edge would then pass its own timing and break the block's
-limit at the root. The slice's clock drivers must therefore deliver 60 ps or less at both pins, at every corner.
+run r17, release 1.0.1's figures, not re-read for release 1.2), and a slice that drove ``clk`` with an 85 ps edge
+would then pass its own timing and break the block's limit at the root. The slice's clock drivers must therefore
+deliver 60 ps or less at both pins, at every corner.
 
 The setup and hold arcs include the block's derates (1.09 late on cells for 5% OCV and 4% aging, 1.05 late on nets,
 0.95 early) and the macros' corner scaling on top of them, as the functional constraints set it. The macros' typical
 views are scaled at SS by 1.559 late and 0.850 early on delays and 1.400 on checks, and at FF by 1.190 late and
 0.702 early with checks unscaled (the specification's budgets derive these ratios from the kit's own cells). The
-clock-tree arcs carry no derate. Their earliest clk arc at SS, 208.5 ps, is about the early-derated arrival that the
-model's session reports (198.0 ps in run r17), divided by 0.95. A parent that derates the model's cell therefore
+clock-tree arcs carry no derate. In run r17 the earliest clk arc at SS, 208.5 ps, was about the early-derated
+arrival that the model's session reported (198.0 ps), divided by 0.95 (release 1.0.1's figures, not re-read for
+release 1.2; run r19's earliest clk arc at SS is 212.0 ps). A parent that derates the model's cell therefore
 applies that derate to these arcs as it does to its own cells.
 
 The models leave out:
@@ -312,8 +350,8 @@ The models leave out:
 - the block's own clock driver. The arcs count from an ideal edge at the pin, where the sign-off figures above count
   from the input of a BUFx8.
 
-Every figure of a model that includes a macro, such as the minimum period of ``clk`` (1090.0 ps in the slow model
-and 681.1 ps in the fast one, run r17), is an estimate. The port arcs do not pass through a macro, because every port
+Every figure of a model that includes a macro, such as the minimum period of ``clk`` (1097.2 ps in the slow model
+and 681.1 ps in the fast one, run r19), is an estimate. The port arcs do not pass through a macro, because every port
 starts or ends at a register.
 
 Aged timing
@@ -322,28 +360,28 @@ Aged timing
 ``reports/aged_timing.rpt`` times the final database in each mode at SS, TT and FF with the committed SDC, one
 session a corner. Each section gives the derates as they were set, the worst setup and hold path of every path group
 with the clock expanded, the table loop's worst paths from and to the eight delta-table macros, every port group
-against its budget, and the insertion delay to flops, clock gates and each macro. Run r17, with the hand-off
-SPEF, which is sign-off's extraction (the router's own extraction of the same layout gives +84.5 ps setup at SS in
-the same session and +83.9 ps in the closing ECO's, and +10.7 ps hold at FF, record of run r17):
+against its budget, and the insertion delay to flops, clock gates and each macro. Run r19, with the hand-off
+SPEF, which is sign-off's extraction (the router's own extraction of the same layout gives +66.8 ps setup at SS in the closing ECO's session):
 
 =======  ======  ============  =======================================  ============  =================================
 Mode     Corner  Worst setup   Path                                     Worst hold    Path
                  (ps)                                                   (ps)
 =======  ======  ============  =======================================  ============  =================================
-func     SS      86.1          filter macro to ``FILTER_HITS`` counter  33.6          ``reg_addr`` to the register port
-func     TT      319.6         ``pf_ready`` to ``ISSUED`` counter       16.9          ``reg_addr`` to the register port
-func     FF      380.5         ``mem_pressure`` to its register         10.7          ``reg_addr`` to the register port
-shift    SS      198.8         crossing bound, register port            33.6          as in func
-shift    TT      519.2         crossing bound, register port            16.9          as in func
-shift    FF      694.5         crossing bound, register port            10.7          as in func
+func     SS      80.5          training count to the history's select   37.0          ``reg_addr`` to the register port
+func     TT      290.6         ``pf_ready`` to the output register      19.1          ``reg_addr`` to the register port
+func     FF      365.1         ``mem_pressure`` to its register         8.1           history keep word's scan link
+shift    SS      136.5         crossing bound, register port            37.0          as in func
+shift    TT      482.1         crossing bound, register port            19.1          as in func
+shift    FF      670.3         crossing bound, register port            8.1           as in func
 =======  ======  ============  =======================================  ============  =================================
 
-The report gives the worst setup slack at func SS as 86.149979 ps, which sign-off's own run of the same database
-gives as +86.2 ps. Only that path passes through a macro, so its slack is an estimate. It starts at the read data of
-a filter macro (``u_filter.g_bank[1]``) and ends at a bit of the ``FILTER_HITS`` counter in the register bank
-(``u_registers.event_count[1][12]``). The worst hold path at every corner runs from the ``reg_addr`` inputs to the
-register port's address register. The table loop at SS, all of it an estimate (its worst paths were not read with
-the router's extraction for run r17)::
+The report gives the worst setup slack at func SS as 80.4935 ps, which sign-off's own run of the same database gives
+as +80.5 ps. The path runs from the training queue's count (``u_training.count[2]``) to the history's one-hot select
+(``u_core.u_history.select[7]``) and passes through no macro, and neither does any other path in the table. The
+worst hold path at SS and TT runs from the ``reg_addr`` inputs to the register port's address register. At FF it is a
+history keep word's scan link into the next entry (``kept_dt1_word[4]`` of entry 35 to ``kept_dt1_word[3]`` of entry
+32), at 8.1 ps, which sign-off also gives (+8.1 ps). The table loop at SS, all of it an estimate, from the hand-off
+session::
 
    Aged timing: mode func, corner SS (slow, 0.63 V, 100 C)
    Derates as the constraints set them at this corner
@@ -352,18 +390,21 @@ the router's extraction for run r17)::
 
    Table loop: paths from and to the 8 delta-table macros
    Setup, from the macros, worst endpoints
-   u_core.u_chain.predicted_delta[6]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R) 1358.3 1260.2   98.1 (MET)
+   u_core.u_chain.predicted_delta[0]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R) 1353.7 1267.2   86.5 (MET)
    Setup, to the macros, worst endpoints
-   u_core.u_tables.u_dt3.g_macro[0].u_sram.u_macro/addr_in[5] (fakeram_256x64) 1305.4 1180.0  125.5 (MET)
+   u_core.u_tables.u_dt2.g_macro[1].u_sram.u_macro/wd_in[54] (fakeram_256x64) 1316.5 1214.9  101.5 (MET)
 
-On the worst path from the macros, the DT2 macro's clock-to-output reads 339.9 ps at SS in run r17, against its
-typical 218 ps.
+The worst path from the macros starts at DT3 macro 0, whose clock reaches its pin through its gate at 274.3 ps, and
+its clock-to-output reads 339.9 ps at SS in run r19, against its typical 218 ps. Into the macros the worst endpoint
+is a DT2 write-data pin (from ``u_core.u_tables.u_dt2.pending_key[5]``), and the worst address pin is DT1 macro 1's
+at 102.3 ps.
 
 Checks
 ------
 
-``make check-handoff-views`` opens each view once in a fresh session after ``make handoff``. Run r17
-(``reports/views.rpt``):
+``make check-handoff-views`` opens each view once in a fresh session after ``make handoff``. The results below are
+run r17's (release 1.0.1's), not re-read for release 1.2 (``reports/views.rpt``). Run r19's abstract and pin order
+are byte for byte the ones checked there:
 
 ==========================  ===================================================================================
 View                        Result
@@ -388,7 +429,7 @@ Netlist, SPEF and SDCs      netlist linked with the kit's SS libraries and the m
                             with the hand-off SPEF
 ==========================  ===================================================================================
 
-The comparison with release 1.0's abstract, run r17::
+The comparison with release 1.0's abstract, run r17's (release 1.0.1's), not re-read for release 1.2::
 
    PASS abstract build/handoff/delta_prefetcher.lef against views/release-1.0/delta_prefetcher.lef: 225 signal pins, each with the same direction, layer, edge and rectangle
 
@@ -421,8 +462,6 @@ its abstract and pin order are byte for byte those of release 1.0.1. Its views a
 0a48a4b, and ``make eco1`` at that commit builds them (into ``build/eco1/handoff``). A slice that takes release 1.1
 takes those views.
 
-From release 1.2 on, the source switches are in the RTL, and the views in ``views/`` are written from the layout of
-the sources. The figures on this page are release 1.0.1's (run r17) until the run record of release 1.2's layout
-replaces them, and the block's power and leakage are added here from that record.
-
-.. release 1.2 figures: to be filled from the run record
+From release 1.2 on, the source switches are in the RTL, and each SRAM macro's clock is gated on its access
+request. The views in ``views/`` are written from run r19's layout of those sources (commit 753cd2a), which this
+page describes.

@@ -67,7 +67,8 @@ Total                                               62,769
 Synthesis reports 46,741 cells for that netlist, which are the 46,731 standard cells and the 10 macros. The
 breakdown comes from ``checks/placed_instances.py`` with the synthesized netlist. Run r12's netlist has no source
 enables (see Source enables). They add four scan flops to the register bank, their write and read-back logic, and
-four AND gates in chain control.
+four AND gates in chain control. The macros' clock gates add 12 gates. Run r19, release 1.2's layout, places 63,408
+instances without taps and fill, 1.0% over the plan.
 
 Normal operation
 ----------------

@@ -144,6 +144,11 @@ mutants on release 1.1's ECO configuration caught 100% and 100%, with 100% of li
 On the sources with the enables folded in, and with the macros' clock gates, sign-off's mutants catch 30 of 30 and
 20 of 20, and the runs cover 100% of lines and 99.2% of branches (runs r18 and r19).
 
+The macros' clock gates take their enables from the macros' chip enables, one net each, so every run checks that
+no access is lost: a macro whose clock stayed off while it was asked to read would return stale words, which the
+model comparison sees, and the sweep's clears after each clk reset of ``reset_clk`` and ``source_enables`` go through
+the same gates. Sign-off's gate-level runs repeat every run on the synthesized and the final netlist.
+
 Layout checks
 -------------
 

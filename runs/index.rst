@@ -235,3 +235,23 @@ its commit's flow, which gives the same layout. Release 1.0, from the build of r
      - 0
      - 10,734
      - 62,653
+   * - r18 ECO 1 folded into the sources, the power baseline (52.16 mW)
+     - 12
+     - routed, sign-off's power, IR, slack and clocks
+     - +87.3
+     - 0
+     - +11.0
+     - 17 edges, free tracks
+     - not run
+     - not read
+     - 62,219
+   * - r19 a clock gate on each macro clock pin, 35.17 mW (release 1.2)
+     - 12
+     - whole sign-off
+     - +80.5
+     - 0
+     - +8.1
+     - 4 edges, free tracks
+     - 0
+     - 10,803
+     - 63,408

@@ -8,7 +8,7 @@ block at 850 MHz (SS 0.63 V 100 C, 5% OCV plus 4% aging) with ten SRAM macros.
 
 ![Routed layout](doc/layout.png)
 
-*Routed layout of release 1.0.1 after the closing ECO (run r17): cells, pins and the routing layers M1 to M7 with
+*Routed layout of release 1.2 after the closing ECO (run r19): cells, pins and the routing layers M1 to M7 with
 the power grid's followpins and M5 straps; the supply mesh on M8 and M9 is hidden. Each SRAM macro is named by its
 table. [The clk tree](doc/clock_tree.png) and [the placed design](doc/layout_placed.png) are drawn from the same
 run.*
@@ -17,7 +17,7 @@ run.*
 
 | Release | Content | Builds from | Command |
 |---|---|---|---|
-| 1.2 (in work) | the source switches in the RTL, and the block's power on the workload brought under 47.0 mW | main | `make signoff` |
+| 1.2 | the source switches in the RTL, and a clock gate on each SRAM macro clock pin: 35.17 mW on the workload | main, from commit 753cd2a | `make signoff` |
 | 1.1 | ECO 1, a switch for each prediction source, made on release 1.0.1's final database | commit 0a48a4b | `make eco1` |
 | 1.0.1 | a layout that holds every region to its bound, with release 1.0's pins | commit 0a48a4b | `make signoff` |
 | 1.0 | the first release | commit 7efd407 | `make signoff` |
@@ -26,6 +26,48 @@ Each command runs from a clean checkout of its commit with an empty build folder
 switches are part of the RTL, the model, the bench and the vectors (specification, section Source enables), and
 ECO 1's patches, layout scripts and sign-off configuration have left the main line. The bench and the twelve runs'
 vectors are release 1.1's, locked.
+
+## Release 1.2: the source switches in the sources, and the macros' clocks gated
+
+Release 1.2 takes the block again from its sources. ECO 1's source switches are part of the RTL, model, bench and
+vectors (design review Y4), and each SRAM macro clock pin is clocked through a gate on the macro's access request,
+so that it toggles only in the cycles that read, write or clear it (specification, section Power). The macros'
+views charge every clock edge, enabled or not, and their free-running clocks were 27.4 of the 52.16 mW that run
+r18, the folded sources' first layout, drew on the workload; with the gates the block draws 35.17 mW against the
+goal of 47.0 mW. Outline, pins (release 1.0's abstract) and every other target are as before. Its figures come from
+run r19, `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit 753cd2a with an empty build folder
+([record](runs/r19_macro_clock_gates.rst), [release](runs/release_1_2.rst)):
+
+    make signoff SIGNOFF_ARGS=--record
+    SIGNOFF PASS delta_prefetcher: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    PASS  goals        7 of 7 items passed
+    figures: power_mw=35.172 setup_slack_ns=0.080494 hold_slack_ns=0.00814
+    signoff run signoff/delta_prefetcher.toml --release     (same build, at commit 233456d)
+    SIGNOFF PASS delta_prefetcher: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Where the power goes, by class, on the workload at the typical corner (`make power-breakdown`, runs r18 and r19;
+every figure through the macros is an estimate, since their views are typical-only):
+
+| Class | Run r18 (mW) | Release 1.2, run r19 (mW) |
+|---|---|---|
+| Macros' views (clock edges and accesses) | 27.54, clocks free-running | 10.18, clocks gated |
+| Macros' fixed budgets (specification) | 12.20 | 12.20 |
+| Macros' leakage | 1.29 | 1.29 |
+| Repair buffers | 2.64 | 2.81 |
+| Clock tree, above and below the gates | 2.65 | 2.82 |
+| Combinational logic and synthesis buffers | 2.45 | 2.46 |
+| Register data | 1.48 | 1.48 |
+| Register clock pins, free-running (1,297 flops) and gated (13,074) | 1.70 | 1.70 |
+| Clock gates, hold buffers, scan-enable tree | 0.18 | 0.19 |
+| Cell leakage, RVT and LVT | 0.03 | 0.02 |
+| Total | 52.16 | 35.17 |
+
+Against release 1.0.1 (run r17), the reference for this respin, release 1.2 gives away 5.7 ps of setup (+80.5
+against +86.2 ps, now at the training queue's count into the history's select), 2.6 ps of hold (+8.1 against
++10.7 ps, a history keep word's scan link at FF), 12.8 ps of insertion-delay margin (latest aged arrival 327.8
+against 315.0 ps) and 11.6 ps of the table loop out of the macros (+86.5 against +98.1 ps; into them +101.5 against
++125.5 ps, at a write-data pin). The IR drop halves with the power (0.87% against 1.61% on VDD). The run record
+reads each path.
 
 ## Release 1.1: ECO 1, a switch for each prediction source
 
@@ -95,24 +137,28 @@ clock pins about 97 ps, had no shift models, and came from the router's parasiti
 Release 1.0.1's RTL is commit dfb823f (12 history entries per core). Figures that rest on the SRAM macros'
 typical-only timing views (every path through a macro, the table loop, power and IR drop) are estimates.
 
-| Target | Specification | Measured (run r17, release 1.0.1's layout) |
+The targets below are release 1.2's, from run r19 (`make signoff SIGNOFF_ARGS=--record` at commit 753cd2a);
+release 1.0.1's are in its record.
+
+| Target | Specification | Measured (run r19, release 1.2) |
 |---|---|---|
 | Training throughput at degree 1 | one event per 2 cycles, no drops | 2.00 cycles per event, 0 drops, 4,200 events |
 | First-request latency | at most 8 cycles | 7 |
 | Chained table reads | at most 2 cycles apart | 2 |
 | History entries per core | 12 to 24 | 12 |
-| Placed instances, without taps and fill | planned 62,769 (measured in run r12; the first estimate of about 50,000 counted synthesis alone) | 62,612: 46,001 synthesized cells, 10 macros, 2,020 clock-tree buffers, 2,004 in the scan-enable tree, 12,080 from slew and timing repair, 497 hold buffers |
-| Utilization | 52% at the floorplan | 51.85% at the floorplan, 58.37% placed after repair |
-| Region utilization | at most 65% planned and placed in each region | west half 62.6% planned and 62.6% placed; centre 51.4% and 48.7%; east 61.1% and 57.7% |
+| Power on the workload, TT, functional mode | at most 47.0 mW, the macros' fixed budgets included | 35.17 mW (estimate through the macros; run r18 without the macro gates: 52.16 mW) |
+| Placed instances, without taps and fill | planned 62,769 (measured in run r12) | 63,408: 45,895 synthesized cells, 10 macros, 2,101 clock-tree buffers, 2,049 in the scan-enable tree, 12,755 from slew and timing repair, 598 hold buffers |
+| Utilization | 52% at the floorplan | 51.88% at the floorplan, 58.65% placed after repair |
+| Region utilization | at most 65% planned and placed in each region | west half 62.6% planned and 60.8% placed; centre 51.5% and 55.0%; east 61.1% and 57.5% |
 | Pins | release 1.0's abstract | all 225 signal pins on release 1.0's layer, edge and rectangle |
 | Outline (die area) | at most 28,367 um2, fixed at RTL freeze | 205.2 x 138.24 um, 28,366.8 um2 |
-| Setup and hold, every mode and corner | met | worst setup +83.9 ps (func SS, the router's extraction in the closing ECO's session; +84.5 ps in the hand-off's session, +86.2 ps in sign-off's extraction), worst hold +10.7 ps (func FF, sign-off's extraction); met in func and shift at SS, TT and FF (estimate through the macros) |
-| Macro timing at SS | scaled by the kit's own cells | 1.559 late, 1.40 on checks; table loop +98.1 ps out of the macros and +125.5 ps into them (sign-off's extraction; estimate) |
-| Insertion delay, aged, to every flop and macro | at most 350 ps | 262.9 to 315.0 ps |
-| Clock-pin transition at SS | at most 60 ps | 51.4 ps, before and after the closing ECO; 60 ps in every timing model |
-| Clock trunks on M6 and M7 | at least 90% | 96.60%, no net both trunk and leaf |
+| Setup and hold, every mode and corner | met | worst setup +80.5 ps (func SS, sign-off's extraction; +66.8 ps in the closing ECO's session), worst hold +8.1 ps (func FF); met in func and shift at SS, TT and FF (estimate through the macros) |
+| Macro timing at SS | scaled by the kit's own cells | 1.559 late, 1.40 on checks; table loop +86.5 ps out of the macros and +101.5 ps into them (hand-off's session; estimate); each macro gate's enable +123.1 ps or more |
+| Insertion delay, aged, to every flop and macro | at most 350 ps | 266.5 to 327.8 ps |
+| Clock-pin transition at SS | at most 60 ps | 52.5 ps; 60 ps in every timing model |
+| Clock trunks on M6 and M7 | at least 90% | 95.77%, no net both trunk and leaf |
 | SLVT share | at most 25% | 0% |
-| Static IR drop | at most 2% per rail, from the M9 straps | 1.61% VDD, 1.32% VSS with every M9 strap fed along its length (estimate) |
+| Static IR drop | at most 2% per rail, from the M9 straps | 0.87% VDD, 0.72% VSS with every M9 strap fed along its length (estimate) |
 | Mutants caught | sign-off's pass mark (not a requirement of the block): 26 of 30, 14 of 20 | 30 of 30, 20 of 20 |
 | RTL coverage | sign-off's pass mark: 90% of lines and branches | 100% of lines, 99.2% of branches |
 
@@ -125,21 +171,29 @@ requirements and port budgets. [runs/](runs/index.rst) has the record of every r
 
 ## What is closed and what is open
 
-Closed: the specification, the reference model and its vectors, the whole RTL at full size, the self-checking
-testbench (twelve runs, every cycle of the request port compared with the model, plus a four-state run),
-constraints for both modes with the macros scaled to each corner, synthesis, the floorplan and its region plan with
-measured growth, the power grid, pins placed as in release 1.0's abstract, scan (16 chains, stitched again in
-clock-tree order), the clock tree (16 regions that include the macros, hubs among their taps, each macro on its own
-region's tree), routing, fill, GDS and a closing ECO that only acts on routed clock edges, the hand-off views of both
-modes with the clock pins at their limit, and the whole sign-off run, which passes. The project's own checks pass
-for utilization, every region's planned and placed utilization, insertion delay, clock-pin transition, trunk share
-(on the database before the ECO too), SLVT share, cells without a load, the floorplan and scan targets, the views
-and the abstract's pins against release 1.0's, and the scan shift simulation through all 16 chains, all for release 1.0.1. ECO 1 (the
-source switches, above) was made on release 1.0.1's layout for release 1.1, and is now part of the RTL.
+Closed: release 1.2 (run r19), whose whole sign-off passes with the power goal, with every own check passing and
+signoff/pending empty, and the power breakdown by class and module with its recovery plan (specification, section
+Power), reviewed by trying to break it (design review G1 to G9). The rest is as for the releases before: the
+specification, the reference model and its vectors, the whole RTL at full size with the source switches and the
+macros' clock gates, the self-checking testbench (twelve runs, every cycle of the request port compared with the
+model, plus a four-state run), constraints for both modes with the macros scaled to each corner, synthesis, the
+floorplan and its region plan with measured growth, the power grid, pins placed as in release 1.0's abstract, scan
+(16 chains, stitched again in clock-tree order), the clock tree (16 regions that include the macros, hubs among
+their taps, each macro clock pin behind its own gate on its own region's tree), routing, fill, GDS and a closing
+ECO that only acts on routed clock edges, the hand-off views of both modes with the clock pins at their limit, and
+the whole sign-off run. The project's own checks pass on release 1.2's layout for utilization, every region's
+planned and placed utilization, insertion delay, clock-pin transition, trunk share (on the database before the ECO
+too), SLVT share, cells without a load, the floorplan and scan targets, the views and the abstract's pins against
+release 1.0's, and the scan shift simulation through all 16 chains.
 
 Open: nothing in signoff/pending.
 
 Known limits of what was checked:
+
+- Release 1.2's power saving rests on the macros' views, which charge 1.345 pJ at an idle clock edge as at an
+  access. A macro that stops its own clock when its chip enable is low would save less in silicon. The goal adds
+  the specification's fixed macro budgets to the views' energy, so each macro's power counts both (design review
+  G1). Power was read at the typical corner only, as the goal is.
 
 - The SRAM macros have typical-only timing views and no layout in the kit. Every path through them is an estimate,
   scaled to the corners as the specification's budgets derive, and the GDS holds them as empty cells, so DRC and
@@ -176,7 +230,7 @@ Known limits of what was checked:
 `make signoff` builds the layout of the sources and signs it off. Run it without -j, because the flow's stages must
 not run side by side. `make synth`, `floorplan`,
 `place`, `detail`, `cts`, `global-route`, `route`, `final` and `gds` run the flow stage by stage, each from the saved database of the stage before, and redo a stage only when the content of its inputs
-changes. `make equivalence-placed` proves the placed netlist equal to the RTL. `make pictures` draws the three
+changes. `make equivalence-placed` proves the placed netlist equal to the RTL. `make power-breakdown POWER_RUN=<sign-off folder>` splits a sign-off run's power on the workload by class and module. `make pictures` draws the three
 pictures. The tools the project needs are the `signoff` command (the project's sign-off), the OpenROAD flow scripts,
 OpenROAD, Verilator, Icarus Verilog, KLayout, Tcl, and ImageMagick with the DejaVu fonts (for the pictures), and the
 synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst).
