@@ -299,17 +299,16 @@ three corners moved the port slacks at SS by up to 2.3 ps on an earlier layout, 
 hold slacks with those of the committed SDC, overall and for every port group, at SS, TT and FF in both modes. It
 fails on a difference above 1 ps, and on any hand-off SDC that reads another file or calls on sign-off's procedures.
 ``make test-handoff-sdc`` shows it failing on a hand-off SDC that sources sign-off's procedures and on one with 5 ps
-more setup uncertainty. The comparison below is run r17's (release 1.0.1's), not re-read for release 1.2
-(``reports/sdc_comparison.rpt``)::
+more setup uncertainty. Run r19 (``reports/sdc_comparison.rpt``)::
 
    delta_prefetcher_func.sdc: reads no other file and calls on no sign-off procedure
    delta_prefetcher_shift.sdc: reads no other file and calls on no sign-off procedure
 
    func_slow: committed committed_func_slow.slacks, hand-off handoff_func_slow.slacks
      Check  Committed   Hand-off     Diff  Paths
-     setup      86.15      86.15    0.000  all
-     hold      33.635     33.635    0.000  all
-     setup    167.302    167.302    0.000  input clk fb_* pf_ready trn_*
+     setup     80.493     80.493    0.000  all
+     hold        37.0       37.0    0.000  all
+     setup    116.993    116.993    0.000  input clk fb_* pf_ready trn_*
 
    PASS hand-off constraints: 120 slacks in 6 sessions agree within 1 ps, at most 0.000 ps apart
 
@@ -402,15 +401,14 @@ at 102.3 ps.
 Checks
 ------
 
-``make check-handoff-views`` opens each view once in a fresh session after ``make handoff``. The results below are
-run r17's (release 1.0.1's), not re-read for release 1.2 (``reports/views.rpt``). Run r19's abstract and pin order
-are byte for byte the ones checked there:
+``make check-handoff-views`` opens each view once in a fresh session after ``make handoff``. Run r19
+(``reports/views.rpt``):
 
 ==========================  ===================================================================================
 View                        Result
 ==========================  ===================================================================================
 Database                    read by the layout tool: block ``delta_prefetcher``, die 205.2 x 138.24 um as in
-                            the abstract, 133,986 instances with taps and fill
+                            the abstract, 133,733 instances with taps and fill
 GDS                         read by KLayout: one top cell, ``delta_prefetcher``, 205.2 x 138.24 um, and the
                             three macro cells empty
 LEF abstract                read by OpenROAD with the technology LEF: class BLOCK, 225 signal pins equal to the
@@ -422,14 +420,14 @@ Timing models               all four read by OpenROAD: one cell each, with the a
                             the 106 inputs that the functional constraints time (107 in shift, with
                             ``scan_en``) against each clock that captures from it; 418 timing arc sets in the
                             functional models, 422 in the shift models
-Netlist, SPEF and SDCs      netlist linked with the kit's SS libraries and the macros' views (62,612
+Netlist, SPEF and SDCs      netlist linked with the kit's SS libraries and the macros' views (63,408
                             instances, the abstract's 225 ports). The SPEF annotates every driver that has a load,
                             and the 663 drivers it leaves out have no load. Each hand-off SDC was read from the
-                            hand-off folder at SS, giving a worst setup of 86.1 ps (func) and 198.8 ps (shift)
+                            hand-off folder at SS, giving a worst setup of 80.5 ps (func) and 136.5 ps (shift)
                             with the hand-off SPEF
 ==========================  ===================================================================================
 
-The comparison with release 1.0's abstract, run r17's (release 1.0.1's), not re-read for release 1.2::
+The comparison with release 1.0's abstract, run r19::
 
    PASS abstract build/handoff/delta_prefetcher.lef against views/release-1.0/delta_prefetcher.lef: 225 signal pins, each with the same direction, layer, edge and rectangle
 

@@ -74,6 +74,32 @@ Cell leakage                       0.03      0.02
 Total                              52.16     35.17     -16.99 mW; the goal is at most 47.0
 =================================  ========  ========  =============================================================
 
+By module, as generated (registers counted free-running and behind a gate):
+
+::
+
+    Module                         Clk pins  Reg data     Logic     Clock    Macros   Leakage     Total      Free     Gated
+    u_core.u_tables.u_dt3              0.22      0.07      0.52      0.01     11.03      0.00     11.83       128       272
+    u_core.u_tables.u_dt2              0.17      0.05      0.34      0.00      5.98      0.00      6.54       120       136
+    u_filter                           0.06      0.02      0.14      0.00      4.03      0.00      4.25        59         0
+    u_core.u_history.g_entry[*]        0.23      1.07      2.74      0.07      0.00      0.01      4.12         0      9504
+    u_core.u_tables.u_dt1              0.05      0.03      0.20      0.00      2.63      0.00      2.91        41        21
+    clock tree                         0.00      0.00      0.00      2.82      0.00      0.01      2.83         0         0
+    u_core.u_history                   0.23      0.01      0.50      0.00      0.00      0.00      0.74       241         0
+    u_issue                            0.13      0.08      0.16      0.01      0.00      0.00      0.38       121       768
+    u_core                             0.14      0.09      0.14      0.00      0.00      0.00      0.37       141         0
+    u_core.u_chain                     0.07      0.02      0.27      0.00      0.00      0.00      0.36        78         0
+    u_registers                        0.20      0.00      0.07      0.00      0.00      0.00      0.27       195        21
+    u_training                         0.06      0.04      0.14      0.00      0.00      0.00      0.24        57       392
+    u_throttle                         0.10      0.01      0.04      0.00      0.00      0.00      0.16        29      1384
+    output ports                       0.00      0.00      0.07      0.00      0.00      0.00      0.07         0         0
+    u_core.u_offset.g_group[*]         0.00      0.00      0.06      0.00      0.00      0.00      0.06         0       576
+    u_core.u_tables                    0.01      0.01      0.00      0.00      0.00      0.00      0.02        12         0
+    u_register_port                    0.01      0.00      0.00      0.00      0.00      0.00      0.02        62         0
+    u_sweep                            0.01      0.00      0.00      0.00      0.00      0.00      0.01         9         0
+    u_clk_reset                        0.00      0.00      0.00      0.00      0.00      0.00      0.00         2         0
+    u_cfg_reset                        0.00      0.00      0.00      0.00      0.00      0.00      0.00         2         0
+
 Each macro's clock pin now toggles in the share of cycles that its enable is high, as the workload gives it:
 0.24 and 0.53 for the two DT1 macros, 0.72 and 0.38 for DT2, 0.69 and three times 0.36 for DT3, and 0.18 to 0.20
 for each filter port. The macros' dynamic power fell by 17.36 mW; the cells around them added 0.37 mW. By module
