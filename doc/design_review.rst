@@ -506,8 +506,8 @@ Review of the power plan
 ------------------------
 
 The power plan (specification, section Power) adds a clock gate to each macro clock pin, a change to clock gating.
-Before layout it was reviewed once, from the requirements and the specification alone, by trying to break it. Each
-case is answered below; the figures are run r19's.
+It was reviewed once, from the requirements and the specification alone, by trying to break it, while the first
+layouts of run r19 were built. Each case is answered below; the figures are those of run r19's final layout.
 
 .. list-table::
    :header-rows: 1
