@@ -1,5 +1,5 @@
 Macro corners, clock regions with the macros, and scan enable timed
-=================================================================
+===================================================================
 
 A reading of run r12 as a hand-off found the faults L1 to L7 of the design review's layout section. This run is
 the first whole sign-off after their fixes, made by ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout

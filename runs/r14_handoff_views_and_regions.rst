@@ -1,5 +1,5 @@
 Hand-off views, parasitics and region utilization of release 1.0's layout
-========================================================================
+=========================================================================
 
 A reading of release 1.0 as a slice integrator reads it found four faults in what the slice receives (design
 review, hand-off section V1 to V4). The layout, the RTL and the testbench stay as released. This run rebuilds the

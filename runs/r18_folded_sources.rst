@@ -1,5 +1,5 @@
 ECO 1 in the sources, and where the power goes (run r18)
-=======================================================
+========================================================
 
 Release 1.1 made the source switches as an ECO on release 1.0.1's routed database, with the frozen RTL, model and
 bench patched in a copy. This run takes the patches into rtl/, model/ and tb/, writes every run's vectors again with
