@@ -28,8 +28,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.176,
-      "target_ns": 1.176
+      "period_ns": 1.052,
+      "target_ns": 1.052
     },
     {
       "port": "cfg_clk",

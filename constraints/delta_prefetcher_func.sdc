@@ -1,7 +1,7 @@
 # Delta prefetcher, functional mode (ps, fF)
 
 # Clocks
-create_clock -name clk -period 1176 [get_ports clk]
+create_clock -name clk -period 1052 [get_ports clk]
 create_clock -name cfg_clk -period 5000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
@@ -86,14 +86,14 @@ set_input_delay -clock cfg_clk 0 [get_ports cfg_rst_n]
 
 # rst_n and cfg_rst_n are asynchronous at the pin and reach only the first flop of their synchronizer. The zero input
 # delays above keep that flop constrained. One clk period bounds the wire, and hold has no meaning there.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+set_max_delay 1052 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
 # Crossings between clk and cfg_clk
 # The register handshake crosses through two-flop synchronizers, and the held address, data and read data are
 # sampled only after the synchronized request or acknowledge. One clk period keeps every crossing path within
 # the first synchronizer cycle, and hold between unrelated clocks has no meaning.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_max_delay 1052 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_max_delay 1052 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]

@@ -77,7 +77,7 @@ set_input_delay -clock cfg_clk 0 [get_ports cfg_rst_n]
 
 # rst_n and cfg_rst_n are asynchronous at the pin and reach only the first flop of their synchronizer. The zero input
 # delays above keep that flop constrained. The functional bound of one clk period is kept, and hold has no meaning there.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+set_max_delay 1052 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
 # Crossings between clk and cfg_clk
@@ -86,7 +86,7 @@ set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 # The bound starts at the registers, not at the clocks, because scan_en is budgeted against both clocks. From a
 # clock it would fold the tester's 4000 ps into one clk period, so scan_en into the other clock's flops is timed
 # over the shift period instead.
-set_max_delay 1176 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks cfg_clk]
-set_max_delay 1176 -ignore_clock_latency -from [all_registers -clock cfg_clk] -to [get_clocks clk]
+set_max_delay 1052 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks cfg_clk]
+set_max_delay 1052 -ignore_clock_latency -from [all_registers -clock cfg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]

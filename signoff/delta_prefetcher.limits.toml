@@ -11,13 +11,13 @@ ir_drop_pct = 2.0
 
 [timing]
 max_slew_ns = 0.110
-max_delay_ns = 1.176
+max_delay_ns = 1.052
 
-# clk at 850 MHz and cfg_clk at 200 MHz in the functional mode
+# clk at 950 MHz, the faster grade, and cfg_clk at 200 MHz in the functional mode
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 1.176
+period_ns = 1.052
 uncertainty_ns = [0.010, 0.035]
 
 [[timing.clock]]
@@ -108,7 +108,7 @@ max = 2
 figure = "die_area_um2"
 max = 28367.0
 
-# Power on the workload at the typical corner, the macros' budgets included: 10% under release 1.1's 52.27 mW
+# Power on the workload at the typical corner and clk's period, the macros' budgets included: 10% under release 1.1's 52.27 mW
 [[goal]]
 figure = "power_mw"
 max = 47.0
