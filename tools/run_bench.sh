@@ -9,7 +9,7 @@ shift $(( $# < 3 ? $# : 3 ))
 
 kit_cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 build=${BENCH_BUILD:-build/bench}
-period_ns=1.176
+period_ns=${PERIOD_NS:-1.052}
 
 # Sources: packages first, then the RTL, the macro models and the bench. The kit's ICG model is read where it
 # lies; its latch primitive is in the INVBUF file.
