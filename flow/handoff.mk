@@ -358,3 +358,18 @@ test-pin-places:
 
 clean-handoff:
 	rm -rf $(HANDOFF)
+
+# Failing setup endpoints by path class, at SS in the functional mode, from the hand-off's database and extraction.
+# PATHS_SLACK sets the slack under which an endpoint is listed (ps).
+PATHS_SLACK ?= 0
+.PHONY: timing-paths
+timing-paths: $(HANDOFF_TIMING)/func_slow.paths
+	$(PYTHON) checks/path_classes.py $< --netlist $(HANDOFF)/delta_prefetcher.v
+
+$(HANDOFF_TIMING)/func_slow.paths: $(HANDOFF_DB) $(call handoff_gates,SS) flow/scripts/timing_paths.tcl
+	@mkdir -p $(@D)
+	@MODE=func CORNER=slow KIT_CORNER=SS SDC=constraints/delta_prefetcher_func.sdc PROCS=$(SIGNOFF_PROCS) \
+	  PATHS=$@.new SLACK_LIMIT=$(PATHS_SLACK) $(HANDOFF_SESSION) \
+	  $(HANDOFF_TCL) flow/scripts/timing_paths.tcl > $(@:.paths=.paths.log) 2>&1 \
+	  || $(call handoff_session_failed,$(@:.paths=.paths.log))
+	@mv $@.new $@

@@ -1,0 +1,64 @@
+# Failing setup endpoints of the routed block in one mode at one corner, one line each with the path's cells, for
+# checks/path_classes.py. Loads the layout as the hand-off's timing sessions do, with sign-off's procedures, and writes
+# PATHS: slack, start, end, then each cell on the data path as {instance master}, in ps.
+source [file join [file dirname [info script]] handoff_load.tcl]
+
+require MODE SDC CORNER KIT_CORNER PROCS PATHS
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set root [pwd]
+set limit [expr {[info exists ::env(SLACK_LIMIT)] ? $::env(SLACK_LIMIT) : 0.0}]
+load_layout [list $corner]
+
+source $::env(PROCS)
+set ::clock_tree_built 1
+cd $root
+foreach {name value} [list SIGNOFF_CORNER $::env(KIT_CORNER) SIGNOFF_ROLE $corner SIGNOFF_MODE $mode] {
+  set ::$name $value
+  set ::env($name) $value
+}
+source [file normalize $::env(SDC)]
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
+set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+read_spef -corner $corner $::env(SPEF)
+
+proc point_name {pin} {
+  set name [get_full_name $pin]
+  expr {$name eq "" ? "none" : $name}
+}
+
+set paths [find_timing_paths -path_delay max -slack_max $limit -group_path_count 200000 -endpoint_path_count 1 \
+             -unique_paths_to_endpoint]
+set stream [open $::env(PATHS) w]
+set count 0
+foreach path $paths {
+  set slack [get_property $path slack]
+  if {![string is double -strict $slack]} {
+    continue
+  }
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} {
+      continue
+    }
+    set instance [get_full_name $cell]
+    if {[llength $cells] && [lindex $cells end 0] eq $instance} {
+      continue
+    }
+    lappend cells [list $instance [get_property [get_lib_cells -of_objects $cell] name]]
+  }
+  set start [get_property $path startpoint]
+  set end [get_property $path endpoint]
+  puts $stream [list [format %.1f $slack] [point_name $start] [point_name $end] $cells]
+  incr count
+}
+close $stream
+puts "$count endpoints of $mode at $corner with setup slack under $limit ps in $::env(PATHS)"
