@@ -22,15 +22,19 @@ RULES = [
     ("table loop into the macros", r"u_core\.u_chain\.", MACRO + r"/"),
     ("macro gate enables", r".", TABLES + r"\..*u_clock_gate\.u_icg/"),
     ("update write into the macros", TABLES + r"\.pending_", MACRO + r"/"),
+    ("update write into the kept words", TABLES + r"\.pending_", r"u_core\.u_history\.g_entry"),
     ("S2 address path", r"u_core\.u_history\.", MACRO + r"/|" + TABLES + r"\.(pending|looked)"),
     ("training queue into the history select", r"u_training\.", r"u_core\.u_history\.(select|s2_)"),
     ("history select into the replacement state", r"u_core\.u_history\.select", r"u_core\.u_history\."),
-    ("keep stage into the kept words", TABLES + r"\.(kept|keep)", r"u_core\.u_history\.g_entry"),
+    ("keep stage into the kept words", r"u_core\.u_tables\.(u_dt[123]\.)?(kept|keep)", r"u_core\.u_history\.g_entry"),
     ("pf_ready into the output register", r"pf_ready$", r"."),
     ("request issue", r"u_issue\.", r"u_issue\."),
     ("filter read into the counters", r"u_filter\..*u_macro/", r"u_registers\."),
+    ("filter read into its own write", r"u_filter\..*u_macro/", r"u_filter\..*u_macro/"),
     ("register bank counters", r"u_registers\.", r"u_registers\."),
     ("throttle", r"u_throttle\.", r"u_throttle\."),
+    ("configuration into the throttle", r"u_registers\.", r"u_throttle\."),
+    ("sweep into the training queue", r"u_sweep\.", r"u_training\."),
     ("offset table update", r"u_core\.s3_", r"u_core\.u_offset\."),
     ("reset into the filter macros", r"u_clk_reset\.", r"u_filter\."),
     ("training queue", r"u_training\.", r"u_training\."),
@@ -97,14 +101,14 @@ def main():
             groups[classify(clean(start), clean(end))].append((slack, clean(start), clean(end), cells))
 
     total = sum(len(entries) for entries in groups.values())
-    print(f"{total} failing endpoints in {len(groups)} classes")
+    print(f"{total} endpoints in {len(groups)} classes")
     print(f"{'Class':45s} {'Ends':>5s} {'Worst':>8s} {'TNS':>9s} {'Repair cells on worst':>22s}")
     order = sorted(groups, key=lambda label: min(entry[0] for entry in groups[label]))
     for label in order:
         entries = sorted(groups[label])
         worst = entries[0]
         repair = sum(1 for instance, _ in worst[3] if REPAIR.match(instance))
-        tns = sum(entry[0] for entry in entries)
+        tns = sum(min(0.0, entry[0]) for entry in entries)
         print(f"{label:45s} {len(entries):5d} {worst[0]:8.1f} {tns:9.1f} {repair:10d} of {len(worst[3]):3d} cells")
     for label in order:
         worst = sorted(groups[label])[0]
