@@ -83,7 +83,6 @@ def read_tcl_list(line):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("paths")
-    parser.add_argument("--netlist", help="unused; kept for the make target's call")
     parser.add_argument("--show", type=int, default=8, help="cells of each class's worst path to print")
     args = parser.parse_args()
 

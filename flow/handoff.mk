@@ -364,7 +364,7 @@ clean-handoff:
 PATHS_SLACK ?= 0
 .PHONY: timing-paths
 timing-paths: $(HANDOFF_TIMING)/func_slow.paths
-	$(PYTHON) checks/path_classes.py $< --netlist $(HANDOFF)/delta_prefetcher.v
+	$(PYTHON) checks/path_classes.py $<
 
 $(HANDOFF_TIMING)/func_slow.paths: $(HANDOFF_DB) $(call handoff_gates,SS) flow/scripts/timing_paths.tcl
 	@mkdir -p $(@D)
