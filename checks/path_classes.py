@@ -16,10 +16,11 @@ from collections import defaultdict
 # (class, start pattern, end pattern), tried in order; names have the flow's register suffixes removed
 TABLES = r"u_core\.u_tables\.u_dt[123]"
 MACRO = TABLES + r"\.g_macro\[\d+\]\.u_sram\.u_macro"
+LOOP = r"u_core\.u_chain\.|" + TABLES + r"\.answer_"
 RULES = [
-    ("table loop out of the macros", MACRO + r"/rd_out", r"u_core\.u_chain\."),
+    ("table loop out of the macros", MACRO + r"/rd_out", LOOP),
     ("table answer into the keep stage", MACRO + r"/rd_out", r"."),
-    ("table loop into the macros", r"u_core\.u_chain\.", MACRO + r"/"),
+    ("table loop into the macros", LOOP, MACRO + r"/"),
     ("macro gate enables", r".", TABLES + r"\..*u_clock_gate\.u_icg/"),
     ("update write into the macros", TABLES + r"\.pending_", MACRO + r"/"),
     ("S2 address path", r"u_core\.u_history\.", MACRO + r"/|" + TABLES + r"\.(pending|looked)"),
