@@ -595,3 +595,164 @@ layouts of run r19 were built. Each case is answered below; the figures are thos
      - low
      - Updated. The Sizes table stays run r12's measurement, with a note on what has been added since.
      - The specification.
+
+Release 1.2, read for the faster grade
+--------------------------------------
+
+Release 1.2 was read once more for a 950 MHz grade on the same outline and pins, with clk at 1.052 ns and the port
+budgets unchanged in ns. Each case is answered below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 27 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - Z1
+     - At 1.052 ns every path of release 1.2 loses 124 ps: the worst (+80.5 ps at 1.176 ns, the training queue's
+       count into the history select) would read about -43.5 ps, and the table loop's two stages were thought to
+       be about 60 ps short together, so that no retiming between them alone would meet it. Port paths lose the
+       same 124 ps.
+     - high
+     - Synthesis and the layout aimed at the new period (run r20) meet every class without a change to the RTL.
+       The loop's two stages were 27.6 ps short together in release 1.2's netlist, not 60: its second stage held
+       +9.9 ps, and the +101.5 ps figure was the update write's. The loop's work was then split across its
+       register (specification, section Table loop; run r21), so that each table registers its own answer.
+     - Sign-off's timing at 1.052 ns on release 1.2's database: -43.5 ps, 175 endpoints in fifteen classes (run
+       r20's record). Run r20: +36.9 ps setup, loop +36.9 and +104.5 ps. Run r21: +35.9 ps setup (register bank
+       counters), loop +97.4 and +107.5 ps. The release's whole sign-off.
+   * - Z2
+     - Repair cells are a fifth of the block and no record split them by cause or by the nets they serve, while
+       each one on a failing path is delay at the faster clock.
+     - medium
+     - ``checks/repair_cells.py`` counts them by cause and net class. Slew repair after placement and setup
+       repair at global route make up 91 to 93% of them, and 6,571 of release 1.2's 14,868 serve nets into or
+       out of the 48 history entries, broadcast buses that are inherent to a flop history of that size. At the faster clock the count stays about
+       the same (14,868 in release 1.2, 14,806 in run r20), so no RTL change was made for them.
+     - The repair cells by cause and net class in run r20's record (release 1.2 and run r20) and in the release
+       record.
+   * - Z3
+     - The insertion margin was 22 ps, and one netlist change moved a region's mean register latency by 51 ps.
+       Useful skew for the faster clock would spend the same margin.
+     - medium
+     - No skew is given on purpose. The loop's work moved across its register instead, and the region trees are
+       built for each new netlist.
+     - ``make check-insertion-delay``: 272.3 to 311.1 ps in run r20, and the release's figure in its record;
+       the per-region mean register latencies from the clock-tree log in the release record.
+   * - Z4
+     - The integration notes still gave two figures from release 1.0.1, the model writer's own clock limits and
+       the model session's early arrival.
+     - low
+     - The notes are rebuilt from release 1.3's views and hand-off reports.
+     - The integration notes of release 1.3.
+   * - Z5
+     - The saving of release 1.2 rests on the macros' views (G1), and at 950 MHz the dynamic share rises by about
+       12%.
+     - low
+     - The goal of 47.0 mW stays and is read at the faster clock.
+     - Sign-off's power on the workload at 1.052 ns by class: 37.51 mW in run r20, and the release's in its
+       record.
+
+Review of the table loop for the faster grade
+---------------------------------------------
+
+The table loop's new split (specification, section Table loop) is a change to the table loop. It was reviewed once,
+from the requirements, the specification and the plan alone, by trying to break it, while the first layout of the
+change (run r21) was built. Each case is answered below with the figures of run r21 at SS with sign-off's
+extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 27 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - L1
+     - Both crossings of the loop fall in the candidate cycle (DT1's and DT3's answers to the longest match in
+       the centre, and back east to eight macros), and the plan's slacks came from the synthesized netlist, which
+       sees neither crossing.
+     - high
+     - The split was adopted only after the routed database was timed. The longest match was not moved into the
+       east band, since both stages meet with margin.
+     - Run r21: +97.4 ps from the macros to the answer registers, +107.5 ps from the loop's registers to the
+       macros' addresses and +109.4 ps to their gates' enables (run r20, the old split: +36.9 and +104.5 ps).
+   * - L2
+     - The specification's budget put the S2 first-lookup address at about 1000 ps, which does not fit in 1.052
+       ns, and the plan leaves S2 as it was.
+     - high
+     - The budget is derived again at 1052 ps (about 880 ps). The path meets without a change.
+     - S2 address path class in run r21: +92.6 ps (run r20: +67.7 ps).
+   * - L3
+     - A table that was not read could register a hit from its macro's held output and a stale key, and the
+       offset table's answer could stay set into a chained lookup.
+     - medium
+     - Already so in the RTL: each table's registered hit is ANDed with its own registered read request, and the
+       offset table's answer is set only for a new page's first lookup.
+     - Bench runs ``workload``, ``random``, ``sharing`` and ``source_enables`` (chains after new pages, with
+       every request compared with the model); no directed run was added, since the bench and its runs are
+       locked.
+   * - L4
+     - A copy of the source enables built behind the configuration registers' clock gate would load only at a
+       CONTROL write and keep a source on after it is switched off.
+     - medium
+     - The copy in chain control loads at every edge, free-running.
+     - Bench run ``source_enables`` (CONTROL writes at admission edges -1 to +9) at 1.176 ns, and with vectors
+       that the model writes for 1.052 ns in a scratch run (release record).
+   * - L5
+     - The macros' gate enables, DT1's chip select and the filter's read address now wait for the longest match.
+     - medium
+     - None needed.
+     - Run r21: +109.4 ps into the delta-table gates' enables, +107.5 ps into the macros' pins, +81.7 ps into the
+       filter's read address.
+   * - L6
+     - The kept word's path west from the lookup cycle is not in the plan, and registering it later would give a
+       stale word to an event two cycles behind.
+     - medium
+     - The keep stage is unchanged: the lookup cycle registers the patched word beside each table, as before.
+     - Run r21: +97.4 ps from the macros into the keep stage and +91.0 ps from it into the kept words; bench
+       runs ``own_update`` and ``workload`` (kept words written by another history, updates on the row of the
+       same event's first lookup).
+   * - L7
+     - New control registers might have no reset value, and the wrapper's one-access assertion would fire in
+       scan shift.
+     - medium
+     - The answer hits, the lookup select and the offset answer are reset with the chain state. The assertion is
+       in the RTL only and is not in the netlist that the scan simulation runs.
+     - ``make xcheck`` (the four-state run), ``make check-scan-shift`` through all 16 chains, bench run
+       ``reset_clk``.
+   * - L8
+     - Hold on the registered select into the macros' addresses, a short path.
+     - low
+     - None needed.
+     - Sign-off's hold at FF: +9.1 ps at worst in run r21; +137.1 ps at SS from the loop's registers into the
+       macros.
+   * - L9
+     - The specification's Pipeline, Source enables, Budgets, Floorplan and reset sections described the old
+       split or the old clock.
+     - medium
+     - Updated.
+     - The specification.
+   * - L10
+     - The east region's bound has no figure for the added logic.
+     - low
+     - None needed.
+     - ``make check-regions`` on run r21 and on the release (release record).
+   * - L11
+     - The offset table's answer register may stay in the west half, far from DT1's macros.
+     - low
+     - None needed; its page check is computed though it is always true there, since a delta is learnt at the
+       offset that it leads from.
+     - Run r21's timing: every class at +35.9 ps or more.
+   * - L12 to L18
+     - Checked and found sound: the page check's arithmetic, the registered select's safety against the slot
+       timer, latency and chain interval, power, scan, insertion delay, and the 850 MHz bin.
+     - none
+     - None.
+     - Bench figures (first request in cycle 7, chain interval 2, no drops), sign-off's power (release record),
+       the twelve runs at 1.176 ns.

@@ -89,10 +89,11 @@ Total                               14,868       14,806
 ==================================  ===========  ========  ==================================================
 
 Capacitance repair found 2 nets and fanout none, so the placement repair is slew repair. The history is the largest
-class by far. Its 48 entries each take the load word, the table writes (for the kept-word compare) and the commits,
-about 300 bits broadcast to 48 places across the west half, and those trees are inherent to a flop history of that
-size. Of the release's failing paths, the S2 address path carries 11 repair cells in 21 and the keep stage 17 in 31,
-while the loop's worst path carries 3.
+class by far, with 6,571 of release 1.2's repair cells (6,357 in run r20) on nets into or out of its 48 entries.
+Each entry takes the load word, the table writes (for the kept-word compare) and the commits, about 300 bits
+broadcast to 48 places across the west half, and those trees are inherent to a flop history of that size. Of the
+release's failing paths, the S2 address path carries 11 repair cells in 21 and the keep stage 12 in 19, while the
+loop's worst path carries 3.
 
 Budgets at 1052 ps
 ------------------
