@@ -156,6 +156,27 @@ check-cases:
 	done
 	$(PYTHON) -m unittest model/test_model.py
 
+# The locked source_enables vectors time their register accesses for the bench's clk at 1.176 ns. This run writes
+# them again for design.json's period and runs the bench on them, which shows that the design does not depend on the
+# clock ratio. The test runs the locked vectors at that period, which must fail.
+RATIO_PERIOD_NS := $(shell $(PYTHON) -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+RATIO_PERIOD_PS := $(shell $(PYTHON) -c "print(round($(RATIO_PERIOD_NS) * 1000))")
+RATIO_CASES := build/cases_$(RATIO_PERIOD_PS)
+
+.PHONY: check-clock-ratio test-check-clock-ratio
+check-clock-ratio:
+	rm -rf $(RATIO_CASES)
+	mkdir -p $(RATIO_CASES)
+	$(PYTHON) model/gen_cases.py --out $(RATIO_CASES) --clk-period-ps $(RATIO_PERIOD_PS) source_enables \
+	  > $(RATIO_CASES)/generator.log
+	PERIOD_NS=$(RATIO_PERIOD_NS) BENCH_BUILD=build/bench bash tools/run_bench.sh verilator source_enables 1 \
+	  +cases=$(RATIO_CASES)
+
+test-check-clock-ratio:
+	! PERIOD_NS=$(RATIO_PERIOD_NS) BENCH_BUILD=build/bench bash tools/run_bench.sh verilator source_enables 1 \
+	  +cases=tests/cases
+	@echo "the locked source_enables vectors fail at $(RATIO_PERIOD_PS) ps, as listed"
+
 # Own derate check on both sign-off modes at every corner role and on the flow's SDC. It must refuse a late cell
 # derate of 1.05, a slow-corner macro derate left at the typical 1.19, and a table-loop cell that the kit lacks.
 check-derates:
@@ -190,7 +211,7 @@ equivalence-placed: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory equivalence-layout EQ_LAYOUT_NETLIST=$(PLACED_NETLIST)
 
 # Continuous integration: function, constraints, synthesis and the flow through global placement
-ci: check-cases check-derates xcheck signoff-function synth place check-placed test-check-placed check-floorplan \
+ci: check-cases check-clock-ratio test-check-clock-ratio check-derates xcheck signoff-function synth place check-placed test-check-placed check-floorplan \
     test-check-floorplan check-regions-placed test-regions check-unloaded-placed test-unloaded equivalence-placed signoff-early \
     check-pin-places test-pin-places test-handoff-abstract
 
@@ -216,7 +237,8 @@ signoff: eco $(SIGNOFF_NETLIST_DEFS)
 	$(MAKE) --no-print-directory handoff-views
 	signoff run signoff/delta_prefetcher.toml -j $(SIGNOFF_THREADS) --out build/signoff/delta_prefetcher $(SIGNOFF_ARGS)
 	status=0; \
-	$(MAKE) -k --no-print-directory checks test-checks check-floorplan xcheck report-macro-clocks \
+	$(MAKE) -k --no-print-directory checks test-checks check-floorplan xcheck check-clock-ratio test-check-clock-ratio \
+	  report-macro-clocks \
 	  check-release-pins check-pin-places test-pin-places test-handoff-abstract \
 	  CHECK_DEF=$(ECO_RESULTS)/6_final.def \
 	  FINAL_DEF=$(ECO_RESULTS)/6_final.def FINAL_NETLIST=$(ECO_RESULTS)/6_final.v FINAL_SPEF=$(ECO_RESULTS)/6_final.spef \

@@ -8,6 +8,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
+import case_builder  # noqa: E402
 from case_builder import CaseBuilder  # noqa: E402
 from scenarios import RUNS  # noqa: E402
 
@@ -30,8 +31,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default="tests/cases", help="folder for NAME.stim, NAME.exp and NAME.reg")
     parser.add_argument("--history-entries", type=int, default=12)
+    parser.add_argument("--clk-period-ps", type=int, default=case_builder.CLK_PERIOD_PS,
+                        help="the bench's clk period that register accesses are timed for")
     parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
     arguments = parser.parse_args()
+
+    # The bench's first clk edge comes half a period after time 0.
+    case_builder.CLK_PERIOD_PS = arguments.clk_period_ps
+    case_builder.CLK_FIRST_EDGE_PS = arguments.clk_period_ps // 2
 
     unknown = [name for name in arguments.runs if name not in RUNS]
     if unknown:
