@@ -9,9 +9,9 @@ feedback shows that prefetches arrive late or go unused, or when memory is under
 
 The block is one flat ASAP7 design closed at 950 MHz at SS 0.63 V 100 C with a 4% aging derate on top of 5% OCV.
 It holds ten SRAM macros. The slice comes in two speed bins on the same long-life grade, 950 MHz and 850 MHz, and
-one layout serves both: a block that closes at 1.052 ns also runs at 1.176 ns. The ports, registers and every ordering rule seen at them are in the interface document
-(Delta prefetcher interface). This document gives the function, the pipeline, the clocks and resets, the floorplan
-and the budgets.
+one layout serves both, since a block that closes at 1.052 ns also runs at 1.176 ns. The ports, registers and every
+ordering rule seen at them are in the interface document (Delta prefetcher interface). This document gives the
+function, the pipeline, the clocks and resets, the floorplan and the budgets.
 
 Terms
 -----
@@ -145,11 +145,12 @@ value, including the remaining lookups of a chain in flight, and no select befor
 
 The four enable flops stand in the register bank beside the throttle bit, behind the configuration registers' clock
 gate (see Clock gating). A clk reset sets them to 1; a cfg reset alone leaves them unchanged. Like every other flop
-they are scan flops on the clk chains, stitched after placement with the rest (see Modes). Chain control keeps a
-copy of the four enables that loads at every edge, free-running, so that the select in a candidate cycle uses the
-enables as they stood in the lookup cycle before it, in which the tables answered (see Table loop). Each enable
-meets its table's registered hit in the one-hot select, so no gate is added between a table's way compare and its
-answer register.
+they are scan flops on the clk chains, stitched after placement with the rest (see Modes). In chain control each
+enable meets its table's hit in one AND gate ahead of the priority select, so the select keeps its shape. The path
+from an enable flop to the predicted hit, delta and source registers is a whole cycle through a few gates. On the
+table loop the gate stands between a table's way compare and the select: one gate delay where synthesis does not
+fold it into the select. In release 1.0.1's layout, which has no enables, the table loop's worst setup slack from
+the macros is +98.1 ps at SS (run r17, sign-off's extraction).
 
 Filter and issue
 ~~~~~~~~~~~~~~~~
@@ -252,64 +253,17 @@ S1     2       admission from the queue head or the input register, history tag 
                hit or victim, effective degree latched
 S2     3       history read, new delta, keys and rows, first lookup address to all delta-table macros,
                history write-back, offset table read or update
-S3     4       way compare in all tables, each table's answer and page check registered, update write
-S4     5       longest match, candidate 1, filter read, chained lookup of step 2
+S3     4       way compare in all tables, longest match, first predicted delta and source, update write
+S4     5       candidate 1 and its page check, filter read, chained lookup of step 2
 S5     6       filter compare, then push into the core's queue and insert in the filter, or drop and count
 S6     7       arbiter into the output register; ``pf_valid`` is high in cycle 7
 =====  ======  ===========================================================================================
 
 Candidate k of an event admitted at edge a is read from the filter at edge a + 3 + 2(k - 1) and pushed at edge
 a + 4 + 2(k - 1). Its chained delta-table read is at edge a + 1 + 2(k - 1). The first request of an idle block is
-therefore in cycle 7, within the limit of 8, and a chain reads the tables every 2 cycles, the limit. The tables
-answer candidate k's lookup in cycle a + 1 + 2(k - 1), that is in cycles a + 1, a + 3, a + 5 and a + 7, and the
-longest-match select uses the source enables of that cycle (see Source enables), although it is made in the
-candidate cycle after it.
-
-Table loop
-~~~~~~~~~~
-
-A chain reads the delta tables every second cycle, so the loop from one read to the next is two cycles long: the
-lookup cycle (S3 for the first lookup), in which the macros answer, and the candidate cycle (S4), at whose end the
-next read is sampled. The loop crosses from the macros in the east to the centre and back to eight macros, and the
-macros' clock-to-output takes about a third of the lookup cycle at SS. We therefore split the work so that the
-lookup cycle does only what must follow the read data, and DT3, the widest and farthest table, registers its answer
-in its own band before anything crosses to the centre.
-
-=========  ===================================================================================================
-Cycle      Work
-=========  ===================================================================================================
-Lookup     Each table compares its ways with the key and registers one answer beside its macros: a hit, the
-           delta of the lowest hitting way (DT1: the candidate of higher confidence, candidate 0 on a tie) and
-           whether the candidate stays in the page. The page check is made for every way and DT1 candidate
-           beside the way compare, from the offset of the lookup, which comes from registers.
-Candidate  From registers only: the longest match across the tables, the candidate line, the decision to go on,
-           the lookup enables, the next key, and the next rows, which are the history's part of the hash with
-           the delta XORed into the low seven bits. The row and key mux between the chain and a first lookup is
-           selected by a register, and the macro wrapper's row mux by the write and clear requests, so the read
-           row passes both muxes last.
-=========  ===================================================================================================
-
-The page check needs only a carry. A candidate at offset o plus delta d stays in the page exactly when the carry
-out of o + d[5:0] equals the sign d[6], and o + d[5:0] modulo 64 is its offset.
-
-The longest match is a one-hot select. A table is selected when it hits, its source is switched on, and no longer
-table hits with its source on. One AND-OR then takes the selected table's delta and page check. The offset table
-answers only the first lookup of a new page, for which no delta table was read, so it never competes with them.
-The source enables are registered at the end of the lookup cycle with the answers, so each select still uses the
-enables of the cycle in which the tables answer.
-
-The row and key select is high in every candidate cycle in which the degree allows one more read, whether or not
-the chain goes on. No first lookup can fall into such a cycle. An event admitted at edge a with degree D reads the
-tables at edges a + 1, a + 3, ..., a + 2D - 1, and the slot timer admits the next event at edge a + 2D at the
-earliest, whose first read is at edge a + 2D + 1. The select has a copy for each table and one for the keys,
-because each fans out to a whole row or key. A read never shares a cycle with a write or a clear, as the macro
-wrapper's assertion states.
-
-Every edge is as in release 1.2: the first request still leaves in cycle 7, a chain still reads every 2 cycles,
-and every table read, write and clear falls in the same cycle. In release 1.3's layout the lookup cycle holds
-+97.4 ps at SS from the macros to the answer registers, and the candidate cycle +107.5 ps into the macros'
-addresses and +109.4 ps into their clock gates' enables (run r21, sign-off's extraction). Release 1.2's loop, laid
-out again at 1.052 ns, held +36.9 and +104.5 ps (run r20).
+therefore in cycle 7, within the limit of 8, and a chain reads the tables every 2 cycles, the limit. The
+longest-match select of candidate k is made in cycle a + 1 + 2(k - 1), that is in cycles a + 1, a + 3, a + 5 and
+a + 7, with the source enables of that cycle (see Source enables).
 
 Admission
 ~~~~~~~~~
@@ -433,8 +387,7 @@ State                                       Value at reset
 ==========================================  ==============================================================
 input register valid, queue count           0
 slot timer                                  0 (free)
-pipeline stage valids, chain state          0, including each table's registered hit and the chain's lookup
-                                            select
+pipeline stage valids, chain state          0
 history valid                               0 for every entry
 history LRU rank of entry i of a core       i (0 is most recent)
 offset table confidence                     0
@@ -675,11 +628,10 @@ East (x 140.64 to 200.88)      DT3 and DT2 in two rows along the north and south
 The register port, the configuration registers and the throttle are placed near the north pins, the registers in
 the west half and the throttle in the centre. The request queues follow the chain that fills them into the centre,
 and their requests travel to the west edge from the output register. DT3 reads four macros of 64 bits, the
-widest read of the block, so its compare and its answer register sit in the east band. What crosses back west is
-its registered answer for the longest match (hit, delta and page check) and the one word that it chose, which every
-history entry may keep for the later update (64 bits with the macro index), instead of all four words. DT2's pins
-face the centre, and its compare stays there. DT1's macros stand at the east edge, but its compare is small and is
-placed with the longest match.
+widest read of the block, so its compare sits in the east band. What crosses back west is its hit and delta for
+the longest match and the one word that it chose, which every history entry may keep for the later update (64
+bits with the macro index), instead of all four words. DT2's pins face the centre, and its compare stays there.
+DT1's macros stand at the east edge, but its compare is small and is placed with the longest match.
 
 Each region may hold at most 65% of its area in cells and macros, so that the router keeps room where the logic is
 dense (design review R8). The bound holds for the plan and for the placed design after the clock tree and every
@@ -794,10 +746,9 @@ Cycle at SS            1052 ps less 35 ps of setup uncertainty. Late derates are
                        About 900 ps remain for logic and wires, about 18 gate delays. The 850 MHz bin's 1176 ps
                        leaves 124 ps more on every path inside the block.
 Table loop             The macro clock-to-output is 218 ps typical and 340 ps at SS with the macro derate of 1.559.
-                       That leaves about 600 ps in the lookup cycle for the way compare, the lowest way's delta and
-                       the page check, which each table registers beside its macros. The candidate cycle has the
-                       cycle less the macros' setup (50 ps typical, 70 ps at SS) for the longest match, the decision
-                       to go on, the keys, the rows and the wires to eight macros (section Table loop).
+                       That leaves about 600 ps in S3 for the way compare, the source enables' AND gate and the
+                       longest match. S4 has a whole cycle less the macros' setup (50 ps typical, 70 ps at SS) for the
+                       page check, the keys, the hash and the wires to eight macros.
 S2 address path        history select, a 48-way one-hot read, the new delta, the hash and the wires from the west
                        half to the east macros, about 880 ps.
 pf_ready               470 ps input budget, 35 ps uncertainty and the flop's setup leave about 515 ps for the load
@@ -825,7 +776,10 @@ times at FF, and the capturing flops' setup 1.400 and 0.657 times. A macro's lat
 the delay ratio and 1.19, and its early derate the smaller of 0.95 times the ratio and 0.85. The kit's scaling thus
 comes on top of OCV and aging, and neither side is ever kinder than the 10% that a typical-only view needs. The
 macros' setup and hold checks take the setup ratio, but never less than 1.0. ``constraints/macro_scaling.py`` makes
-the derivation, and the derate check holds the SDCs to it.
+the derivation, and the derate check holds the SDCs to it. The cells were traced in release 1.0's netlist. The same
+trace in the netlist that release 1.3 signs off (the same RTL, synthesized for 1.052 ns) gives 1.544 late and 0.707
+early on delays and 1.452 on checks. The committed derates are therefore harsher on the macros' delays, by 3.3 ps on
+the clock-to-output at SS, and kinder on their checks by 3.7%, which is 2.6 ps on the setup of 70 ps at SS.
 
 =========  ==========  ===========  ======
 Corner     Late delay  Early delay  Checks

@@ -1,7 +1,5 @@
 // DT2 and DT3: 256 sets of 2 x MACROS ways, one 256 x 64 macro per pair of ways, every macro read at
-// the set's row. A lookup hits in the lowest valid way that holds the key, and the hit, the way's delta and its
-// page check are registered here, beside the macros, for the longest match in the next cycle. A first lookup
-// also registers,
+// the set's row. A lookup hits in the lowest valid way that holds the key. A first lookup also registers,
 // per macro, its word (patched by its own update), whether it hit and its lowest way rank, and the keep
 // stage picks the kept macro from those a cycle later, off the lookup path.
 module associative_table #(
@@ -18,12 +16,8 @@ module associative_table #(
   input  logic                     read_first,
   input  logic [7:0]               read_row,
   input  logic [KEY_WIDTH-1:0]     read_key,
-
-  // answer, registered at the end of the cycle in which the read data arrive
-  input  logic [5:0]               answer_offset,
-  output logic                     answer_hit,
-  output logic [6:0]               answer_delta,
-  output logic                     answer_in_page,
+  output logic                     hit,
+  output logic [6:0]               delta,
 
   // update request, written one cycle later
   input  logic                     update_enable,
@@ -160,29 +154,21 @@ module associative_table #(
     );
   end
 
-  // Way compare, and each way's page check beside it. A delta stays in the page when the carry out of offset
-  // plus its low six bits equals its sign.
-  logic [31:0]     way_entry [WAYS];
+  // way compare
+  logic [31:0] way_entry [WAYS];
   logic [WAYS-1:0] way_hit;
-  logic [2:0]      way_rank [WAYS];
-  logic [6:0]      way_sum [WAYS];
-  logic [WAYS-1:0] way_in_page;
+  logic [WAYS-1:0] first_hit;
+  logic [2:0]  way_rank [WAYS];
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
       way_entry[w] = macro_data[w / 2][32 * (w % 2) +: 32];
       way_hit[w] = way_entry[w][31] & (way_entry[w][30:10] == wide_key);
       way_rank[w] = way_entry[w][31] ? way_entry[w][2:0] : 3'd0;
-      way_sum[w] = {1'b0, answer_offset} + {1'b0, way_entry[w][8:3]};
-      way_in_page[w] = way_sum[w][6] == way_entry[w][9];
     end
   end
 
-  // answer of the lowest hitting way
-  logic [WAYS-1:0] first_hit;
-  logic [6:0]      first_delta;
-  logic            first_in_page;
-
+  // lowest hitting way
   always_comb begin
     logic seen;
     seen = 1'b0;
@@ -193,25 +179,12 @@ module associative_table #(
   end
 
   always_comb begin
-    first_delta = '0;
-    first_in_page = 1'b0;
-    for (int w = 0; w < WAYS; w++) begin
-      first_delta = first_delta | (way_entry[w][9:3] & {7{first_hit[w]}});
-      first_in_page = first_in_page | (way_in_page[w] & first_hit[w]);
-    end
+    delta = '0;
+    for (int w = 0; w < WAYS; w++)
+      delta = delta | (way_entry[w][9:3] & {7{first_hit[w]}});
   end
 
-  always_ff @(posedge clk) begin
-    if (rst)
-      answer_hit <= 1'b0;
-    else
-      answer_hit <= looked & (|way_hit);
-  end
-
-  always_ff @(posedge clk) begin
-    answer_delta <= first_delta;
-    answer_in_page <= first_in_page;
-  end
+  assign hit = looked & (|way_hit);
 
   // per-macro summary for the keep stage
   logic [MACROS-1:0] macro_hit;

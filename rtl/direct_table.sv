@@ -1,23 +1,18 @@
 // DT1 keeps two candidate deltas for each one-delta key, direct-mapped over two 64 x 21 macros
-// (macro key[0], row key[6:1]), so a lookup reads only one macro. The candidate of higher confidence answers,
-// and its hit, delta and page check are registered here for the longest match in the next cycle. The update
-// rewrites the history's kept word one cycle after the update request. A first lookup captures the word it
-// read into the keep stage, taking the written word instead when its own update hits the same entry.
+// (macro key[0], row key[6:1]), so a lookup reads only one macro. The update rewrites the history's
+// kept word one cycle after the update request. A first lookup captures the word it read into the keep
+// stage, taking the written word instead when its own update hits the same entry.
 module direct_table (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
 
-  // lookup, read at the coming edge; one enable for each macro, the one that key[0] names
-  input  logic [1:0]  read_enable,
+  // lookup, read at the coming edge
+  input  logic        read_enable,
   input  logic        read_first,
   input  logic [6:0]  read_key,
-
-  // answer, registered at the end of the cycle in which the read data arrive
-  input  logic [5:0]  answer_offset,
-  output logic        answer_hit,
-  output logic [6:0]  answer_delta,
-  output logic        answer_in_page,
+  output logic        hit,
+  output logic [6:0]  delta,
 
   // update request, written one cycle later
   input  logic        update_enable,
@@ -48,8 +43,8 @@ module direct_table (
       looked <= 1'b0;
       looked_first <= 1'b0;
     end else begin
-      looked <= |read_enable;
-      looked_first <= (|read_enable) & read_first;
+      looked <= read_enable;
+      looked_first <= read_enable & read_first;
     end
   end
 
@@ -118,7 +113,7 @@ module direct_table (
     sram_64x21 u_sram (
       .clk          (clk),
       .scan_en      (scan_en),
-      .read_enable  (read_enable[m]),
+      .read_enable  (read_enable & (read_key[0] == m[0])),
       .read_row     (read_key[6:1]),
       .write_enable (pending & (pending_key[0] == m[0])),
       .write_row    (pending_key[6:1]),
@@ -129,60 +124,16 @@ module direct_table (
     );
   end
 
-  // Answer. Each candidate of each macro has its own hit, so that no mux of the two words stands ahead of the
-  // confidence compare. At most one of the four hits, since only the macro read can.
-  logic [3:0] candidate_hit;
-  logic [6:0] candidate_delta [4];
-  logic [6:0] candidate_sum [4];
-  logic [3:0] candidate_in_page;
-
-  for (genvar m = 0; m < 2; m++) begin : g_result
-    logic [2:0] confidence0;
-    logic [2:0] confidence1;
-    logic       entry_hit;
-    logic       first_higher;
-
-    assign confidence0 = macro_data[m][12:10];
-    assign confidence1 = macro_data[m][2:0];
-    assign entry_hit = (looked_macro == m[0]) & macro_data[m][20] & ((confidence0 != 3'd0) | (confidence1 != 3'd0));
-    assign first_higher = confidence0 >= confidence1;
-    assign candidate_hit[2 * m] = entry_hit & first_higher;
-    assign candidate_hit[2 * m + 1] = entry_hit & ~first_higher;
-    assign candidate_delta[2 * m] = macro_data[m][19:13];
-    assign candidate_delta[2 * m + 1] = macro_data[m][9:3];
-  end
-
-  // The candidate stays in the page when the carry out of offset plus the delta's low six bits equals its sign.
-  logic [6:0] next_delta;
-  logic       next_in_page;
-
-  always_comb begin
-    next_delta = '0;
-    next_in_page = 1'b0;
-    for (int c = 0; c < 4; c++) begin
-      candidate_sum[c] = {1'b0, answer_offset} + {1'b0, candidate_delta[c][5:0]};
-      candidate_in_page[c] = candidate_sum[c][6] == candidate_delta[c][6];
-      next_delta = next_delta | (candidate_delta[c] & {7{candidate_hit[c]}});
-      next_in_page = next_in_page | (candidate_in_page[c] & candidate_hit[c]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      answer_hit <= 1'b0;
-    else
-      answer_hit <= looked & (|candidate_hit);
-  end
-
-  always_ff @(posedge clk) begin
-    answer_delta <= next_delta;
-    answer_in_page <= next_in_page;
-  end
-
-  // word read, for the keep stage
+  // lookup result
   logic [20:0] read_word;
+  logic [2:0]  confidence0;
+  logic [2:0]  confidence1;
 
   assign read_word = looked_macro ? macro_data[1] : macro_data[0];
+  assign confidence0 = read_word[12:10];
+  assign confidence1 = read_word[2:0];
+  assign hit = looked & read_word[20] & ((confidence0 != 3'd0) | (confidence1 != 3'd0));
+  assign delta = (confidence0 >= confidence1) ? read_word[19:13] : read_word[9:3];
 
   // keep stage
   logic        keep_clk;

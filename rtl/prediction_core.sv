@@ -1,8 +1,8 @@
 // The prediction core takes one admitted training event through S1 to S4: history compare (S1), history
-// read, new delta and first lookup of the three delta tables or the offset table (S2), each table's answer
-// and the update write (S3), then the longest match and candidates every second cycle (S4 on). An event
-// admitted at edge a gives candidate k in cycle a + 2k, the cycle before its filter read. Events are at
-// least 2D cycles apart, so one event's chained reads and update write never meet the next event's accesses.
+// read, new delta and first lookup of the three delta tables or the offset table (S2), longest match and
+// the update write (S3), then candidates every second cycle (S4 on). An event admitted at edge a gives
+// candidate k in cycle a + 2k, the cycle before its filter read. Events are at least 2D cycles apart, so
+// one event's chained reads and update write never meet the next event's accesses.
 module prediction_core #(
   parameter int HISTORY_ENTRIES = 12
 ) (
@@ -192,33 +192,27 @@ module prediction_core #(
   end
 
   // lookup port, shared by the first lookup (S2) and the chain (S4), which never meet
-  logic [3:0]  chain_select;
-  logic [1:0]  chain_dt1;
+  logic        chain_dt1;
   logic        chain_dt2;
   logic        chain_dt3;
   logic [20:0] chain_key;
-  logic [7:0]  chain_dt2_row;
-  logic [7:0]  chain_dt3_row;
-  logic [1:0]  lookup_dt1;
+  logic        lookup_dt1;
   logic        lookup_dt2;
   logic        lookup_dt3;
+  logic [20:0] lookup_key;
 
-  assign lookup_dt1[0] = (s2_predict & ~s2_delta[0]) | chain_dt1[0];
-  assign lookup_dt1[1] = (s2_predict & s2_delta[0]) | chain_dt1[1];
+  assign lookup_dt1 = s2_predict | chain_dt1;
   assign lookup_dt2 = (s2_predict & (s2_count != 2'd0)) | chain_dt2;
   assign lookup_dt3 = (s2_predict & s2_count[1]) | chain_dt3;
+  assign lookup_key = chain_dt1 ? chain_key : {s2_deltas[13:0], s2_delta};
 
   // delta tables
-  logic [5:0] answer_offset;
   logic       dt1_hit;
   logic [6:0] dt1_delta;
-  logic       dt1_in_page;
   logic       dt2_hit;
   logic [6:0] dt2_delta;
-  logic       dt2_in_page;
   logic       dt3_hit;
   logic [6:0] dt3_delta;
-  logic       dt3_in_page;
 
   delta_tables #(
     .INDEX_WIDTH (INDEX_WIDTH)
@@ -231,21 +225,13 @@ module prediction_core #(
     .lookup_dt3       (lookup_dt3),
     .lookup_first     (s2_predict),
     .lookup_index     (s2_index),
-    .first_key        ({s2_deltas[13:0], s2_delta}),
-    .chain_select     (chain_select),
-    .chain_key        (chain_key),
-    .chain_dt2_row    (chain_dt2_row),
-    .chain_dt3_row    (chain_dt3_row),
-    .answer_offset    (answer_offset),
+    .lookup_key       (lookup_key),
     .dt1_hit          (dt1_hit),
     .dt1_delta        (dt1_delta),
-    .dt1_in_page      (dt1_in_page),
     .dt2_hit          (dt2_hit),
     .dt2_delta        (dt2_delta),
-    .dt2_in_page      (dt2_in_page),
     .dt3_hit          (dt3_hit),
     .dt3_delta        (dt3_delta),
-    .dt3_in_page      (dt3_in_page),
     .update_dt1       (s2_predict & (s2_count != 2'd0)),
     .update_dt2       (s2_predict & s2_count[1]),
     .update_dt3       (s2_predict & (s2_count == 2'd3)),
@@ -294,24 +280,17 @@ module prediction_core #(
     .start_count    (s3_count),
     .offset_hit     (s3_offset_hit),
     .offset_delta   (s3_offset_delta),
-    .source_enable  (source_enable),
-    .answer_offset  (answer_offset),
     .dt1_hit        (dt1_hit),
     .dt1_delta      (dt1_delta),
-    .dt1_in_page    (dt1_in_page),
     .dt2_hit        (dt2_hit),
     .dt2_delta      (dt2_delta),
-    .dt2_in_page    (dt2_in_page),
     .dt3_hit        (dt3_hit),
     .dt3_delta      (dt3_delta),
-    .dt3_in_page    (dt3_in_page),
-    .lookup_select  (chain_select),
+    .source_enable  (source_enable),
     .lookup_dt1     (chain_dt1),
     .lookup_dt2     (chain_dt2),
     .lookup_dt3     (chain_dt3),
     .lookup_key     (chain_key),
-    .lookup_dt2_row (chain_dt2_row),
-    .lookup_dt3_row (chain_dt3_row),
     .cand_valid     (cand_valid),
     .cand_line      (cand_line),
     .cand_core      (cand_core),

@@ -30,9 +30,8 @@ module sram_64x21 (
   );
   assign write_mode = write_enable | clear_enable;
 
-  // The read row arrives late, so it enters last, under a select that comes straight from registers. A read
-  // never shares a cycle with a write or a clear.
-  assign row = (write_enable | clear_enable) ? (clear_enable ? clear_row : write_row) : read_row;
+  // read row last, it arrives late
+  assign row = read_enable ? read_row : (clear_enable ? clear_row : write_row);
   assign data_in = write_data & {21{~clear_enable}};
 
   fakeram7_64x21 u_macro (
