@@ -620,7 +620,8 @@ budgets unchanged in ns. Each case is answered below.
      - Synthesis and the layout aimed at the new period (run r20) meet every class without a change to the RTL.
        The loop's two stages were 27.6 ps short together in release 1.2's netlist, not 60: its second stage held
        +9.9 ps, and the +101.5 ps figure was the update write's. The loop's work was then split across its
-       register (specification, section Table loop; run r21), so that each table registers its own answer.
+       register in run r21, so that each table registers its own answer, and dropped: the worst path stayed at
+       +35.9 ps elsewhere and the outline's utilization rose to 52.11%.
      - Sign-off's timing at 1.052 ns on release 1.2's database: -43.5 ps, 175 endpoints in fifteen classes (run
        r20's record). Run r20: +36.9 ps setup, loop +36.9 and +104.5 ps. Run r21: +35.9 ps setup (register bank
        counters), loop +97.4 and +107.5 ps. The release's whole sign-off.
@@ -638,8 +639,7 @@ budgets unchanged in ns. Each case is answered below.
      - The insertion margin was 22 ps, and one netlist change moved a region's mean register latency by 51 ps.
        Useful skew for the faster clock would spend the same margin.
      - medium
-     - No skew is given on purpose. The loop's work moved across its register instead, and the region trees are
-       built for each new netlist.
+     - No skew is given on purpose, and the region trees are built for each new netlist.
      - ``make check-insertion-delay``: 272.3 to 311.1 ps in run r20, and the release's figure in its record;
        the per-region mean register latencies from the clock-tree log in the release record.
    * - Z4
@@ -659,10 +659,12 @@ budgets unchanged in ns. Each case is answered below.
 Review of the table loop for the faster grade
 ---------------------------------------------
 
-The table loop's new split (specification, section Table loop) is a change to the table loop. It was reviewed once,
-from the requirements, the specification and the plan alone, by trying to break it, while the first layout of the
-change (run r21) was built. Each case is answered below with the figures of run r21 at SS with sign-off's
-extraction.
+A split of the table loop across its register, in which each table registers its own answer and the longest match
+moves into the candidate cycle, is a change to the table loop. It was reviewed once, from the requirements, the
+specification and the plan alone, by trying to break it, while the first layout of the change (run r21) was built.
+Each case is answered below with the figures of run r21 at SS with sign-off's extraction. The split was then
+dropped, because it left the block's worst path where it was and took the fixed outline over 52% utilization (run
+r21's record), so release 1.3 keeps release 1.2's loop.
 
 .. list-table::
    :header-rows: 1
@@ -736,7 +738,7 @@ extraction.
      - The specification's Pipeline, Source enables, Budgets, Floorplan and reset sections described the old
        split or the old clock.
      - medium
-     - Updated.
+     - Updated for the split while it stood, and back to release 1.2's split when it was dropped.
      - The specification.
    * - L10
      - The east region's bound has no figure for the added logic.

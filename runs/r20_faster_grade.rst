@@ -192,6 +192,6 @@ The plan
 The block meets 1.052 ns without a change to its RTL, and the loop's first stage is the worst path at +36.9 ps,
 while the second holds +104.5 ps. Useful skew between the stages would have to come from the chain's registers
 clocked later, against 39 ps left under the insertion cap, or from the macros clocked earlier, which the update
-write and the S2 address path into the macros (+74.8 and +67.7 ps) would pay for. The next run moves work across the
-loop's register instead: each table registers its own answer beside its macros, and the longest match across the
-tables moves into the candidate cycle (run r21).
+write and the S2 address path into the macros (+74.8 and +67.7 ps) would pay for. The next run moved work across the
+loop's register instead: each table registered its own answer beside its macros, and the longest match across the
+tables moved into the candidate cycle (run r21, dropped). Release 1.3 is this run's RTL and layout.
