@@ -10,7 +10,7 @@ Ports
 ====================  =====  =====  ====  ================================================================
 Port                  Dir    Width  Edge  Use
 ====================  =====  =====  ====  ================================================================
-``clk``               in     1      W     850 MHz
+``clk``               in     1      W     950 MHz (1.052 ns), or 850 MHz (1.176 ns) in the slower bin
 ``rst_n``             in     1      W     clk domain reset, active low, asynchronous at the pin
 ``trn_valid``         in     1      W     a training event this cycle; never back-pressured
 ``trn_core``          in     2      W     core of the event

@@ -144,6 +144,16 @@ mutants on release 1.1's ECO configuration caught 100% and 100%, with 100% of li
 On the sources with the enables folded in, and with the macros' clock gates, sign-off's mutants catch 30 of 30 and
 20 of 20, and the runs cover 100% of lines and 99.2% of branches (runs r18 and r19).
 
+The generator works out those edges for the bench's clk at 1.176 ns, the period at which the vectors were locked.
+At 1.052 ns, the period that release 1.3 signs off, the first STATUS read of ``source_enables`` lands a cycle later
+than listed and reads pressure 2 (0x21), so the run fails there, as designed for a changed handshake. The eleven
+other locked runs' vectors come out byte for byte the same for either period, and pass at both. ``make
+check-clock-ratio`` writes ``source_enables`` again for design.json's period (``gen_cases.py --clk-period-ps``) and
+runs the bench on it, which passes, and ``make test-check-clock-ratio`` runs the locked vectors at that period,
+which must fail. The locked run, and sign-off's coverage, mutants and gate-level checks, which need every run to
+pass, stand in ``signoff/pending`` at 1.052 ns. With design.json's clk at 1.176 ns (a scratch copy), the same
+checks pass on release 1.3's RTL and netlists, as the release record gives them.
+
 The macros' clock gates take their enables from the macros' chip enables, one net each, so every run checks that
 no access is lost: a macro whose clock stayed off while it was asked to read would return stale words, which the
 model comparison sees, and the sweep's clears after each clk reset of ``reset_clk`` and ``source_enables`` go through
