@@ -7,7 +7,8 @@ the placed cell area after placement. Overflow is what global routing left: the 
 adjusted capacity, and whether they still had free tracks. Runs before r05 were not routed. The global-route logs
 of runs r06 to r11 were not kept with their records, so their overflow is not known; run r12's was read again from
 its commit's flow, which gives the same layout. Release 1.0, from the build of run r13, has its own record
-(release_1_0.rst). From run r14 on, WNS and hold are sign-off's, with its own extraction.
+(release_1_0.rst). From run r14 on, WNS and hold are sign-off's, with its own extraction. Runs up to r19 are timed
+with clk at 1.176 ns (850 MHz), and from run r20 on at 1.052 ns (950 MHz).
 
 .. list-table::
    :header-rows: 1
@@ -255,3 +256,24 @@ its commit's flow, which gives the same layout. Release 1.0, from the build of r
      - 0
      - 10,803
      - 63,408
+   * - r20 release 1.2 timed at 1.052 ns (-43.5 ps, 175 endpoints), then the same sources laid out at 1.052 ns
+       (release 1.3's RTL)
+     - 12
+     - whole sign-off
+     - +36.9
+     - 0
+     - +9.2
+     - 25 edges, free tracks
+     - 0
+     - 10,787
+     - 63,818
+   * - r21 the table loop split across its register, at 1.052 ns (dropped: 52.11% at the floorplan)
+     - 12
+     - whole sign-off
+     - +35.9
+     - 0
+     - +9.1
+     - 11 edges, free tracks
+     - 0
+     - 10,848
+     - 63,810
