@@ -28,7 +28,7 @@ RULES = [
     ("training queue into the history select", r"u_training\.", r"u_core\.u_history\.(select|s2_)"),
     ("history select into the replacement state", r"u_core\.u_history\.select", r"u_core\.u_history\."),
     ("keep stage into the kept words", r"u_core\.u_tables\.(u_dt[123]\.)?(kept|keep)", r"u_core\.u_history\.g_entry"),
-    ("pf_ready into the output register", r"pf_ready$", r"."),
+    ("pf_ready into the request issue", r"pf_ready$", r"."),
     ("request issue", r"u_issue\.", r"u_issue\."),
     ("filter read into the counters", r"u_filter\..*u_macro/", r"u_registers\."),
     ("filter read into its own write", r"u_filter\..*u_macro/", r"u_filter\..*u_macro/"),

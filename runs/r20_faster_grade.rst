@@ -36,7 +36,7 @@ Offset table update                         18         -20.0   -142.0   ``s3_las
 Request issue (the pop)                     4          -17.2   -39.8    ``popped`` to ``pf_line``
 Keep stage into the kept words              6          -13.6   -41.3    ``keep_index`` to a history entry's gate
 Training queue                              1          -8.2    -8.2
-pf_ready into the output register           17         -7.0    -59.9    ``pf_ready`` to ``pf_line[27]``
+pf_ready into the request issue             17         -7.0    -59.9    ``pf_ready`` to ``pf_line[27]``
 Reset into the filter macros                4          -4.5    -17.9
 Macro gate enables                          2          -0.9    -1.3     ``select[2]`` to DT3 macro 0's gate
 ==========================================  =========  ======  =======  ========================================
@@ -157,7 +157,7 @@ Request issue (the pop)                     +61.6
 Training queue into the history select      +62.8
 S2 address path                             +67.7
 Update write into the macros                +74.8
-pf_ready into the output register           +82.4
+pf_ready into the request issue             +82.4   ``pf_ready`` to ``u_issue.turn[1]``
 Macro gate enables                          +91.0
 ==========================================  ======  ==========================================
 
