@@ -257,7 +257,7 @@ with clk at 1.176 ns (850 MHz), and from run r20 on at 1.052 ns (950 MHz).
      - 10,803
      - 63,408
    * - r20 release 1.2 timed at 1.052 ns (-43.5 ps, 175 endpoints), then the same sources laid out at 1.052 ns
-       (release 1.3's RTL)
+       (release 1.3; SIGNOFF OPEN on the locked source_enables run)
      - 12
      - whole sign-off
      - +36.9

@@ -4,20 +4,22 @@ The delta prefetcher sits in one L2 slice of the server processor beside the tag
 per 4 KiB page, the deltas between the lines that miss, and predicts the next lines of a page from the longest delta
 history that one of its tables has seen: up to four prefetch requests per training event, chained every two cycles,
 throttled by feedback on timely, late, unused and dropped prefetches and by memory pressure. It is one flat ASAP7
-block at 850 MHz (SS 0.63 V 100 C, 5% OCV plus 4% aging) with ten SRAM macros.
+block at 950 MHz (SS 0.63 V 100 C, 5% OCV plus 4% aging) with ten SRAM macros, and the same layout serves the
+850 MHz bin.
 
 ![Routed layout](doc/layout.png)
 
-*Routed layout of release 1.2 after the closing ECO (run r19): cells, pins and the routing layers M1 to M7 with
-the power grid's followpins and M5 straps; the supply mesh on M8 and M9 is hidden. Each SRAM macro is named by its
-table. [The clk tree](doc/clock_tree.png) and [the placed design](doc/layout_placed.png) are drawn from the same
-run.*
+*Routed layout of release 1.3 after the closing ECO (run r20's layout, from release 1.3's build at commit f192b48):
+cells, pins and the routing layers M1 to M7 with the power grid's followpins and M5 straps; the supply mesh on M8 and
+M9 is hidden. Each SRAM macro is named by its table. [The clk tree](doc/clock_tree.png) and [the placed
+design](doc/layout_placed.png) are drawn from the same build.*
 
 ## Releases
 
 | Release | Content | Builds from | Command |
 |---|---|---|---|
-| 1.2 | the source switches in the RTL, and a clock gate on each SRAM macro clock pin: 35.17 mW on the workload | main, from commit 753cd2a | `make signoff` |
+| 1.3 | the 950 MHz grade on the same outline, pins and RTL: 37.51 mW on the workload; SIGNOFF OPEN, not signed off (one locked bench run, see below) | main, from commit f192b48 | `make signoff` |
+| 1.2 | the source switches in the RTL, and a clock gate on each SRAM macro clock pin: 35.17 mW on the workload; signed off at 850 MHz | commit 753cd2a | `make signoff` |
 | 1.1 | ECO 1, a switch for each prediction source, made on release 1.0.1's final database | commit 0a48a4b | `make eco1` |
 | 1.0.1 | a layout that holds every region to its bound, with release 1.0's pins | commit 0a48a4b | `make signoff` |
 | 1.0 | the first release | commit 7efd407 | `make signoff` |
@@ -26,6 +28,93 @@ Each command runs from a clean checkout of its commit with an empty build folder
 switches are part of the RTL, the model, the bench and the vectors (specification, section Source enables), and
 ECO 1's patches, layout scripts and sign-off configuration have left the main line. The bench and the twelve runs'
 vectors are release 1.1's, locked.
+
+## Release 1.3: the 950 MHz grade on the same outline, pins and tests
+
+Release 1.3 runs clk at 950 MHz (1.052 ns) on the same long-life grade, and the same layout serves the 850 MHz bin.
+Release 1.2 timed at the new period misses by 43.5 ps in 175 endpoints over fifteen path classes, and its table loop
+is 27.6 ps short over its two cycles. Its RTL, synthesized and laid out again at 1.052 ns, meets every timing and
+layout check of sign-off with setup at +36.9 ps, so release 1.3 keeps release 1.2's RTL unchanged
+([diagnosis and layout, run r20](runs/r20_faster_grade.rst)). A split of the table loop across its register was laid
+out and dropped: it raised the loop's first stage to +97.4 ps but left the worst path at +35.9 ps, and its cells took
+the fixed outline over its 52% utilization ([run r21](runs/r21_table_loop_split.rst)). The outline and every pin
+are release 1.0's.
+
+**Release 1.3 is not signed off.** One locked bench run, `source_enables`, times its register accesses for clk at
+1.176 ns, and at 1.052 ns a STATUS read lands a cycle later than its vectors list. The design does not depend on the
+clock ratio: the same run passes on vectors that the reference model writes for 1.052 ns (`make
+check-clock-ratio`), and the other eleven locked runs' vectors are the same for either period. The locked run, and
+sign-off's coverage, mutants and gate-level checks, which need every run to pass, stand in signoff/pending, so
+sign-off's verdict is SIGNOFF OPEN and the release bars fail. The vectors are locked, so only new locked vectors for
+1.052 ns can close it. Release 1.2 stays the signed-off release of the 850 MHz bin. Release 1.3's build is a clean
+checkout of commit f192b48 with an empty build folder ([release record](runs/release_1_3.rst)):
+
+    make signoff SIGNOFF_ARGS=--record
+    SIGNOFF FAIL delta_prefetcher (not signed off): 24 passed; failed: rebuilt; open: bench, coverage, mutants, gatesim
+    figures: power_mw=37.515 period_ns=1.052 setup_slack_ns=0.036926 hold_slack_ns=0.009232
+    signoff run signoff/delta_prefetcher.toml                 (same build, at commit 0582e39, views rebuilt)
+    SIGNOFF OPEN delta_prefetcher (not signed off): 26 passed; open: bench, coverage, mutants, gatesim
+    signoff run signoff/delta_prefetcher.toml --release       (same build, at commit 0582e39)
+    SIGNOFF FAIL delta_prefetcher (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim
+
+With design.json's clk at 1.176 ns (a scratch copy, on the release's netlists), the same bench, coverage, mutants and
+gate-level checks pass: 16 of 16 bench items, 100% of lines and 99.2% of branches, 30 of 30 and 20 of 20 mutants,
+24 of 24 gate-level runs.
+
+Margins against release 1.2, the reference (release 1.2's own figures at 1.176 ns in brackets):
+
+| Figure | Release 1.2 at 1.052 ns | Release 1.3 |
+|---|---|---|
+| Setup, func SS, sign-off's extraction | -43.5 ps (+80.5) | +36.9 ps, the table loop out of DT2 macro 0 (estimate) |
+| Hold, func FF | +8.1 ps | +9.2 ps |
+| Table loop out of the macros, into chain control | -37.5 ps (+86.5) | +36.9 ps (estimate) |
+| Table loop into the macros, chained address | +9.9 ps (+133.9) | +104.5 ps (estimate) |
+| Latest aged clock arrival | 327.8 ps | 311.1 ps |
+| Static IR drop, VDD and VSS | 0.87% and 0.72% at 1.176 ns | 0.94% and 0.78% |
+| Power on the workload | 35.17 mW at 1.176 ns | 37.51 mW at 1.052 ns |
+| Repair cells by name (slew, setup, rebuilt logic, hold, ports) | 14,868 | 14,806 |
+
+Setup gives away 43.6 ps against release 1.2's own +80.5 ps, of the 124 ps that the faster clock takes from every
+path. The worst path moves to the table loop's first stage, whose macro clock-to-output is scaled to SS from a
+typical view; every class from release 1.2's diagnosis holds +47 ps or more. The IR drop rises 0.07 points with the
+power.
+
+## Targets at 950 MHz
+
+The targets below are release 1.3's (`make signoff SIGNOFF_ARGS=--record` at commit f192b48); release 1.2's, at
+850 MHz, are in its section. Figures that rest on the SRAM macros' typical-only timing views (every path through a
+macro, the table loop, power and IR drop) are estimates.
+
+| Target | Specification | Measured (release 1.3, run r20's layout) |
+|---|---|---|
+| Clock | clk at 950 MHz (1.052 ns), and the 850 MHz bin (1.176 ns) on the same layout | met at 1.052 ns |
+| Training throughput at degree 1 | one event per 2 cycles, no drops | 2.00 cycles per event, 0 drops, 4,200 events |
+| First-request latency | at most 8 cycles | 7 |
+| Chained table reads | at most 2 cycles apart | 2 |
+| History entries per core | 12 to 24 | 12 |
+| Power on the workload, TT, functional mode, at clk's period | at most 47.0 mW, the macros' fixed budgets included | 37.51 mW (estimate through the macros) |
+| Placed instances, without taps and fill | planned 62,769 (measured in run r12) | 63,818: 46,398 synthesized cells, 10 macros, 2,070 clock-tree buffers, 2,030 in the scan-enable tree, 12,915 from slew and timing repair, 395 hold buffers |
+| Utilization | 52% at the floorplan | 51.97% at the floorplan, 58.59% placed after repair |
+| Region utilization | at most 65% planned and placed in each region | west half 62.5% planned and 60.4% placed; centre 51.8% and 55.7%; east 61.1% and 57.5% |
+| Pins | release 1.0's abstract | all 225 signal pins on release 1.0's layer, edge and rectangle |
+| Outline (die area) | at most 28,367 um2, fixed at RTL freeze | 205.2 x 138.24 um, 28,366.8 um2 |
+| Setup and hold, every mode and corner | met | worst setup +36.9 ps (func SS, sign-off's extraction; +36.0 ps in the closing ECO's session), worst hold +9.2 ps (func FF); met in func and shift at SS, TT and FF (estimate through the macros) |
+| Macro timing at SS | scaled by the kit's own cells | 1.559 late, 1.40 on checks; table loop +36.9 ps out of the macros and +104.5 ps into them on the chained address; worst path into the macros +74.8 ps (the update write; hand-off's session); each delta-table macro gate's enable +91.0 ps or more |
+| Insertion delay, aged, to every flop and macro | at most 350 ps | 272.3 to 311.1 ps |
+| Clock-pin transition at SS | at most 60 ps | 47.1 ps; 60 ps in every timing model |
+| Clock trunks on M6 and M7 | at least 90% | 96.39%, no net both trunk and leaf |
+| SLVT share | at most 25% | 0% |
+| Static IR drop | at most 2% per rail, from the M9 straps | 0.94% VDD, 0.78% VSS with every M9 strap fed along its length (estimate) |
+| Locked bench runs at the signed-off period | every run passes | 11 of 12: `source_enables` fails on its vectors' timing for 1.176 ns (pending); all 12 pass at 1.176 ns |
+| Mutants caught | sign-off's pass mark (not a requirement of the block): 26 of 30, 14 of 20 | not measured at 1.052 ns (pending); 30 of 30, 20 of 20 at 1.176 ns |
+| RTL coverage | sign-off's pass mark: 90% of lines and branches | not measured at 1.052 ns (pending); 100% of lines, 99.2% of branches at 1.176 ns |
+
+The hand-off for slice integration is `make handoff`: the final database (ODB and DEF), GDS, the LEF abstract,
+Liberty models of both modes at SS and FF, the routed netlist and its SPEF (extracted as sign-off extracts it),
+standalone SDCs for both modes, the pin order, and the reports on clock trunks and aged timing, in build/handoff.
+The abstract, the four models and the pin order are also committed in [views/](views), and sign-off compares them
+with the ones it rebuilds. The [integration notes](doc/integration.rst) give the outline, pins, supply, clock
+requirements and port budgets. [runs/](runs/index.rst) has the record of every run.
 
 ## Release 1.2: the source switches in the sources, and the macros' clocks gated
 
@@ -68,6 +157,31 @@ against +86.2 ps, now at the training queue's count into the history's select), 
 against 315.0 ps) and 11.6 ps of the table loop out of the macros (+86.5 against +98.1 ps; into them +101.5 against
 +125.5 ps, at a write-data pin). The IR drop halves with the power (0.87% against 1.61% on VDD). The run record
 reads each path.
+
+Release 1.2's targets at 850 MHz, from run r19 (`make signoff SIGNOFF_ARGS=--record` at commit 753cd2a); release
+1.0.1's are in its record.
+
+| Target | Specification | Measured (run r19, release 1.2) |
+|---|---|---|
+| Training throughput at degree 1 | one event per 2 cycles, no drops | 2.00 cycles per event, 0 drops, 4,200 events |
+| First-request latency | at most 8 cycles | 7 |
+| Chained table reads | at most 2 cycles apart | 2 |
+| History entries per core | 12 to 24 | 12 |
+| Power on the workload, TT, functional mode | at most 47.0 mW, the macros' fixed budgets included | 35.17 mW (estimate through the macros; run r18 without the macro gates: 52.16 mW) |
+| Placed instances, without taps and fill | planned 62,769 (measured in run r12) | 63,408: 45,895 synthesized cells, 10 macros, 2,101 clock-tree buffers, 2,049 in the scan-enable tree, 12,755 from slew and timing repair, 598 hold buffers |
+| Utilization | 52% at the floorplan | 51.88% at the floorplan, 58.65% placed after repair |
+| Region utilization | at most 65% planned and placed in each region | west half 62.6% planned and 60.8% placed; centre 51.5% and 55.0%; east 61.1% and 57.5% |
+| Pins | release 1.0's abstract | all 225 signal pins on release 1.0's layer, edge and rectangle |
+| Outline (die area) | at most 28,367 um2, fixed at RTL freeze | 205.2 x 138.24 um, 28,366.8 um2 |
+| Setup and hold, every mode and corner | met | worst setup +80.5 ps (func SS, sign-off's extraction; +66.8 ps in the closing ECO's session), worst hold +8.1 ps (func FF); met in func and shift at SS, TT and FF (estimate through the macros) |
+| Macro timing at SS | scaled by the kit's own cells | 1.559 late, 1.40 on checks; table loop +86.5 ps out of the macros and +101.5 ps into them (hand-off's session; estimate); each macro gate's enable +123.1 ps or more |
+| Insertion delay, aged, to every flop and macro | at most 350 ps | 266.5 to 327.8 ps |
+| Clock-pin transition at SS | at most 60 ps | 52.5 ps; 60 ps in every timing model |
+| Clock trunks on M6 and M7 | at least 90% | 95.77%, no net both trunk and leaf |
+| SLVT share | at most 25% | 0% |
+| Static IR drop | at most 2% per rail, from the M9 straps | 0.87% VDD, 0.72% VSS with every M9 strap fed along its length (estimate) |
+| Mutants caught | sign-off's pass mark (not a requirement of the block): 26 of 30, 14 of 20 | 30 of 30, 20 of 20 |
+| RTL coverage | sign-off's pass mark: 90% of lines and branches | 100% of lines, 99.2% of branches |
 
 ## Release 1.1: ECO 1, a switch for each prediction source
 
@@ -137,59 +251,39 @@ clock pins about 97 ps, had no shift models, and came from the router's parasiti
 Release 1.0.1's RTL is commit dfb823f (12 history entries per core). Figures that rest on the SRAM macros'
 typical-only timing views (every path through a macro, the table loop, power and IR drop) are estimates.
 
-The targets below are release 1.2's, from run r19 (`make signoff SIGNOFF_ARGS=--record` at commit 753cd2a);
-release 1.0.1's are in its record.
-
-| Target | Specification | Measured (run r19, release 1.2) |
-|---|---|---|
-| Training throughput at degree 1 | one event per 2 cycles, no drops | 2.00 cycles per event, 0 drops, 4,200 events |
-| First-request latency | at most 8 cycles | 7 |
-| Chained table reads | at most 2 cycles apart | 2 |
-| History entries per core | 12 to 24 | 12 |
-| Power on the workload, TT, functional mode | at most 47.0 mW, the macros' fixed budgets included | 35.17 mW (estimate through the macros; run r18 without the macro gates: 52.16 mW) |
-| Placed instances, without taps and fill | planned 62,769 (measured in run r12) | 63,408: 45,895 synthesized cells, 10 macros, 2,101 clock-tree buffers, 2,049 in the scan-enable tree, 12,755 from slew and timing repair, 598 hold buffers |
-| Utilization | 52% at the floorplan | 51.88% at the floorplan, 58.65% placed after repair |
-| Region utilization | at most 65% planned and placed in each region | west half 62.6% planned and 60.8% placed; centre 51.5% and 55.0%; east 61.1% and 57.5% |
-| Pins | release 1.0's abstract | all 225 signal pins on release 1.0's layer, edge and rectangle |
-| Outline (die area) | at most 28,367 um2, fixed at RTL freeze | 205.2 x 138.24 um, 28,366.8 um2 |
-| Setup and hold, every mode and corner | met | worst setup +80.5 ps (func SS, sign-off's extraction; +66.8 ps in the closing ECO's session), worst hold +8.1 ps (func FF); met in func and shift at SS, TT and FF (estimate through the macros) |
-| Macro timing at SS | scaled by the kit's own cells | 1.559 late, 1.40 on checks; table loop +86.5 ps out of the macros and +101.5 ps into them (hand-off's session; estimate); each macro gate's enable +123.1 ps or more |
-| Insertion delay, aged, to every flop and macro | at most 350 ps | 266.5 to 327.8 ps |
-| Clock-pin transition at SS | at most 60 ps | 52.5 ps; 60 ps in every timing model |
-| Clock trunks on M6 and M7 | at least 90% | 95.77%, no net both trunk and leaf |
-| SLVT share | at most 25% | 0% |
-| Static IR drop | at most 2% per rail, from the M9 straps | 0.87% VDD, 0.72% VSS with every M9 strap fed along its length (estimate) |
-| Mutants caught | sign-off's pass mark (not a requirement of the block): 26 of 30, 14 of 20 | 30 of 30, 20 of 20 |
-| RTL coverage | sign-off's pass mark: 90% of lines and branches | 100% of lines, 99.2% of branches |
-
-The hand-off for slice integration is `make handoff`: the final database (ODB and DEF), GDS, the LEF abstract,
-Liberty models of both modes at SS and FF, the routed netlist and its SPEF (extracted as sign-off extracts it),
-standalone SDCs for both modes, the pin order, and the reports on clock trunks and aged timing, in build/handoff.
-The abstract, the four models and the pin order are also committed in [views/](views), and sign-off compares them
-with the ones it rebuilds. The [integration notes](doc/integration.rst) give the outline, pins, supply, clock
-requirements and port budgets. [runs/](runs/index.rst) has the record of every run.
-
 ## What is closed and what is open
 
-Closed: release 1.2 (run r19), whose whole sign-off passes with the power goal, with every own check passing and
-signoff/pending empty, and the power breakdown by class and module with its recovery plan (specification, section
-Power), reviewed by trying to break it (design review G1 to G9). The rest is as for the releases before: the
-specification, the reference model and its vectors, the whole RTL at full size with the source switches and the
-macros' clock gates, the self-checking testbench (twelve runs, every cycle of the request port compared with the
-model, plus a four-state run), constraints for both modes with the macros scaled to each corner, synthesis, the
-floorplan and its region plan with measured growth, the power grid, pins placed as in release 1.0's abstract, scan
-(16 chains, stitched again in clock-tree order), the clock tree (16 regions that include the macros, hubs among
-their taps, each macro clock pin behind its own gate on its own region's tree), routing, fill, GDS and a closing
-ECO that only acts on routed clock edges, the hand-off views of both modes with the clock pins at their limit, and
-the whole sign-off run. The project's own checks pass on release 1.2's layout for utilization, every region's
-planned and placed utilization, insertion delay, clock-pin transition, trunk share (on the database before the ECO
-too), SLVT share, cells without a load, the floorplan and scan targets, the views and the abstract's pins against
-release 1.0's, and the scan shift simulation through all 16 chains.
+Closed: release 1.3's layout at 950 MHz (run r20's, rebuilt by the release build), on which every timing, layout and
+decks check of sign-off passes at 1.052 ns with the power goal, and every own check passes; the diagnosis of release
+1.2 at the new period by path class, with its repair cells split by cause and net class (run r20); a split of the
+table loop tried, reviewed by trying to break it (design review L1 to L18) and dropped (run r21); release 1.2's
+review for the faster grade (design review Z1 to Z5); and the integration notes, views and pictures of release 1.3.
+The rest is as for the releases before: the specification, the reference model and its vectors, the whole RTL at
+full size with the source switches and the macros' clock gates, the self-checking testbench (twelve runs, every
+cycle of the request port compared with the model, plus a four-state run), constraints for both modes with the
+macros scaled to each corner, synthesis, the floorplan and its region plan with measured growth, the power grid,
+pins placed as in release 1.0's abstract, scan (16 chains, stitched again in clock-tree order), the clock tree (16
+regions that include the macros, hubs among their taps, each macro clock pin behind its own gate on its own region's
+tree), routing, fill, GDS and a closing ECO that only acts on routed clock edges, the hand-off views of both modes
+with the clock pins at their limit, and the whole sign-off run. The project's own checks pass on release 1.3's
+layout for utilization, every region's planned and placed utilization, insertion delay, clock-pin transition, trunk
+share (on the database before the ECO too), SLVT share, cells without a load, the floorplan and scan targets, the
+views and the abstract's pins against release 1.0's, the clock ratio of the source-enable vectors, and the scan
+shift simulation through all 16 chains.
 
-Open: nothing in signoff/pending.
+Open, in signoff/pending: the locked `source_enables` run at 1.052 ns, whose vectors time their register accesses
+for 1.176 ns, and the checks that need every run to pass (coverage, mutants, the gate-level runs of both netlists).
+Release 1.3 is therefore not signed off at 950 MHz: sign-off gives SIGNOFF OPEN, and its release bars fail. Release
+1.2 is the signed-off release of the 850 MHz bin.
 
 Known limits of what was checked:
 
+- The macros' corner scaling comes from the cells on the table loop of release 1.0's netlist. The same trace in
+  release 1.3's netlist gives 1.544 late and 0.707 early on delays and 1.452 on checks, so the committed derates are
+  harsher on the macros' delays (3.3 ps on the clock-to-output at SS) and kinder on their setup and hold checks
+  (3.7%, 2.6 ps on the setup at SS) than that trace (specification, section Budgets).
+- The 850 MHz bin was not timed again on release 1.3's layout; it rests on the timing at 1.052 ns, since hold does
+  not change with the period. Its function checks were run at 1.176 ns once, in a scratch copy of design.json.
 - Release 1.2's power saving rests on the macros' views, which charge 1.345 pJ at an idle clock edge as at an
   access. A macro that stops its own clock when its chip enable is low would save less in silicon. The goal adds
   the specification's fixed macro budgets to the views' energy, so each macro's power counts both (design review
@@ -198,9 +292,8 @@ Known limits of what was checked:
 - The SRAM macros have typical-only timing views and no layout in the kit. Every path through them is an estimate,
   scaled to the corners as the specification's budgets derive, and the GDS holds them as empty cells, so DRC and
   LVS do not see inside them.
-- The macros' clocks come from their own regions' trees and arrive between 30.5 ps before and 5.8 ps after the mean
-  of the flops that capture their data at SS (run r17), which the read half of the table loop uses and the write
-  half can afford.
+- The macros' clocks come from their own regions' trees and arrive 5.8 to 18.3 ps before the mean of the flops that
+  capture their data at SS (release 1.3), which the read half of the table loop uses and the write half can afford.
 - The flow's router leaves one M4 spacing marker among cells that it does not count; sign-off's DRC finds none.
 - The flow's own reports time the layout with the router's extraction, which reads 10% more capacitance than
   sign-off's and the hand-off's (run r14); the flow is therefore 2 to 8 ps pessimistic on setup at SS (runs r14
@@ -217,7 +310,8 @@ Known limits of what was checked:
 
 ## Using it
 
-    make ci          # what CI runs (about 5 minutes): vectors against their generator, derates, the four-state
+    make ci          # what CI runs (about 5 minutes): vectors against their generator, the source-enable vectors
+                     # written for design.json's clock and run, derates, the four-state
                      # run, sign-off's lock, design, bench, mutants and coverage, synthesis, placement, the
                      # placed-design gate, the floorplan and unloaded-cell checks, equivalence, and sign-off's
                      # early checks
@@ -230,7 +324,7 @@ Known limits of what was checked:
 `make signoff` builds the layout of the sources and signs it off. Run it without -j, because the flow's stages must
 not run side by side. `make synth`, `floorplan`,
 `place`, `detail`, `cts`, `global-route`, `route`, `final` and `gds` run the flow stage by stage, each from the saved database of the stage before, and redo a stage only when the content of its inputs
-changes. `make equivalence-placed` proves the placed netlist equal to the RTL. `make power-breakdown POWER_RUN=<sign-off folder>` splits a sign-off run's power on the workload by class and module. `make pictures` draws the three
+changes. `make equivalence-placed` proves the placed netlist equal to the RTL. `make power-breakdown POWER_RUN=<sign-off folder>` splits a sign-off run's power on the workload by class and module. `make timing-paths` groups the hand-off database's failing setup endpoints by path class (`PATHS_SLACK` lists those under another bound), and `checks/repair_cells.py` counts a final netlist's repair cells by cause and net class. `make pictures` draws the three
 pictures. The tools the project needs are the `signoff` command (the project's sign-off), the OpenROAD flow scripts,
 OpenROAD, Verilator, Icarus Verilog, KLayout, Tcl, and ImageMagick with the DejaVu fonts (for the pictures), and the
 synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst).
@@ -248,6 +342,6 @@ synthesis, layout, simulation and equivalence tools named in [tools/README.rst](
 | flow/ | flow settings and the floorplan, pin, macro, power-grid, scan, placement, clock-tree, routing, closing-ECO, picture and hand-off scripts |
 | checks/ | the project's own checks of what sign-off does not measure |
 | signoff/ | the sign-off configuration, the locked limits and the open items |
-| views/ | the released abstract, timing models and pin order, which sign-off compares with the ones rebuilt (release 1.0.1's until release 1.2's are written); views/release-1.0 release 1.0's abstract, which every layout's pins must match |
+| views/ | the released abstract, timing models and pin order (release 1.3's), which sign-off compares with the ones rebuilt; views/release-1.0 release 1.0's abstract, which every layout's pins must match |
 | runs/ | the table of runs and a record of each run that decided something |
 | tools/ | everything that names the team's tools |
