@@ -41,18 +41,44 @@ Reset into the filter macros                4          -4.5    -17.9
 Macro gate enables                          2          -0.9    -1.3     ``select[2]`` to DT3 macro 0's gate
 ==========================================  =========  ======  =======  ========================================
 
-No crossing, reset bound or shift-mode path fails. A few lines of the worst paths:
+No crossing, reset bound or shift-mode path fails. In the table loop's worst path, the DT3 macro's read data
+passes XNOR2x2, AO221x1, OR5x1, OR3x1, INVx1 and AO21x2 (the way hit), NOR2xp67 and AND2x2 (the first hit), three
+AO221x1 in a chain (the delta mux), a BUFx6f, the AO332x2 of the source select and two inverters.
+
+The first cells of each class's worst path, as ``checks/path_classes.py --show 8`` lists them:
 
 ::
 
-    training queue into the history select: -43.5 ps
-        SDFHx1   u_training.count[2]         NAND2x1  OR2x6  INVx5 (rebuffer)  OA22x2 (remap)  INVx6 ...
-        ... the admitted tag through 16 buffered fan-outs into 48 tag compares, 22 cells
-    table loop out of the macros: -37.5 ps
-        fakeram_256x64  DT3 macro 0 rd_out[50]   XNOR2x2  AO221x1  OR5x1  OR3x1  INVx1  AO21x2 (way hit)
-        NOR2xp67  AND2x2 (first hit)  AO221x1 x3 (delta mux)  BUFx6f  AO332x2 (source select)  INVx4  INVx5
-    throttle: -39.0 ps
-        pending_outcome[1]  INVx5  OR2x2  OR2x2  FAx1  BUFx2  FAx1  OR2x2  OR3x1 ... 23 cells
+    training queue into the history select: -43.5 ps, u_training.count[2]/QN to u_core.u_history.select[7]/D, 22 cells
+        SDFHx1  NAND2x1  OR2x6  INVx5  OA22x2  INVx6  INVx6  INVx5 ...
+    filter read into the counters: -40.8 ps, u_filter.g_bank[0].u_bank.u_macro/rdata_out[29] to u_registers.event_count[2][31]/D, 19 cells
+        fakeregfile_128x64  XNOR2x2  AND4x1  AND5x1  AND3x2  AO21x1  BUFx6f  OAI22x1 ...
+    throttle: -39.0 ps, u_throttle.pending_outcome[1]/QN to u_throttle.degree[1][2]/D, 23 cells
+        SDFHx2  INVx5  OR2x2  OR2x2  FAx1  BUFx2  FAx1  OR2x2 ...
+    table loop out of the macros: -37.5 ps, u_core.u_tables.u_dt3.g_macro[0].u_sram.u_macro/rd_out[50] to u_core.u_chain.predicted_delta[0]/D, 17 cells
+        fakeram_256x64  XNOR2x2  AO221x1  OR5x1  OR3x1  INVx1  AO21x2  NOR2xp67 ...
+    S2 address path: -26.2 ps, u_core.u_history.select[6]/QN to u_core.u_tables.u_dt3.pending_same_row/D, 21 cells
+        SDFHx2  BUFx6f  INVx6  INVx6  BUFx12f  BUFx3  OA222x2  AND4x1 ...
+    register bank counters: -26.1 ps, u_registers.event_count[0][1]/QN to u_registers.event_count[0][26]/D, 21 cells
+        SDFHx1  OR2x2  OR3x1  OR2x2  OR3x1  OR2x2  OR3x1  OR2x2 ...
+    update write into the macros: -22.5 ps, u_core.u_tables.u_dt2.pending_key[5]/QN to u_core.u_tables.u_dt2.g_macro[1].u_sram.u_macro/wd_in[54], 20 cells
+        SDFHx1  INVx4  INVx2  AO32x1  AO33x2  AND5x2  AND3x4  INVx6 ...
+    history select into the replacement state: -21.4 ps, u_core.u_history.select[19]/QN to u_core.u_history.entry_rank[29][1]/D, 19 cells
+        SDFHx2  BUFx6f  BUFx6f  BUFx3  BUFx3  OA332x1  AND4x2  AND4x2 ...
+    offset table update: -20.0 ps, u_core.s3_last_offset[1]/QN to u_core.u_offset.g_group[4].group_confidence[2][0]/D, 22 cells
+        SDFHx1  BUFx6f  INVx2  OR3x1  BUFx6f  BUFx6f  OR2x6  OA332x1 ...
+    request issue: -17.2 ps, u_issue.popped[2]/QN to u_issue.pf_line[16]/D, 22 cells
+        SDFHx3  INVx5  INVx4  OAI22x1  AO32x1  AO221x1  NOR2x1  AO32x1 ...
+    keep stage into the kept words: -13.6 ps, u_core.u_tables.keep_index[5]/QN to u_core.u_history.g_entry[33].u_entry.u_dt2_gate.u_icg/ENA, 19 cells
+        SDFHx1  BUFx3  OR2x6  INVx4  AND3x2  BUFx4f  INVx2  OR2x2 ...
+    training queue: -8.2 ps, u_training.count[2]/QN to u_training.slot_timer[2]/D, 23 cells
+        SDFHx1  NAND2x1  OR2x6  INVx4  AO32x2  INVx2  INVx3  INVx4 ...
+    pf_ready into the request issue: -7.0 ps, pf_ready to u_issue.pf_line[27]/D, 13 cells
+        BUFx4  BUFx6f  INVx3  INVx6  INVx6  AOI21x1  INVx3  INVx2 ...
+    reset into the filter macros: -4.5 ps, u_clk_reset.u_sync.data_out/QN to u_filter.g_bank[0].u_bank.u_macro/wmask_in[32], 19 cells
+        SDFHx2  INVx5  INVx6  INVx6  INVx4  OR2x2  INVx4  INVx4 ...
+    macro gate enables: -0.9 ps, u_core.u_history.select[2]/QN to u_core.u_tables.u_dt3.g_macro[0].u_sram.u_clock_gate.u_icg/ENA, 24 cells
+        SDFHx2  BUFx3  INVx4  INVx8  OA332x1  AND4x1  AND5x1  NAND2x1 ...
 
 Both estimates of the design review were checked. The worst path reads -43.5 ps, as estimated. The table loop does
 not read -60 ps over its two cycles: its second stage, from chain control through the page check, the key select and
@@ -65,9 +91,11 @@ netlist.
 Release 1.2's synthesized netlist, timed in the same session with ideal clocks and no wires, meets 1.052 ns at every
 endpoint except 128 whose paths cross two nets that synthesis leaves to the layout to buffer: a filter register
 file's hit into the 32 write-mask pins of its own macro (33 loads, 160 fF), and the clk reset into those pins. There
-the unbuffered nets read -1.7 and -0.6 ns, and in the routed database +47.9 and -4.5 ps. So the misses above come
-from the layout, not from the logic depth that synthesis chose: the netlist was synthesized for 1.176 ns, and
-synthesis stops improving a path once it meets its aim.
+the unbuffered nets read -1.7 and -0.6 ns, and in the routed database +47.9 and -4.5 ps. So the netlist meets 1.052 ns
+only before the wires, the clock tree and the repair are counted. Synthesis aimed it at 87% of 1.176 ns with its own
+estimate of the wires, and stops improving a path once it meets that aim, which leaves every class above without
+the margin that the layout then takes. The fix for every class is the same at its cause: synthesis and the layout
+aimed at the new period.
 
 Repair cells
 ------------
