@@ -69,7 +69,8 @@ Synthesis reports 46,741 cells for that netlist, which are the 46,731 standard c
 breakdown comes from ``checks/placed_instances.py`` with the synthesized netlist. Run r12's netlist has no source
 enables (see Source enables). They add four scan flops to the register bank, their write and read-back logic, and
 four AND gates in chain control. The macros' clock gates add 12 gates. Run r19, release 1.2's layout, places 63,408
-instances without taps and fill, 1.0% over the plan.
+instances without taps and fill, 1.0% over the plan, and release 1.3's layout, synthesized and repaired for 1.052 ns,
+places 63,818 (run r20), 1.7% over it.
 
 Normal operation
 ----------------
