@@ -156,8 +156,9 @@ The block's leakage at the typical corner is 1.32 mW, of which 1.29 mW is the ma
 macros' dynamic power rests on their clock gates, since each macro's clock pin toggles only in the cycles in which
 the macro is accessed (see Clocks). By class (``make power-breakdown``), the macros' gated clocks take 11.38 mW,
 repair buffers 3.17 mW and the clock tree 2.37 mW above the gates and 0.60 mW below them. Sign-off times power at
-the signed-off period only, so no figure was made for the 850 MHz bin, where the fixed budgets and the leakage stay
-the same and the rest scales down with the clock.
+the signed-off period only. For the 850 MHz bin, sign-off's power group alone, run on the same layout in a scratch
+copy with release 1.2's limits and constraints (clk at 1.176 ns), gives 34.998 mW on the workload; that is a
+partial run, not a sign-off of the bin (release record of release 1.3).
 
 Clocks
 ------
@@ -475,8 +476,9 @@ Not checked here:
 - the timing models inside a parent design, against flat timing of the block in the slice.
 - the hand-off SDCs in any timer other than OpenROAD's.
 - the block's static drop with the slice's real feed points.
-- the block's power and timing at 1.176 ns. The 850 MHz bin rests on the timing at 1.052 ns, which it can only
-  loosen.
+- a whole sign-off run at 1.176 ns. For the 850 MHz bin, sign-off's timing, power and IR groups alone passed on the
+  same layout in a scratch copy with release 1.2's limits and constraints: setup +160.9 ps, hold +9.2 ps,
+  34.998 mW (release record of release 1.3).
 
 Releases
 --------

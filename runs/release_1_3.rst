@@ -39,6 +39,16 @@ sign-off gives its best verdict for this release::
 In both runs the rebuilt check passes on the committed views and the record check finds the 20 recorded figures
 within their bounds.
 
+The build was repeated on a replaced machine with the same tool versions: a clean checkout of commit ece834c with an
+empty build folder, ``make signoff`` on 8 threads, 63 minutes from synthesis to the last own check::
+
+    SIGNOFF OPEN delta_prefetcher (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not
+        applicable: frozen, antenna, levels, faults
+
+The rebuilt check found the six committed views equal to those built again, the record check found the 20 recorded
+figures within their bounds (setup +36.9 ps, hold +9.2 ps, 37.515 mW as before), and every own check below passed
+with the same figures.
+
 Every own check passed on the release build (``make signoff``'s own checks, run after sign-off's verdict stopped
 the target):
 
@@ -93,11 +103,30 @@ Total                              37.51       35.17
 The 850 MHz bin
 ---------------
 
-The layout is the same in both bins. Nothing in it depends on the period but the timing, and hold does not change
-with it, so every path gains 124 ps at 1.176 ns. The twelve locked runs were run once with design.json's clk at
-1.176 ns, in a scratch copy of the project on this layout's netlists (run r20's build, byte for byte this one's):
-sign-off's bench passes 16 of 16 items, with lines 100% and branches 99.2% covered, mutants 30 of 30 and 20 of 20
-caught, and the gate-level runs 24 of 24 on both netlists from every start.
+The layout is the same in both bins. The twelve locked runs were run once with design.json's clk at 1.176 ns, in a
+scratch copy of the project on this layout's netlists (run r20's build, byte for byte this one's): sign-off's bench
+passes 16 of 16 items, with lines 100% and branches 99.2% covered, mutants 30 of 30 and 20 of 20 caught, and the
+gate-level runs 24 of 24 on both netlists from every start.
+
+The same layout was also timed for the 850 MHz bin: a scratch copy of commit ece834c took release 1.2's limits,
+design.json and the three SDCs (clk at 1.176 ns, every ``set_max_delay`` at 1.176 ns, nothing else changed), and
+sign-off's timing, power and IR groups ran on the replaced machine's build above (``signoff run ... --only
+timing,power,ir`` with an output folder of its own)::
+
+    PASS  slack        36 of 36 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  sdc          23 of 23 items passed
+    figures: power_mw=34.998 period_ns=1.176 setup_slack_ns=0.16093 hold_slack_ns=0.009232 timed_endpoints=74356
+        exceptions=13 excepted_endpoints=15028 max_delays_ns=1.176
+    SIGNOFF PARTIAL delta_prefetcher (not signed off): 10 passed; not run: lock, design, bench, ...
+
+All ten groups of the run (parasitics, electrical, slack, corners, power, ir, exceptions, clocks, constrained, sdc)
+passed. Setup at SS reads +160.9 ps, the 1.052 ns figure plus the 124 ps of the longer cycle, and hold +9.2 ps as
+at 1.052 ns; the drop on VDD is 0.87%. At 850 MHz release 1.3 takes 34.998 mW on the workload, against release
+1.2's 35.17 mW. This is a partial run with a scratch copy of the limits, not a sign-off of the 850 MHz bin: release
+1.2 remains that bin's signed-off release.
 
 Views
 -----

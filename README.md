@@ -57,9 +57,16 @@ checkout of commit f192b48 with an empty build folder ([release record](runs/rel
     signoff run signoff/delta_prefetcher.toml --release       (same build, at commit 0582e39)
     SIGNOFF FAIL delta_prefetcher (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim
 
+The build was repeated on a replaced machine from a clean checkout of commit ece834c with an empty build folder
+(`make signoff`): SIGNOFF OPEN with the same 26 checks passed, the committed views equal to those built again, the
+20 recorded figures within their bounds, and every own check passing with the same figures.
+
 With design.json's clk at 1.176 ns (a scratch copy, on the release's netlists), the same bench, coverage, mutants and
 gate-level checks pass: 16 of 16 bench items, 100% of lines and 99.2% of branches, 30 of 30 and 20 of 20 mutants,
-24 of 24 gate-level runs.
+24 of 24 gate-level runs. In a scratch copy with release 1.2's limits, design.json and SDCs (clk and every
+`set_max_delay` at 1.176 ns), sign-off's timing, power and IR groups pass on this layout with setup at +160.9 ps,
+hold at +9.2 ps and 34.998 mW on the workload (`--only timing,power,ir`, SIGNOFF PARTIAL, on the replaced machine's
+build). These are partial runs on scratch limits: release 1.2 stays the 850 MHz bin's signed-off release.
 
 Margins against release 1.2, the reference (release 1.2's own figures at 1.176 ns in brackets):
 
@@ -87,7 +94,7 @@ macro, the table loop, power and IR drop) are estimates.
 
 | Target | Specification | Measured (release 1.3, run r20's layout) |
 |---|---|---|
-| Clock | clk at 950 MHz (1.052 ns), and the 850 MHz bin (1.176 ns) on the same layout | met at 1.052 ns |
+| Clock | clk at 950 MHz (1.052 ns), and the 850 MHz bin (1.176 ns) on the same layout | met at 1.052 ns; at 1.176 ns setup +160.9 ps in a partial run on release 1.2's limits |
 | Training throughput at degree 1 | one event per 2 cycles, no drops | 2.00 cycles per event, 0 drops, 4,200 events |
 | First-request latency | at most 8 cycles | 7 |
 | Chained table reads | at most 2 cycles apart | 2 |
@@ -282,8 +289,9 @@ Known limits of what was checked:
   release 1.3's netlist gives 1.544 late and 0.707 early on delays and 1.452 on checks, so the committed derates are
   harsher on the macros' delays (3.3 ps on the clock-to-output at SS) and kinder on their setup and hold checks
   (3.7%, 2.6 ps on the setup at SS) than that trace (specification, section Budgets).
-- The 850 MHz bin was not timed again on release 1.3's layout; it rests on the timing at 1.052 ns, since hold does
-  not change with the period. Its function checks were run at 1.176 ns once, in a scratch copy of design.json.
+- The 850 MHz bin was checked on release 1.3's layout only in scratch copies with release 1.2's limits: the
+  function checks once at 1.176 ns, and sign-off's timing, power and IR groups alone (SIGNOFF PARTIAL). Release 1.3
+  has no whole sign-off run at 1.176 ns.
 - Release 1.2's power saving rests on the macros' views, which charge 1.345 pJ at an idle clock edge as at an
   access. A macro that stops its own clock when its chip enable is low would save less in silicon. The goal adds
   the specification's fixed macro budgets to the views' energy, so each macro's power counts both (design review
