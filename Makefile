@@ -146,36 +146,40 @@ test-check-placed: $(RESULTS)/3_3_place_gp.odb
 	grep -q "unconstrained endpoints" $(FLOW_WORK)/check_placed_case.log
 	@echo "placed-design gate fails on the bad constraints"
 
-# Vectors are generated files: the generator must reproduce the committed ones exactly
+# Vectors are generated files: the generator must write every committed folder again, each at its own clk period,
+# byte for byte. The test alters one byte of a copy of the vectors for 1.052 ns, which the check must refuse.
 check-cases:
-	rm -rf build/cases
-	mkdir -p build/cases
-	$(PYTHON) model/gen_cases.py --out build/cases > build/cases/generator.log
-	for file in tests/cases/*.stim tests/cases/*.exp tests/cases/*.reg; do \
-	  cmp $$file build/cases/$$(basename $$file) || { echo "$$file differs from its generator's output"; exit 1; }; \
-	done
+	$(PYTHON) checks/check_cases.py --cases tests/cases --work build/cases
 	$(PYTHON) -m unittest model/test_model.py
 
-# The locked source_enables vectors time their register accesses for the bench's clk at 1.176 ns. This run writes
-# them again for design.json's period and runs the bench on them, which shows that the design does not depend on the
-# clock ratio. The test runs the locked vectors at that period, which must fail.
+test-check-cases:
+	rm -rf build/cases_altered
+	mkdir -p build/cases_altered
+	cp tests/cases/*.stim tests/cases/*.exp tests/cases/*.reg build/cases_altered/
+	cp -r tests/cases/clk_1052ps build/cases_altered/
+	printf '0' | dd of=build/cases_altered/clk_1052ps/source_enables.exp bs=1 seek=100 conv=notrunc status=none
+	$(call expect_failure,cases_altered,\
+	  $(PYTHON) checks/check_cases.py --cases build/cases_altered --work build/cases_altered_written,\
+	  FAIL cases: build/cases_altered/clk_1052ps/source_enables.exp differs from its generator's output)
+
+# The locked source_enables vectors in tests/cases time their register accesses for the bench's clk at 1.176 ns, and
+# tests/cases/clk_1052ps holds the same run's vectors written for 1.052 ns, which design.json's run reads. This check
+# runs the bench at design.json's period on the vectors written for it, and its test shows that the 1.176 ns vectors
+# fail at that period, which is why the second folder exists.
 RATIO_PERIOD_NS := $(shell $(PYTHON) -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
 RATIO_PERIOD_PS := $(shell $(PYTHON) -c "print(round($(RATIO_PERIOD_NS) * 1000))")
-RATIO_CASES := build/cases_$(RATIO_PERIOD_PS)
+RATIO_CASES := tests/cases/clk_$(RATIO_PERIOD_PS)ps
 
-.PHONY: check-clock-ratio test-check-clock-ratio
+.PHONY: check-cases test-check-cases check-clock-ratio test-check-clock-ratio
 check-clock-ratio:
-	rm -rf $(RATIO_CASES)
-	mkdir -p $(RATIO_CASES)
-	$(PYTHON) model/gen_cases.py --out $(RATIO_CASES) --clk-period-ps $(RATIO_PERIOD_PS) source_enables \
-	  > $(RATIO_CASES)/generator.log
+	test -f $(RATIO_CASES)/source_enables.stim
 	PERIOD_NS=$(RATIO_PERIOD_NS) BENCH_BUILD=build/bench bash tools/run_bench.sh verilator source_enables 1 \
 	  +cases=$(RATIO_CASES)
 
 test-check-clock-ratio:
 	! PERIOD_NS=$(RATIO_PERIOD_NS) BENCH_BUILD=build/bench bash tools/run_bench.sh verilator source_enables 1 \
 	  +cases=tests/cases
-	@echo "the locked source_enables vectors fail at $(RATIO_PERIOD_PS) ps, as listed"
+	@echo "the source_enables vectors for 1.176 ns fail at $(RATIO_PERIOD_PS) ps, as expected"
 
 # Own derate check on both sign-off modes at every corner role and on the flow's SDC. It must refuse a late cell
 # derate of 1.05, a slow-corner macro derate left at the typical 1.19, and a table-loop cell that the kit lacks.
@@ -211,7 +215,7 @@ equivalence-placed: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory equivalence-layout EQ_LAYOUT_NETLIST=$(PLACED_NETLIST)
 
 # Continuous integration: function, constraints, synthesis and the flow through global placement
-ci: check-cases check-clock-ratio test-check-clock-ratio check-derates xcheck signoff-function synth place check-placed test-check-placed check-floorplan \
+ci: check-cases test-check-cases check-clock-ratio test-check-clock-ratio check-derates xcheck signoff-function synth place check-placed test-check-placed check-floorplan \
     test-check-floorplan check-regions-placed test-regions check-unloaded-placed test-unloaded equivalence-placed signoff-early \
     check-pin-places test-pin-places test-handoff-abstract
 
