@@ -182,7 +182,8 @@ test-check-clock-ratio:
 	@echo "the source_enables vectors for 1.176 ns fail at $(RATIO_PERIOD_PS) ps, as expected"
 
 # Own derate check on both sign-off modes at every corner role and on the flow's SDC. It must refuse a late cell
-# derate of 1.05, a slow-corner macro derate left at the typical 1.19, and a table-loop cell that the kit lacks.
+# derate of 1.05, a slow-corner macro derate left at the typical 1.19, a slow-corner macro check derate at release
+# 1.0's 1.400 (kinder than release 1.3's trace), and a table-loop cell that the kit lacks.
 check-derates:
 	$(PYTHON) checks/check_derates.py
 	$(call expect_failure,derates_late_1p05,\
@@ -191,6 +192,9 @@ check-derates:
 	$(call expect_failure,derates_slow_macro_1p19,\
 	  $(PYTHON) checks/check_derates.py tests/cases/func_sdc_slow_macro_late_1p19.sdc,\
 	  slow: late cell derate on data paths on fakeram_256x64 is 1.19)
+	$(call expect_failure,derates_slow_macro_check_1p400,\
+	  $(PYTHON) checks/check_derates.py tests/cases/func_sdc_slow_macro_check_1p400.sdc,\
+	  slow: late check derate on data paths on fakeram_256x64 is 1.4. expected 1.452)
 	$(call expect_failure,derates_unknown_cell,\
 	  $(PYTHON) checks/check_derates.py --cells tests/cases/table_loop_cells_unknown_cell.txt,\
 	  no TT Liberty view of AND7x1_ASAP7_75t_R)

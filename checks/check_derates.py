@@ -155,7 +155,8 @@ def main():
     parser.add_argument("sdc", nargs="*", help="mode SDCs, whose macro derates follow SIGNOFF_ROLE "
                                                "(default: the func and shift modes)")
     parser.add_argument("--flow", nargs="*", help="SDCs that hold the envelope for every role (default: the flow's)")
-    parser.add_argument("--cells", default=str(macro_scaling.LOOP_CELLS), help="list of table-loop cells")
+    parser.add_argument("--cells", nargs="+", default=[str(path) for path in macro_scaling.LOOP_CELLS],
+                        help="lists of table-loop cells, one per traced netlist; each factor takes the harsher")
     parser.add_argument("--tclsh", default="tclsh", help="Tcl shell that runs the SDCs")
     arguments = parser.parse_args()
     modes = arguments.sdc

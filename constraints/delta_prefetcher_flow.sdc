@@ -16,15 +16,16 @@ set_timing_derate -early -net_delay 0.95
 
 # SRAM macros
 # The macros have a typical view only. Their delays and checks are scaled to the corner by the kit's own cells on the
-# table loop, with 10% beyond OCV and aging each way. The figures and their derivation are in the specification's
-# budgets. The flow times the slow and fast corners in one session, so the harsher of the two is taken on each side.
+# table loop, with 10% beyond OCV and aging each way. Each figure is the harsher of the traced netlists' for the check
+# that it serves; the figures and their derivation are in the specification's budgets. The flow times the slow and
+# fast corners in one session, so the harsher of the two is taken on each side.
 set macro_cells [get_lib_cells {*/fakeram7_64x21 */fakeram_256x64 */fakeregfile_128x64}]
 set_timing_derate -late -cell_delay 1.559 $macro_cells
 set_timing_derate -early -cell_delay 0.702 $macro_cells
 
 # The timer scales setup checks by the late check derate and hold checks by the early one.
-set_timing_derate -late -cell_check 1.400 $macro_cells
-set_timing_derate -early -cell_check 1.400 $macro_cells
+set_timing_derate -late -cell_check 1.452 $macro_cells
+set_timing_derate -early -cell_check 1.452 $macro_cells
 
 # Transition limits
 set_max_transition 110 [current_design]

@@ -13,7 +13,9 @@ from collections import Counter
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-LOOP_CELLS = ROOT / "constraints" / "table_loop_cells.txt"
+# One list per traced netlist: release 1.0's, and the netlist that release 1.3 hands off. Each factor is the harsher
+# of the lists' derivations for the check that it serves.
+LOOP_CELLS = [ROOT / "constraints" / "table_loop_cells.txt", ROOT / "constraints" / "table_loop_cells_release_1_3.txt"]
 NETLIST = "build/synth/delta_prefetcher.synth.v"
 TRACE_SDC = "constraints/delta_prefetcher_func.sdc"
 
@@ -168,8 +170,8 @@ def weighted(cells, figures, kind):
     return total
 
 
-def derive(loop_cells=LOOP_CELLS):
-    """Sums, ratios and macro derates for each corner role and for the envelope."""
+def derive_one(loop_cells):
+    """Sums, ratios and macro derates for each corner role and for the envelope, from one list of loop cells."""
     cells = read_loop_cells(loop_cells)
     masters = set(cells["delay"]) | set(cells["setup"])
     figures = {corner: corner_figures(masters, corner) for corner in ("TT", "SS", "FF")}
@@ -194,11 +196,31 @@ def derive(loop_cells=LOOP_CELLS):
     return {"cells": cells, "figures": figures, "sums": sums, "ratios": ratios, "derates": rounded}
 
 
+def harsher(first, second):
+    """Per role, the larger late derate and check derate and the smaller early derate of two derivations."""
+    return {role: {"late": max(first[role]["late"], second[role]["late"]),
+                   "early": min(first[role]["early"], second[role]["early"]),
+                   "check": max(first[role]["check"], second[role]["check"])} for role in first}
+
+
+def derive(loop_cells=LOOP_CELLS):
+    """The derivation of each list, and in "derates" the harsher of them for every factor of every role."""
+    if isinstance(loop_cells, (str, Path)):
+        loop_cells = [loop_cells]
+    if not loop_cells:
+        raise ScalingError("no list of table-loop cells")
+    traces = [(Path(path), derive_one(path)) for path in loop_cells]
+    derates = traces[0][1]["derates"]
+    for _, result in traces[1:]:
+        derates = harsher(derates, result["derates"])
+    return {"traces": traces, "derates": derates}
+
+
 def round3(value):
     return float(f"{value:.3f}")
 
 
-def report(result, loop_cells=LOOP_CELLS):
+def report_one(result, loop_cells):
     lines = [f"Table-loop cells ({display(loop_cells)}), mid-table ps at TT, SS and FF", ""]
     figures = result["figures"]
     for kind in ("delay", "setup"):
@@ -210,9 +232,22 @@ def report(result, loop_cells=LOOP_CELLS):
     for kind in ("delay", "setup"):
         lines.append(f"  {kind:5}  TT {sums['TT'][kind]:9.1f}  SS {sums['SS'][kind]:9.1f}  FF {sums['FF'][kind]:9.1f}"
                      f"   SS/TT {ratios['SS'][kind]:.4f}  FF/TT {ratios['FF'][kind]:.4f}")
-    lines += ["", "Macro derates (late cell delay, early cell delay, setup and hold checks)"]
-    for role, sides in result["derates"].items():
-        lines.append(f"  {role:8}  {sides['late']:.3f}  {sides['early']:.3f}  {sides['check']:.3f}")
+    lines += ["", "Macro derates of this list (late cell delay, early cell delay, setup and hold checks)"]
+    lines += derate_lines(result["derates"])
+    return lines
+
+
+def derate_lines(derates):
+    return [f"  {role:8}  {sides['late']:.3f}  {sides['early']:.3f}  {sides['check']:.3f}"
+            for role, sides in derates.items()]
+
+
+def report(result):
+    lines = []
+    for path, one in result["traces"]:
+        lines += report_one(one, path) + [""]
+    lines += ["Macro derates, the harsher of the lists for each factor (late: larger, early: smaller, checks: larger)"]
+    lines += derate_lines(result["derates"])
     return "\n".join(lines) + "\n"
 
 
@@ -322,7 +357,8 @@ def tcl_list(items):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--cells", default=str(LOOP_CELLS), help="list of table-loop cells")
+    parser.add_argument("--cells", nargs="+", default=[str(path) for path in LOOP_CELLS],
+                        help="lists of table-loop cells, one per traced netlist (with --trace, the one to write)")
     parser.add_argument("--report", help="also write the derivation to this file")
     parser.add_argument("--trace", metavar="NETLIST", nargs="?", const=NETLIST,
                         help=f"write the list of table-loop cells first, from this netlist (default {NETLIST})")
@@ -333,11 +369,13 @@ def main():
 
     try:
         if arguments.trace:
-            for side, macro, count, slack in trace(arguments.trace, arguments.sdc, arguments.paths, arguments.cells,
+            if len(arguments.cells) != 1:
+                raise ScalingError("--trace writes one list: give --cells one file")
+            for side, macro, count, slack in trace(arguments.trace, arguments.sdc, arguments.paths, arguments.cells[0],
                                                    arguments.timer):
                 print(f"{side.lower():4} {macro}: {count} paths, worst slack {slack * 1e12:.1f} ps")
-            print(f"wrote {display(arguments.cells)}\n")
-        text = report(derive(arguments.cells), arguments.cells)
+            print(f"wrote {display(arguments.cells[0])}\n")
+        text = report(derive(arguments.cells))
     except (OSError, ScalingError, subprocess.SubprocessError) as error:
         print(f"FAIL macro scaling: {error}")
         sys.exit(1)

@@ -770,25 +770,37 @@ IR drop                2% of the supply per rail (12.6 mV at SS), with the macro
 
 The macros have typical views only (0.7 V, 25 C), so we scale their delays and their setup and hold checks to each
 corner by the kit's own cells. The cells are those on the 10 worst paths at SS from each delta-table macro's clock
-pin and to its address and enables in the synthesized netlist: 63 cell masters, 1,769 cells on the paths, and 80
-capturing flops (``constraints/table_loop_cells.txt``). Each master is weighted by its count and read in its own Vt,
-at the middle of its tables' slew and load, over every delay arc. Cell delays come out 1.430 times TT at SS and 0.739
-times at FF, and the capturing flops' setup 1.400 and 0.657 times. A macro's late derate is the larger of 1.09 times
-the delay ratio and 1.19, and its early derate the smaller of 0.95 times the ratio and 0.85. The kit's scaling thus
-comes on top of OCV and aging, and neither side is ever kinder than the 10% that a typical-only view needs. The
-macros' setup and hold checks take the setup ratio, but never less than 1.0. ``constraints/macro_scaling.py`` makes
-the derivation, and the derate check holds the SDCs to it. The cells were traced in release 1.0's netlist. The same
-trace in the netlist that release 1.3 signs off (the same RTL, synthesized for 1.052 ns) gives 1.544 late and 0.707
-early on delays and 1.452 on checks. The committed derates are therefore harsher on the macros' delays, by 3.3 ps on
-the clock-to-output at SS, and kinder on their checks by 3.7%, which is 2.6 ps on the setup of 70 ps at SS.
+pin and to its address and enables in a synthesized netlist. Each master is weighted by its count and read in its
+own Vt, at the middle of its tables' slew and load, over every delay arc. A macro's late derate is the larger of 1.09
+times the delay ratio and 1.19, and its early derate the smaller of 0.95 times the ratio and 0.85. The kit's scaling
+thus comes on top of OCV and aging, and neither side is ever kinder than the 10% that a typical-only view needs. The
+macros' setup and hold checks take the capturing flops' setup ratio, but never less than 1.0.
+
+Two netlists are traced, and each stays committed with its list of cells:
+
+=============================  ================================================  ========  =========  ======
+Netlist                        List                                              Late, SS  Early, FF  Checks
+=============================  ================================================  ========  =========  ======
+Release 1.0 (clk at 1.176 ns)  ``constraints/table_loop_cells.txt``              1.559     0.702      1.400
+Release 1.3 (clk at 1.052 ns)  ``constraints/table_loop_cells_release_1_3.txt``  1.544     0.707      1.452
+=============================  ================================================  ========  =========  ======
+
+Release 1.0's list holds 63 masters, 1,769 cells on the paths and 80 capturing flops (delays 1.430 times TT at SS
+and 0.739 at FF, setup 1.400 and 0.657 times). Release 1.3's was traced on its own synthesized netlist (release
+1.2's RTL synthesized for 1.052 ns, before its check derate took 1.452): 75 masters, 1,569 cells and 80 flops, with
+delays 1.417 times TT at SS and 0.744 at FF, setup 1.452 and 0.702 times. The rule: each factor is the harsher of the traces for the check that it serves, so the late
+derate is the larger, the early derate the smaller, and the check derate the larger. No derate is thus kinder than
+the netlist that is handed off, nor than an earlier trace. ``constraints/macro_scaling.py`` makes the derivation from
+every list, and the derate check holds the SDCs to the harsher figures and refuses a kinder one, such as release
+1.0's 1.400 on the checks at SS. A later netlist is traced into a list of its own and added to the rule.
 
 =========  ==========  ===========  ======
 Corner     Late delay  Early delay  Checks
 =========  ==========  ===========  ======
-slow (SS)  1.559       0.850        1.400
+slow (SS)  1.559       0.850        1.452
 fast (FF)  1.190       0.702        1.000
 typical    1.190       0.850        1.000
-any        1.559       0.702        1.400
+any        1.559       0.702        1.452
 =========  ==========  ===========  ======
 
 Sign-off names the corner to the func and shift SDCs. Synthesis and the layout flow time no single corner, so they
