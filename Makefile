@@ -194,10 +194,21 @@ check-derates:
 	  slow: late cell derate on data paths on fakeram_256x64 is 1.19)
 	$(call expect_failure,derates_slow_macro_check_1p400,\
 	  $(PYTHON) checks/check_derates.py tests/cases/func_sdc_slow_macro_check_1p400.sdc,\
-	  slow: late check derate on data paths on fakeram_256x64 is 1.4. expected 1.452)
+	  slow: late check derate on data paths on fakeram_256x64 is 1.4. expected 1.509)
 	$(call expect_failure,derates_unknown_cell,\
 	  $(PYTHON) checks/check_derates.py --cells tests/cases/table_loop_cells_unknown_cell.txt,\
 	  no TT Liberty view of AND7x1_ASAP7_75t_R)
+
+# The built netlist's own trace of the table loop may give no macro derate harsher than the committed ones. The test
+# holds it to release 1.0's list alone, whose 1.400 on the checks it must refuse.
+.PHONY: check-derate-trace test-derate-trace
+check-derate-trace: $(SYNTH_NETLIST)
+	$(PYTHON) checks/derate_trace.py --netlist $(SYNTH_NETLIST) --out build/checks/table_loop_cells_built.txt
+
+test-derate-trace: $(SYNTH_NETLIST)
+	$(call expect_failure,derate_trace_release_1_0,\
+	  $(PYTHON) checks/derate_trace.py --netlist $(SYNTH_NETLIST) --cells constraints/table_loop_cells.txt,\
+	  FAIL derate trace: slow check derate traces)
 
 # Sign-off's function checks, and its early checks on the placed design
 SIGNOFF_THREADS ?= 8
@@ -219,7 +230,7 @@ equivalence-placed: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory equivalence-layout EQ_LAYOUT_NETLIST=$(PLACED_NETLIST)
 
 # Continuous integration: function, constraints, synthesis and the flow through global placement
-ci: check-cases test-check-cases check-clock-ratio test-check-clock-ratio check-derates xcheck signoff-function synth place check-placed test-check-placed check-floorplan \
+ci: check-cases test-check-cases check-clock-ratio test-check-clock-ratio check-derates xcheck signoff-function synth check-derate-trace test-derate-trace place check-placed test-check-placed check-floorplan \
     test-check-floorplan check-regions-placed test-regions check-unloaded-placed test-unloaded equivalence-placed signoff-early \
     check-pin-places test-pin-places test-handoff-abstract
 
@@ -246,7 +257,7 @@ signoff: eco $(SIGNOFF_NETLIST_DEFS)
 	signoff run signoff/delta_prefetcher.toml -j $(SIGNOFF_THREADS) --out build/signoff/delta_prefetcher $(SIGNOFF_ARGS)
 	status=0; \
 	$(MAKE) -k --no-print-directory checks test-checks check-floorplan xcheck check-clock-ratio test-check-clock-ratio \
-	  report-macro-clocks \
+	  check-derate-trace test-derate-trace report-macro-clocks \
 	  check-release-pins check-pin-places test-pin-places test-handoff-abstract \
 	  CHECK_DEF=$(ECO_RESULTS)/6_final.def \
 	  FINAL_DEF=$(ECO_RESULTS)/6_final.def FINAL_NETLIST=$(ECO_RESULTS)/6_final.v FINAL_SPEF=$(ECO_RESULTS)/6_final.spef \

@@ -24,8 +24,8 @@ set_timing_derate -late -cell_delay 1.559 $macro_cells
 set_timing_derate -early -cell_delay 0.702 $macro_cells
 
 # The timer scales setup checks by the late check derate and hold checks by the early one.
-set_timing_derate -late -cell_check 1.452 $macro_cells
-set_timing_derate -early -cell_check 1.452 $macro_cells
+set_timing_derate -late -cell_check 1.509 $macro_cells
+set_timing_derate -early -cell_check 1.509 $macro_cells
 
 # Transition limits
 set_max_transition 110 [current_design]

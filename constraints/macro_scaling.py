@@ -13,9 +13,10 @@ from collections import Counter
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-# One list per traced netlist: release 1.0's, and the netlist that release 1.3 hands off. Each factor is the harsher
-# of the lists' derivations for the check that it serves.
-LOOP_CELLS = [ROOT / "constraints" / "table_loop_cells.txt", ROOT / "constraints" / "table_loop_cells_release_1_3.txt"]
+# One list per traced netlist: release 1.0's, run r20's (release 1.3 with the checks at 1.400) and run r22's (with
+# the checks at 1.452). Each factor is the harsher of the lists' derivations for the check that it serves.
+LOOP_CELLS = [ROOT / "constraints" / name for name in
+              ("table_loop_cells.txt", "table_loop_cells_r20.txt", "table_loop_cells_r22.txt")]
 NETLIST = "build/synth/delta_prefetcher.synth.v"
 TRACE_SDC = "constraints/delta_prefetcher_func.sdc"
 

@@ -776,31 +776,38 @@ times the delay ratio and 1.19, and its early derate the smaller of 0.95 times t
 thus comes on top of OCV and aging, and neither side is ever kinder than the 10% that a typical-only view needs. The
 macros' setup and hold checks take the capturing flops' setup ratio, but never less than 1.0.
 
-Two netlists are traced, and each stays committed with its list of cells:
+Each synthesized netlist that a release hands off is traced, and each trace stays committed with its list of cells:
 
-=============================  ================================================  ========  =========  ======
-Netlist                        List                                              Late, SS  Early, FF  Checks
-=============================  ================================================  ========  =========  ======
-Release 1.0 (clk at 1.176 ns)  ``constraints/table_loop_cells.txt``              1.559     0.702      1.400
-Release 1.3 (clk at 1.052 ns)  ``constraints/table_loop_cells_release_1_3.txt``  1.544     0.707      1.452
-=============================  ================================================  ========  =========  ======
+===================================  ========================================  ========  =========  ======
+Netlist                              List                                      Late, SS  Early, FF  Checks
+===================================  ========================================  ========  =========  ======
+Release 1.0 (clk at 1.176 ns)        ``constraints/table_loop_cells.txt``      1.559     0.702      1.400
+Run r20 (1.052 ns, checks at 1.400)  ``constraints/table_loop_cells_r20.txt``  1.544     0.707      1.452
+Run r22 (1.052 ns, checks at 1.452)  ``constraints/table_loop_cells_r22.txt``  1.532     0.710      1.509
+===================================  ========================================  ========  =========  ======
 
 Release 1.0's list holds 63 masters, 1,769 cells on the paths and 80 capturing flops (delays 1.430 times TT at SS
-and 0.739 at FF, setup 1.400 and 0.657 times). Release 1.3's was traced on its own synthesized netlist (release
-1.2's RTL synthesized for 1.052 ns, before its check derate took 1.452): 75 masters, 1,569 cells and 80 flops, with
-delays 1.417 times TT at SS and 0.744 at FF, setup 1.452 and 0.702 times. The rule: each factor is the harsher of the traces for the check that it serves, so the late
-derate is the larger, the early derate the smaller, and the check derate the larger. No derate is thus kinder than
-the netlist that is handed off, nor than an earlier trace. ``constraints/macro_scaling.py`` makes the derivation from
-every list, and the derate check holds the SDCs to the harsher figures and refuses a kinder one, such as release
-1.0's 1.400 on the checks at SS. A later netlist is traced into a list of its own and added to the rule.
+and 0.739 at FF, setup 1.400 and 0.657 times). Run r20's was traced on release 1.3's first netlist (release 1.2's
+RTL synthesized for 1.052 ns): 75 masters, 1,569 cells and 80 flops, delays 1.417 and 0.744 times, setup 1.452 and
+0.702 times. Run r22's was traced on the same RTL synthesized with the checks at 1.452: delays 1.405 and 0.747
+times, setup 1.509 and 0.751 times. The setup ratio moves with the mix of the capturing flops, since the kit's LVT
+flop scales its setup by 2.10 to SS and its RVT flop by 1.35: 72, 64 and 56 of the 80 were RVT in the three lists.
+
+The rule: each factor is the harsher of every committed trace for the check that it serves, so the late derate is
+the larger, the early derate the smaller, and the check derate the larger. ``constraints/macro_scaling.py`` makes the
+derivation from every list, and the derate check holds the SDCs to the harsher figures and refuses a kinder one,
+such as release 1.0's 1.400 on the checks at SS. The built netlist is traced once more at every sign-off (``make
+check-derate-trace``), which fails where its trace is harsher than the committed derates in any factor; its list is
+then committed beside the others and the layout built again, so that no derate is kinder than the netlist that is
+handed off.
 
 =========  ==========  ===========  ======
 Corner     Late delay  Early delay  Checks
 =========  ==========  ===========  ======
-slow (SS)  1.559       0.850        1.452
+slow (SS)  1.559       0.850        1.509
 fast (FF)  1.190       0.702        1.000
 typical    1.190       0.850        1.000
-any        1.559       0.702        1.452
+any        1.559       0.702        1.509
 =========  ==========  ===========  ======
 
 Sign-off names the corner to the func and shift SDCs. Synthesis and the layout flow time no single corner, so they

@@ -1,4 +1,4 @@
-# Functional SDC whose slow-role macro check derate is release 1.0's trace, 1.400, kinder than the 1.452 that release 1.3's netlist traces; a bad input for checks/check_derates.py
+# Functional SDC whose slow-role macro check derate is release 1.0's trace, 1.400, kinder than the 1.509 that the harsher-of rule gives; a bad input for checks/check_derates.py
 
 # Clocks
 create_clock -name clk -period 1052 [get_ports clk]
@@ -28,7 +28,7 @@ switch -- $macro_role {
   slow     { lassign {1.559 0.850 1.400} macro_late macro_early macro_check }
   fast     { lassign {1.190 0.702 1.000} macro_late macro_early macro_check }
   typical  { lassign {1.190 0.850 1.000} macro_late macro_early macro_check }
-  envelope { lassign {1.559 0.702 1.452} macro_late macro_early macro_check }
+  envelope { lassign {1.559 0.702 1.509} macro_late macro_early macro_check }
   default  { error "SIGNOFF_ROLE is $macro_role, not slow, fast or typical" }
 }
 set_timing_derate -late -cell_delay $macro_late $macro_cells

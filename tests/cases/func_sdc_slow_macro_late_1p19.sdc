@@ -25,10 +25,10 @@ set_timing_derate -early -net_delay 0.95
 set macro_cells [get_lib_cells {*/fakeram7_64x21 */fakeram_256x64 */fakeregfile_128x64}]
 set macro_role [expr {[info exists ::SIGNOFF_ROLE] ? $::SIGNOFF_ROLE : "envelope"}]
 switch -- $macro_role {
-  slow     { lassign {1.190 0.850 1.452} macro_late macro_early macro_check }
+  slow     { lassign {1.190 0.850 1.509} macro_late macro_early macro_check }
   fast     { lassign {1.190 0.702 1.000} macro_late macro_early macro_check }
   typical  { lassign {1.190 0.850 1.000} macro_late macro_early macro_check }
-  envelope { lassign {1.559 0.702 1.452} macro_late macro_early macro_check }
+  envelope { lassign {1.559 0.702 1.509} macro_late macro_early macro_check }
   default  { error "SIGNOFF_ROLE is $macro_role, not slow, fast or typical" }
 }
 set_timing_derate -late -cell_delay $macro_late $macro_cells
