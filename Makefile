@@ -200,15 +200,15 @@ check-derates:
 	  no TT Liberty view of AND7x1_ASAP7_75t_R)
 
 # The built netlist's own trace of the table loop may give no macro derate harsher than the committed ones. The test
-# holds it to release 1.0's list alone, whose 1.400 on the checks it must refuse.
+# holds it to a list far kinder than any traced netlist's (late 1.425 at SS), which it must refuse.
 .PHONY: check-derate-trace test-derate-trace
 check-derate-trace: $(SYNTH_NETLIST)
 	$(PYTHON) checks/derate_trace.py --netlist $(SYNTH_NETLIST) --out build/checks/table_loop_cells_built.txt
 
 test-derate-trace: $(SYNTH_NETLIST)
-	$(call expect_failure,derate_trace_release_1_0,\
-	  $(PYTHON) checks/derate_trace.py --netlist $(SYNTH_NETLIST) --cells constraints/table_loop_cells.txt,\
-	  FAIL derate trace: slow check derate traces)
+	$(call expect_failure,derate_trace_kind_list,\
+	  $(PYTHON) checks/derate_trace.py --netlist $(SYNTH_NETLIST) --cells tests/cases/table_loop_cells_kind.txt,\
+	  FAIL derate trace: slow late derate traces)
 
 # Sign-off's function checks, and its early checks on the placed design
 SIGNOFF_THREADS ?= 8
