@@ -758,3 +758,53 @@ r21's record), so release 1.3 keeps release 1.2's loop.
      - None.
      - Bench figures (first request in cycle 7, chain interval 2, no drops), sign-off's power (release record),
        the twelve runs at 1.176 ns.
+
+Release 1.3, read for its sign-off
+----------------------------------
+
+Release 1.3 at 1.052 ns (run r20) met every timing, layout and decks check and was not signed off on one locked
+bench run. It was read once more for its sign-off. Each case is answered below; run r22 is the release build that
+answers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 27 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - AA1
+     - The locked ``source_enables`` vectors time their register accesses for clk at 1.176 ns. At 1.052 ns the
+       STATUS read listed for cycle 40 reaches the clk side a cycle later and samples mem_pressure at 2, where the
+       vectors expect 3, so the run, coverage, mutants and both gate-level runs could not pass at the signed-off
+       period.
+     - high
+     - The locked vectors for 1.052 ns (tests/cases/clk_1052ps, the reference model's output at that period) are
+       what design.json's ``source_enables`` run reads; the other eleven runs keep their vectors. The case check
+       writes both folders again from the model, each at its period, and refuses an altered byte (``make
+       check-cases``, ``make test-check-cases``); the clock-ratio check runs the bench at 1.052 ns on the new
+       folder and still shows the 1.176 ns vectors failing there.
+     - Run r22's whole sign-off at 1.052 ns: bench 16 of 16, lines 100%, branches 99.2%, mutants 30 of 30 and 20
+       of 20, gate-level 24 of 24 from every start; signoff/pending empty. The twelve runs at 1.176 ns on the
+       1.176 ns vectors, on the RTL and both netlists of the release build, are in the release record.
+   * - AA2
+     - The macros' corner scaling was traced on release 1.0's netlist only (1.559 late, 0.702 early, 1.400 on
+       checks). Release 1.3's netlist traces 1.452 on checks, so the committed checks were kinder than the netlist
+       handed off.
+     - medium
+     - Each factor is the harsher of every committed trace for the check that it serves (specification,
+       Budgets). Run r20's netlist gave 1.452; the netlist synthesized with 1.452 traced 1.509 (more LVT
+       capturing flops), so it was committed as well, and the SDCs carry 1.559, 0.702 and 1.509. The derate check
+       refuses release 1.0's 1.400 on the checks at SS, and every sign-off traces the built netlist and fails
+       where it is harsher than the committed derates (``make check-derate-trace``).
+     - ``make check-derates`` with its bad-input SDCs; ``make check-derate-trace`` on run r22's netlist (1.542,
+       0.707, 1.400) and its test on release 1.0's list alone; setup into the macros and both stages of the table
+       loop in run r22's record.
+   * - AA3
+     - Repair cells stay at about 23% of the placed instances, most of them setup buffers and slew repair on nets
+       into and out of the 48 history entries, which broadcast about 300 bits across the west half.
+     - low
+     - None for release 1.3. It stays the first candidate for an area and power recovery.
+     - Repair cells by cause in run r22's record.

@@ -277,3 +277,14 @@ with clk at 1.176 ns (850 MHz), and from run r20 on at 1.052 ns (950 MHz).
      - 0
      - 10,848
      - 63,810
+   * - r22 release 1.3 built again for its sign-off: the source_enables vectors for 1.052 ns, the macros' checks at
+       1.509, no router via onto a macro (SIGNOFF PASS with the release bars)
+     - 12
+     - whole sign-off
+     - +35.3
+     - 0
+     - +10.8
+     - 15 edges, free tracks
+     - 0
+     - 10,817
+     - 64,047

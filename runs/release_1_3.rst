@@ -3,105 +3,116 @@ Release 1.3
 
 Release 1.3 hands the block to slice integration at 950 MHz, clk at 1.052 ns on the same corner, derates and
 uncertainty as before, and the same layout serves the 850 MHz bin. Its RTL is release 1.2's, unchanged: synthesis
-and the layout aimed at the new period meet it (run r20), and a split of the table loop across its register was
-laid out and dropped (run r21). The outline and every pin are release 1.0's.
+and the layout aimed at the new period meet it (run r20), a split of the table loop across its register was laid
+out and dropped (run r21), and run r22 built it again for its sign-off. The outline and every pin are release
+1.0's.
 
-Release 1.3 is not signed off with SIGNOFF PASS. One locked bench run, ``source_enables``, times its register
-accesses for clk at 1.176 ns and fails at 1.052 ns on a STATUS read that lands a cycle later than its vectors list.
-It stands in ``signoff/pending`` with the three checks that need every run to pass (coverage, mutants and the
-gate-level runs), so sign-off's verdict is SIGNOFF OPEN, and its release bars, which allow nothing open, fail.
-Every other check passes, among them every timing, layout and decks check and the power goal.
+Release 1.3 is signed off: SIGNOFF PASS with sign-off's release bars, on the build of run r22, with signoff/pending
+empty and every own check passing.
 
 Build
 -----
 
-A clean checkout of commit f192b48 with an empty build folder, ``make signoff SIGNOFF_ARGS=--record``::
+A clean checkout of commit c8c9334 with an empty build folder, ``make signoff SIGNOFF_ARGS=--record`` on 8 threads,
+45 minutes from synthesis to sign-off's verdict::
 
-    SIGNOFF FAIL delta_prefetcher (not signed off): 24 passed; failed: rebuilt; open: bench, coverage, mutants,
-        gatesim; not applicable: frozen, antenna, levels, faults, record
-    figures: power_mw=37.515 period_ns=1.052 setup_slack_ns=0.036926 hold_slack_ns=0.009232 synth_cells=47018
+    SIGNOFF FAIL delta_prefetcher (not signed off): 28 passed; failed: rebuilt; not applicable: frozen, antenna,
+        levels, faults, record
+    figures: power_mw=37.752 period_ns=1.052 setup_slack_ns=0.035295 hold_slack_ns=0.010753 synth_cells=47020
 
-The rebuilt check failed because the committed views were release 1.2's, timed at 1.176 ns. Its final database is
-run r20's byte for byte (the DEF's content without its header line), so run r20's record reads this layout. The
-views rebuilt from it were committed with the recorded figures (0582e39), and on the same build at that commit::
+The rebuilt check failed because the committed views were run r20's. The views rebuilt from this layout were
+committed with the recorded figures (a3c6350), and on the same build, at commit a3c6350::
 
     signoff run signoff/delta_prefetcher.toml --release
-    SIGNOFF FAIL delta_prefetcher (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim;
-        not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS delta_prefetcher: 30 passed; not applicable: frozen, antenna, levels, faults
+    figures: ... power_mw=37.752 period_ns=1.052 setup_slack_ns=0.035295 hold_slack_ns=0.010753
+        timed_endpoints=74356 exceptions=13 excepted_endpoints=15028 max_delays_ns=1.052
 
-The release bars allow nothing open, so the pending items fail there. Without them, on the same build and commit,
-sign-off gives its best verdict for this release::
+The release bars pass with nothing open: signoff/pending is empty, the rebuilt check finds the six committed views
+equal to those built again, and the record check finds every recorded figure within its bound.
 
-    signoff run signoff/delta_prefetcher.toml
-    SIGNOFF OPEN delta_prefetcher (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not
-        applicable: frozen, antenna, levels, faults
-
-In both runs the rebuilt check passes on the committed views and the record check finds the 20 recorded figures
-within their bounds.
-
-The build was repeated on a replaced machine with the same tool versions: a clean checkout of commit ece834c with an
-empty build folder, ``make signoff`` on 8 threads, 63 minutes from synthesis to the last own check::
-
-    SIGNOFF OPEN delta_prefetcher (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not
-        applicable: frozen, antenna, levels, faults
-
-The rebuilt check found the six committed views equal to those built again, the record check found the 20 recorded
-figures within their bounds (setup +36.9 ps, hold +9.2 ps, 37.515 mW as before), and every own check below passed
-with the same figures.
-
-Every own check passed on the release build (``make signoff``'s own checks, run after sign-off's verdict stopped
-the target):
+The project's own checks ran on the same build with the commands of ``make signoff`` (its target stops at a failing
+verdict), and all passed once the derate trace test had a bad input that is bad for this netlist (0b99653; run
+r22's record):
 
 ========================================  ========================================================
 Check                                     Release 1.3
 ========================================  ========================================================
-Utilization                               51.97% at the floorplan (at most 52%), 58.59% placed
-Regions, planned and placed               west half 62.5% and 60.4%, centre 51.8% and 55.7%,
-                                          east 61.1% and 57.5% (at most 65%)
-Insertion delay, aged                     272.3 to 311.1 ps (at most 350 ps)
-Clock-pin transition at SS                47.1 ps (at most 60 ps)
-Clock trunk share on M6 and M7            96.39%, no mixed net
+Utilization                               51.95% at the floorplan (at most 52%), 58.70% placed
+Regions, planned and placed               west half 62.5% and 63.0%, centre 51.7% and 49.6%,
+                                          east 61.2% and 57.6% (at most 65%)
+Insertion delay, aged                     269.7 to 320.5 ps (at most 350 ps)
+Clock-pin transition at SS                47.7 ps (at most 60 ps)
+Clock trunk share on M6 and M7            96.04%, no mixed net
 SLVT share                                0%
 Scan shift through 16 chains              14,371 flops, 1,082 shifts
 Cells without a load                      none
 Floorplan and scan targets                pass
 Four-state run                            pass
-Clock ratio (``make check-clock-ratio``)  source_enables passes on vectors written for 1.052 ns;
-                                          the locked vectors fail at 1.052 ns, as listed
+Vectors against the generator             both folders, each at its period (CI)
+Clock ratio (``make check-clock-ratio``)  source_enables passes at 1.052 ns on tests/cases/clk_1052ps;
+                                          the 1.176 ns vectors fail at 1.052 ns, as expected
+Derates and the derate trace              the SDCs hold 1.559 / 0.702 / 1.509; the release netlist
+                                          traces 1.542 / 0.707 / 1.400, none harsher
 Abstract and pin order                    225 signal pins on release 1.0's layer, edge and rectangle
 ========================================  ========================================================
 
-The macros' clocks arrive at 274.4 to 288.9 ps at SS, 5.8 to 18.3 ps before the mean of the flops that capture
-their data (``make report-macro-clocks``). The clock-tree log gives each region's mean register latency on
-placement estimates: 299.2 to 326.6 ps, median 310.4 ps. No skew is given on purpose.
+Function at the signed-off period: bench 16 of 16 items with every locked run, ``source_enables`` on its vectors
+for 1.052 ns; lines 100% (530 of 530) and branches 99.2% (259 of 261); mutants 30 of 30 and 20 of 20; gate-level
+runs 24 of 24, each from three random starts and from all ones, on the synthesized and the final netlist.
 
 Power
 -----
 
-Sign-off's power on the workload at TT and 1.052 ns is 37.51 mW against the goal of 47.0 mW. By class (``make
-power-breakdown``):
+Sign-off's power on the workload at TT and 1.052 ns is 37.75 mW against the goal of 47.0 mW. By class (``make
+power-breakdown`` on the release run):
 
-=================================  ==========  ====================
-Class                              mW          Release 1.2 (1.176)
-=================================  ==========  ====================
+=================================  ==========  ==========
+Class                              mW          Run r20
+=================================  ==========  ==========
 Macros' fixed budgets              12.20       12.20
-Macros' dynamic power, gated       11.38       10.18
-Repair buffers                     3.17        2.81
-Clock tree above the gates         2.37        2.28
-Combinational logic                2.35        2.08
-Register data                      1.66        1.48
-Register clock pins, free          1.36        1.22
+Macros' dynamic power, gated       11.38       11.38
+Repair buffers                     3.33        3.17
+Clock tree above the gates         2.40        2.37
+Combinational logic                2.36        2.35
+Register data                      1.65        1.66
+Register clock pins, free          1.36        1.36
 Macros' leakage                    1.29        1.29
-Clock tree below the gates         0.60        0.54
-Register clock pins, gated         0.53        0.48
-Synthesis buffers and inverters    0.41        0.38
-Clock gates and hold buffers       0.18        0.19
-Cell leakage                       0.03        0.02
-Total                              37.51       35.17
-=================================  ==========  ====================
+Clock tree below the gates         0.59        0.60
+Register clock pins, gated         0.53        0.53
+Synthesis buffers and inverters    0.41        0.41
+Clock gates and hold buffers       0.21        0.18
+Cell leakage                       0.03        0.03
+Total                              37.75       37.51
+=================================  ==========  ==========
+
+The 0.24 mW over run r20 is in the repair buffers (401 more) and the hold buffers (105 more).
 
 The 850 MHz bin
 ---------------
+
+The layout is the same in both bins. The twelve locked runs were run once at 1.176 ns on the 1.176 ns vectors, on
+the RTL and on both netlists of this build: a scratch copy of commit c8c9334 whose design.json gives clk 1.176 ns and
+the ``source_enables`` run the vectors in tests/cases, with this build's folder, ``signoff run ... --only
+bench,gatesim`` with an output folder of its own::
+
+    PASS  bench        16 of 16 items passed
+    PASS  gatesim      24 of 24 items passed
+    SIGNOFF PARTIAL delta_prefetcher (not signed off): 2 passed; not run: lock, design, coverage, ...
+
+No other sign-off at 1.176 ns was run on this layout: every timing bound at 1.176 ns is looser than at 1.052 ns, and
+hold does not depend on the period. Release 1.2 remains a signed-off release at 850 MHz.
+
+Run r20's layout, for the record
+--------------------------------
+
+Run r20's layout, the first of release 1.3, was built twice from clean checkouts (f192b48, and ece834c on a replaced
+machine) and gave SIGNOFF OPEN: every timing, layout and decks check passed, and the locked ``source_enables``
+vectors, timed for 1.176 ns, failed at 1.052 ns with the checks that need every run to pass. Its figures are in run
+r20's record and in the commits of that time; the lock then gave vectors for 1.052 ns (design review AA1).
+
+Run r20's layout at 850 MHz
+---------------------------
 
 The layout is the same in both bins. The twelve locked runs were run once with design.json's clk at 1.176 ns, in a
 scratch copy of the project on this layout's netlists (run r20's build, byte for byte this one's): sign-off's bench
@@ -132,12 +143,12 @@ Views
 -----
 
 ==================================  ==========================================================================
-File                                Change from release 1.2
+File                                Change from run r20's views
 ==================================  ==========================================================================
 delta_prefetcher.lef                unchanged: every pin's layer, edge and rectangle as in release 1.0
-delta_prefetcher_slow.lib, _fast    arcs of release 1.3's layout, from the hand-off's extraction, with the
-                                    constraints at 1.052 ns
-delta_prefetcher_shift_slow.lib,    arcs of release 1.3's layout
+delta_prefetcher_slow.lib, _fast    arcs of run r22's layout, from the hand-off's extraction, with the
+                                    constraints at 1.052 ns and the macros' checks at 1.509
+delta_prefetcher_shift_slow.lib,    arcs of run r22's layout
 delta_prefetcher_shift_fast.lib
 delta_prefetcher_pins.csv           unchanged
 ==================================  ==========================================================================

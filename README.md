@@ -9,16 +9,16 @@ block at 950 MHz (SS 0.63 V 100 C, 5% OCV plus 4% aging) with ten SRAM macros, a
 
 ![Routed layout](doc/layout.png)
 
-*Routed layout of release 1.3 after the closing ECO (run r20's layout, from release 1.3's build at commit f192b48):
-cells, pins and the routing layers M1 to M7 with the power grid's followpins and M5 straps; the supply mesh on M8 and
-M9 is hidden. Each SRAM macro is named by its table. [The clk tree](doc/clock_tree.png) and [the placed
+*Routed layout of release 1.3 after the closing ECO (run r22, from release 1.3's build at commit c8c9334): cells,
+pins and the routing layers M1 to M7 with the power grid's followpins and M5 straps; the supply mesh on M8 and M9 is
+hidden. Each SRAM macro is named by its table. [The clk tree](doc/clock_tree.png) and [the placed
 design](doc/layout_placed.png) are drawn from the same build.*
 
 ## Releases
 
 | Release | Content | Builds from | Command |
 |---|---|---|---|
-| 1.3 | the 950 MHz grade on the same outline, pins and RTL: 37.51 mW on the workload; SIGNOFF OPEN, not signed off (one locked bench run, see below) | main, from commit f192b48 | `make signoff` |
+| 1.3 | the 950 MHz grade on the same outline, pins and RTL: 37.75 mW on the workload; signed off at 950 MHz (run r22) | commit a3c6350 (layout of c8c9334's build) | `make signoff`, then `signoff run signoff/delta_prefetcher.toml --release` |
 | 1.2 | the source switches in the RTL, and a clock gate on each SRAM macro clock pin: 35.17 mW on the workload; signed off at 850 MHz | commit 753cd2a | `make signoff` |
 | 1.1 | ECO 1, a switch for each prediction source, made on release 1.0.1's final database | commit 0a48a4b | `make eco1` |
 | 1.0.1 | a layout that holds every region to its bound, with release 1.0's pins | commit 0a48a4b | `make signoff` |
@@ -32,89 +32,77 @@ vectors are release 1.1's, locked.
 ## Release 1.3: the 950 MHz grade on the same outline, pins and tests
 
 Release 1.3 runs clk at 950 MHz (1.052 ns) on the same long-life grade, and the same layout serves the 850 MHz bin.
-Release 1.2 timed at the new period misses by 43.5 ps in 175 endpoints over fifteen path classes, and its table loop
-is 27.6 ps short over its two cycles. Its RTL, synthesized and laid out again at 1.052 ns, meets every timing and
-layout check of sign-off with setup at +36.9 ps, so release 1.3 keeps release 1.2's RTL unchanged
-([diagnosis and layout, run r20](runs/r20_faster_grade.rst)). A split of the table loop across its register was laid
-out and dropped: it raised the loop's first stage to +97.4 ps but left the worst path at +35.9 ps, and its cells took
-the fixed outline over its 52% utilization ([run r21](runs/r21_table_loop_split.rst)). The outline and every pin
-are release 1.0's.
+Release 1.2 timed at the new period misses by 43.5 ps in 175 endpoints over fifteen path classes. Its RTL,
+synthesized and laid out again at 1.052 ns, meets every check of sign-off, so release 1.3 keeps release 1.2's RTL
+unchanged ([diagnosis and first layout, run r20](runs/r20_faster_grade.rst)). A split of the table loop across its
+register was laid out and dropped ([run r21](runs/r21_table_loop_split.rst)). The outline and every pin are release
+1.0's.
 
-**Release 1.3 is not signed off.** One locked bench run, `source_enables`, times its register accesses for clk at
-1.176 ns, and at 1.052 ns a STATUS read lands a cycle later than its vectors list. The design does not depend on the
-clock ratio: the same run passes on vectors that the reference model writes for 1.052 ns (`make
-check-clock-ratio`), and the other eleven locked runs' vectors are the same for either period. The locked run, and
-sign-off's coverage, mutants and gate-level checks, which need every run to pass, stand in signoff/pending, so
-sign-off's verdict is SIGNOFF OPEN and the release bars fail. The vectors are locked, so only new locked vectors for
-1.052 ns can close it. Release 1.2 stays the signed-off release of the 850 MHz bin. Release 1.3's build is a clean
-checkout of commit f192b48 with an empty build folder ([release record](runs/release_1_3.rst)):
+**Release 1.3 is signed off at 950 MHz** from run r22's build ([record](runs/r22_release_1_3_signoff.rst),
+[release](runs/release_1_3.rst)). Against run r20 it reads the locked `source_enables` vectors written for 1.052 ns
+(tests/cases/clk_1052ps; the 1.176 ns vectors stay the 850 MHz bin's), scales the macros' checks by 1.509 at SS,
+the harsher of every traced netlist, and blocks router vias onto the macros, without which the filter's west bank
+was left with 40 shorts at its pins. signoff/pending is empty. A clean checkout of commit c8c9334 with an empty
+build folder:
 
     make signoff SIGNOFF_ARGS=--record
-    SIGNOFF FAIL delta_prefetcher (not signed off): 24 passed; failed: rebuilt; open: bench, coverage, mutants, gatesim
-    figures: power_mw=37.515 period_ns=1.052 setup_slack_ns=0.036926 hold_slack_ns=0.009232
-    signoff run signoff/delta_prefetcher.toml                 (same build, at commit 0582e39, views rebuilt)
-    SIGNOFF OPEN delta_prefetcher (not signed off): 26 passed; open: bench, coverage, mutants, gatesim
-    signoff run signoff/delta_prefetcher.toml --release       (same build, at commit 0582e39)
-    SIGNOFF FAIL delta_prefetcher (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim
+    SIGNOFF FAIL delta_prefetcher (not signed off): 28 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults, record
+    figures: power_mw=37.752 period_ns=1.052 setup_slack_ns=0.035295 hold_slack_ns=0.010753 synth_cells=47020
+    signoff run signoff/delta_prefetcher.toml --release       (same build, at commit a3c6350, views rebuilt)
+    SIGNOFF PASS delta_prefetcher: 30 passed; not applicable: frozen, antenna, levels, faults
 
-The build was repeated on a replaced machine from a clean checkout of commit ece834c with an empty build folder
-(`make signoff`): SIGNOFF OPEN with the same 26 checks passed, the committed views equal to those built again, the
-20 recorded figures within their bounds, and every own check passing with the same figures.
+The rebuilt check failed only because the committed views were run r20's; the views rebuilt from this layout were
+committed with the recorded figures (a3c6350). Every own check passes on the build. The twelve locked runs also pass
+once at 1.176 ns on the 1.176 ns vectors, on the RTL and on both netlists of this build (release record).
 
-With design.json's clk at 1.176 ns (a scratch copy, on the release's netlists), the same bench, coverage, mutants and
-gate-level checks pass: 16 of 16 bench items, 100% of lines and 99.2% of branches, 30 of 30 and 20 of 20 mutants,
-24 of 24 gate-level runs. In a scratch copy with release 1.2's limits, design.json and SDCs (clk and every
-`set_max_delay` at 1.176 ns), sign-off's timing, power and IR groups pass on this layout with setup at +160.9 ps,
-hold at +9.2 ps and 34.998 mW on the workload (`--only timing,power,ir`, SIGNOFF PARTIAL, on the replaced machine's
-build). These are partial runs on scratch limits: release 1.2 stays the 850 MHz bin's signed-off release.
+Margins against run r20, the first layout at 1.052 ns:
 
-Margins against release 1.2, the reference (release 1.2's own figures at 1.176 ns in brackets):
-
-| Figure | Release 1.2 at 1.052 ns | Release 1.3 |
+| Figure | Run r20 | Release 1.3 (run r22) |
 |---|---|---|
-| Setup, func SS, sign-off's extraction | -43.5 ps (+80.5) | +36.9 ps, the table loop out of DT2 macro 0 (estimate) |
-| Hold, func FF | +8.1 ps | +9.2 ps |
-| Table loop out of the macros, into chain control | -37.5 ps (+86.5) | +36.9 ps (estimate) |
-| Table loop into the macros, chained address | +9.9 ps (+133.9) | +104.5 ps (estimate) |
-| Latest aged clock arrival | 327.8 ps | 311.1 ps |
-| Static IR drop, VDD and VSS | 0.87% and 0.72% at 1.176 ns | 0.94% and 0.78% |
-| Power on the workload | 35.17 mW at 1.176 ns | 37.51 mW at 1.052 ns |
-| Repair cells by name (slew, setup, rebuilt logic, hold, ports) | 14,868 | 14,806 |
+| Setup, func SS, sign-off's extraction | +36.9 ps, the table loop out of DT2 macro 0 (estimate) | +35.3 ps, the register bank's event counter carry |
+| Hold, func FF | +9.2 ps | +10.8 ps |
+| Table loop out of the macros (S3) | +36.9 ps (estimate) | +52.2 ps (estimate) |
+| Table loop into the macros (S4) | +104.5 ps (estimate) | +127.9 ps (estimate) |
+| Worst into the delta-table macros | +74.8 ps, the update write (estimate) | +63.9 ps, the S2 address path (estimate) |
+| Macro checks at SS | 1.400 | 1.509 |
+| Latest aged clock arrival | 311.1 ps | 320.5 ps |
+| Static IR drop, VDD and VSS | 0.94% and 0.78% | 0.94% and 0.78% |
+| Power on the workload | 37.51 mW | 37.75 mW |
+| Repair cells by name | 14,806 | 15,207 |
 
-Setup gives away 43.6 ps against release 1.2's own +80.5 ps, of the 124 ps that the faster clock takes from every
-path. The worst path moves to the table loop's first stage, whose macro clock-to-output is scaled to SS from a
-typical view; every class from release 1.2's diagnosis holds +47 ps or more. The IR drop rises 0.07 points with the
-power.
+The checks at 1.509 take 5.5 ps from every setup into a macro; the S2 address path into the macros' address pays
+it and becomes the worst into them. The block's worst path moves to a counter carry that touches no macro, on a
+synthesis and placement that differ in detail (run r22's record).
 
 ## Targets at 950 MHz
 
-The targets below are release 1.3's (`make signoff SIGNOFF_ARGS=--record` at commit f192b48); release 1.2's, at
-850 MHz, are in its section. Figures that rest on the SRAM macros' typical-only timing views (every path through a
+The targets below are release 1.3's (run r22: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit
+c8c9334); release 1.2's, at 850 MHz, are in its section. Figures that rest on the SRAM macros' typical-only timing views (every path through a
 macro, the table loop, power and IR drop) are estimates.
 
-| Target | Specification | Measured (release 1.3, run r20's layout) |
+| Target | Specification | Measured (release 1.3, run r22) |
 |---|---|---|
-| Clock | clk at 950 MHz (1.052 ns), and the 850 MHz bin (1.176 ns) on the same layout | met at 1.052 ns; at 1.176 ns setup +160.9 ps in a partial run on release 1.2's limits |
+| Clock | clk at 950 MHz (1.052 ns), and the 850 MHz bin (1.176 ns) on the same layout | signed off at 1.052 ns; at 1.176 ns every timing bound is looser and hold does not depend on the period, and the twelve locked runs pass there on the 1.176 ns vectors (RTL and both netlists) |
 | Training throughput at degree 1 | one event per 2 cycles, no drops | 2.00 cycles per event, 0 drops, 4,200 events |
 | First-request latency | at most 8 cycles | 7 |
 | Chained table reads | at most 2 cycles apart | 2 |
 | History entries per core | 12 to 24 | 12 |
-| Power on the workload, TT, functional mode, at clk's period | at most 47.0 mW, the macros' fixed budgets included | 37.51 mW (estimate through the macros) |
-| Placed instances, without taps and fill | planned 62,769 (measured in run r12) | 63,818: 46,398 synthesized cells, 10 macros, 2,070 clock-tree buffers, 2,030 in the scan-enable tree, 12,915 from slew and timing repair, 395 hold buffers |
-| Utilization | 52% at the floorplan | 51.97% at the floorplan, 58.59% placed after repair |
-| Region utilization | at most 65% planned and placed in each region | west half 62.5% planned and 60.4% placed; centre 51.8% and 55.7%; east 61.1% and 57.5% |
+| Power on the workload, TT, functional mode, at clk's period | at most 47.0 mW, the macros' fixed budgets included | 37.75 mW (estimate through the macros) |
+| Placed instances, without taps and fill | planned 62,769 (measured in run r12) | 64,047: 46,277 synthesized cells, 10 macros, 2,019 clock-tree buffers, 2,072 in the scan-enable tree, 13,169 from slew and timing repair, 500 hold buffers |
+| Utilization | 52% at the floorplan | 51.95% at the floorplan, 58.70% placed after repair |
+| Region utilization | at most 65% planned and placed in each region | west half 62.5% planned and 63.0% placed; centre 51.7% and 49.6%; east 61.2% and 57.6% |
 | Pins | release 1.0's abstract | all 225 signal pins on release 1.0's layer, edge and rectangle |
 | Outline (die area) | at most 28,367 um2, fixed at RTL freeze | 205.2 x 138.24 um, 28,366.8 um2 |
-| Setup and hold, every mode and corner | met | worst setup +36.9 ps (func SS, sign-off's extraction; +36.0 ps in the closing ECO's session), worst hold +9.2 ps (func FF); met in func and shift at SS, TT and FF (estimate through the macros) |
-| Macro timing at SS | scaled by the kit's own cells | 1.559 late, 1.40 on checks; table loop +36.9 ps out of the macros and +104.5 ps into them on the chained address; worst path into the macros +74.8 ps (the update write; hand-off's session); each delta-table macro gate's enable +91.0 ps or more |
-| Insertion delay, aged, to every flop and macro | at most 350 ps | 272.3 to 311.1 ps |
-| Clock-pin transition at SS | at most 60 ps | 47.1 ps; 60 ps in every timing model |
-| Clock trunks on M6 and M7 | at least 90% | 96.39%, no net both trunk and leaf |
+| Setup and hold, every mode and corner | met | worst setup +35.3 ps (func SS, sign-off's extraction, the register bank's event counter carry), worst hold +10.8 ps (func FF); met in func and shift at SS, TT and FF (estimate through the macros) |
+| Macro timing at SS | scaled by the kit's own cells, no kinder than the netlist handed off | 1.559 late, 1.509 on checks, the harsher of three traced netlists; the release netlist traces 1.542 and 1.400; table loop +52.2 ps out of the macros and +127.9 ps into them; worst into the delta-table macros +63.9 ps (the S2 address path), into any macro +47.9 ps (the filter's write mask; hand-off's session); each delta-table macro gate's enable +90.3 ps or more |
+| Insertion delay, aged, to every flop and macro | at most 350 ps | 269.7 to 320.5 ps |
+| Clock-pin transition at SS | at most 60 ps | 47.7 ps; 60 ps in every timing model |
+| Clock trunks on M6 and M7 | at least 90% | 96.04%, no net both trunk and leaf |
 | SLVT share | at most 25% | 0% |
 | Static IR drop | at most 2% per rail, from the M9 straps | 0.94% VDD, 0.78% VSS with every M9 strap fed along its length (estimate) |
-| Locked bench runs at the signed-off period | every run passes | 11 of 12: `source_enables` fails on its vectors' timing for 1.176 ns (pending); all 12 pass at 1.176 ns |
-| Mutants caught | sign-off's pass mark (not a requirement of the block): 26 of 30, 14 of 20 | not measured at 1.052 ns (pending); 30 of 30, 20 of 20 at 1.176 ns |
-| RTL coverage | sign-off's pass mark: 90% of lines and branches | not measured at 1.052 ns (pending); 100% of lines, 99.2% of branches at 1.176 ns |
+| Locked bench runs at the signed-off period | every run passes | 12 of 12 at 1.052 ns (`source_enables` on the vectors for 1.052 ns), and 24 of 24 gate-level runs on both netlists; all 12 also pass at 1.176 ns on the 1.176 ns vectors |
+| Mutants caught | sign-off's pass mark (not a requirement of the block): 26 of 30, 14 of 20 | 30 of 30, 20 of 20 at 1.052 ns |
+| RTL coverage | sign-off's pass mark: 90% of lines and branches | 100% of lines, 99.2% of branches at 1.052 ns |
 
 The hand-off for slice integration is `make handoff`: the final database (ODB and DEF), GDS, the LEF abstract,
 Liberty models of both modes at SS and FF, the routed netlist and its SPEF (extracted as sign-off extracts it),
@@ -260,38 +248,42 @@ typical-only timing views (every path through a macro, the table loop, power and
 
 ## What is closed and what is open
 
-Closed: release 1.3's layout at 950 MHz (run r20's, rebuilt by the release build), on which every timing, layout and
-decks check of sign-off passes at 1.052 ns with the power goal, and every own check passes; the diagnosis of release
-1.2 at the new period by path class, with its repair cells split by cause and net class (run r20); a split of the
-table loop tried, reviewed by trying to break it (design review L1 to L18) and dropped (run r21); release 1.2's
-review for the faster grade (design review Z1 to Z5); and the integration notes, views and pictures of release 1.3.
-The rest is as for the releases before: the specification, the reference model and its vectors, the whole RTL at
-full size with the source switches and the macros' clock gates, the self-checking testbench (twelve runs, every
-cycle of the request port compared with the model, plus a four-state run), constraints for both modes with the
-macros scaled to each corner, synthesis, the floorplan and its region plan with measured growth, the power grid,
-pins placed as in release 1.0's abstract, scan (16 chains, stitched again in clock-tree order), the clock tree (16
-regions that include the macros, hubs among their taps, each macro clock pin behind its own gate on its own region's
-tree), routing, fill, GDS and a closing ECO that only acts on routed clock edges, the hand-off views of both modes
-with the clock pins at their limit, and the whole sign-off run. The project's own checks pass on release 1.3's
-layout for utilization, every region's planned and placed utilization, insertion delay, clock-pin transition, trunk
-share (on the database before the ECO too), SLVT share, cells without a load, the floorplan and scan targets, the
-views and the abstract's pins against release 1.0's, the clock ratio of the source-enable vectors, and the scan
-shift simulation through all 16 chains.
+Closed: release 1.3, signed off at 950 MHz from run r22's build with signoff/pending empty (sign-off's release
+bars pass, and every own check passes): the lock's `source_enables` vectors for 1.052 ns, checked against the
+reference model with the 1.176 ns set; the macros' corner scaling taken as the harsher of every traced netlist, with
+the built netlist traced at every sign-off; router vias kept off the macros; the table loop's two stages and the
+setup into the macros read again; the review of release 1.3 for its sign-off (design review AA1 to AA3); the
+diagnosis of release 1.2 at the new period by path class (run r20); a split of the table loop tried, reviewed by
+trying to break it (design review L1 to L18) and dropped (run r21); release 1.2's review for the faster grade
+(design review Z1 to Z5); and the integration notes, views and pictures of release 1.3. The rest is as for the
+releases before: the specification, the reference model and its vectors, the whole RTL at full size with the source
+switches and the macros' clock gates, the self-checking testbench (twelve runs, every cycle of the request port
+compared with the model, plus a four-state run), constraints for both modes with the macros scaled to each corner,
+synthesis, the floorplan and its region plan with measured growth, the power grid, pins placed as in release 1.0's
+abstract, scan (16 chains, stitched again in clock-tree order), the clock tree (16 regions that include the macros,
+hubs among their taps, each macro clock pin behind its own gate on its own region's tree), routing, fill, GDS and a
+closing ECO that only acts on routed clock edges, the hand-off views of both modes with the clock pins at their
+limit, and the whole sign-off run. The project's own checks pass on release 1.3's layout for utilization, every
+region's planned and placed utilization, insertion delay, clock-pin transition, trunk share (on the database before
+the ECO too), SLVT share, cells without a load, the floorplan and scan targets, the views and the abstract's pins
+against release 1.0's, the vectors against their generator, the clock ratio of the source-enable vectors, the
+derates and the built netlist's derate trace, and the scan shift simulation through all 16 chains.
 
-Open, in signoff/pending: the locked `source_enables` run at 1.052 ns, whose vectors time their register accesses
-for 1.176 ns, and the checks that need every run to pass (coverage, mutants, the gate-level runs of both netlists).
-Release 1.3 is therefore not signed off at 950 MHz: sign-off gives SIGNOFF OPEN, and its release bars fail. Release
-1.2 is the signed-off release of the 850 MHz bin.
+Open: nothing that sign-off or the project's own checks hold. Release 1.2 remains a signed-off release at 850 MHz;
+release 1.3's layout serves that bin as well (see Clock in the targets and the known limits below).
 
 Known limits of what was checked:
 
-- The macros' corner scaling comes from the cells on the table loop of release 1.0's netlist. The same trace in
-  release 1.3's netlist gives 1.544 late and 0.707 early on delays and 1.452 on checks, so the committed derates are
-  harsher on the macros' delays (3.3 ps on the clock-to-output at SS) and kinder on their setup and hold checks
-  (3.7%, 2.6 ps on the setup at SS) than that trace (specification, section Budgets).
-- The 850 MHz bin was checked on release 1.3's layout only in scratch copies with release 1.2's limits: the
-  function checks once at 1.176 ns, and sign-off's timing, power and IR groups alone (SIGNOFF PARTIAL). Release 1.3
-  has no whole sign-off run at 1.176 ns.
+- The 850 MHz bin is not signed off on release 1.3's layout by a whole sign-off run at 1.176 ns. The twelve
+  locked runs pass there once, on the 1.176 ns vectors, on the RTL and both netlists (a scratch copy with
+  design.json's clk at 1.176 ns); every timing bound at 1.176 ns is looser than at 1.052 ns, and hold does not
+  depend on the period. Run r20's layout, the first at 1.052 ns, was also timed at 1.176 ns with release 1.2's limits
+  (setup +160.9 ps, SIGNOFF PARTIAL); run r22's was not.
+- The macros' check derate comes from the setup of the flops that capture their data, and it moves with their mix
+  of Vt (1.400, 1.452 and 1.509 in three netlists of the same RTL). The rule takes the harsher of every trace and
+  the release netlist is traced at every sign-off, so a later synthesis can raise it and call for a new layout.
+- Repair cells are 24% of the placed instances (15,207 of 64,047), most of them on the 48 history entries' broadcast
+  nets (design review AA3); no area or power recovery was tried.
 - Release 1.2's power saving rests on the macros' views, which charge 1.345 pJ at an idle clock edge as at an
   access. A macro that stops its own clock when its chip enable is low would save less in silicon. The goal adds
   the specification's fixed macro budgets to the views' energy, so each macro's power counts both (design review
@@ -300,8 +292,9 @@ Known limits of what was checked:
 - The SRAM macros have typical-only timing views and no layout in the kit. Every path through them is an estimate,
   scaled to the corners as the specification's budgets derive, and the GDS holds them as empty cells, so DRC and
   LVS do not see inside them.
-- The macros' clocks come from their own regions' trees and arrive 5.8 to 18.3 ps before the mean of the flops that
-  capture their data at SS (release 1.3), which the read half of the table loop uses and the write half can afford.
+- The macros' clocks come from their own regions' trees. The delta-table macros' clocks arrive 1.5 to 18.9 ps before
+  the mean of the flops that capture their data at SS (release 1.3), which the read half of the table loop uses and
+  the write half can afford; the filter banks' read clocks arrive 1.2 ps before and 2.0 ps after theirs.
 - The flow's router leaves one M4 spacing marker among cells that it does not count; sign-off's DRC finds none.
 - The flow's own reports time the layout with the router's extraction, which reads 10% more capacitance than
   sign-off's and the hand-off's (run r14); the flow is therefore 2 to 8 ps pessimistic on setup at SS (runs r14
@@ -319,8 +312,8 @@ Known limits of what was checked:
 ## Using it
 
     make ci          # what CI runs (about 5 minutes): vectors against their generator, the source-enable vectors
-                     # written for design.json's clock and run, derates, the four-state
-                     # run, sign-off's lock, design, bench, mutants and coverage, synthesis, placement, the
+                     # for 1.052 ns run at design.json's clock, derates, the four-state run, sign-off's lock,
+                     # design, bench, mutants and coverage, synthesis and its derate trace, placement, the
                      # placed-design gate, the floorplan and unloaded-cell checks, equivalence, and sign-off's
                      # early checks
     make signoff     # the layout to GDS, the hand-off views, the whole sign-off run and the project's own checks
@@ -332,7 +325,7 @@ Known limits of what was checked:
 `make signoff` builds the layout of the sources and signs it off. Run it without -j, because the flow's stages must
 not run side by side. `make synth`, `floorplan`,
 `place`, `detail`, `cts`, `global-route`, `route`, `final` and `gds` run the flow stage by stage, each from the saved database of the stage before, and redo a stage only when the content of its inputs
-changes. `make equivalence-placed` proves the placed netlist equal to the RTL. `make power-breakdown POWER_RUN=<sign-off folder>` splits a sign-off run's power on the workload by class and module. `make timing-paths` groups the hand-off database's failing setup endpoints by path class (`PATHS_SLACK` lists those under another bound), and `checks/repair_cells.py` counts a final netlist's repair cells by cause and net class. `make pictures` draws the three
+changes. `make equivalence-placed` proves the placed netlist equal to the RTL. `make power-breakdown POWER_RUN=<sign-off folder>` splits a sign-off run's power on the workload by class and module. `make timing-paths` groups the hand-off database's failing setup endpoints by path class (`PATHS_SLACK` lists those under another bound), `make report-table-loop` gives the worst setup of the table loop's two stages and into the macros, and `checks/repair_cells.py` counts a final netlist's repair cells by cause and net class. `make pictures` draws the three
 pictures. The tools the project needs are the `signoff` command (the project's sign-off), the OpenROAD flow scripts,
 OpenROAD, Verilator, Icarus Verilog, KLayout, Tcl, and ImageMagick with the DejaVu fonts (for the pictures), and the
 synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst).
