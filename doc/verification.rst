@@ -144,15 +144,17 @@ mutants on release 1.1's ECO configuration caught 100% and 100%, with 100% of li
 On the sources with the enables folded in, and with the macros' clock gates, sign-off's mutants catch 30 of 30 and
 20 of 20, and the runs cover 100% of lines and 99.2% of branches (runs r18 and r19).
 
-The generator works out those edges for the bench's clk at 1.176 ns, the period at which the vectors were locked.
-At 1.052 ns, the period that release 1.3 signs off, the first STATUS read of ``source_enables`` lands a cycle later
-than listed and reads pressure 2 (0x21), so the run fails there, as designed for a changed handshake. The eleven
-other locked runs' vectors come out byte for byte the same for either period, and pass at both. ``make
-check-clock-ratio`` writes ``source_enables`` again for design.json's period (``gen_cases.py --clk-period-ps``) and
-runs the bench on it, which passes, and ``make test-check-clock-ratio`` runs the locked vectors at that period,
-which must fail. The locked run, and sign-off's coverage, mutants and gate-level checks, which need every run to
-pass, stand in ``signoff/pending`` at 1.052 ns. With design.json's clk at 1.176 ns (a scratch copy), the same
-checks pass on release 1.3's RTL and netlists, as the release record gives them.
+The generator works out those edges for the bench's clk period, so ``source_enables`` has a set of vectors for each
+period. The set in tests/cases is written for 1.176 ns, the 850 MHz bin, and tests/cases/clk_1052ps for 1.052 ns,
+the period that release 1.3 signs off; design.json's ``source_enables`` run reads the second. On the 1.176 ns set at
+1.052 ns the first STATUS read lands a cycle later than listed and reads pressure 2 (0x21), so that run fails there,
+as designed for a changed handshake. The eleven other runs' vectors come out byte for byte the same for either
+period, and pass at both. ``make check-cases`` writes every folder again from the model, each at its own period, and
+compares them byte for byte both ways (``make test-check-cases`` alters one byte, which it must refuse). ``make
+check-clock-ratio`` runs the bench at design.json's period on the vectors written for it, and ``make
+test-check-clock-ratio`` runs the 1.176 ns set at that period, which must fail. Sign-off's bench, coverage, mutants
+and gate-level runs pass at 1.052 ns (run r22), and the twelve runs pass once at 1.176 ns on the 1.176 ns set, on
+the RTL and both netlists (release record of release 1.3).
 
 The macros' clock gates take their enables from the macros' chip enables, one net each, so every run checks that
 no access is lost: a macro whose clock stayed off while it was asked to read would return stale words, which the
@@ -185,6 +187,14 @@ check_floorplan.py        pins, macros, regions and scan chains           routin
 ========================  ==============================================  =========================================
 
 CI runs the unloaded-cell check and the floorplan check on the placed design as well.
+
+Two checks hold the constraints to the specification's budgets. ``checks/check_derates.py`` runs each SDC under
+every corner role and compares its derates with the budgets and with the macros' corner scaling derived from every
+committed trace of the table loop (``make check-derates``, which must refuse a late cell derate of 1.05, a slow
+macro derate of 1.19, release 1.0's 1.400 on the slow macro checks and a cell that the kit lacks).
+``checks/derate_trace.py`` traces the built synthesized netlist in the same way and fails where any factor comes out
+harsher than the committed one (``make check-derate-trace``; ``make test-derate-trace`` gives it a list far kinder
+than any trace, which it must refuse).
 
 Utilization is the area of the standard cells, taps included, and of the macros over the core area, which is the
 box of the rows. Fill and decap cells are not counted. ``make check-utilization`` reads the floorplan DEF and the
