@@ -7,40 +7,44 @@ and the same layout serves the 850 MHz bin (1.176 ns). ``cfg_clk`` runs at 200 M
 mesh of M8 and M9 straps. The ports and their behaviour are specified in the interface document (Delta prefetcher
 interface), and the function, clocks and floorplan in the specification (Delta prefetcher specification).
 
-This page describes release 1.3, which hands off a new layout, that of run r20, built from commit f192b48. Release
-1.3 keeps release 1.2's RTL unchanged and takes it through synthesis and layout again with ``clk`` at 1.052 ns. Its
-placement, clock tree and routing are new, and with them every timing figure, the clock reports, the power and the
-timing models' arcs. The release build (a clean checkout of f192b48 with an empty build folder, ``make signoff
-SIGNOFF_ARGS=--record``) gave the same final database as run r20 byte for byte. The outline and the port budgets are
-those of release 1.0, and the constraints differ from release 1.2's only in the ``clk`` period and the one-period
-bounds that follow it. Every signal pin keeps the layer, edge, rectangle and order of release 1.0's abstract, so a
-slice that has integrated any earlier release keeps its pin connections. The abstract and the pin order are byte for
-byte those of releases 1.0.1, 1.1 and 1.2. The view check compares the abstract pin by pin with release 1.0's, which
-is kept in ``views/release-1.0/`` (see Checks).
+This page describes release 1.3, which hands off the layout of run r22. Run r22 is the release build itself, a clean
+checkout of commit c8c9334 with an empty build folder (``make signoff SIGNOFF_ARGS=--record``), and its views were
+committed at a3c6350. Release 1.3 keeps release 1.2's RTL unchanged and takes it through synthesis and layout again
+with ``clk`` at 1.052 ns. Run r22 replaces run r20's layout, the first one of release 1.3. Its macros' corner scaling
+is harsher (see Timing models), and the router is kept from dropping vias onto the macros (V4 is blocked over their
+outlines). Its placement, clock tree and routing are therefore new, and with them every timing figure, the clock
+reports, the power and the timing models' arcs. The outline and the port budgets are those of release 1.0, and the
+constraints differ from release 1.2's only in the ``clk`` period, the one-period bounds that follow it and the macros'
+scaling of their setup and hold checks at SS. Every signal pin keeps the layer, edge, rectangle and order of release
+1.0's abstract, so a slice that has integrated any earlier release keeps its pin connections. The abstract and the pin
+order are byte for byte those of releases 1.0.1, 1.1 and 1.2. The view check compares the abstract pin by pin with
+release 1.0's, which is kept in ``views/release-1.0/`` (see Checks).
 
 Release 1.0.1 handed off run r17's layout of release 1.0's RTL, release 1.1 added the source switches to that layout
 as an ECO, and release 1.2 took the block again from its sources at 850 MHz, with the switches in the RTL and a
 clock gate on each SRAM macro (see Releases).
 
-Every figure on this page was read from the views and reports that ``make handoff`` wrote in release 1.3's build
-from its final database (the layout of run r20, which its closing ECO wrote), with the hand-off's own extraction,
-unless it names another run or sign-off. The power and IR-drop figures are sign-off's, from its own extraction of
+Every figure on this page was read from the views and reports that ``make handoff`` wrote in run r22's build from
+its final database (the layout that its closing ECO wrote), with the hand-off's own extraction, unless it names
+another run or sign-off. The power and IR-drop figures are sign-off's, from its own extraction of
 the same layout in the same build. Figures of release 1.2 (run r19, at 1.176 ns) appear only as comparisons and are
 marked so. The figures move with each new layout, so the slice should read them again from the reports of the run it
 integrates. The SRAM macros have typical-only timing views, so every figure that rests on a path through a macro is
-marked as an estimate. At 1.052 ns this includes the block's worst setup path at SS (see Aged timing).
+marked as an estimate. In run r22 the block's worst setup path at SS touches no macro, but the table loop's
+paths do (see Aged timing).
 
-Every layout and timing check of sign-off passes at 1.052 ns. One locked testbench run fails at that period because
-its vectors time register accesses for 1.176 ns, which changes none of the views (Verification plan, section The
-source-enable runs).
+Sign-off passes every check at 1.052 ns with its release bars (SIGNOFF PASS, 30 checks, nothing pending). This
+includes every locked testbench run, coverage, the mutants and the gate-level runs, with the source-enable vectors
+written for 1.052 ns (Verification plan, section The source-enable runs).
 
 Views
 -----
 
-``make handoff`` copies the final database into ``build/handoff/`` and writes the other views from it. With
-``-j4`` it took about 12 minutes in run r14, most of it in twelve timing sessions (two modes at three corners, each
-with the committed and with the hand-off constraints). It was not timed again for release 1.3, whose build ran the
-hand-off alongside sign-off and the project's own checks.
+``make handoff`` copies the final database into ``build/handoff/`` and writes the other views from it. With ``-j4`` it
+took about 12 minutes in run r14, most of it in twelve timing sessions (two modes at three corners, each with the
+committed and with the hand-off constraints). In run r22 the views were written within ``make signoff``, and a later
+``make handoff -j4`` on the same build, which found them current and ran the timing sessions, the reports and the view
+check again, took about 14 minutes. The whole target from an empty hand-off folder was not timed again for run r22.
 
 ==============================  ===============================================================================
 File                            Contents
@@ -68,7 +72,7 @@ The abstract, the four timing models and the pin order are the block's released 
 are the ones that the slice takes, and sign-off compares each of them with the view just built from the current
 layout, so a layout that changes a view fails sign-off until ``make release-views`` copies the new views in. Each
 file names ``make handoff`` in its first line. In the pin order that line starts with ``#``, which the slice's CSV
-reader must skip. For release 1.3 the four timing models are new, and the abstract and the pin order are unchanged.
+reader must skip. For run r22 the four timing models are new, and the abstract and the pin order are unchanged.
 
 In run r14, two builds from one database gave the same files byte for byte (two build folders, two and four
 threads). The layout tool heads its LEF and Liberty files with its own name and build number, which would have
@@ -79,7 +83,7 @@ corner as well. The models' arcs do not depend on the clock period, so the same 
 Outline and pins
 ----------------
 
-The outline and the pins below are those of release 1.0's abstract, which run r20's layout keeps. The outline is a
+The outline and the pins below are those of release 1.0's abstract, which run r22's layout keeps. The outline is a
 3:2 rectangle of 205.2 x 138.24 um (LEF ``SIZE``), wider east to west. The block is placed unrotated, with its west
 edge facing the tag pipeline. Signal pins are 24 nm wide and 84 nm deep, on M4 on the west edge and on M5 on the
 north and south edges, and stand 0.096 um apart within a group. Positions are measured along the edge from its south
@@ -121,59 +125,59 @@ The abstract blocks M8 and M9 over the whole block, so the slice's mesh can't pa
 slice must connect to every M9 strap of both nets, either from above with Pad-layer straps and V9 vias, or by
 continuing its own M9 straps onto the block's at exactly these positions.
 
-The specification's IR-drop limit of 2% per rail (section Budgets) belongs to the block alone. It is measured from
-the M9 straps, with every strap held at its rail's voltage along its whole length, which is how sign-off feeds the
-block. Sign-off of release 1.3's build (run r20's layout) gives 0.94% (6.57 mV) on VDD and 0.78% (5.49 mV) on VSS
-with that feed, both at ``u_core.u_tables.u_dt1.g_macro[1]`` (estimates, since the macros' power is typical only,
-see Power). Release 1.2 gave 0.87% and 0.72% at 1.176 ns. The slice's drop down to the straps is not shared with the
-block and comes out of the slice's own budget. The slice's grid must therefore hold every M9 strap of both nets at
-the rail's voltage along its length, to within the slice's own allowance, which means a connection along each strap
-rather than at its ends or at a few points. Fed only at points, the block's own share of the drop would rise above
-the figures above, and the 2% would no longer hold.
+The specification's IR-drop limit of 2% per rail (section Budgets) belongs to the block alone. It is measured from the
+M9 straps, with every strap held at its rail's voltage along its whole length, which is how sign-off feeds the block.
+Sign-off of run r22's build gives 0.94% (6.57 mV) on VDD and 0.78% (5.49 mV) on VSS with that feed, both at
+``u_core.u_tables.u_dt1.g_macro[1]`` (estimates, since the macros' power is typical only, see Power). Release 1.2 gave
+0.87% and 0.72% at 1.176 ns. The slice's drop down to the straps is not shared with the block and comes out of the
+slice's own budget. The slice's grid must therefore hold every M9 strap of both nets at the rail's voltage along its
+length, to within the slice's own allowance, which means a connection along each strap rather than at its ends or at a
+few points. Fed only at points, the block's own share of the drop would rise above the figures above, and the 2% would
+no longer hold.
 
 Power
 -----
 
-For the slice's power and IR budgets, sign-off of release 1.3's build gives the block 37.515 mW on the workload
+For the slice's power and IR budgets, sign-off of run r22's build gives the block 37.752 mW on the workload
 (specification, section Power), at the typical corner in the functional mode with ``clk`` at 1.052 ns, against the
 specification's goal of at most 47.0 mW. Release 1.2 gave 35.17 mW at 1.176 ns. The figure is an estimate, because
 it runs through the macros, which have typical-only views. It includes the macros' fixed budgets (1.6 mW for each
 256 x 64 macro, 1.0 mW for each register file and 0.3 mW for each 64 x 21 macro, 12.2 mW in all), which sign-off
 also takes as the macros' power in the IR analysis. The parts below are summed from sign-off's power of each
-instance:
+instance and rounded each on its own:
 
 ==================================  =========
-Part, run r20                       Power mW
+Part, run r22                       Power mW
 ==================================  =========
 Macros' fixed budgets               12.200
-Macros' views, dynamic              11.376
+Macros' views, dynamic              11.381
 Macros' views, leakage              1.289
-Standard cells                      12.650
-Total                               37.515
+Standard cells                      12.883
+Total                               37.752
 ==================================  =========
 
 The block's leakage at the typical corner is 1.32 mW, of which 1.29 mW is the macros' and 0.03 mW the cells'. The
 macros' dynamic power rests on their clock gates, since each macro's clock pin toggles only in the cycles in which
-the macro is accessed (see Clocks). By class (``make power-breakdown``), the macros' gated clocks take 11.38 mW,
-repair buffers 3.17 mW and the clock tree 2.37 mW above the gates and 0.60 mW below them. Sign-off times power at
-the signed-off period only. For the 850 MHz bin, sign-off's power group alone, run on the same layout in a scratch
-copy with release 1.2's limits and constraints (clk at 1.176 ns), gives 34.998 mW on the workload; that is a
-partial run, not a sign-off of the bin (release record of release 1.3).
+the macro is accessed (see Clocks). By class (``make power-breakdown`` on the release run), the macros' gated clocks
+take 11.38 mW, repair buffers 3.33 mW and the clock tree 2.40 mW above the gates and 0.59 mW below them. Sign-off
+times power at the signed-off period only, and the power of run r22's layout at 1.176 ns was not read. The
+34.998 mW at 1.176 ns in the release record of release 1.3 comes from a partial run on run r20's layout (sign-off's
+power group alone, in a scratch copy with release 1.2's limits and constraints), not on this one.
 
 Clocks
 ------
 
-Both clocks enter as pins, and the block builds its own trees. In release 1.3's layout (run r20) the ``clk`` pin's
-net runs 84.5 um into the core, 99.9% of it on M6 and M7, to a root buffer (BUFx24) placed among four hub buffers
+Both clocks enter as pins, and the block builds its own trees. In run r22's layout the ``clk`` pin's net runs
+86.0 um into the core, 99.8% of it on M6 and M7, to a root buffer (BUFx24) placed among four hub buffers
 (BUFx24), and each hub drives the taps of four of the sixteen clock regions. Each tap feeds its region's leaf trees,
 its clock gates and the macros of its region (specification, section Clock tree). Each SRAM macro clock pin is
 clocked through its own clock gate (ICG), enabled by the macro's access request. The gate stands behind a branch
 buffer and is followed by a leaf buffer that drives the macro's pin (on some macros behind stage buffers,
 ``clock_macro_stage_*`` in the trunk report). The filter register files have a gate for each port (``rclk`` and
 ``wclk``), so twelve of the block's 245 clock gates are the macros'. The nets above the last buffer level are routed
-on M6 and M7, which carry 96.39% of their wire in run r20. Eight buffers at their largest size have a twin
-(``clock_twin_1`` to ``clock_twin_8``, BUFx24) beside the far half of their loads. ``cfg_clk`` drives one buffer
-(BUFx16f in run r20) and a small tree behind it. Buffer names change from one layout to the next, so the reports
+on M6 and M7, which carry 96.04% of their wire in run r22. Five buffers at their largest size have a twin
+(``clock_twin_1`` to ``clock_twin_5``, BUFx24) beside the far half of their loads. ``cfg_clk`` drives one buffer
+(BUFx16f in run r22) and a small tree behind it. Buffer names change from one layout to the next, so the reports
 find the tree by cell function, not by name.
 
 The slice's clock must provide:
@@ -181,64 +185,64 @@ The slice's clock must provide:
 - ``clk`` at 950 MHz (1052 ps), or at 850 MHz (1176 ps) in the slower bin, and ``cfg_clk`` at 200 MHz,
   asynchronous to each other, and both at 100 MHz from the same pins in scan shift.
 - A transition of at most 60 ps at each clock pin at SS, the limit that the block holds on its own clock nets (the
-  clock-transition check of release 1.3's build gives 47.1 ps at worst on them). The constraints assume a BUFx8
-  (``BUFx8_ASAP7_75t_R``) driving each clock pin. The pins load the slice's clock with 13.60 fF (``clk``) and
-  3.99 fF (``cfg_clk``) in the slow model of run r20.
+  clock-transition check of run r22's build gives 47.7 ps at worst on them). The constraints assume a BUFx8
+  (``BUFx8_ASAP7_75t_R``) driving each clock pin. The pins load the slice's clock with 12.95 fF (``clk``) and
+  4.35 fF (``cfg_clk``) in the slow model of run r22.
 - A ``clk`` edge that reaches the pin early by the block's insertion delay, so that the block's registers and the tag
   pipeline's flops are clocked together. The slice's tree builder should treat the pin as a sink with the latency of
-  the models' clock-tree arcs, midway between their minimum and maximum: 250.81 ps at SS and 154.50 ps at FF for a
-  40 ps edge at the pin, before any derate (run r20).
+  the models' clock-tree arcs, midway between their minimum and maximum: 256.55 ps at SS and 158.33 ps at FF for a
+  40 ps edge at the pin, before any derate (run r22).
 
 The models' clock-tree arcs count from an ideal edge at the pin and carry no derate (see Timing models). The rising
-arcs of run r20's models, for an edge of 0 and of 40 ps at the pin:
+arcs of run r22's models, for an edge of 0 and of 40 ps at the pin:
 
 =======  ========  ===========================  ===========================
 Corner   Clock     Earliest, 0 / 40 ps (ps)     Latest, 0 / 40 ps (ps)
 =======  ========  ===========================  ===========================
-slow     clk       213.75 / 223.92              267.55 / 277.70
-slow     cfg_clk   44.93 / 55.69                49.31 / 60.00
-fast     clk       132.31 / 138.12              165.16 / 170.88
-fast     cfg_clk   28.39 / 35.29                31.39 / 38.28
+slow     clk       216.11 / 226.24              276.89 / 286.86
+slow     cfg_clk   44.27 / 55.09                48.26 / 58.98
+fast     clk       132.98 / 138.75              172.30 / 177.90
+fast     cfg_clk   27.95 / 34.83                30.92 / 37.76
 =======  ========  ===========================  ===========================
 
-The aged-timing report of run r20 gives the insertion delay behind the BUFx8 that the constraints put on the pin,
+The aged-timing report of run r22 gives the insertion delay behind the BUFx8 that the constraints put on the pin,
 late at SS (aged, as for setup) and early at FF (without aging, as for hold). The macros' rows are their clock pins,
 behind their gates:
 
 =========================  ======  =========================  =========================
 Sinks of ``clk``           Count   SS late, min to max (ps)   FF early, min to max (ps)
 =========================  ======  =========================  =========================
-flops                      14307   272.3 to 311.2             131.8 to 155.2
-clock gates                245     141.3 to 228.6             71.9 to 119.0
-delta-table macros         8       276.0 to 289.9             137.5 to 149.6
-filter macros, two pins    4       282.6 to 286.6             139.7 to 141.7
+flops                      14307   271.4 to 320.1             132.0 to 161.5
+clock gates                245     139.3 to 235.6             72.6 to 121.3
+delta-table macros         8       271.8 to 290.2             138.2 to 146.5
+filter macros, two pins    4       278.4 to 295.8             139.9 to 148.6
 =========================  ======  =========================  =========================
 
-The latest aged arrival at SS, 311.2 ps (311.1 ps in the insertion-delay check of release 1.3's build, on the
-closing ECO's extraction, whose earliest is 272.3 ps), is within the specification's 350 ps from the ``clk`` pin.
-Release 1.2's was 327.4 ps. The mean flop arrival is 292.1 ps late and 239.2 ps early at SS. The macro clock report
-of release 1.3's build (``make report-macro-clocks``, on the closing ECO's extraction) puts the macros' clocks at
-274.4 to 288.9 ps at SS, 5.8 to 18.3 ps before the mean arrival at the flops that capture their read data, and the
-two ports of the filter register files 1.6 and 0.1 ps apart. An excerpt of the trunk report of run r20
-(``make handoff``, ``reports/clock_trunks.rpt``)::
+The latest aged arrival at SS, 320.1 ps (320.5 ps in the insertion-delay check of run r22's build, on the closing
+ECO's extraction, whose earliest is 269.7 ps), is within the specification's 350 ps from the ``clk`` pin. Release
+1.2's was 327.4 ps. The mean flop arrival is 294.8 ps late and 241.5 ps early at SS. The macro clock report of run
+r22's build (``make report-macro-clocks``, on the closing ECO's extraction) puts the delta-table macros' clocks at
+269.7 to 289.9 ps at SS, 1.5 to 18.9 ps before the mean arrival at the flops that capture their read data. The
+filter register files' read clocks arrive at 292.5 and 295.7 ps, and their write clocks 14.7 ps (bank 0) and 2.4 ps
+(bank 1) earlier. An excerpt of the trunk report of run r22 (``make handoff``, ``reports/clock_trunks.rpt``)::
 
    Clock trunks of clk: nets above the last buffer level
-   2311 clk nets, 1003 of them above the last buffer level; 14564 register, clock-gate and macro clock pins
-   Trunk wire 25501.7 um, 96.39% on M6 and M7
+   2260 clk nets, 941 of them above the last buffer level; 14564 register, clock-gate and macro clock pins
+   Trunk wire 26919.6 um, 96.04% on M6 and M7
 
    Level   Nets    Wire um    M6+M7
-   0          1       84.5    99.9%
-   1          1      159.4    99.4%
-   2          4      212.3    98.8%
-   3         16      691.3    73.1%
-   4        198      856.7    71.8%
-   5        277     4536.0    96.3%
-   6        299    10819.7    98.1%
-   7        188     7751.0    98.7%
-   8         19      390.8    95.8%
+   0          1       86.0    99.8%
+   1          1      167.4    98.5%
+   2          4      242.4    97.4%
+   3         16      769.3    67.1%
+   4        187      756.6    68.3%
+   5        255     5862.7    96.6%
+   6        291    12266.0    97.9%
+   7        175     6283.2    98.4%
+   8         11      485.9    98.5%
 
-   Transition at every clock-net load pin at SS, worst first (16698 pins, worst 47.5 ps)
-       47.5 ps  clk     clkbuf_leaf_5__015071_/A (BUFx12f_ASAP7_75t_L)
+   Transition at every clock-net load pin at SS, worst first (16647 pins, worst 48.4 ps)
+       48.4 ps  clk     clkbuf_leaf_3__015021_/A (BUFx12f_ASAP7_75t_L)
 
 Port budgets
 ------------
@@ -247,39 +251,39 @@ Port timing counts from the mean clock arrival at the block's registers, not fro
 that reference with the register whose arrival is nearest the mean at the corner being timed. The budgets are the
 interface document's (section Ports) and stay in ns at either ``clk`` frequency. The block's own share of a ``clk``
 port path is the period less the budget, so at 1.052 ns it is 124 ps smaller than at 1.176 ns. The register port's
-budgets are half the ``cfg_clk`` period, which has not changed. Slacks of run r20, with the hand-off SPEF:
+budgets are half the ``cfg_clk`` period, which has not changed. Slacks of run r22, with the hand-off SPEF:
 
 ===================================  ===========  ==========  ===========  ===========  ============  =========
 Ports                                Clock        Input       Output       Block's      Setup slack   Hold
                                                   delay,      delay,       share at     at SS (ps)    slack at
                                                   max         max          1.052 ns                   FF (ps)
 ===================================  ===========  ==========  ===========  ===========  ============  =========
-``trn_*``, ``fb_*``, ``pf_ready``    ``clk``      470 ps                   582 ps       82.4          21.1
-``mem_pressure``                     ``clk``      640 ps                   412 ps       116.4         31.5
-``pf_*`` outputs                     ``clk``                  530 ps       522 ps       130.8         74.9
-``reg_*`` inputs                     ``cfg_clk``  2500 ps                  2500 ps      2320.6        9.2
-``reg_*`` outputs                    ``cfg_clk``              2500 ps      2500 ps      2270.1        54.0
+``trn_*``, ``fb_*``, ``pf_ready``    ``clk``      470 ps                   582 ps       67.8          25.8
+``mem_pressure``                     ``clk``      640 ps                   412 ps       126.0         29.8
+``pf_*`` outputs                     ``clk``                  530 ps       522 ps       141.1         67.3
+``reg_*`` inputs                     ``cfg_clk``  2500 ps                  2500 ps      2318.9        11.2
+``reg_*`` outputs                    ``cfg_clk``              2500 ps      2500 ps      2266.4        53.7
 ===================================  ===========  ==========  ===========  ===========  ============  =========
 
 At 1.176 ns the same budgets leave the block 706, 536 and 646 ps on the three ``clk`` groups, and every ``clk``
 setup slack above grows by 124 ps, while hold does not depend on the period. Every minimum delay is 0. In scan shift
 every tester port, ``scan_en`` included, has 4 ns each way at 100 MHz, and the scan ports get their clock's
 functional budgets in the functional mode. The reset pins are asynchronous, and the wire from each to the first flop
-of its synchronizer is held to one ``clk`` period. In run r20 the least port hold slack at FF is that of the
-``reg_*`` inputs, 9.2 ps (``reg_addr[4]`` into the register port's address register), which is also the block's
-worst hold slack, and then that of the ``scan_in[14:0]`` inputs in the functional mode, 15.5 ps. The worst hold path
-inside the block has 11.3 ps at FF (see Aged timing).
+of its synchronizer is held to one ``clk`` period. In run r22 the least port hold slack at FF is that of the
+``reg_*`` inputs, 11.2 ps (``reg_write`` into the register port's write register), and then that of the
+``scan_in[14:0]`` inputs in the functional mode, 18.7 ps. The block's worst hold slack, 10.8 ps at FF, is on a path
+inside the block (see Aged timing).
 
-As an example, take a training input at SS in run r20. The mean register arrival there is 265.6 ps after the edge at
-the input of the pin's driver, so the input must be stable at its pin 735.6 ps after that edge (265.6 + 470). The
-group's setup slack of 82.4 ps means that the block would still meet timing with a budget of 552.4 ps, so the slice
-may use up to 82.4 ps more of the cycle on its side of this interface (release 1.2 left 117.0 ps at 1.176 ns). That
-slack is ``pf_ready``'s. The training inputs alone have 301.4 ps (``trn_core[1]`` into the training queue's input
-register, in a session of run r20's hand-off views at SS). For hold, the input must not change until the mean
-arrival has passed, 159.1 ps after the edge at FF, and 21.1 ps of hold slack remain there, the group's least, on
-``trn_line[44]``. ``pf_ready`` is the one input that goes through logic (the output register's load enable and the
-pop of the granted queue) rather than straight to a register. Its worst path at SS in run r20 ends at the request
-issue's turn register (``u_issue.turn[1]``), and its 82.4 ps is the least setup slack of any ``clk`` port.
+As an example, take a training input at SS in run r22. The mean register arrival there is 268.2 ps after the edge at
+the input of the pin's driver, so the input must be stable at its pin 738.2 ps after that edge (268.2 + 470). The
+group's setup slack of 67.8 ps means that the block would still meet timing with a budget of 537.8 ps, so the slice
+may use up to 67.8 ps more of the cycle on its side of this interface (release 1.2 left 117.0 ps at 1.176 ns). That
+slack is ``pf_ready``'s, and the training inputs' own setup slack was not read again for run r22. For hold, the input
+must not change until the mean arrival has passed, 161.2 ps after the edge at FF, and 25.8 ps of hold slack remain
+there, the group's least (the pin that sets it was not read again for run r22). ``pf_ready`` is the one input that
+goes through logic (the output register's load enable and the pop of the granted queue) rather than straight to a
+register. Its worst path at SS in run r22 ends at the output register (``u_issue.pf_line[12]``), and its 67.8 ps is
+the least setup slack of any ``clk`` port.
 
 Resets
 ------
@@ -307,11 +311,11 @@ committed SDC (one per mode and corner, as sign-off reads it, with the SPEF) rec
 ``at_mean_arrival`` chose, and the hand-off SDC chooses among them by the corner that ``SIGNOFF_ROLE`` names:
 
 ===========  ==============================================================  ==========
-Corner       ``clk`` reference register (run r20)                            Arrival
+Corner       ``clk`` reference register (run r22)                            Arrival
 ===========  ==============================================================  ==========
-slow         ``u_core.u_history.g_entry[12].u_entry.tag[14]``                265.6 ps
-typical      ``u_core.u_history.g_entry[32].u_entry.kept_dt3_word[24]``      197.2 ps
-fast         ``u_core.u_history.g_entry[42].u_entry.kept_dt1_word[7]``       159.1 ps
+slow         ``u_core.u_history.g_entry[39].u_entry.kept_dt2_word[46]``      268.2 ps
+typical      ``u_throttle.g_core[3].g_source[2].g_outcome[0].value[1]``      199.6 ps
+fast         ``u_core.u_history.g_entry[4].u_entry.kept_dt2_word[45]``       161.2 ps
 ===========  ==============================================================  ==========
 
 The slice must set ``SIGNOFF_ROLE`` to ``slow``, ``typical`` or ``fast`` before it reads a hand-off SDC, because the
@@ -325,16 +329,16 @@ as well.
 and hold slacks with those of the committed SDC, overall and for every port group, at SS, TT and FF in both modes.
 It fails on a difference above 1 ps, and on any hand-off SDC that reads another file or calls on sign-off's
 procedures. ``make test-handoff-sdc`` shows it failing on a hand-off SDC that sources sign-off's procedures and on
-one with 5 ps more setup uncertainty. Run r20 (``reports/sdc_comparison.rpt``)::
+one with 5 ps more setup uncertainty. Run r22 (``reports/sdc_comparison.rpt``)::
 
    delta_prefetcher_func.sdc: reads no other file and calls on no sign-off procedure
    delta_prefetcher_shift.sdc: reads no other file and calls on no sign-off procedure
 
    func_slow: committed committed_func_slow.slacks, hand-off handoff_func_slow.slacks
      Check  Committed   Hand-off     Diff  Paths
-     setup     36.926     36.926    0.000  all
-     hold      34.495     34.495    0.000  all
-     setup     82.394     82.394    0.000  input clk fb_* pf_ready trn_*
+     setup     35.295     35.295    0.000  all
+     hold      37.692     37.692    0.000  all
+     setup     67.818     67.818    0.000  input clk fb_* pf_ready trn_*
 
    PASS hand-off constraints: 120 slacks in 6 sessions agree within 1 ps, at most 0.000 ps apart
 
@@ -354,21 +358,22 @@ the functional ones.
 
 Both clock pins carry a max_transition of 60 ps in every model, which is the constraints' clock-path limit
 (``set_max_transition -clock_path``) and the specification's clock-net limit at SS. The model writer alone would
-give each clock pin a limit taken from the first cell behind it. Each model session of release 1.3's build logs both
-values, and at SS they are 88.95 ps for ``clk`` and 107.99 ps for ``cfg_clk`` as written, against 60.00 ps from the
-constraints (87.77 and 107.69 ps at FF). In the slow models the tables indexed by each clock pin's transition end at
-the same values (88.951 and 107.99 ps). With those limits, a slice that drove ``clk`` with an 85 ps edge would pass
-its own timing and break the block's limit at the root. The slice's clock drivers must therefore deliver 60 ps or less at both
-pins, at every corner.
+give each clock pin a limit taken from the first cell behind it. Each model session of run r22's build logs both
+values, and at SS they are 87.60 ps for ``clk`` and 107.98 ps for ``cfg_clk`` as written, against 60.00 ps from the
+constraints (86.42 and 107.69 ps at FF). In the slow models the tables indexed by the transition of ``cfg_clk`` end
+at 107.977 ps, and those indexed by that of ``clk`` at 80 ps. With the written limits, a slice that drove ``clk``
+with an 85 ps edge would pass its own timing and break the block's limit at the root. The slice's clock drivers must
+therefore deliver 60 ps or less at both pins, at every corner.
 
 The setup and hold arcs include the block's derates (1.09 late on cells for 5% OCV and 4% aging, 1.05 late on nets,
 0.95 early) and the macros' corner scaling on top of them, as the functional constraints set it. The macros' typical
-views are scaled at SS by 1.559 late and 0.850 early on delays and 1.400 on checks, and at FF by 1.190 late and
-0.702 early with checks unscaled (the specification's budgets derive these ratios from the kit's own cells). The
-clock-tree arcs carry no derate. The model session at SS reports the earliest early-derated ``clk`` arrival as
-203.1 ps (at ``u_issue.pf_line[18]``), and the slow model's earliest ``clk`` arc is 213.75 ps, that arrival divided
-by 0.95. At FF the session reports 125.7 ps and the arc is 132.31 ps. A parent that derates the model's cell
-therefore applies that derate to these arcs as it does to its own cells.
+views are scaled at SS by 1.559 late and 0.850 early on delays and 1.509 on checks, and at FF by 1.190 late and 0.702
+early with checks unscaled. Run r20's models had 1.400 on the checks at SS. Each factor is the harshest of the three
+traced netlists' (specification, section Budgets). The clock-tree arcs carry no derate. The model session at SS
+reports the earliest early-derated ``clk`` arrival as 205.3 ps (at ``u_core.u_tables.u_dt1.pending_key[1]``), and the
+slow model's earliest ``clk`` arc is 216.11 ps, that arrival divided by 0.95. At FF the session reports 126.3 ps and
+the arc is 132.98 ps. A parent that derates the model's cell therefore applies that derate to these arcs as it does to
+its own cells.
 
 The models leave out:
 
@@ -377,8 +382,8 @@ The models leave out:
 - the block's own clock driver. The arcs count from an ideal edge at the pin, where the sign-off figures above count
   from the input of a BUFx8.
 
-Every figure of a model that includes a macro, such as the minimum period of ``clk`` (1015.2 ps in the slow model
-and 622.9 ps in the fast one, run r20), is an estimate. The port arcs do not pass through a macro, because every
+Every figure of a model that includes a macro, such as the minimum period of ``clk`` (1016.8 ps in the slow model
+and 626.5 ps in the fast one, run r22), is an estimate. The port arcs do not pass through a macro, because every
 port starts or ends at a register.
 
 Aged timing
@@ -387,60 +392,74 @@ Aged timing
 ``reports/aged_timing.rpt`` times the final database in each mode at SS, TT and FF with the committed SDC, one
 session a corner. Each section gives the derates as they were set, the worst setup and hold path of every path group
 with the clock expanded, the table loop's worst paths from and to the eight delta-table macros, every port group
-against its budget, and the insertion delay to flops, clock gates and each macro. Run r20, with the hand-off SPEF,
-which is sign-off's extraction (the router's own extraction of the same layout gives +36.0 ps setup in the closing
+against its budget, and the insertion delay to flops, clock gates and each macro. Run r22, with the hand-off SPEF,
+which is sign-off's extraction (the router's own extraction of the same layout gives +28.4 ps setup in the closing
 ECO's session):
 
-=======  ======  ============  =======================================  ============  =================================
-Mode     Corner  Worst setup   Path                                     Worst hold    Path
-                 (ps)                                                   (ps)
-=======  ======  ============  =======================================  ============  =================================
-func     SS      36.9          table loop, DT2 macro 0 to the chain's   34.5          ``reg_addr`` to the register port
-                 (estimate)    predicted delta
-func     TT      203.3         ``mem_pressure`` to its register         16.8          ``reg_addr`` to the register port
-func     FF      244.9         ``mem_pressure`` to its register         9.2           ``reg_addr`` to the register port
-shift    SS      116.0         crossing bound, register port            34.5          as in func
-shift    TT      414.0         crossing bound, register port            16.8          as in func
-shift    FF      572.9         crossing bound, register port            9.2           as in func
-=======  ======  ============  =======================================  ============  =================================
+=======  ======  ===========  ====================================  ==========  ==================================
+Mode     Corner  Worst setup  Path                                  Worst hold  Path
+                 (ps)                                               (ps)
+=======  ======  ===========  ====================================  ==========  ==================================
+func     SS      35.3         register bank's event counter carry   37.7        ``reg_write`` to the register port
+func     TT      205.9        ``mem_pressure`` to its register      19.0        ``reg_write`` to the register port
+func     FF      248.9        ``mem_pressure`` to its register      10.8        history keep word's scan link
+shift    SS      105.9        crossing bound, register port         37.7        as in func
+shift    TT      417.4        crossing bound, register port         19.0        as in func
+shift    FF      588.1        crossing bound, register port         10.8        as in func
+=======  ======  ===========  ====================================  ==========  ==================================
 
-The report gives the worst setup slack at func SS as 36.926018 ps, which sign-off's own run of the same database
-gives as +36.9 ps (release 1.2 had +80.5 ps at 1.176 ns). The path runs from DT2 macro 0's read data
-(``rd_out[31]``) to the chain's predicted delta (``u_core.u_chain.predicted_delta[5]``), so the block's worst setup
-slack at SS is an estimate. No other path in the table passes through a macro. The worst hold path at every corner
-runs from the ``reg_addr`` inputs to the register port's address register, at 9.2 ps at FF, which sign-off also
-gives (+9.2 ps). The worst hold path inside the block at FF is a history keep word's scan link into another entry
-(``kept_dt1_word[17]`` of entry 19 to ``kept_dt1_word[18]`` of entry 6), at 11.3 ps. The table loop at SS, all of it
-an estimate, from the hand-off session::
+The report gives the worst setup slack at func SS as 35.295433 ps, which sign-off's own run of the same database
+gives as +35.3 ps (release 1.2 had +80.5 ps at 1.176 ns). The path runs through the register bank's event counter
+carry (``u_registers.event_count[4][0]`` to ``event_count[4][31]``) and touches no macro, so the block's worst setup
+slack at SS is not an estimate in run r22. The worst hold path at SS and TT runs from the ``reg_write`` input to the
+register port's write register. At FF the worst is a history keep word's scan link into the next entry
+(``kept_dt1_word[9]`` of entry 46 to ``kept_dt1_word[0]`` of entry 47), at 10.8 ps, which sign-off also gives
+(+10.8 ps), and ``reg_write`` follows at 11.2 ps. The table loop at SS, all of it an estimate, from the hand-off
+session::
 
    Aged timing: mode func, corner SS (slow, 0.63 V, 100 C)
    Derates as the constraints set them at this corner
      set_timing_derate -late -cell_delay 1.559 {fakeram7_64x21/fakeram7_64x21 fakeram_256x64/fakeram_256x64 fakeregfile_128x64/fakeregfile_128x64}
-     set_timing_derate -late -cell_check 1.4 {fakeram7_64x21/fakeram7_64x21 fakeram_256x64/fakeram_256x64 fakeregfile_128x64/fakeregfile_128x64}
+     set_timing_derate -late -cell_check 1.509 {fakeram7_64x21/fakeram7_64x21 fakeram_256x64/fakeram_256x64 fakeregfile_128x64/fakeregfile_128x64}
 
    Table loop: paths from and to the 8 delta-table macros
    Setup, from the macros, worst endpoints
-   u_core.u_chain.predicted_delta[5]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R) 1241.7 1204.8   36.9 (MET)
+   u_core.u_chain.predicted_delta[6]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R) 1254.9 1202.7   52.2 (MET)
    Setup, to the macros, worst endpoints
-   u_core.u_tables.u_dt2.g_macro[1].u_sram.u_macro/wd_in[10] (fakeram_256x64) 1182.7 1107.9   74.8 (MET)
+   u_core.u_tables.u_dt2.g_macro[0].u_sram.u_macro/addr_in[4] (fakeram_256x64) 1191.2 1127.3   63.9 (MET)
 
-The worst path from the macros starts at DT2 macro 0, whose clock reaches its pin through its gate at 276.0 ps, and
-its clock-to-output reads 339.9 ps at SS in run r20, against its typical 218 ps. Into the macros the worst endpoint
-is a DT2 write-data pin (``wd_in[10]`` of DT2 macro 1, from ``u_core.u_tables.u_dt2.pending_word[43]``), and the
-worst address pin is DT2 macro 0's ``addr_in[1]`` at 77.6 ps. Hold into the macros is least at FF, 40.7 ps at DT2
-macro 1's ``addr_in[3]``. These figures are estimates too.
+The worst path from the macros starts at DT3 macro 2 (``rd_out[21]``). That macro's clock reaches its pin through
+its gate at 281.4 ps, and its clock-to-output reads 339.9 ps at SS in run r22, against its typical 218 ps. Into the
+delta-table macros the worst endpoint is DT2 macro 0's address (``addr_in[4]``, from
+``u_core.u_history.select[32]``), and the worst write-data pin is DT2 macro 0's ``wd_in[39]`` at 74.5 ps. Hold into
+the macros is least at FF, 50.1 ps at DT2 macro 1's ``addr_in[7]``. These figures are estimates too.
+
+``make report-table-loop`` times the loop's stages and every macro input in the hand-off's session at SS. Run r22:
+
+==================================  ===========  ====================================================================
+Paths                               Setup (ps)   Worst path
+==================================  ===========  ====================================================================
+out of the macros (S3)              52.2         DT3 macro 2 ``rd_out[21]`` to ``u_core.u_chain.predicted_delta[6]``
+into the macros (S4)                127.9        ``u_core.u_chain.base_offset[0]`` to DT2 macro 0 ``addr_in[2]``
+into the delta tables, any start    63.9         ``u_core.u_history.select[32]`` to DT2 macro 0 ``addr_in[4]``
+                                                 (the S2 address path)
+into any macro                      47.9         ``u_filter.lookup_line[0]`` to filter bank 1 ``wmask_in[0]``
+==================================  ===========  ====================================================================
+
+All four rest on the macros' views and are estimates. The last is the least setup slack of any path through a macro
+in run r22.
 
 Checks
 ------
 
-``make check-handoff-views`` opens each view once in a fresh session after ``make handoff``. Run r20
+``make check-handoff-views`` opens each view once in a fresh session after ``make handoff``. Run r22
 (``reports/views.rpt``):
 
 ==========================  ===================================================================================
 View                        Result
 ==========================  ===================================================================================
 Database                    read by the layout tool: block ``delta_prefetcher``, die 205.2 x 138.24 um as in
-                            the abstract, 134,365 instances with taps and fill
+                            the abstract, 134,370 instances with taps and fill
 GDS                         read by KLayout: one top cell, ``delta_prefetcher``, 205.2 x 138.24 um, and the
                             three macro cells empty
 LEF abstract                read by OpenROAD with the technology LEF: class BLOCK, 225 signal pins equal to the
@@ -452,14 +471,14 @@ Timing models               all four read by OpenROAD: one cell each, with the a
                             the 106 inputs that the functional constraints time (107 in shift, with
                             ``scan_en``) against each clock that captures from it. There are 418 timing arc sets in
                             the functional models and 422 in the shift models
-Netlist, SPEF and SDCs      netlist linked with the kit's SS libraries and the macros' views (63,818
+Netlist, SPEF and SDCs      netlist linked with the kit's SS libraries and the macros' views (64,047
                             instances, the abstract's 225 ports). The SPEF annotates every driver that has a load,
-                            and the 649 drivers it leaves out have no load. Each hand-off SDC was read from the
-                            hand-off folder at SS, giving a worst setup of 36.9 ps (func) and 116.0 ps (shift)
+                            and the 637 drivers it leaves out have no load. Each hand-off SDC was read from the
+                            hand-off folder at SS, giving a worst setup of 35.3 ps (func) and 105.9 ps (shift)
                             with the hand-off SPEF
 ==========================  ===================================================================================
 
-The comparison with release 1.0's abstract, run r20::
+The comparison with release 1.0's abstract, run r22::
 
    PASS abstract build/handoff/delta_prefetcher.lef against views/release-1.0/delta_prefetcher.lef: 225 signal pins, each with the same direction, layer, edge and rectangle
 
@@ -476,9 +495,11 @@ Not checked here:
 - the timing models inside a parent design, against flat timing of the block in the slice.
 - the hand-off SDCs in any timer other than OpenROAD's.
 - the block's static drop with the slice's real feed points.
-- a whole sign-off run at 1.176 ns. For the 850 MHz bin, sign-off's timing, power and IR groups alone passed on the
-  same layout in a scratch copy with release 1.2's limits and constraints: setup +160.9 ps, hold +9.2 ps,
-  34.998 mW (release record of release 1.3).
+- a whole sign-off run at 1.176 ns. On run r22's layout only the twelve locked testbench runs were run at 1.176 ns,
+  once, on the 1.176 ns vectors, on the RTL and on both netlists, and they pass. No timing, power or IR drop at
+  1.176 ns was read on this layout, because every timing bound at 1.176 ns is looser than at 1.052 ns and hold does
+  not depend on the period. The partial run of sign-off's timing, power and IR groups at 1.176 ns (setup +160.9 ps,
+  hold +9.2 ps, 34.998 mW) was made on run r20's layout (release record of release 1.3).
 
 Releases
 --------
@@ -499,5 +520,9 @@ From release 1.2 on, the source switches are in the RTL, and each SRAM macro's c
 Release 1.2 runs ``clk`` at 850 MHz, and its views are those of run r19's layout, built from commit 753cd2a.
 
 Release 1.3 runs ``clk`` at 950 MHz on release 1.2's RTL, laid out again at 1.052 ns, and serves the 850 MHz bin
-with the same layout. The views in ``views/`` are written from run r20's layout of those sources (commit f192b48),
-which this page describes.
+with the same layout. Its first layout, that of run r20 (commit f192b48), met every timing and layout check but was
+not signed off, because the locked vectors of ``source_enables`` timed their register accesses for 1.176 ns. Locked
+vectors for 1.052 ns now exist as well (``tests/cases/clk_1052ps``). Run r22 built the block again from a clean
+checkout of commit c8c9334, with the macros' checks at SS scaled by 1.509 instead of 1.400 and with V4 blocked over
+the macros, and its views were committed at a3c6350. They are the views in ``views/`` and the ones that this page
+describes. Release 1.3 is signed off on run r22's layout at 1.052 ns with sign-off's release bars.
