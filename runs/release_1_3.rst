@@ -31,6 +31,15 @@ committed with the recorded figures (a3c6350), and on the same build, at commit 
 The release bars pass with nothing open: signoff/pending is empty, the rebuilt check finds the six committed views
 equal to those built again, and the record check finds every recorded figure within its bound.
 
+A second clean checkout, of commit a3c6350 itself, with an empty build folder, ``make signoff`` on 8 threads::
+
+    SIGNOFF PASS delta_prefetcher: 30 passed; not applicable: frozen, antenna, levels, faults
+    figures: ... power_mw=37.752 period_ns=1.052 setup_slack_ns=0.035295 hold_slack_ns=0.010753 ...
+
+Its final DEF is that of the first build byte for byte, the rebuilt check finds the six committed views equal
+to those built again, and the target ran every own check after the verdict, each passing and each test failing on
+its bad input (55 minutes in all).
+
 The project's own checks ran on the same build with the commands of ``make signoff`` (its target stops at a failing
 verdict), and all passed once the derate trace test had a bad input that is bad for this netlist (0b99653; run
 r22's record):

@@ -52,7 +52,9 @@ build folder:
     SIGNOFF PASS delta_prefetcher: 30 passed; not applicable: frozen, antenna, levels, faults
 
 The rebuilt check failed only because the committed views were run r20's; the views rebuilt from this layout were
-committed with the recorded figures (a3c6350). Every own check passes on the build. The twelve locked runs also pass
+committed with the recorded figures (a3c6350). Every own check passes on the build. A second clean checkout, of
+commit a3c6350, with an empty build folder gave the same final layout byte for byte and, with `make signoff`,
+SIGNOFF PASS with 30 checks, the six views equal to the committed ones and every recorded figure within its bound. The twelve locked runs also pass
 once at 1.176 ns on the 1.176 ns vectors, on the RTL and on both netlists of this build (release record).
 
 Margins against run r20, the first layout at 1.052 ns:
