@@ -54,8 +54,9 @@ build folder:
 The rebuilt check failed only because the committed views were run r20's; the views rebuilt from this layout were
 committed with the recorded figures (a3c6350). Every own check passes on the build. A second clean checkout, of
 commit a3c6350, with an empty build folder gave the same final layout byte for byte and, with `make signoff`,
-SIGNOFF PASS with 30 checks, the six views equal to the committed ones and every recorded figure within its bound. The twelve locked runs also pass
-once at 1.176 ns on the 1.176 ns vectors, on the RTL and on both netlists of this build (release record).
+SIGNOFF PASS with 30 checks, the six views equal to the committed ones and every recorded figure within its bound.
+The twelve locked runs also pass once at 1.176 ns on the 1.176 ns vectors, on the RTL and on both netlists of this
+build (release record).
 
 Margins against run r20, the first layout at 1.052 ns:
 
@@ -79,8 +80,8 @@ synthesis and placement that differ in detail (run r22's record).
 ## Targets at 950 MHz
 
 The targets below are release 1.3's (run r22: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit
-c8c9334); release 1.2's, at 850 MHz, are in its section. Figures that rest on the SRAM macros' typical-only timing views (every path through a
-macro, the table loop, power and IR drop) are estimates.
+c8c9334); release 1.2's, at 850 MHz, are in its section. Figures that rest on the SRAM macros' typical-only timing
+views (every path through a macro, the table loop, power and IR drop) are estimates.
 
 | Target | Specification | Measured (release 1.3, run r22) |
 |---|---|---|
@@ -325,12 +326,17 @@ Known limits of what was checked:
                      # copies the rebuilt views to views/
 
 `make signoff` builds the layout of the sources and signs it off. Run it without -j, because the flow's stages must
-not run side by side. `make synth`, `floorplan`,
-`place`, `detail`, `cts`, `global-route`, `route`, `final` and `gds` run the flow stage by stage, each from the saved database of the stage before, and redo a stage only when the content of its inputs
-changes. `make equivalence-placed` proves the placed netlist equal to the RTL. `make power-breakdown POWER_RUN=<sign-off folder>` splits a sign-off run's power on the workload by class and module. `make timing-paths` groups the hand-off database's failing setup endpoints by path class (`PATHS_SLACK` lists those under another bound), `make report-table-loop` gives the worst setup of the table loop's two stages and into the macros, and `checks/repair_cells.py` counts a final netlist's repair cells by cause and net class. `make pictures` draws the three
-pictures. The tools the project needs are the `signoff` command (the project's sign-off), the OpenROAD flow scripts,
-OpenROAD, Verilator, Icarus Verilog, KLayout, Tcl, and ImageMagick with the DejaVu fonts (for the pictures), and the
-synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst).
+not run side by side. `make synth`, `floorplan`, `place`, `detail`, `cts`, `global-route`, `route`, `final` and
+`gds` run the flow stage by stage, each from the saved database of the stage before, and redo a stage only when the
+content of its inputs changes. `make equivalence-placed` proves the placed netlist equal to the RTL. `make
+power-breakdown POWER_RUN=<sign-off folder>` splits a sign-off run's power on the workload by class and module.
+`make timing-paths` groups the hand-off database's failing setup endpoints by path class (`PATHS_SLACK` lists those
+under another bound), `make report-table-loop` gives the worst setup of the table loop's two stages and into the
+macros, and `checks/repair_cells.py` counts a final netlist's repair cells by cause and net class. `make pictures`
+draws the three pictures. The tools the project needs are the `signoff` command (the project's sign-off), the
+OpenROAD flow scripts, OpenROAD, Verilator, Icarus Verilog, KLayout, Tcl, and ImageMagick with the DejaVu fonts (for
+the pictures), and the synthesis, layout, simulation and equivalence tools named in
+[tools/README.rst](tools/README.rst).
 
 ## Where things are
 
