@@ -38,7 +38,9 @@ A second clean checkout, of commit a3c6350 itself, with an empty build folder, `
 
 Its final DEF is that of the first build byte for byte, the rebuilt check finds the six committed views equal
 to those built again, and the target ran every own check after the verdict, each passing and each test failing on
-its bad input (55 minutes in all).
+its bad input (55 minutes in all). On that build, ``signoff run signoff/delta_prefetcher.toml --release``::
+
+    SIGNOFF PASS delta_prefetcher: 30 passed; not applicable: frozen, antenna, levels, faults
 
 The project's own checks ran on the same build with the commands of ``make signoff`` (its target stops at a failing
 verdict), and all passed once the derate trace test had a bad input that is bad for this netlist (0b99653; run

@@ -54,7 +54,8 @@ build folder:
 The rebuilt check failed only because the committed views were run r20's; the views rebuilt from this layout were
 committed with the recorded figures (a3c6350). Every own check passes on the build. A second clean checkout, of
 commit a3c6350, with an empty build folder gave the same final layout byte for byte and, with `make signoff`,
-SIGNOFF PASS with 30 checks, the six views equal to the committed ones and every recorded figure within its bound.
+SIGNOFF PASS with 30 checks, the six views equal to the committed ones and every recorded figure within its bound,
+and `signoff run signoff/delta_prefetcher.toml --release` on that build gave SIGNOFF PASS with 30 checks as well.
 The twelve locked runs also pass once at 1.176 ns on the 1.176 ns vectors, on the RTL and on both netlists of this
 build (release record).
 
