@@ -99,6 +99,9 @@ tool-check:
 # Layout only resizes, buffers, swaps in scan flops and stitches the chains, and keeps register names, so a paired
 # proof takes seconds where a proof against the RTL takes many minutes. Together with the proof of the synthesized
 # netlist against the RTL (target equivalence) it proves the layout netlist equal to the RTL.
+# The layout's spare flops have no partner in the synthesized netlist, and the paired proof refuses the flops whose
+# scan inputs they drive. With scan_en held at 0 no scan input is read, so the copy has them tied low: the spare flops
+# and the scan links' own buffers then drive nothing, and the proof drops them.
 EQ_LAYOUT_NETLIST ?= build/flow/results/asap7/delta_prefetcher/base/3_3_place_gp.v
 EQ_LAYOUT_DIR ?= build/eqcheck/layout
 
@@ -106,7 +109,8 @@ equivalence-layout: $(EQ_LAYOUT_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(EQ_LAYOUT_DIR)
 	mkdir -p $(EQ_LAYOUT_DIR)/in
 	python3 tools/remove_port.py scan_out $(SYNTH_NETLIST) $(EQ_LAYOUT_DIR)/in/golden.v
-	python3 tools/remove_port.py scan_out $(EQ_LAYOUT_NETLIST) $(EQ_LAYOUT_DIR)/in/netlist.v
+	python3 tools/remove_port.py scan_out $(EQ_LAYOUT_NETLIST) $(EQ_LAYOUT_DIR)/netlist_ports.v
+	python3 tools/tie_scan_inputs.py $(EQ_LAYOUT_DIR)/netlist_ports.v $(EQ_LAYOUT_DIR)/in/netlist.v
 	{ echo "input_paths: ['in/golden.v', 'in/netlist.v']"; \
 	  echo "verilog_design1_top: 'delta_prefetcher'"; \
 	  echo "verilog_design2_top: 'delta_prefetcher'"; \
