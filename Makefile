@@ -34,7 +34,8 @@ RESULTS := $(FLOW_WORK)/results/asap7/delta_prefetcher/base
 ECO_WORK := $(CURDIR)/build/eco
 ECO_RESULTS := $(ECO_WORK)/results/asap7/delta_prefetcher/base
 FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,floorplan.tcl pins.tcl macros.tcl tapcell.tcl pdn.tcl)
-PLACE_SCRIPTS := $(addprefix flow/scripts/,first_placement.tcl scan_stitch.tcl region_anchor.tcl region_release.tcl)
+PLACE_SCRIPTS := $(addprefix flow/scripts/,first_placement.tcl scan_stitch.tcl region_anchor.tcl region_release.tcl \
+                 spare_cells.tcl)
 CTS_SCRIPTS := $(addprefix flow/scripts/,clock_tree_pre.tcl clock_procs.tcl clock_regions.tcl clock_trunk.tcl \
                clock_gated_trees.tcl clock_tree_post.tcl clock_tap_roots.tcl clock_region_balance.tcl clock_macros.tcl clock_slew.tcl \
                clock_trunk_rule.tcl scan_restitch.tcl clock_tree_repair.tcl)
@@ -231,7 +232,8 @@ equivalence-placed: $(PLACED_NETLIST)
 
 # Continuous integration: function, constraints, synthesis and the flow through global placement
 ci: check-cases test-check-cases check-clock-ratio test-check-clock-ratio check-derates xcheck signoff-function synth check-derate-trace test-derate-trace place check-placed test-check-placed check-floorplan \
-    test-check-floorplan check-regions-placed test-regions check-unloaded-placed test-unloaded equivalence-placed signoff-early \
+    test-check-floorplan check-regions-placed test-regions check-unloaded-placed test-unloaded check-spares-placed \
+    equivalence-placed signoff-early \
     check-pin-places test-pin-places test-handoff-abstract
 
 # Region utilization as CI leaves the design, after global placement
@@ -241,6 +243,11 @@ check-regions-placed: $(RESULTS)/3_3_place_gp.def
 # No cell of the placed design may drive nothing
 check-unloaded-placed: $(RESULTS)/3_3_place_gp.def
 	$(PYTHON) checks/unloaded_cells.py $< --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+# Spare clusters as placed, before repair and the clock tree add their cells
+.PHONY: check-spares-placed
+check-spares-placed: $(RESULTS)/3_3_place_gp.def
+	$(PYTHON) checks/spare_report.py $< --placed --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 # Closing ECO on the routed design
 include flow/eco.mk

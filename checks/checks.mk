@@ -23,10 +23,10 @@ CLOCK_TIMING = LEFS="$(CHECK_LEFS)" LIBERTY="$(SS_LIBERTY)" $(OPENROAD) -exit -n
 .PHONY: checks check-utilization check-regions test-regions check-insertion-delay check-clock-trunks check-clock-transition check-slvt \
         placed-instances check-unloaded check-scan-shift test-checks test-utilization test-insertion-delay \
         test-clock-transition test-clock-trunks test-slvt test-placed-instances test-unloaded test-scan-shift \
-        report-macro-clocks test-macro-clocks
+        report-macro-clocks test-macro-clocks check-spares test-spares
 
 checks: check-utilization check-regions check-insertion-delay check-clock-trunks check-clock-transition check-slvt \
-        placed-instances check-unloaded check-scan-shift
+        placed-instances check-unloaded check-scan-shift check-spares
 
 check-utilization: $(FLOORPLAN_DEF) $(PLACED_DEF)
 	$(PYTHON) checks/utilization.py --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF) --lef $(CHECK_LEFS)
@@ -57,6 +57,21 @@ placed-instances:
 check-unloaded:
 	$(PYTHON) checks/unloaded_cells.py $(FINAL_DEF) --lef $(CHECK_LEFS)
 
+# Spare clusters by kind and region, and the largest distance from a logic cell to each kind
+check-spares:
+	$(PYTHON) checks/spare_report.py $(FINAL_DEF) --lef $(CHECK_LEFS)
+
+# The same layout with one cluster taken out by the layout tool: the logic that only that cluster reached is then
+# farther than 20 um from every spare of its kinds
+SPARE_CLUSTER_REMOVED ?= spare_c93
+test-spares: $(FINAL_DEF)
+	@mkdir -p $(CHECKS_WORK)
+	LEFS="$(CHECK_LEFS)" DEF=$(FINAL_DEF) PATTERN='$(SPARE_CLUSTER_REMOVED)_*' OUT=$(CHECKS_WORK)/spare_cluster_removed.def \
+	  $(OPENROAD) -exit -no_init checks/remove_cells.tcl >$(CHECKS_WORK)/spare_cluster_removed.log
+	$(call expect_failure,spare_cluster_removed,\
+	  $(PYTHON) checks/spare_report.py $(CHECKS_WORK)/spare_cluster_removed.def --lef $(CHECK_LEFS),\
+	  FAIL spares: .* clusters without the plan's mix\|FAIL spares: a logic cell at .* um from the nearest)
+
 check-scan-shift:
 	$(PYTHON) checks/scan_shift.py $(SCAN_NETLIST) --work $(CHECKS_WORK)/scan_shift
 
@@ -84,7 +99,7 @@ define expect_failure
 endef
 
 test-checks: test-utilization test-regions test-insertion-delay test-clock-trunks test-clock-transition test-slvt \
-             test-placed-instances test-unloaded test-scan-shift test-macro-clocks
+             test-placed-instances test-unloaded test-scan-shift test-macro-clocks test-spares
 
 test-utilization:
 	$(call expect_failure,utilization_over_outline,\
@@ -144,6 +159,9 @@ test-unloaded:
 	$(call expect_failure,unloaded_buffer,\
 	  $(PYTHON) checks/unloaded_cells.py tests/cases/unloaded_buffer.def --lef $(CHECK_LEFS),\
 	  FAIL unloaded cells: 1 with no load on any output: second)
+	$(call expect_failure,unloaded_spare_lookalike,\
+	  $(PYTHON) checks/unloaded_cells.py tests/cases/unloaded_spare.def --lef $(CHECK_LEFS),\
+	  FAIL unloaded cells: 2 with no load on any output: nand_spare_c01 .*, u_registers_spare_c02_nor)
 
 test-scan-shift:
 	$(call expect_failure,scan_chain_cut,\

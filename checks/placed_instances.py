@@ -80,7 +80,8 @@ def main():
 
     # Origin of every placed cell but taps and fill
     # The clock trees and the scan-enable tree are traced from their ports. Of the rest, a cell that the synthesized
-    # netlist names comes from synthesis, and the repairs name their hold buffers hold*.
+    # netlist names comes from synthesis, the repairs name their hold buffers hold*, and the layout names the spare
+    # cells spare_*.
     try:
         clock_cells = set()
         for port in CLOCK_PORTS:
@@ -104,10 +105,13 @@ def main():
             origins["scan_enable_tree"] += 1
         elif name.startswith("hold"):
             origins["hold_buffers"] += 1
+        elif name.replace("\\", "").startswith("spare_"):
+            origins["spare_cells"] += 1
         else:
             origins["slew_and_timing_repair"] += 1
     removed = len(synthesized) - origins["synthesis"] - origins["macros"]
-    for origin in ("synthesis", "macros", "clock_tree", "scan_enable_tree", "slew_and_timing_repair", "hold_buffers"):
+    for origin in ("synthesis", "macros", "clock_tree", "scan_enable_tree", "slew_and_timing_repair", "hold_buffers",
+                   "spare_cells"):
         print(f"figure placed_{origin} {origins[origin]}")
     print(f"figure synthesized_cells_removed {removed}")
     return 0

@@ -2,6 +2,7 @@
 """Planned and placed utilization of each floorplan region against the region bound."""
 
 import argparse
+import fnmatch
 import re
 import sys
 from collections import Counter
@@ -47,6 +48,9 @@ MODULE_REGIONS = {
     "table_sweep": "centre",
 }
 TOP = "delta_prefetcher"
+
+# Spare clusters are placed by a layout script, not synthesized, so the plan takes them as placed, at their own area
+SPARE_PATTERN = "spare_*"
 EAST_MACRO = "fakeram_256x64"
 
 
@@ -153,6 +157,7 @@ def main():
     left, bottom, right, top = design["core"]
     macros = []
     cells = []
+    spares = []
     origins = []
     unplaced = 0
     for name, component in design["components"].items():
@@ -167,6 +172,8 @@ def main():
         width, height = master["size"]
         box = (x, y, x + width, y + height)
         (macros if is_macro(master) else cells).append((component["master"], box))
+        if fnmatch.fnmatchcase(name.replace("\\", ""), SPARE_PATTERN):
+            spares.append((component["master"], box))
         if synthesized is not None and not is_macro(master) and name.replace("\\", "") in synthesized:
             twin = re.sub(r"^DFFHQNx(\d)_", r"SDFHx\1_", synthesized[name.replace("\\", "")])
             if twin not in sizes:
@@ -188,14 +195,16 @@ def main():
         macro_area = sum(overlap(low, high, box[0], box[2]) * (box[3] - box[1]) for _, box in macros)
         placed_area = sum(overlap(low, high, box[0], box[2]) * (box[3] - box[1]) for _, box in cells)
         grown = planned[region] * GROWTH[region] + ADDED_UM2[region]
-        plan = 100 * (grown + macro_area) / area
+        spare_area = sum(overlap(low, high, box[0], box[2]) * (box[3] - box[1]) for _, box in spares)
+        plan = 100 * (grown + spare_area + macro_area) / area
         placed = 100 * (placed_area + macro_area) / area
         ok = plan <= BOUND_PCT and placed <= BOUND_PCT
         failed += not ok
         print(f"{'pass' if ok else 'FAIL'} region {region}: x {low - left:.2f} to {high - left:.2f} um of the core, "
               f"{area:.1f} um2, macros {macro_area:.1f} um2; planned {plan:.1f}% "
               f"({planned[region]:.1f} um2 of synthesized cells, {grown:.1f} um2 grown by {GROWTH[region]:.3f}"
-              f"{f' and {ADDED_UM2[region]:.1f} um2' if ADDED_UM2[region] else ''}), placed {placed:.1f}% "
+              f"{f' and {ADDED_UM2[region]:.1f} um2' if ADDED_UM2[region] else ''}, spares {spare_area:.1f} um2), "
+              f"placed {placed:.1f}% "
               f"({placed_area:.1f} um2 of cells), bound {BOUND_PCT:.0f}%")
         if synthesized is not None:
             origin_area = sum(size for x, size in origins if low <= x < high)

@@ -2,11 +2,15 @@
 """Cells of a DEF whose outputs drive nothing."""
 
 import argparse
+import fnmatch
 import sys
 
 from layout_reader import LayoutError, is_filler, is_macro, is_tap, read_def, read_lef
 
 SHOWN = 10
+
+# Spare gates stand with their outputs open until a metal fix uses them. They are told apart by name only.
+SPARE_PATTERN = "spare_*"
 
 
 def main():
@@ -41,18 +45,23 @@ def main():
     # Every logic cell with outputs must drive a load through at least one of them
     unloaded = []
     checked = 0
+    spares = 0
     for instance, component in design["components"].items():
         master = lef["masters"][component["master"]]
         if is_tap(master) or is_filler(master) or is_macro(master):
             continue
         if not any(pin["direction"] == "OUTPUT" for pin in master["pins"].values()):
             continue
-        checked += 1
         nets = outputs.get(instance, [])
+        if fnmatch.fnmatchcase(instance.replace("\\", ""), SPARE_PATTERN):
+            spares += 1
+            continue
+        checked += 1
         if not any(net in loaded_nets or net in port_nets for net in nets):
             unloaded.append(f"{instance} ({component['master']})")
 
-    print(f"{checked} cells with outputs, {len(unloaded)} of them with no load")
+    print(f"{checked} cells with outputs, {len(unloaded)} of them with no load, {spares} spare cells ({SPARE_PATTERN}) "
+          f"not counted")
     print(f"figure unloaded_cells {len(unloaded)}")
     if unloaded:
         shown = ", ".join(unloaded[:SHOWN]) + (f" and {len(unloaded) - SHOWN} more" if len(unloaded) > SHOWN else "")

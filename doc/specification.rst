@@ -690,6 +690,52 @@ and over the macros, and a mesh of 1.6 um straps, a pair every 10 um, on M8 and 
 supply pins. M6 and M7 carry only the via stacks, so they stay free for the clock trunk and long signals. Signals
 are routed on M1 to M7.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.4 the base carries spare clusters, so that a fix found after the masks are made costs only metal.
+The block is placed 48 times on the die, so a new base for a one-gate fix would be expensive. A cluster holds the
+cells that a small fix most often needs, all RVT:
+
+==================  =====  =============================================================================
+Cell                Count  Use in a fix
+==================  =====  =============================================================================
+SDFHx1              2      a new state bit (a chicken bit, a delayed enable), already on a scan chain
+INVx2               2      an inverted condition, and the select's complement for the mux
+NAND2x1, NOR2x1     2 + 2  decodes and gating, in either polarity
+AOI21x1, OAI21x1    1 + 1  an enable or a clear merged into an existing term in one stage
+XOR2x1              1      a compare or a flipped bit
+AO22x1              1      a 2:1 mux, with one of the inverters on the select (the kit has no mux cell)
+BUFx4f              1      a wire of about 50 um, or an extra load on a weak net
+TIELOx1, TIEHIx1    1 + 1  the tie for the spare gates' inputs, and a spare tie of each level for a gate
+                           used with fewer inputs than it has
+==================  =====  =============================================================================
+
+A cluster covers 15 cells and 1.94 um2 of area. Every spare is named ``spare_c<N>_<part>``. The gates have every
+input on the cluster's TIELO and no output net, and are dont_touch, so placement and repair never size or remove
+them. The flops are clocked by clk from the tree, have their scan enable on the nearest leaf of the ``scan_en``
+tree and their functional input on the tie, and are stitched into the clk scan chains like any other flop. A fix
+then changes only a flop's functional input and output, never its clock or its scan link, so the chains and
+their hold repair stay as they are. The spare flops are counted in the chain balance, the scan-shift check and the
+free-running flops (section Power), at about 1 uW each.
+
+The clusters follow the logic (design review AB6). Once the incremental global placement has settled the logic,
+``flow/scripts/spare_cells.tcl`` cuts the core into 1 um bins. A bin is logic if a cell's centre lies in it, and so
+is the row place nearest each pin of the block and of the macros, where repair later adds buffers. Clusters are
+then chosen one at a time, each on a row, where they reach the most logic bins that no cluster reaches yet, within
+13 um (Manhattan), until every logic bin is reached. The 7 um left below the 20 um cover a cell's place in its
+bin, the cluster's own width, legalization and the repair buffers that later land between the placed logic. At
+14 um, three layouts each left a few repair buffers 20.2 to 21.3 um from a spare (run r23). Every logic cell of
+the final layout must have each kind of spare within 20 um, which ``make check-spares`` measures, and the spares
+must come to 1 to 2% of the other standard cells' area.
+
+Release 1.4's layout (run r23) has 109 clusters, 1,635 spare cells and 211.4 um2, 1.96% of the other standard
+cells' 10,783 um2. The farthest logic cell is 17.3 um from its nearest spare of any kind. By region, 64 clusters
+stand in the west half, 32 in the centre and 13 in the east.
+
+The spares are placed by a layout script, so the region plan counts them at their placed area in the band where
+they stand, on top of the grown synthesized area.
+
 Clock tree
 ~~~~~~~~~~
 

@@ -1,4 +1,5 @@
-# Picture of a layout, with the display controls named in HIDDEN turned off and the macros labelled
+# Picture of a layout, with the display controls named in HIDDEN turned off, the macros labelled and the spares
+# highlighted
 foreach lef $::env(LEFS) {
   read_lef $lef
 }
@@ -12,5 +13,6 @@ gui::show {
     gui::set_display_controls $control visible false
   }
   label_macros
+  highlight_spares
   save_image -width 1600 $::env(IMAGE)
 } false

@@ -38,3 +38,12 @@ proc label_macros {} {
     add_label -position [list $x $y] -color white -size 28 $table
   }
 }
+
+# Spare clusters, highlighted so that they show against the logic
+proc highlight_spares {} {
+  set spares [select -type Inst -name spare_* -highlight 1]
+  if {$spares == 0} {
+    utl::error FLW 804 "no spare cell in the design"
+  }
+  utl::info FLW 805 "$spares spare cells highlighted"
+}

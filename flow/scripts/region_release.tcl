@@ -14,3 +14,6 @@ utl::info FLW 403 "$released anchored cells released"
 # route still overflowed. The pass is not timing-driven: its repair would rebuffer the scan hops, which the chain
 # checks then cannot follow.
 global_placement -incremental -density $::env(PLACE_DENSITY)
+
+# Spare clusters where the logic now stands
+source [file join [file dirname [info script]] spare_cells.tcl]
