@@ -244,9 +244,11 @@ check-regions-placed: $(RESULTS)/3_3_place_gp.def
 check-unloaded-placed: $(RESULTS)/3_3_place_gp.def
 	$(PYTHON) checks/unloaded_cells.py $< --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
-# Spare clusters as placed, before repair and the clock tree add their cells
+# Spare clusters as placed and legalized, before the clock tree and timing repair add their cells. Global placement
+# still leaves some cells between the rows (in the macros' pin channels, for one), so the spread is judged after
+# legalization.
 .PHONY: check-spares-placed
-check-spares-placed: $(RESULTS)/3_3_place_gp.def
+check-spares-placed: $(RESULTS)/3_place.def
 	$(PYTHON) checks/spare_report.py $< --placed --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 # Closing ECO on the routed design
