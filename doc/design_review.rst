@@ -808,3 +808,73 @@ answers them.
      - low
      - None for release 1.3. It stays the first candidate for an area and power recovery.
      - Repair cells by cause in run r22's record.
+
+Release 1.3, read for the next job, and the plan for spare cells and ECO 2
+------------------------------------------------------------------------------
+
+Release 1.3 (run r22) was read for what a production block still lacks, and the plan for the next two releases
+(spare cells in the base as release 1.4, then ECO 2 in metal only as release 1.5) was worked through for failing
+cases. Run r23 is release 1.4's layout and run r24 is ECO 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 27 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - AB1
+     - The base holds no spare cells. A one-gate fix found after the masks are made needs a new base and every
+       mask again, for a block placed 48 times on the die.
+     - high
+     - Release 1.4 adds spare clusters by a layout script at the same RTL, outline, pins and grade (specification,
+       Spare cells); ECO 2 makes a real functional change in metal only on its final database.
+     - ``make check-spares`` on run r23 (109 clusters, every kind within 17.3 um of every logic cell), and its
+       test with one cluster taken out; ECO 2's sign-off with [frozen] base_layers and V5 to M9 held (run r24).
+   * - AB2
+     - Spare flops of the design's scan kind with every input tied break the scan flow whichever way their clock
+       goes: a tied clock stops the restitch, a clock with scan enable tied shifts a constant down the chain, and
+       a flop kept off the chains fails "every scan flop in a chain, once".
+     - high
+     - The spare flops are clocked by clk from the tree, have scan enable on the nearest leaf of the ``scan_en``
+       tree and their functional input tied, and are dealt into the clk chains so that they stay balanced; the
+       clock tree step restitches them in tree order with the rest.
+     - The floorplan check on run r23 (15 clk chains of 968 to 969 flops, every scan flop once), the scan-shift
+       simulation through every chain, and sign-off's hold with the spare flops' scan links.
+   * - AB3
+     - A flop stitched into a chain by ECO 2 cannot be closed in metal: one more link fails the chain balance,
+       and its scan link would need hold buffers, which a metal-only change cannot add.
+     - high
+     - ECO 2 uses a spare flop that is already on its chain and hold-repaired in the base, and changes only its
+       functional input and the loads of its output.
+     - ECO 2's scan-shift and floorplan checks with the flop count unchanged; hold at SS and FF on ECO 2's new
+       paths (run r24).
+   * - AB4
+     - The router holds no layer on a routed database, so an ECO routed in place changes M6 and M7 however small
+       the patch, and the final database has lost the V4 blockage over the macros.
+     - high
+     - In a scratch session read from the DEF every untouched net is held as special wiring, the V4 blockage is
+       applied, only the touched nets are routed on M2 to M5, and their wiring is spliced into the patched DEF,
+       which fails on any untouched net or on a touched net above M5.
+     - [frozen] layers V5 to M9 and base_layers in ECO 2's sign-off, and its routing and DRC (run r24); the
+       splice refused an altered untouched net and a touched net on M6 when tried.
+   * - AB5
+     - ECO 2's new run writes registers at exact admission edges while events stream, so its vectors depend on
+       the clock ratio, and vectors in a folder of their own would escape the case check.
+     - medium
+     - The run's vectors are committed at 1.176 ns and 1.052 ns in eco/eco2/cases, the sign-off configuration
+       reads the 1.052 ns set, and ``make eco2-check-cases`` writes both again from ECO 2's model with the
+       locked runs and compares them both ways.
+     - ``make eco2-check-cases`` and its test with one byte altered; the run at 1.052 ns on the RTL and both
+       netlists, and once at 1.176 ns (run r24).
+   * - AB6
+     - Release 1.3's placed logic leaves empty rows in the south-west corner and along the south edge, while the
+       west half reads 63.0% placed. Clusters spread over every row site would stand where no fix needs them and
+       crowd the dense middle.
+     - medium
+     - The clusters follow the logic: a greedy cover of the bins that hold logic, the block's pins and the rows
+       round the macros, within 13 um, with the spares counted in the region plan.
+     - Run r23: the farthest logic cell 17.3 um from any kind, spares 1.96% of the standard-cell area, west half
+       planned 63.5% and placed 63.8%.

@@ -288,3 +288,14 @@ with clk at 1.176 ns (850 MHz), and from run r20 on at 1.052 ns (950 MHz).
      - 0
      - 10,817
      - 64,047
+   * - r23 release 1.4: spare clusters in the base, by a greedy cover of the logic within 13 um (SIGNOFF PASS with
+       the release bars)
+     - 12
+     - whole sign-off
+     - +36.7
+     - 0
+     - +8.4
+     - 15 edges, free tracks
+     - 0
+     - 10,994
+     - 65,322

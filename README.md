@@ -9,15 +9,17 @@ block at 950 MHz (SS 0.63 V 100 C, 5% OCV plus 4% aging) with ten SRAM macros, a
 
 ![Routed layout](doc/layout.png)
 
-*Routed layout of release 1.3 after the closing ECO (run r22, from release 1.3's build at commit c8c9334): cells,
+*Routed layout of release 1.4 after the closing ECO (run r23, from release 1.4's build at commit d181c3c): cells,
 pins and the routing layers M1 to M7 with the power grid's followpins and M5 straps; the supply mesh on M8 and M9 is
-hidden. Each SRAM macro is named by its table. [The clk tree](doc/clock_tree.png) and [the placed
-design](doc/layout_placed.png) are drawn from the same build.*
+hidden. Each SRAM macro is named by its table, and the spare cells are highlighted. [The clk tree](doc/clock_tree.png)
+and [the placed design](doc/layout_placed.png), where the 109 spare clusters show in yellow among the logic, are drawn
+from the same build.*
 
 ## Releases
 
 | Release | Content | Builds from | Command |
 |---|---|---|---|
+| 1.4 | spare clusters in the base, at release 1.3's RTL, outline, pins and grade; signed off at 950 MHz (run r23) | commit 4657956 (layout of d181c3c's build) | `make signoff`, then `signoff run signoff/delta_prefetcher.toml --release` |
 | 1.3 | the 950 MHz grade on the same outline, pins and RTL: 37.75 mW on the workload; signed off at 950 MHz (run r22) | commit a3c6350 (layout of c8c9334's build) | `make signoff`, then `signoff run signoff/delta_prefetcher.toml --release` |
 | 1.2 | the source switches in the RTL, and a clock gate on each SRAM macro clock pin: 35.17 mW on the workload; signed off at 850 MHz | commit 753cd2a | `make signoff` |
 | 1.1 | ECO 1, a switch for each prediction source, made on release 1.0.1's final database | commit 0a48a4b | `make eco1` |
@@ -28,6 +30,47 @@ Each command runs from a clean checkout of its commit with an empty build folder
 switches are part of the RTL, the model, the bench and the vectors (specification, section Source enables), and
 ECO 1's patches, layout scripts and sign-off configuration have left the main line. The bench and the twelve runs'
 vectors are release 1.1's, locked.
+
+## Release 1.4: spare cells in the base
+
+Release 1.4 makes the block ready for a fix in metal only (design review AB1). Its RTL, outline, pins, grade and
+limits are release 1.3's. A layout script places 109 spare clusters after the incremental global placement, where
+the logic stands (specification, Spare cells): each holds two scan flops of the design's kind, two inverters, two
+NAND2 and two NOR2, an AOI21, an OAI21, an XOR2, an AO22 as the 2:1 mux, a BUFx4f and both tie cells, all RVT and
+named `spare_*`. The gates are tied low, open and dont_touch; the flops are on clk from the tree, on the scan
+enable tree and in the chains, with their data input tied. Every logic cell has each kind of spare within 17.3 um
+(at most 20 um), the spares are 1.96% of the standard-cell area, and the west half is planned at 63.5% and placed
+at 63.8% with them (at most 65%). `make check-spares` reports the spares by kind and region and fails on a layout
+with one cluster taken out ([run r23](runs/r23_release_1_4_spares.rst)).
+
+**Release 1.4 is signed off at 950 MHz** from run r23's build ([record](runs/r23_release_1_4_spares.rst),
+[release](runs/release_1_4.rst)). signoff/pending is empty. A clean checkout of commit d181c3c with an empty build
+folder:
+
+    make signoff SIGNOFF_ARGS=--record
+    SIGNOFF FAIL delta_prefetcher (not signed off): 28 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults, record
+    figures: power_mw=38.034 period_ns=1.052 setup_slack_ns=0.036684 hold_slack_ns=0.008401 synth_cells=47020
+    signoff run signoff/delta_prefetcher.toml --release       (same build, at commit 4657956, views rebuilt)
+    SIGNOFF PASS delta_prefetcher: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The rebuilt check failed only on the four timing models, which were release 1.3's; the abstract and the pin order
+came out byte for byte as committed. Every own check passes on the build, and the twelve locked runs pass once at
+1.176 ns on the 1.176 ns vectors, on the RTL and on both netlists (release record).
+
+Margins against release 1.3, path by path in the run record:
+
+| Figure | Release 1.3 (run r22) | Release 1.4 (run r23) |
+|---|---|---|
+| Setup, func SS | +35.3 ps, the register bank's event counter carry | +36.7 ps, the filter's read data back to its write mask (estimate) |
+| Hold, func FF | +10.8 ps | +8.4 ps, a spare flop's scan link |
+| Table loop out of the macros (S3) | +52.2 ps | +41.2 ps (estimate) |
+| Table loop into the macros (S4) | +127.9 ps | +147.5 ps (estimate) |
+| Worst into the delta-table macros | +63.9 ps | +61.0 ps, the S2 address path (estimate) |
+| Latest aged clock arrival | 320.5 ps | 319.7 ps |
+| Static IR drop, VDD and VSS | 0.94% and 0.78% | 0.94% and 0.79% |
+| Power on the workload | 37.75 mW | 38.03 mW |
+| West half, planned and placed | 62.5% and 63.0% | 63.5% and 63.8% |
+| Repair cells by name | 15,207 | 14,970 |
 
 ## Release 1.3: the 950 MHz grade on the same outline, pins and tests
 
@@ -80,30 +123,32 @@ synthesis and placement that differ in detail (run r22's record).
 
 ## Targets at 950 MHz
 
-The targets below are release 1.3's (run r22: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit
-c8c9334); release 1.2's, at 850 MHz, are in its section. Figures that rest on the SRAM macros' typical-only timing
-views (every path through a macro, the table loop, power and IR drop) are estimates.
+The targets below are release 1.4's (run r23: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit
+d181c3c); release 1.3's are in its record and release 1.2's, at 850 MHz, in its section. Figures that rest on the
+SRAM macros' typical-only timing views (every path through a macro, the table loop, power and IR drop) are
+estimates.
 
-| Target | Specification | Measured (release 1.3, run r22) |
+| Target | Specification | Measured (release 1.4, run r23) |
 |---|---|---|
 | Clock | clk at 950 MHz (1.052 ns), and the 850 MHz bin (1.176 ns) on the same layout | signed off at 1.052 ns; at 1.176 ns every timing bound is looser and hold does not depend on the period, and the twelve locked runs pass there on the 1.176 ns vectors (RTL and both netlists) |
 | Training throughput at degree 1 | one event per 2 cycles, no drops | 2.00 cycles per event, 0 drops, 4,200 events |
 | First-request latency | at most 8 cycles | 7 |
 | Chained table reads | at most 2 cycles apart | 2 |
 | History entries per core | 12 to 24 | 12 |
-| Power on the workload, TT, functional mode, at clk's period | at most 47.0 mW, the macros' fixed budgets included | 37.75 mW (estimate through the macros) |
-| Placed instances, without taps and fill | planned 62,769 (measured in run r12) | 64,047: 46,277 synthesized cells, 10 macros, 2,019 clock-tree buffers, 2,072 in the scan-enable tree, 13,169 from slew and timing repair, 500 hold buffers |
-| Utilization | 52% at the floorplan | 51.95% at the floorplan, 58.70% placed after repair |
-| Region utilization | at most 65% planned and placed in each region | west half 62.5% planned and 63.0% placed; centre 51.7% and 49.6%; east 61.2% and 57.6% |
+| Power on the workload, TT, functional mode, at clk's period | at most 47.0 mW, the macros' fixed budgets included | 38.03 mW (estimate through the macros) |
+| Spare cells | clusters of the plan's mix, every logic cell within 20 um of each kind, about 1 to 2% of the standard-cell area | 109 clusters, 1,635 cells, 211.4 um2 (1.96%); every kind within 17.3 um |
+| Placed instances, without taps and fill | planned 62,769 (measured in run r12) | 65,322: 46,182 synthesized cells, 10 macros, 1,991 clock-tree buffers, 2,098 in the scan-enable tree, 12,978 from slew and timing repair, 428 hold buffers, 1,635 spare cells |
+| Utilization | 52% at the floorplan | 51.95% at the floorplan, 59.36% placed after repair |
+| Region utilization | at most 65% planned and placed in each region, spares counted | west half 63.5% planned and 63.8% placed; centre 52.7% and 50.4%; east 61.5% and 57.9% |
 | Pins | release 1.0's abstract | all 225 signal pins on release 1.0's layer, edge and rectangle |
 | Outline (die area) | at most 28,367 um2, fixed at RTL freeze | 205.2 x 138.24 um, 28,366.8 um2 |
-| Setup and hold, every mode and corner | met | worst setup +35.3 ps (func SS, sign-off's extraction, the register bank's event counter carry), worst hold +10.8 ps (func FF); met in func and shift at SS, TT and FF (estimate through the macros) |
-| Macro timing at SS | scaled by the kit's own cells, no kinder than the netlist handed off | 1.559 late, 1.509 on checks, the harsher of three traced netlists; the release netlist traces 1.542 and 1.400; table loop +52.2 ps out of the macros and +127.9 ps into them; worst into the delta-table macros +63.9 ps (the S2 address path), into any macro +47.9 ps (the filter's write mask; hand-off's session); each delta-table macro gate's enable +90.3 ps or more |
-| Insertion delay, aged, to every flop and macro | at most 350 ps | 269.7 to 320.5 ps |
-| Clock-pin transition at SS | at most 60 ps | 47.7 ps; 60 ps in every timing model |
-| Clock trunks on M6 and M7 | at least 90% | 96.04%, no net both trunk and leaf |
+| Setup and hold, every mode and corner | met | worst setup +36.7 ps (func SS, sign-off's extraction, the filter's read data back to its write mask; estimate), worst hold +8.4 ps (func FF, a spare flop's scan link); met in func and shift at SS, TT and FF |
+| Macro timing at SS | scaled by the kit's own cells, no kinder than the netlist handed off | 1.559 late, 1.509 on checks, the harsher of three traced netlists; the release netlist traces 1.542 and 1.400; table loop +41.2 ps out of the macros and +147.5 ps into them; worst into the delta-table macros +61.0 ps (the S2 address path), into any macro +36.7 ps (the filter's write mask) |
+| Insertion delay, aged, to every flop and macro | at most 350 ps | 269.0 to 319.7 ps |
+| Clock-pin transition at SS | at most 60 ps | 47.9 ps; 60 ps in every timing model |
+| Clock trunks on M6 and M7 | at least 90% | 96.15%, no net both trunk and leaf |
 | SLVT share | at most 25% | 0% |
-| Static IR drop | at most 2% per rail, from the M9 straps | 0.94% VDD, 0.78% VSS with every M9 strap fed along its length (estimate) |
+| Static IR drop | at most 2% per rail, from the M9 straps | 0.94% VDD, 0.79% VSS with every M9 strap fed along its length (estimate) |
 | Locked bench runs at the signed-off period | every run passes | 12 of 12 at 1.052 ns (`source_enables` on the vectors for 1.052 ns), and 24 of 24 gate-level runs on both netlists; all 12 also pass at 1.176 ns on the 1.176 ns vectors |
 | Mutants caught | sign-off's pass mark (not a requirement of the block): 26 of 30, 14 of 20 | 30 of 30, 20 of 20 at 1.052 ns |
 | RTL coverage | sign-off's pass mark: 90% of lines and branches | 100% of lines, 99.2% of branches at 1.052 ns |
