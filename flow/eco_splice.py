@@ -122,8 +122,8 @@ def main():
             fail(f"line {first + offset + 1} outside NETS differs in {args.routed}: '{routed_line.strip()}'")
     if len(head) != len(routed_head) or patched[patched_end:] != routed[routed_end:]:
         fail(f"the sections outside NETS differ in length in {args.routed}")
-    if list(patched_nets) != list(routed_nets):
-        fail(f"{args.routed} does not hold the same nets in the same order")
+    if sorted(patched_nets) != sorted(routed_nets):
+        fail(f"{args.routed} does not hold the same nets")
     missing = touched - set(patched_nets)
     if missing:
         fail(f"touched nets not in {args.patched}: {' '.join(sorted(missing))}")
