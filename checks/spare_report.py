@@ -29,6 +29,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEFs")
+    parser.add_argument("--used", metavar="PATCH",
+                        help="a metal fix's patch list: the spares that it names are used, and are reported apart; "
+                             "the reach of the spares left is printed and not judged, since the fix uses some up")
     parser.add_argument("--placed", action="store_true",
                         help="a layout before repair and the clock tree: the share of the area is printed, not judged, "
                              "since their cells are still to come")
@@ -54,7 +57,21 @@ def main():
     def region(x):
         return "west half" if x < middle else "centre" if x < east_edge else "east"
 
-    # Cells: spares by cluster and kind, logic by centre
+    used = set()
+    if args.used:
+        try:
+            for line in open(args.used):
+                words = line.split("#", 1)[0].split()
+                if len(words) == 4 and SPARE.match(words[1].replace("\\", "")):
+                    used.add(words[1].replace("\\", ""))
+        except OSError as error:
+            print(f"FAIL spares: cannot read {args.used}: {error.strerror}")
+            return 1
+        if not used:
+            print(f"FAIL spares: {args.used} names no spare cell")
+            return 1
+
+    # Cells: spares by cluster and kind, logic by centre; a used spare counts in its cluster but not in the reach
     spares = defaultdict(list)
     clusters = defaultdict(Counter)
     by_region = defaultdict(Counter)
@@ -73,7 +90,8 @@ def main():
         match = SPARE.match(name.replace("\\", ""))
         if match:
             kind = kind_of(component["master"])
-            spares[kind].append((x, y))
+            if name.replace("\\", "") not in used:
+                spares[kind].append((x, y))
             clusters[int(match.group(1))][kind] += 1
             by_region[region(x)][kind] += 1
             spare_area += width * height
@@ -107,7 +125,7 @@ def main():
                 pins[instance][pin] = net
     wiring = []
     for name, component in components.items():
-        if not SPARE.match(name.replace("\\", "")):
+        if not SPARE.match(name.replace("\\", "")) or name.replace("\\", "") in used:
             continue
         kind = kind_of(component["master"])
         master = masters[component["master"]]
@@ -130,6 +148,12 @@ def main():
                 wiring.append(f"{name}/{pin}")
     if wiring:
         failed.append(f"{len(wiring)} spare pins not as planned ({', '.join(wiring[:5])})")
+    missing = sorted(name for name in used if name not in components and f"\\{name}" not in components)
+    if missing:
+        failed.append(f"the patch list names spares that the layout lacks ({', '.join(missing[:5])})")
+    if used:
+        kinds = Counter(kind_of(components[name]["master"]) for name in used if name in components)
+        print(f"{len(used)} spares used by the fix: " + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())))
 
     # Area
     area_pct = 100 * spare_area / logic_area
@@ -139,7 +163,7 @@ def main():
         failed.append(f"spare area {area_pct:.2f}% of the standard-cell area, outside {AREA_PCT[0]} to {AREA_PCT[1]}%")
 
     # Largest distance from a logic cell to the nearest spare of each kind
-    print(f"{len(clusters)} clusters, {sum(len(v) for v in spares.values())} spare cells, {spare_area:.1f} um2, "
+    print(f"{len(clusters)} clusters, {sum(len(v) for v in spares.values())} spare cells free, {spare_area:.1f} um2, "
           f"{area_pct:.2f}% of {logic_area:.1f} um2 of other standard cells ({len(logic)} cells)")
     print(f"{'kind':10s} {'count':>6s} " + " ".join(f"{r:>10s}" for r in REGIONS) + f" {'farthest um':>12s}  at")
     for kind in CLUSTER:
@@ -160,14 +184,17 @@ def main():
         print(f"{kind:10s} {len(points):6d} " + " ".join(f"{by_region[r][kind]:10d}" for r in REGIONS) +
               f" {worst:12.1f}  {at}")
         print(f"figure spare_reach_{kind}_um {worst:.1f}")
-        if worst > REACH_UM:
+        if worst > REACH_UM and not used:
             failed.append(f"a logic cell at {at} is {worst:.1f} um from the nearest {kind}, over {REACH_UM:.0f} um")
 
     print(f"figure spare_clusters {len(clusters)}")
     print(f"figure spare_area_pct {area_pct:.2f}")
     for line in failed:
         print(f"FAIL spares: {line}")
-    if not failed:
+    if not failed and used:
+        print("pass spares: every cluster holds the mix, the spares that the fix leaves are tied and open as planned; "
+              f"their reach is printed, and judged ({REACH_UM:.0f} um) only on a base")
+    elif not failed:
         print("pass spares: every cluster holds the mix, tied and open as planned, every kind within "
               f"{REACH_UM:.0f} um of every logic cell")
     return 1 if failed else 0

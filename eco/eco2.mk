@@ -106,10 +106,11 @@ eco2-signoff: eco2-layout $(ECO2_SYNTH_NETLIST) eco2-handoff
 
 eco2-checks: eco2-layout
 	status=0; \
-	$(MAKE) -k --no-print-directory check-utilization check-regions check-unloaded check-scan-shift check-spares \
-	  check-slvt check-floorplan CHECK_DEF=$(ECO2_RESULTS)/6_final.def FINAL_DEF=$(ECO2_RESULTS)/6_final.def \
+	$(MAKE) -k --no-print-directory check-utilization check-regions check-unloaded check-scan-shift check-slvt \
+	  check-floorplan CHECK_DEF=$(ECO2_RESULTS)/6_final.def FINAL_DEF=$(ECO2_RESULTS)/6_final.def \
 	  FINAL_NETLIST=$(ECO2_RESULTS)/6_final.v FINAL_SPEF=$(ECO2_RESULTS)/6_final.spef CHECKS_WORK=$(ECO2)/checks \
 	  || status=1; \
+	$(PYTHON) checks/spare_report.py $(ECO2_RESULTS)/6_final.def --lef $(CHECK_LEFS) --used $(ECO2_PATCH) || status=1; \
 	$(MAKE) -k --no-print-directory eco2-check-cases eco2-test-check-cases eco2-equivalence eco2-training || status=1; \
 	exit $$status
 
