@@ -35,7 +35,6 @@ eco2-function: $(ECO2_APPLIED)
 	signoff run $(ECO2_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco2-function \
 	  -j $(SIGNOFF_THREADS)
 
-include tools/eco2.mk
 
 # ECO 2's run on the RTL and both netlists
 # Sign-off takes twelve runs from design.json and leaves an extra bench out of its netlist runs and its release, so
@@ -61,6 +60,9 @@ ECO2_PATCH := eco/eco2/patch.txt
 ECO2_ROUTE_ENV = TECH_LEF=$(TECH_LEF) SC_LEF="$(CELL_LEFS)" ADDITIONAL_LEFS="$(MACRO_LEFS)" ECO_THREADS=4 \
   ECO_PATCH_LIST=$(CURDIR)/$(ECO2_PATCH)
 
+# Synthesis of the patched RTL and the equivalence of the ECO's netlist, which name the team's tools
+include tools/eco2.mk
+
 .PHONY: eco2-layout eco2-handoff eco2-release-views eco2-signoff eco2-checks
 
 $(ECO2_LAYOUT)/patched.def: $(ECO_RESULTS)/6_final.def $(ECO2_PATCH) flow/eco_patch_netlist.py flow/eco_splice.py
@@ -85,7 +87,9 @@ $(ECO2_RESULTS)/6_final.odb $(ECO2_RESULTS)/6_final.v &: $(ECO2_RESULTS)/6_final
 	  || { tail -n 20 $(ECO2_LAYOUT)/database.log; exit 1; }
 	cp $(RESULTS)/6_final.sdc $(ECO2_RESULTS)/6_final.sdc
 
+# The merge writes its log into the flow's log folder, which no stage of this flow has made
 $(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_final.def
+	mkdir -p $(ECO2_WORK)/logs/asap7/delta_prefetcher/base
 	$(FLOW) WORK_HOME=$(ECO2_WORK) do-gds
 
 eco2-layout: $(ECO2_RESULTS)/6_final.gds $(ECO2_RESULTS)/6_final.odb
@@ -104,10 +108,11 @@ eco2-release-views: eco2-handoff
 eco2-signoff: eco2-layout $(ECO2_SYNTH_NETLIST) eco2-handoff
 	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/delta_prefetcher_eco2 $(SIGNOFF_ARGS)
 
-eco2-checks: eco2-layout
+eco2-checks: eco2-layout $(ECO2_MODULE_USAGE)
 	status=0; \
 	$(MAKE) -k --no-print-directory check-utilization check-regions check-unloaded check-scan-shift check-slvt \
 	  check-floorplan CHECK_DEF=$(ECO2_RESULTS)/6_final.def FINAL_DEF=$(ECO2_RESULTS)/6_final.def \
+	  REGION_USAGE=$(ECO2_MODULE_USAGE) \
 	  FINAL_NETLIST=$(ECO2_RESULTS)/6_final.v FINAL_SPEF=$(ECO2_RESULTS)/6_final.spef CHECKS_WORK=$(ECO2)/checks \
 	  || status=1; \
 	$(PYTHON) checks/spare_report.py $(ECO2_RESULTS)/6_final.def --lef $(CHECK_LEFS) --used $(ECO2_PATCH) || status=1; \
@@ -116,3 +121,19 @@ eco2-checks: eco2-layout
 
 # Release 1.4's build, the ECO on its final database, its sign-off and the own checks
 eco2: eco eco2-signoff eco2-checks
+
+# Setup and hold of every path through the nets that the patch made, at SS and FF in both modes, in the hand-off's
+# sessions on the ECO's extraction
+.PHONY: eco2-paths eco2-path-sessions
+eco2-paths: eco2-handoff
+	$(MAKE) --no-print-directory eco2-path-sessions HANDOFF=$(ECO2_HANDOFF) HANDOFF_SOURCE=$(ECO2_RESULTS)
+
+eco2-path-sessions: $(HANDOFF_DB) $(call handoff_gates,SS) $(call handoff_gates,FF)
+	@mkdir -p $(ECO2)/timing
+	@for session in func:slow:SS func:fast:FF shift:slow:SS shift:fast:FF; do \
+	  IFS=: read mode corner kit <<< "$$session"; \
+	  MODE=$$mode CORNER=$$corner KIT_CORNER=$$kit SDC=constraints/delta_prefetcher_$$mode.sdc PROCS=$(SIGNOFF_PROCS) \
+	    NETS='eco2_*' $(HANDOFF_SESSION) $(HANDOFF_TCL) flow/scripts/eco_path_timing.tcl \
+	    > $(ECO2)/timing/paths_$${mode}_$$corner.log 2>&1 || { tail -n 20 $(ECO2)/timing/paths_$${mode}_$$corner.log; exit 1; }; \
+	  sed -n '/^Paths through/,$$p' $(ECO2)/timing/paths_$${mode}_$$corner.log; \
+	done
