@@ -46,7 +46,8 @@ The stimulus holds both resets low for the first 24 clk cycles (more than four c
 Runs
 ----
 
-Each run is one ``+test=NAME`` of the bench. The bench has twelve runs. Together they take under 40 seconds.
+Each run is one ``+test=NAME`` of the bench. The bench has twelve runs. Together they take under 40 seconds. ECO 2
+adds a thirteenth, ``training``, which sign-off plays apart (see ECO 2).
 
 ========================  ===============================================================================
 Run                       What it shows
@@ -165,8 +166,8 @@ Layout checks
 -------------
 
 Sign-off measures timing, power, the grid, DRC, LVS and the function on netlists. The project's own scripts in
-checks/ measure the rest on the final layout (``make checks``). Each has a bad input in tests/cases/ on which it must
-fail (``make test-checks``).
+checks/ measure the rest on the final layout (``make checks``). Each has a bad input on which it must fail (``make
+test-checks``), kept in tests/cases/ except for the spare report's, which is made from the layout itself.
 
 ========================  ==============================================  =========================================
 Script                    Target                                          Bad input
@@ -180,13 +181,18 @@ clock_trunk_share.py      at least 90% of the clk trunk wire on M6 and    a trun
                           M7, and no mixed net                            net that also clocks a flop
 slvt_share.py             at most 25% of cells                            half the cells SLVT
 placed_instances.py       the count, against the plan's estimate          a DEF cut off inside its components
-unloaded_cells.py         no cell whose outputs reach no load or port     a buffer that drives nothing
+unloaded_cells.py         no cell whose outputs reach no load or port,    a buffer that drives nothing, two gates
+                          spare cells excepted                            with look-alike spare names
 scan_shift.py             every chain shifts a pattern through            a chain cut after one flop
 check_floorplan.py        pins, macros, regions and scan chains           routing up to M9, macros turned or
                           as the specification places them                blocked, a pin off its edge group
+spare_report.py           every cluster of the plan's mix, tied and       the final layout with cluster 93 taken
+                          open, each kind within 20 um of every logic     out
+                          cell, spares 1 to 2% of the cell area
 ========================  ==============================================  =========================================
 
-CI runs the unloaded-cell check and the floorplan check on the placed design as well.
+CI runs the unloaded-cell check and the floorplan check on the placed design as well, and the spare report on the
+legalized placement (see Spare cells).
 
 Two checks hold the constraints to the specification's budgets. ``checks/check_derates.py`` runs each SDC under
 every corner role and compares its derates with the budgets and with the macros' corner scaling derived from every
@@ -216,3 +222,94 @@ mean and maximum arrival at the flops that launch its inputs and at those that c
 macro's arrival minus each mean. It has no bound, but it fails when it cannot read the design or finds no macro,
 as on the deep clock tree case, which has none (``make test-macro-clocks``). Both corners take the derates of the
 functional constraints.
+
+Spare cells
+~~~~~~~~~~~
+
+The base holds 109 clusters of spare cells for a fix in metal only (specification, section Spare cells). ``make
+check-spares`` runs ``checks/spare_report.py`` on the final DEF. It finds the spares by name (``spare_c<N>_<part>``),
+counts them by cluster, kind and region, and fails on a cluster without the plan's mix, on a spare gate whose inputs
+are not on a tie cell or whose output is not open, on a spare flop with an open pin, with its data input off the tie
+or with its clock, scan enable or scan input on one, on a logic cell farther than 20 um (Manhattan, centre to centre)
+from the nearest spare of any kind, and on spares outside 1 to 2% of the other standard cells' area. It prints the
+farthest logic cell from each kind, so the margin under 20 um can be read on every layout. On run r23's final layout
+it passes with 109 clusters, every kind within 17.3 um and 1.96% of the area (run r23's record).
+
+``make test-spares`` takes cluster 93 out of the final layout with OpenROAD (``checks/remove_cells.tcl``, which writes
+the copy to ``build/checks``) and runs the report on the copy, which must fail. Cluster 93 stands in the centre near
+the north edge, and no other cluster reaches the logic there within 20 um. On run r23's build the copy failed on a
+logic cell at (140.1, 135.9), 31.5 to 34.7 um from its nearest spare of each kind.
+
+CI runs the report on the legalized placement (``make check-spares-placed`` on ``3_place``), before the clock tree and
+repair add their cells, so the area share is printed there but not judged. At global placement some cells still stand
+between the rows (the macros' clock gates in the pin channels, for one), up to 50 um from any row where a spare can
+go, so the spread is judged after legalization. Run r23 had every kind within 16.1 um there (run r23's record).
+
+On a layout after a metal fix the report is given the fix's patch list (``--used``). The spares that the list names
+are counted by kind and left out of the tie-and-open check, and the reach of the spares left is printed but not
+judged, because the fix uses some of them up.
+
+The unloaded-cell check fails on any cell whose outputs reach no load or port, and a spare gate's output is open by
+design. The check therefore excepts cells whose names match ``spare_*``, by name alone, and prints how many it
+excepted, 1,635 on run r23's layout (run r23's record). Its bad input ``tests/cases/unloaded_spare.def`` holds a spare
+NAND2 and two look-alikes, ``nand_spare_c01`` and ``u_registers_spare_c02_nor``, all tied low with open outputs. The
+spare must pass and both look-alikes must fail, so a name that merely contains ``spare_`` does not escape the check.
+
+Equivalence
+-----------
+
+Sign-off proves the final netlist equal to the synthesized one and to the RTL. In CI, ``make equivalence-placed``
+proves the synthesized netlist equal to the RTL and then the placed netlist equal to the synthesized one, register by
+register, with ``scan_en`` held at 0 and the ``scan_out`` ports left out. Layout only resizes, buffers, swaps in scan
+flops and stitches the chains, and keeps register names, so the paired proof takes seconds.
+
+The spare flops have no partner in the synthesized netlist, and the paired proof refuses the flops whose scan inputs
+they drive. With ``scan_en`` at 0 no scan input is read, so the compared copy of the layout netlist has every scan
+input tied low (``tools/tie_scan_inputs.py``, which fails on a netlist with no scan input). The spare flops and the
+scan links' own buffers then drive nothing, and the proof drops them. The scan paths that this leaves out are checked
+by the scan shift simulation through every chain (``scan_shift.py``) and by sign-off's hold on the scan links.
+
+ECO 2
+-----
+
+ECO 2 adds the TRAINING register in metal only on release 1.4's final database (Interface changes in ECO 2). The
+frozen RTL, model, bench and vectors stay as released, and ECO 2's changes are patches and vectors of its own in
+``eco/eco2``, applied to a copy of the sources in ``build/eco2/src``. The model's change, the run's vectors and what
+they show are given in Verification of ECO 2. The checks that run on the ECO are:
+
+==============================  =====================================================================================
+Target                          What it checks
+==============================  =====================================================================================
+``eco2-check-cases``            the patched model writes every locked run and ``training`` again, each folder at its
+                                own ``clk`` period, and the files must equal ``tests/cases`` and ``eco/eco2/cases``
+                                taken together, byte for byte both ways. The model's unit tests then run on the copy.
+                                ``eco2-test-check-cases`` sets ``pf_valid`` in one idle cycle of the 1.052 ns
+                                ``training.exp``, which must be refused
+``eco2-function``               sign-off's lock, design, bench, coverage and mutants on the patched copy, through
+                                ECO 2's sign-off configuration, with ``training`` as an extra bench
+``eco2-training``               ``training`` alone in sign-off's bench and gate-level runs, on the RTL and on both
+                                netlists
+``eco2-equivalence``            the ECO's final netlist equal to the patched RTL, with ``scan_en`` at 0, ``scan_out``
+                                left out and the scan inputs tied low, as for the placed netlist
+``eco2-signoff``                the whole sign-off of the ECO's layout with ECO 2's configuration, the [frozen] check
+                                and its goals included
+``eco2-checks``                 utilization, regions, unloaded cells, scan shift, SLVT share and the floorplan on the
+                                ECO's layout, the spare report with the patch list, ``eco2-check-cases`` and its
+                                test, ``eco2-equivalence`` and ``eco2-training``
+==============================  =====================================================================================
+
+Sign-off takes at most twelve runs from design.json, and the locked runs fill them. ECO 2's configuration therefore
+plays ``training`` as an extra bench, the same top and the same locked testbench with ``+test=training
++cases=eco/eco2/cases/clk_1052ps``. Sign-off leaves an extra bench out of its gate-level runs and out of a release
+run, so ``make eco2-training`` writes a scratch configuration whose design file has ``training`` as its only run,
+without the extra bench, and gives it to sign-off for its design, bench and gate-level checks
+(``build/signoff/eco2-training``). The locked runs go through ECO 2's sign-off as before, on the patched RTL and both
+netlists.
+
+The [frozen] check of ECO 2's sign-off compares the ECO's layout with release 1.4's final DEF. It keeps the base
+layers (the same cells in the same places, fill included), the ports, the pins, the pin order and the outline, and
+holds the wires and vias of V5, M6, V6, M7, V7, M8, V8 and M9 as they were, so only M1 to M5 and V1 to V4 may change.
+The clock trunks on M6 and M7 and the supply on M8 and M9 therefore stay as released. Four goals hold ``cells_added``,
+``cells_removed``, ``cells_moved`` and ``cells_resized`` at 0, because the ECO may only rewire spares that stand in
+the base. The rebuilt check compares the views in ``views/eco2`` with the ECO's hand-off views, and the abstract and
+the pin order among them are release 1.4's. The ECO's results are given in its run record (run r24).

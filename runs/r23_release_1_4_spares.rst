@@ -96,7 +96,7 @@ The same netlist, placed again with the spares among it, gives these margins (si
 ==============================  ===============  ===============  ====================================================
 Figure                          Run r22          Run r23          Worst path in run r23
 ==============================  ===============  ===============  ====================================================
-Setup, func SS                  +35.3 ps         +36.7 ps         the filter's west bank: read data bit 63 back to
+Setup, func SS                  +35.3 ps         +36.7 ps         filter bank 1: its read data bit 63 back to
                                                                   its write mask (filter update), 14 cells
 Hold, func FF                   +10.8 ps         +8.4 ps          a spare flop's scan output into the next flop of
                                                                   its chain (spare_c73_flop1 to a throttle counter)
@@ -116,7 +116,7 @@ Repair cells                    15,207           14,970
 
 The worst hold is now a spare flop's scan link: the spares sit where the logic is densest and their chain
 neighbours are dealt by place, and the hold repair after the tree closed it with 8.4 ps left, as it does any scan
-link. The filter's read-to-write-mask path and the S3 stage are placement noise of a layout whose rows now hold
+link. Filter bank 1's read-to-write-mask path and the S3 stage are placement noise of a layout whose rows now hold
 1,635 more cells; both stay well above zero, and S4 gained 19.6 ps.
 
 Not run here: a whole sign-off at 1.176 ns (the twelve locked runs at 1.176 ns are in the release record).

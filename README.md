@@ -61,7 +61,7 @@ Margins against release 1.3, path by path in the run record:
 
 | Figure | Release 1.3 (run r22) | Release 1.4 (run r23) |
 |---|---|---|
-| Setup, func SS | +35.3 ps, the register bank's event counter carry | +36.7 ps, the filter's read data back to its write mask (estimate) |
+| Setup, func SS | +35.3 ps, the register bank's event counter carry | +36.7 ps, filter bank 1's read data back to its write mask (estimate) |
 | Hold, func FF | +10.8 ps | +8.4 ps, a spare flop's scan link |
 | Table loop out of the macros (S3) | +52.2 ps | +41.2 ps (estimate) |
 | Table loop into the macros (S4) | +127.9 ps | +147.5 ps (estimate) |
@@ -142,7 +142,7 @@ estimates.
 | Region utilization | at most 65% planned and placed in each region, spares counted | west half 63.5% planned and 63.8% placed; centre 52.7% and 50.4%; east 61.5% and 57.9% |
 | Pins | release 1.0's abstract | all 225 signal pins on release 1.0's layer, edge and rectangle |
 | Outline (die area) | at most 28,367 um2, fixed at RTL freeze | 205.2 x 138.24 um, 28,366.8 um2 |
-| Setup and hold, every mode and corner | met | worst setup +36.7 ps (func SS, sign-off's extraction, the filter's read data back to its write mask; estimate), worst hold +8.4 ps (func FF, a spare flop's scan link); met in func and shift at SS, TT and FF |
+| Setup and hold, every mode and corner | met | worst setup +36.7 ps (func SS, sign-off's extraction, filter bank 1's read data back to its write mask; estimate), worst hold +8.4 ps (func FF, a spare flop's scan link); met in func and shift at SS, TT and FF |
 | Macro timing at SS | scaled by the kit's own cells, no kinder than the netlist handed off | 1.559 late, 1.509 on checks, the harsher of three traced netlists; the release netlist traces 1.542 and 1.400; table loop +41.2 ps out of the macros and +147.5 ps into them; worst into the delta-table macros +61.0 ps (the S2 address path), into any macro +36.7 ps (the filter's write mask) |
 | Insertion delay, aged, to every flop and macro | at most 350 ps | 269.0 to 319.7 ps |
 | Clock-pin transition at SS | at most 60 ps | 47.9 ps; 60 ps in every timing model |
