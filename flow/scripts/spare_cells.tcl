@@ -409,3 +409,6 @@ for {set index 0} {$index < $clk_chains} {incr index} {
 if {$dealt != [llength $spare_flops]} {
   utl::error FLW 603 "$dealt of [llength $spare_flops] spare flops dealt to the chains"
 }
+
+# Supplies of the new cells, which the placed-design gate checks before any later stage connects them
+global_connect
