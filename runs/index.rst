@@ -299,3 +299,14 @@ with clk at 1.176 ns (850 MHz), and from run r20 on at 1.052 ns (950 MHz).
      - 0
      - 10,994
      - 65,322
+   * - r24 ECO 2 in metal only on release 1.4's base: register TRAINING from 16 spare gates and a spare flop, 34
+       nets rerouted on M2 to M5 (SIGNOFF PASS with the release bars)
+     - 12
+     - whole sign-off
+     - +36.7
+     - 0
+     - +8.4
+     - none, 34 nets routed alone
+     - 0
+     - 10,994
+     - 65,322

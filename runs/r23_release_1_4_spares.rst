@@ -119,4 +119,9 @@ neighbours are dealt by place, and the hold repair after the tree closed it with
 link. Filter bank 1's read-to-write-mask path and the S3 stage are placement noise of a layout whose rows now hold
 1,635 more cells; both stay well above zero, and S4 gained 19.6 ps.
 
+Found after the release: CI's placed-design gate, run on a clean clone, failed on 3,270 supply pins of the spare
+cells, open after global placement because only later stages connected them (sign-off's LVS and grid checks, on the
+final layout, passed). The spare script now connects them itself (480de7a); the final DEF of that commit is run
+r23's, byte for byte.
+
 Not run here: a whole sign-off at 1.176 ns (the twelve locked runs at 1.176 ns are in the release record).

@@ -19,6 +19,7 @@ from the same build.*
 
 | Release | Content | Builds from | Command |
 |---|---|---|---|
+| 1.5 | ECO 2, register TRAINING (prefetch hits do not train), made in metal only on release 1.4's final database; signed off at 950 MHz (run r24) | commit COMMIT15 | `make eco2`, then `signoff run signoff/delta_prefetcher_eco2.toml --release` |
 | 1.4 | spare clusters in the base, at release 1.3's RTL, outline, pins and grade; signed off at 950 MHz (run r23) | commit 4657956 (layout of d181c3c's build) | `make signoff`, then `signoff run signoff/delta_prefetcher.toml --release` |
 | 1.3 | the 950 MHz grade on the same outline, pins and RTL: 37.75 mW on the workload; signed off at 950 MHz (run r22) | commit a3c6350 (layout of c8c9334's build) | `make signoff`, then `signoff run signoff/delta_prefetcher.toml --release` |
 | 1.2 | the source switches in the RTL, and a clock gate on each SRAM macro clock pin: 35.17 mW on the workload; signed off at 850 MHz | commit 753cd2a | `make signoff` |
@@ -30,6 +31,33 @@ Each command runs from a clean checkout of its commit with an empty build folder
 switches are part of the RTL, the model, the bench and the vectors (specification, section Source enables), and
 ECO 1's patches, layout scripts and sign-off configuration have left the main line. The bench and the twelve runs'
 vectors are release 1.1's, locked.
+
+## Release 1.5: ECO 2, register TRAINING, in metal only
+
+Register TRAINING (number 0x0A) has one bit, SKIP_HITS: while it is 1, a training event presented with
+`trn_prefetch_hit` high is turned away as if `trn_valid` were low, so that the tables learn from the misses alone
+(Interface changes in ECO 2, eco/eco2/interface.rst). It is reset to 0 by a clk reset, and at 0 the block behaves
+exactly as release 1.4. The change is made on release 1.4's final database with the base's spares only: the patch
+list puts SKIP_HITS in a spare flop that is already on its scan chain and builds the decode, next state, read-back
+and gate from 16 spare gates of five clusters. No cell is added, removed, moved or resized, and every wire and via
+from V5 up stays, so only the masks of M1 to M5 and V1 to V4 change. The 34 touched nets are routed on M2 to M5 with
+every other net held, and spliced into the patched layout. Release 1.4's sources stay as released; ECO 2's RTL and
+model changes are patches in eco/eco2, with its new run's vectors at 1.176 ns and 1.052 ns
+([run r24](runs/r24_eco2_training.rst), [release](runs/release_1_5.rst)).
+
+**Release 1.5 is signed off at 950 MHz.** A clean checkout of commit 96f78b8 with an empty build folder:
+
+    make eco2 SIGNOFF_ARGS=--record
+    SIGNOFF PASS delta_prefetcher_eco2: 30 passed; not applicable: antenna, levels, faults, record
+    figures: power_mw=38.035 period_ns=1.052 setup_slack_ns=0.036684 hold_slack_ns=0.008401 synth_cells=46971
+    signoff run signoff/delta_prefetcher_eco2.toml --release       (same build, at commit COMMIT15)
+    RELEASE15
+
+Sign-off's frozen check reads cells_added, cells_removed, cells_moved and cells_resized at 0, 34 nets rerouted and no
+change on V5 to M9. The new paths meet setup and hold at SS and FF with at least +56.9 ps and +30.9 ps. Sign-off takes
+at most twelve runs from design.json, which the locked runs fill, so ECO 2's thirteenth run (`training`) is an extra
+bench: sign-off counts it for coverage and mutants, and `make eco2-training` gives it to sign-off alone for the bench
+and the gate-level runs on both netlists, which pass (and once at 1.176 ns). signoff/pending is empty.
 
 ## Release 1.4: spare cells in the base
 
@@ -297,42 +325,50 @@ typical-only timing views (every path through a macro, the table loop, power and
 
 ## What is closed and what is open
 
-Closed: release 1.3, signed off at 950 MHz from run r22's build with signoff/pending empty (sign-off's release
-bars pass, and every own check passes): the lock's `source_enables` vectors for 1.052 ns, checked against the
-reference model with the 1.176 ns set; the macros' corner scaling taken as the harsher of every traced netlist, with
-the built netlist traced at every sign-off; router vias kept off the macros; the table loop's two stages and the
-setup into the macros read again; the review of release 1.3 for its sign-off (design review AA1 to AA3); the
-diagnosis of release 1.2 at the new period by path class (run r20); a split of the table loop tried, reviewed by
-trying to break it (design review L1 to L18) and dropped (run r21); release 1.2's review for the faster grade
-(design review Z1 to Z5); and the integration notes, views and pictures of release 1.3. The rest is as for the
-releases before: the specification, the reference model and its vectors, the whole RTL at full size with the source
-switches and the macros' clock gates, the self-checking testbench (twelve runs, every cycle of the request port
-compared with the model, plus a four-state run), constraints for both modes with the macros scaled to each corner,
-synthesis, the floorplan and its region plan with measured growth, the power grid, pins placed as in release 1.0's
-abstract, scan (16 chains, stitched again in clock-tree order), the clock tree (16 regions that include the macros,
-hubs among their taps, each macro clock pin behind its own gate on its own region's tree), routing, fill, GDS and a
-closing ECO that only acts on routed clock edges, the hand-off views of both modes with the clock pins at their
-limit, and the whole sign-off run. The project's own checks pass on release 1.3's layout for utilization, every
-region's planned and placed utilization, insertion delay, clock-pin transition, trunk share (on the database before
-the ECO too), SLVT share, cells without a load, the floorplan and scan targets, the views and the abstract's pins
-against release 1.0's, the vectors against their generator, the clock ratio of the source-enable vectors, the
-derates and the built netlist's derate trace, and the scan shift simulation through all 16 chains.
+Closed: release 1.4, signed off at 950 MHz from run r23's build with signoff/pending empty (sign-off's release bars
+pass, and every own check passes): spare clusters placed by the logic (109 clusters, every kind within 17.3 um of
+every logic cell, 1.96% of the standard-cell area), the spare flops on clk, the scan enable tree and the chains, the
+spares in the region plan, the unloaded-cell check and the placed-instance count, the spare report with its test,
+the equivalence of the placed netlist with the spares in it, and the review of release 1.3 for this work (design
+review AB1 to AB6). ECO 2 (release 1.5): see its section for its sign-off. Release 1.3 and the releases before stay
+as recorded. The rest is as for the releases before: the specification, the reference model and its vectors, the
+whole RTL at full size with the source switches and the macros' clock gates, the self-checking testbench (twelve
+runs, every cycle of the request port compared with the model, plus a four-state run), constraints for both modes
+with the macros scaled to each corner, synthesis, the floorplan and its region plan with measured growth, the power
+grid, pins placed as in release 1.0's abstract, scan (16 chains, stitched again in clock-tree order), the clock tree
+(16 regions that include the macros, hubs among their taps, each macro clock pin behind its own gate on its own
+region's tree), routing, fill, GDS and a closing ECO that only acts on routed clock edges, the hand-off views of both
+modes with the clock pins at their limit, and the whole sign-off run. The project's own checks pass on release 1.4's
+layout for utilization, every region's planned and placed utilization, the spares, insertion delay, clock-pin
+transition, trunk share (on the database before the ECO too), SLVT share, cells without a load, the floorplan and
+scan targets, the views and the abstract's pins against release 1.0's, the vectors against their generator, the
+clock ratio of the source-enable vectors, the derates and the built netlist's derate trace, and the scan shift
+simulation through all 16 chains.
 
-Open: nothing that sign-off or the project's own checks hold. Release 1.2 remains a signed-off release at 850 MHz;
-release 1.3's layout serves that bin as well (see Clock in the targets and the known limits below).
+Open: nothing that sign-off or the project's own checks hold for release 1.4. Release 1.2 remains a signed-off
+release at 850 MHz; release 1.4's layout serves that bin as well (see Clock in the targets and the known limits
+below).
 
 Known limits of what was checked:
 
-- The 850 MHz bin is not signed off on release 1.3's layout by a whole sign-off run at 1.176 ns. The twelve
+- The 850 MHz bin is not signed off on release 1.4's layout by a whole sign-off run at 1.176 ns. The twelve
   locked runs pass there once, on the 1.176 ns vectors, on the RTL and both netlists (a scratch copy with
   design.json's clk at 1.176 ns); every timing bound at 1.176 ns is looser than at 1.052 ns, and hold does not
   depend on the period. Run r20's layout, the first at 1.052 ns, was also timed at 1.176 ns with release 1.2's limits
-  (setup +160.9 ps, SIGNOFF PARTIAL); run r22's was not.
+  (setup +160.9 ps, SIGNOFF PARTIAL); runs r22 and r23 were not.
+- The spares' reach depends on where repair puts its buffers after the clusters stand. Three covers at 14 um each
+  left a few repair buffers 20.2 to 21.3 um from a spare (run r23), and the cover at 13 um leaves 2.7 um on the
+  release layout. A later layout can move repair buffers further; `make check-spares` on every sign-off build is what
+  holds the 20 um.
+- The worst hold of release 1.4 is a spare flop's scan link (+8.4 ps at FF), 2.4 ps below release 1.3's worst.
+- At the commits that releases 1.4 and 1.5 build from, CI's placed-design gate fails: the spare cells' supply pins
+  were connected only by later stages, so the gate saw 3,270 of them open after global placement. Commit 480de7a
+  connects them where the spares are placed; its final layout is release 1.4's, byte for byte, and CI passes on it.
 - The macros' check derate comes from the setup of the flops that capture their data, and it moves with their mix
   of Vt (1.400, 1.452 and 1.509 in three netlists of the same RTL). The rule takes the harsher of every trace and
   the release netlist is traced at every sign-off, so a later synthesis can raise it and call for a new layout.
-- Repair cells are 24% of the placed instances (15,207 of 64,047), most of them on the 48 history entries' broadcast
-  nets (design review AA3); no area or power recovery was tried.
+- Repair cells are 23% of the placed instances (14,970 of 65,322 in release 1.4), most of them on the 48 history
+  entries' broadcast nets (design review AA3); no area or power recovery was tried.
 - Release 1.2's power saving rests on the macros' views, which charge 1.345 pJ at an idle clock edge as at an
   access. A macro that stops its own clock when its chip enable is low would save less in silicon. The goal adds
   the specification's fixed macro budgets to the views' energy, so each macro's power counts both (design review
@@ -342,7 +378,7 @@ Known limits of what was checked:
   scaled to the corners as the specification's budgets derive, and the GDS holds them as empty cells, so DRC and
   LVS do not see inside them.
 - The macros' clocks come from their own regions' trees. The delta-table macros' clocks arrive 1.5 to 18.9 ps before
-  the mean of the flops that capture their data at SS (release 1.3), which the read half of the table loop uses and
+  the mean of the flops that capture their data at SS (release 1.3; not read again for release 1.4), which the read half of the table loop uses and
   the write half can afford; the filter banks' read clocks arrive 1.2 ps before and 2.0 ps after theirs.
 - The flow's router leaves one M4 spacing marker among cells that it does not count; sign-off's DRC finds none.
 - The flow's own reports time the layout with the router's extraction, which reads 10% more capacitance than
@@ -371,6 +407,9 @@ Known limits of what was checked:
                      # the trunk and aged-timing reports in build/handoff (-j4 is safe here); make release-views
                      # copies the rebuilt views to views/
 
+    make eco2        # release 1.4's layout, ECO 2 on its final database in metal only, the ECO's views, its whole
+                     # sign-off (signoff/delta_prefetcher_eco2.toml) and its own checks
+
 `make signoff` builds the layout of the sources and signs it off. Run it without -j, because the flow's stages must
 not run side by side. `make synth`, `floorplan`, `place`, `detail`, `cts`, `global-route`, `route`, `final` and
 `gds` run the flow stage by stage, each from the saved database of the stage before, and redo a stage only when the
@@ -378,8 +417,9 @@ content of its inputs changes. `make equivalence-placed` proves the placed netli
 power-breakdown POWER_RUN=<sign-off folder>` splits a sign-off run's power on the workload by class and module.
 `make timing-paths` groups the hand-off database's failing setup endpoints by path class (`PATHS_SLACK` lists those
 under another bound), `make report-table-loop` gives the worst setup of the table loop's two stages and into the
-macros, and `checks/repair_cells.py` counts a final netlist's repair cells by cause and net class. `make pictures`
-draws the three pictures. The tools the project needs are the `signoff` command (the project's sign-off), the
+macros, and `checks/repair_cells.py` counts a final netlist's repair cells by cause and net class. `make check-spares`
+reports the spare cells by kind and region and the farthest logic cell from each kind. `make eco2-paths` times every
+path through ECO 2's new nets. `make pictures` draws the three pictures. The tools the project needs are the `signoff` command (the project's sign-off), the
 OpenROAD flow scripts, OpenROAD, Verilator, Icarus Verilog, KLayout, Tcl, and ImageMagick with the DejaVu fonts (for
 the pictures), and the synthesis, layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst).
@@ -397,6 +437,7 @@ the pictures), and the synthesis, layout, simulation and equivalence tools named
 | flow/ | flow settings and the floorplan, pin, macro, power-grid, scan, placement, clock-tree, routing, closing-ECO, picture and hand-off scripts |
 | checks/ | the project's own checks of what sign-off does not measure |
 | signoff/ | the sign-off configuration, the locked limits and the open items |
-| views/ | the released abstract, timing models and pin order (release 1.3's), which sign-off compares with the ones rebuilt; views/release-1.0 release 1.0's abstract, which every layout's pins must match |
+| views/ | the released abstract, timing models and pin order (release 1.4's), which sign-off compares with the ones rebuilt; views/eco2 ECO 2's (release 1.5); views/release-1.0 release 1.0's abstract, which every layout's pins must match |
+| eco/eco2 | ECO 2: the RTL and model patches, the new run's vectors at both periods, the patch list, its design.json and documents |
 | runs/ | the table of runs and a record of each run that decided something |
 | tools/ | everything that names the team's tools |
