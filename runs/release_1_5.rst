@@ -18,9 +18,20 @@ A clean checkout of commit 96f78b8 with an empty build folder, ``make eco2 SIGNO
 
 The views built from the ECO's layout equalled those committed in views/eco2 (written by ``make eco2-handoff`` from
 the same patch on a byte-identical base), so the rebuilt check passed in the first run. The recorded figures were
-committed (8ffbc83), and on the same build, at commit COMMIT15::
+committed (8ffbc83), and on the same build, at commit 8ffbc83::
 
-RELEASE15
+    signoff run signoff/delta_prefetcher_eco2.toml --release
+    SIGNOFF PASS delta_prefetcher_eco2: 31 passed; not applicable: antenna, levels, faults
+    figures: ... power_mw=38.035 period_ns=1.052 setup_slack_ns=0.036684 hold_slack_ns=0.008401
+        timed_endpoints=75012 exceptions=13 max_delays_ns=1.052
+
+The release bars pass with nothing open: signoff/pending is empty, the frozen check holds the layout to release
+1.4's final database (no cell added, removed, moved or resized; V5 to M9, ports, pins, pin order and outline
+unchanged), the rebuilt check finds the six views in views/eco2 equal to those built again, the goals include
+cells_added, cells_removed, cells_moved and cells_resized at 0, and the record check finds every recorded figure
+within its bound. The project's own checks ran within ``make eco2`` on the same build and each passed (run r24's
+record). The training run, which sign-off's release bars do not run, passed on the RTL and both netlists in ``make
+eco2-training`` on this build, and once at 1.176 ns on the 1.176 ns vectors.
 
 Margins against release 1.4
 ---------------------------

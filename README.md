@@ -19,7 +19,7 @@ from the same build.*
 
 | Release | Content | Builds from | Command |
 |---|---|---|---|
-| 1.5 | ECO 2, register TRAINING (prefetch hits do not train), made in metal only on release 1.4's final database; signed off at 950 MHz (run r24) | commit COMMIT15 | `make eco2`, then `signoff run signoff/delta_prefetcher_eco2.toml --release` |
+| 1.5 | ECO 2, register TRAINING (prefetch hits do not train), made in metal only on release 1.4's final database; signed off at 950 MHz (run r24) | commit 8ffbc83 (layout of 96f78b8's build) | `make eco2`, then `signoff run signoff/delta_prefetcher_eco2.toml --release` |
 | 1.4 | spare clusters in the base, at release 1.3's RTL, outline, pins and grade; signed off at 950 MHz (run r23) | commit 4657956 (layout of d181c3c's build) | `make signoff`, then `signoff run signoff/delta_prefetcher.toml --release` |
 | 1.3 | the 950 MHz grade on the same outline, pins and RTL: 37.75 mW on the workload; signed off at 950 MHz (run r22) | commit a3c6350 (layout of c8c9334's build) | `make signoff`, then `signoff run signoff/delta_prefetcher.toml --release` |
 | 1.2 | the source switches in the RTL, and a clock gate on each SRAM macro clock pin: 35.17 mW on the workload; signed off at 850 MHz | commit 753cd2a | `make signoff` |
@@ -50,8 +50,8 @@ model changes are patches in eco/eco2, with its new run's vectors at 1.176 ns an
     make eco2 SIGNOFF_ARGS=--record
     SIGNOFF PASS delta_prefetcher_eco2: 30 passed; not applicable: antenna, levels, faults, record
     figures: power_mw=38.035 period_ns=1.052 setup_slack_ns=0.036684 hold_slack_ns=0.008401 synth_cells=46971
-    signoff run signoff/delta_prefetcher_eco2.toml --release       (same build, at commit COMMIT15)
-    RELEASE15
+    signoff run signoff/delta_prefetcher_eco2.toml --release       (same build, at commit 8ffbc83)
+        SIGNOFF PASS delta_prefetcher_eco2: 31 passed; not applicable: antenna, levels, faults
 
 Sign-off's frozen check reads cells_added, cells_removed, cells_moved and cells_resized at 0, 34 nets rerouted and no
 change on V5 to M9. The new paths meet setup and hold at SS and FF with at least +56.9 ps and +30.9 ps. Sign-off takes
@@ -330,7 +330,11 @@ pass, and every own check passes): spare clusters placed by the logic (109 clust
 every logic cell, 1.96% of the standard-cell area), the spare flops on clk, the scan enable tree and the chains, the
 spares in the region plan, the unloaded-cell check and the placed-instance count, the spare report with its test,
 the equivalence of the placed netlist with the spares in it, and the review of release 1.3 for this work (design
-review AB1 to AB6). ECO 2 (release 1.5): see its section for its sign-off. Release 1.3 and the releases before stay
+review AB1 to AB6). Release 1.5, ECO 2 made in metal only on release 1.4's final database, signed off at 950 MHz
+from a clean build of `make eco2` with signoff/pending empty: register TRAINING in the RTL and model patches, its run
+`training` with vectors at both periods checked against ECO 2's model, the patch list in 16 spare gates and a spare
+flop, the route of the 34 touched nets with every other net held, the ECO's views, its equivalence with the patched
+RTL, and no cell added, removed, moved or resized with V5 to M9 unchanged. Release 1.3 and the releases before stay
 as recorded. The rest is as for the releases before: the specification, the reference model and its vectors, the
 whole RTL at full size with the source switches and the macros' clock gates, the self-checking testbench (twelve
 runs, every cycle of the request port compared with the model, plus a four-state run), constraints for both modes
@@ -345,7 +349,7 @@ scan targets, the views and the abstract's pins against release 1.0's, the vecto
 clock ratio of the source-enable vectors, the derates and the built netlist's derate trace, and the scan shift
 simulation through all 16 chains.
 
-Open: nothing that sign-off or the project's own checks hold for release 1.4. Release 1.2 remains a signed-off
+Open: nothing that sign-off or the project's own checks hold for releases 1.4 and 1.5. Release 1.2 remains a signed-off
 release at 850 MHz; release 1.4's layout serves that bin as well (see Clock in the targets and the known limits
 below).
 
@@ -361,6 +365,10 @@ Known limits of what was checked:
   release layout. A later layout can move repair buffers further; `make check-spares` on every sign-off build is what
   holds the 20 um.
 - The worst hold of release 1.4 is a spare flop's scan link (+8.4 ps at FF), 2.4 ps below release 1.3's worst.
+- ECO 2's thirteenth run is not in design.json, since sign-off takes at most twelve runs from it and the locked runs
+  fill them. Sign-off counts it for coverage and mutants as an extra bench, but runs it neither on the netlists nor at
+  a release; `make eco2-training` gives it to sign-off alone for the bench and gate-level runs, which pass, and `make
+  eco2` runs that. So the release bars of release 1.5 do not themselves judge the training run.
 - At the commits that releases 1.4 and 1.5 build from, CI's placed-design gate fails: the spare cells' supply pins
   were connected only by later stages, so the gate saw 3,270 of them open after global placement. Commit 480de7a
   connects them where the spares are placed; its final layout is release 1.4's, byte for byte, and CI passes on it.
