@@ -96,7 +96,8 @@ for the bench and the gate-level runs::
         final/test=training,cases=clk_1052ps: passes from seed1, seed2, seed3, ones
 
 The same run at 1.176 ns, on the 1.176 ns vectors (eco/eco2/cases), with design.json's clk at 1.176 ns in the
-scratch configuration, passed the bench and both gate-level runs as well.
+scratch configuration, passed the bench and both gate-level runs as well. It ran once, on a working build whose ECO
+layout is the release build's, byte for byte.
 
 Timing of the new paths
 -----------------------

@@ -31,7 +31,8 @@ unchanged), the rebuilt check finds the six views in views/eco2 equal to those b
 cells_added, cells_removed, cells_moved and cells_resized at 0, and the record check finds every recorded figure
 within its bound. The project's own checks ran within ``make eco2`` on the same build and each passed (run r24's
 record). The training run, which sign-off's release bars do not run, passed on the RTL and both netlists in ``make
-eco2-training`` on this build, and once at 1.176 ns on the 1.176 ns vectors.
+eco2-training`` on this build, and once at 1.176 ns on the 1.176 ns vectors on a working build whose ECO layout is
+this one's, byte for byte.
 
 Margins against release 1.4
 ---------------------------
