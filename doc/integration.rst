@@ -20,8 +20,8 @@ view check compares the abstract pin by pin with release 1.0's, which is kept in
 
 Release 1.0.1 handed off run r17's layout of release 1.0's RTL, release 1.1 added the source switches to that layout
 as an ECO, release 1.2 took the block again from its sources at 850 MHz, with the switches in the RTL and a clock
-gate on each SRAM macro, and release 1.3 laid the same RTL out again at 950 MHz (see Releases). Release 1.5 will be
-ECO 2, a new register made in metal only on release 1.4's base (see ECO 2 and release 1.5).
+gate on each SRAM macro, and release 1.3 laid the same RTL out again at 950 MHz (see Releases). Release 1.5 is ECO
+2, a new register made in metal only on release 1.4's base (see ECO 2 and release 1.5).
 
 Every figure on this page was read from the views and reports that ``make handoff`` wrote in run r23's build from
 its final database (the layout that its closing ECO wrote), with the hand-off's own extraction, unless it names
@@ -583,7 +583,9 @@ release 1.4 does. The ports, every other register and the register port's handsh
 register, the edge at which a write takes effect and the outcome for events in flight are given in Interface changes
 in ECO 2.
 
-Release 1.5 will be ECO 2, made in metal only on release 1.4's final database with the spares of the base. The patch
+Release 1.5 is ECO 2, made in metal only on release 1.4's final database with the spares of the base, and signed off
+at 950 MHz with sign-off's release bars (run r24; ``make eco2`` on a clean checkout of 96f78b8, release bars at
+8ffbc83). The patch
 list (``eco/eco2/patch.txt``) puts SKIP_HITS in the spare flop ``spare_c24_flop0`` and takes gates of clusters c01,
 c18, c24, c27 and c71 for the decode, the next state, the read-back on bit 0 and the gate before the training input
 register. ECO 2's sign-off holds the layout to release 1.4's base: no cell added, removed, moved or resized, and
@@ -595,8 +597,9 @@ For the slice:
   and shapes, with the supply pins listed first (its database is read back from the ECO's DEF). The outline,
   supply, clock requirements, port budgets and constraints are unchanged.
 - The timing models are written again from the ECO's layout, because the new gates lie between ``trn_valid`` and
-  ``trn_prefetch_hit`` and the training input register. Once committed (``make eco2-release-views``), ``views/eco2/``
-  holds the ECO's four timing models, its abstract and the pin order. A slice that takes release 1.5 takes that
+  ``trn_prefetch_hit`` and the training input register. ``views/eco2/`` (written by ``make eco2-release-views``)
+  holds the ECO's four timing models, its abstract and the pin order, which sign-off's rebuilt check found equal to
+  those of the release build. A slice that takes release 1.5 takes that
   folder.
 - Software that never writes TRAINING sees release 1.4's behaviour.
 
@@ -636,5 +639,5 @@ Run r23 built it from a clean checkout of commit d181c3c, and its views were com
 in ``views/`` and the ones that this page describes. Release 1.4 is signed off on run r23's layout at 1.052 ns with
 sign-off's release bars.
 
-Release 1.5 will be ECO 2 on release 1.4's final database (see ECO 2 and release 1.5), with its views in
-``views/eco2/``.
+Release 1.5 is ECO 2 on release 1.4's final database (see ECO 2 and release 1.5), signed off at 1.052 ns with
+sign-off's release bars (run r24), with its views in ``views/eco2/``.
