@@ -51,7 +51,7 @@ model changes are patches in eco/eco2, with its new run's vectors at 1.176 ns an
     SIGNOFF PASS delta_prefetcher_eco2: 30 passed; not applicable: antenna, levels, faults, record
     figures: power_mw=38.035 period_ns=1.052 setup_slack_ns=0.036684 hold_slack_ns=0.008401 synth_cells=46971
     signoff run signoff/delta_prefetcher_eco2.toml --release       (same build, at commit 8ffbc83)
-        SIGNOFF PASS delta_prefetcher_eco2: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS delta_prefetcher_eco2: 31 passed; not applicable: antenna, levels, faults
 
 Sign-off's frozen check reads cells_added, cells_removed, cells_moved and cells_resized at 0, 34 nets rerouted and no
 change on V5 to M9. The new paths meet setup and hold at SS and FF with at least +56.9 ps and +30.9 ps. Sign-off takes
