@@ -5,7 +5,7 @@ from pathlib import Path
 
 from delta_prefetcher_model import (
     CONTROL, CONTROL_SOURCES, CONTROL_THROTTLE, COUNTERS, DEGREE, EPOCH_LENGTH, FEEDBACK, REGISTERS, RESET_VALUES,
-    STATUS, SWEEP_ROWS, degree_field, DeltaPrefetcherModel, Inputs, register_name,
+    STATUS, SWEEP_ROWS, TRAINING, TRAINING_SKIP_HITS, degree_field, DeltaPrefetcherModel, Inputs, register_name,
 )
 
 GENERATOR = "model/gen_cases.py"
@@ -60,6 +60,8 @@ def written_value(number, data):
         return data & (CONTROL_THROTTLE | CONTROL_SOURCES)
     if number == EPOCH_LENGTH:
         return data & 0xFFFF
+    if number == TRAINING:
+        return data & TRAINING_SKIP_HITS
     return sum(degree_field(data >> 4 * core & 7) << 4 * core for core in range(4))
 
 
@@ -162,11 +164,13 @@ class CaseBuilder:
 
     # Exactly timed accesses
 
-    def timed_edge(self):
-        """The edge at which an access listed now would be performed, or None if that can't be known here."""
-        edge, margin = performed_edge(self.cycle)
-        spaced = not self.accesses or self.cycle >= self.accesses[-1].cycle + TIMED_SPACING
-        if margin < HANDSHAKE_MARGIN_PS or not spaced or self.cycle < FIRST_ACCESS_CYCLE:
+    def timed_edge(self, cycle=None):
+        """The edge at which an access listed in cycle (by default now) would be performed, or None if that can't
+        be known there."""
+        cycle = self.cycle if cycle is None else cycle
+        edge, margin = performed_edge(cycle)
+        spaced = not self.accesses or cycle >= self.accesses[-1].cycle + TIMED_SPACING
+        if margin < HANDSHAKE_MARGIN_PS or not spaced or cycle < FIRST_ACCESS_CYCLE:
             return None
         return edge
 
@@ -305,7 +309,7 @@ class CaseBuilder:
                 self._fail(access, f"value changes in the window ({sorted(values)})")
 
             # A configuration register changes only at a write or an epoch end, so a steady value is enough.
-            configuration = number in (CONTROL, EPOCH_LENGTH, DEGREE)
+            configuration = number in (CONTROL, EPOCH_LENGTH, DEGREE, TRAINING)
             if epoch_ends and not configuration:
                 self._fail(access, f"epoch ends in cycle {epoch_ends[0]}")
             if admissions and not configuration:
@@ -314,7 +318,7 @@ class CaseBuilder:
             return
 
         # writes
-        if number not in (CONTROL, EPOCH_LENGTH, DEGREE):
+        if number not in (CONTROL, EPOCH_LENGTH, DEGREE, TRAINING):
             return
         old = self._value(start, number)
         new = written_value(number, access.data)
@@ -333,6 +337,10 @@ class CaseBuilder:
                 timer = self.trace[t].timer
                 if (timer >= old) != (timer >= new):
                     self._fail(access, f"epoch end in cycle {t} depends on when the write lands")
+        if number == TRAINING and (old ^ new) & TRAINING_SKIP_HITS:
+            for t in window:
+                if self._hit_presented(t):
+                    self._fail(access, f"prefetch hit in cycle {t} depends on when the write lands")
         if number == DEGREE:
             changed = {core for core in range(4) if (old ^ new) >> 4 * core & 7}
             for t in admissions:
@@ -341,6 +349,10 @@ class CaseBuilder:
             for t in epoch_ends:
                 if self._value(t, CONTROL) & 1:
                     self._fail(access, f"throttle epoch end in cycle {t}")
+
+    def _hit_presented(self, cycle):
+        fields = self.stim[cycle].split()
+        return fields[1] == "1" and fields[4] == "1"
 
     # Output
 
@@ -377,6 +389,7 @@ class CaseBuilder:
             "requests": sum(info.transfer is not None for info in trace),
             "filter_hits": sum(len(info.filter_hits) for info in trace),
             "queue_drops": sum(len(info.queue_drops) for info in trace),
+            "hits_skipped": sum(info.hit_skipped for info in trace),
             "accesses": len(self.accesses),
             "latency_max": max(latencies, default=None),
             "latency_count": len(latencies),

@@ -25,10 +25,11 @@ FILTER_HITS = 0x05
 QUEUE_DROPS = 0x06
 ISSUED = 0x07
 PREFETCH_HITS = 0x08
+TRAINING = 0x0A
 FEEDBACK = 0x40
 
 COUNTERS = (TRAIN_DROPS, FILTER_HITS, QUEUE_DROPS, ISSUED, PREFETCH_HITS)
-REGISTERS = (CONTROL, EPOCH_LENGTH, DEGREE, STATUS) + COUNTERS + tuple(range(FEEDBACK, FEEDBACK + 64))
+REGISTERS = (CONTROL, EPOCH_LENGTH, DEGREE, STATUS) + COUNTERS + tuple(range(FEEDBACK, FEEDBACK + 64)) + (TRAINING,)
 REGISTER_NAMES = {
     CONTROL: "CONTROL",
     EPOCH_LENGTH: "EPOCH_LENGTH",
@@ -39,6 +40,7 @@ REGISTER_NAMES = {
     QUEUE_DROPS: "QUEUE_DROPS",
     ISSUED: "ISSUED",
     PREFETCH_HITS: "PREFETCH_HITS",
+    TRAINING: "TRAINING",
 }
 
 CONTROL_THROTTLE = 0x01
@@ -46,7 +48,8 @@ CONTROL_SOURCES = 0xF0
 RESET_CONTROL = CONTROL_THROTTLE | CONTROL_SOURCES
 RESET_EPOCH_LENGTH = 0x3FF
 RESET_DEGREE = 2
-RESET_VALUES = {CONTROL: RESET_CONTROL, EPOCH_LENGTH: RESET_EPOCH_LENGTH, DEGREE: 0x2222, STATUS: 0x1}
+TRAINING_SKIP_HITS = 0x1
+RESET_VALUES = {CONTROL: RESET_CONTROL, EPOCH_LENGTH: RESET_EPOCH_LENGTH, DEGREE: 0x2222, STATUS: 0x1, TRAINING: 0}
 
 
 def feedback_number(core, source, outcome):
@@ -296,6 +299,7 @@ class CycleInfo:
     queue_drops: list = field(default_factory=list)
     train_drop: Event = None
     selects: list = field(default_factory=list)
+    hit_skipped: bool = False
 
 
 class ModelError(Exception):
@@ -341,6 +345,7 @@ class DeltaPrefetcherModel:
         self.degree = [RESET_DEGREE] * CORES
         self.control = RESET_CONTROL
         self.epoch_length = RESET_EPOCH_LENGTH
+        self.training = 0
         self.pressure_register = 0
         self.sweep_busy = True
         self.sweep_row = 0
@@ -366,6 +371,8 @@ class DeltaPrefetcherModel:
             return int(self.sweep_busy) | self.pressure_register << 4
         if number in self.counters:
             return self.counters[number]
+        if number == TRAINING:
+            return self.training
         if FEEDBACK <= number < FEEDBACK + 64:
             index = number - FEEDBACK
             return self.feedback[index >> 4][index >> 2 & 3][index & 3]
@@ -381,6 +388,8 @@ class DeltaPrefetcherModel:
             self.epoch_length = data & 0xFFFF
         elif number == DEGREE:
             self.degree = [degree_field(data >> 4 * core & 7) for core in range(CORES)]
+        elif number == TRAINING:
+            self.training = data & TRAINING_SKIP_HITS
 
     def _count(self, number):
         self.counters[number] = min(self.counters[number] + 1, COUNTER_MAX)
@@ -489,9 +498,13 @@ class DeltaPrefetcherModel:
             if self.sweep_row == SWEEP_ROWS:
                 self.sweep_busy = False
 
-        # input registers
+        # input registers. A register write at this edge lands below, so a prefetch hit sampled here meets
+        # SKIP_HITS as it stood before the write.
         self.input_register = None
-        if inputs.trn_valid:
+        if inputs.trn_valid and inputs.trn_prefetch_hit and self.training & TRAINING_SKIP_HITS:
+            info.hit_skipped = True
+            self.coverage["prefetch hit not trained" + (" in the sweep" if self.sweep_busy else "")] += 1
+        elif inputs.trn_valid:
             self.input_register = Event(self.events_arrived - 1, inputs.trn_core, inputs.trn_line,
                                         inputs.trn_prefetch_hit, cycle)
         self.pressure_register = inputs.mem_pressure

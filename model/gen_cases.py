@@ -18,6 +18,8 @@ def summary_line(name, figures, extra):
             f"{figures['train_drops']} training drops, {figures['candidates']} candidates, "
             f"{figures['requests']} requests, {figures['filter_hits']} filter hits, "
             f"{figures['queue_drops']} queue drops, {figures['accesses']} register accesses")
+    if figures["hits_skipped"]:
+        text += f", {figures['hits_skipped']} prefetch hits not trained"
     if figures["latency_count"]:
         text += f"; first-request latency worst {figures['latency_max']} over {figures['latency_count']}"
     if figures["interval_count"]:

@@ -7,8 +7,8 @@ import random
 
 from case_builder import WINDOW
 from delta_prefetcher_model import (
-    CONTROL, CONTROL_SOURCES, DEGREE, EPOCH_LENGTH, FEEDBACK, FILTER_HITS, RESET_CONTROL, STATUS, TRAIN_DROPS,
-    Inputs, dt2_key, dt2_set, dt3_key, dt3_set, feedback_number,
+    CONTROL, CONTROL_SOURCES, DEGREE, EPOCH_LENGTH, FEEDBACK, FILTER_HITS, PREFETCH_HITS, RESET_CONTROL, STATUS,
+    SWEEP_ROWS, TRAIN_DROPS, TRAINING, Inputs, dt2_key, dt2_set, dt3_key, dt3_set, feedback_number,
 )
 
 PATTERNS = [
@@ -1171,6 +1171,213 @@ def source_enables(b, rng):
         scenario(b, random.Random(rng.getrandbits(32)))
 
 
+# training
+
+# Once taught, the offset table predicts +5 for a new page at SKIP_PROBE_OFFSET, and nothing in the run teaches a
+# table what follows +5. So a probe page of core 3 that is admitted gives exactly one request, on a line of its own,
+# and a probe that is turned away gives none.
+SKIP_PROBE_OFFSET = 16
+SKIP_PROBE_DELTA = 5
+
+
+def skip_probe(rng, hit):
+    return 3, line(rng.getrandbits(40), SKIP_PROBE_OFFSET), hit
+
+
+def teach_probe_offset(b, rng):
+    for _ in range(2):
+        spaced(b, 3, rng.getrandbits(40), [SKIP_PROBE_OFFSET, SKIP_PROBE_OFFSET + SKIP_PROBE_DELTA], 10)
+    b.settle_selects()
+
+
+def probes_around(text):
+    """Probes around a write's edge e: "hm.|h" gives a hit in cycle e - 3, a miss in e - 2 and a hit in e."""
+    before, after = text.split("|")
+    marks = {-len(before) + i: mark for i, mark in enumerate(before)}
+    marks.update(enumerate(after))
+    return {offset: int(mark == "h") for offset, mark in marks.items() if mark != "."}
+
+
+class HitTraffic:
+    """Streams of prefetch hits and misses on cores 0 to 2, with a probe page of core 3 now and then."""
+
+    def __init__(self, b, rng, rate=0.08, hits=0.4):
+        self.b = b
+        self.rng = rng
+        self.rate = rate
+        self.hits = hits
+        self.streams = [Stream(rng, rng.choice(BACKGROUND_PATTERNS)) for _ in range(3)]
+
+    def event(self):
+        rng = self.rng
+        if rng.random() >= self.rate:
+            return None
+        if rng.random() < 0.2:
+            return skip_probe(rng, int(rng.random() < self.hits))
+        core = rng.randrange(3)
+        return core, self.streams[core].next_line(), int(rng.random() < self.hits)
+
+    def tick(self):
+        return self.b.tick(event=self.event())
+
+    def run(self, cycles):
+        for _ in range(cycles):
+            self.tick()
+
+    def read(self, number):
+        while self.b.timed_edge() is None:
+            self.tick()
+        return self.b.read_timed(number)
+
+    def leave_spacing(self):
+        while self.b.cycle < self.b.accesses[-1].cycle + WINDOW:
+            self.tick()
+
+
+class SkipCase:
+    """A timed write with probes presented in the cycles around its edge e that a pattern gives.
+
+    An event presented in cycle e - 1 is sampled at edge e, with SKIP_HITS as it stood before the write, and one
+    presented in cycle e at edge e + 1, with the value written. The traffic stops lead cycles before the first probe.
+    """
+
+    def __init__(self, b, traffic, number, data, pattern, lead=4):
+        self.number = number
+        self.data = data
+        self.old = b.model.training
+        self.new = data & 1 if number == TRAINING else self.old
+        self.probes = []
+        offsets = probes_around(pattern)
+        first, last = min(offsets), max(offsets)
+
+        listed = b.cycle
+        while b.timed_edge(listed) is None or b.timed_edge(listed) + first - lead < b.cycle:
+            listed += 1
+        self.edge = b.timed_edge(listed)
+
+        while b.cycle <= self.edge + last:
+            if b.cycle == listed and b.write_timed(number, data) != self.edge:
+                raise ValueError(f"{b.name}: write listed in cycle {listed} misses edge {self.edge}")
+            offset = b.cycle - self.edge
+            if offset in offsets:
+                info = b.tick(event=skip_probe(traffic.rng, offsets[offset]))
+                self.probes.append((offset, offsets[offset], info.hit_skipped, b.model.input_register))
+            elif offset < first - lead:
+                traffic.tick()
+            else:
+                b.tick()
+
+    def as_planned(self):
+        return all(skipped == (hit and bool(self.new if offset >= 0 else self.old))
+                   for offset, hit, skipped, _ in self.probes)
+
+    def requests_seen(self):
+        """Whether every probe that was admitted gave its one request."""
+        return all(skipped or event.admitted < 0 or len(event.pushed) == 1 for _, _, skipped, event in self.probes)
+
+
+def training(b, rng):
+    b.probe_handshake()
+
+    # reset value and read-back, bits 31:1 set in both writes
+    b.read_quiet(TRAINING)
+    b.write_quiet(TRAINING, 0xFFFFFFFF)
+    b.read_quiet(TRAINING)
+    b.write_quiet(TRAINING, 0xFFFFFFFE)
+    b.read_quiet(TRAINING)
+
+    b.write_quiet(DEGREE, 0x4444)
+    b.start_traffic()
+    teach_probe_offset(b, rng)
+    traffic = HitTraffic(b, rng)
+    traffic.run(200)
+    cases = []
+
+    def case(number, data, pattern, pressure=None):
+        if pressure is not None:
+            b.pressure = pressure
+        cases.append(SkipCase(b, traffic, number, data, pattern))
+        traffic.run(40)
+
+    # set and cleared at probe edges at degree 1 (pressure 3), 2 and 4, with hits waiting in the training queue
+    case(TRAINING, 1, "hhh|hhmh", pressure=3)
+    case(TRAINING, 0, "mhh|hhmh")
+    case(TRAINING, 0xFFFFFFFF, "hhmhhhhh|hmhh", pressure=0)
+    traffic.read(TRAINING)
+    case(TRAINING, 1, "h|hm")
+    case(TRAINING, 0xFFFFFFFE, "hhmh|hhmh", pressure=2)
+    traffic.read(TRAINING)
+    case(TRAINING, 0, "h|h")
+    traffic.read(PREFETCH_HITS)
+
+    # ones written to the numbers next to TRAINING's in each address bit leave it at 0
+    for number in (0x0B, 0x1A, 0x2A, 0x4A, 0x8A):
+        case(number, 0xFFFFFFFF, "h|h", pressure=3)
+    case(TRAINING, 1, "mh|hm", pressure=1)
+    for number in (TRAINING, 0x0B, 0x1A, 0x8A, PREFETCH_HITS):
+        traffic.read(number)
+
+    # one event a cycle at degree 4: the hits turned away before the edge take no room in the training queue
+    case(TRAINING, 0, "hmhmhmhmhmhmhmh|hmhmhmhmhm", pressure=0)
+    traffic.read(TRAIN_DROPS)
+    case(TRAINING, 1, "mhmhmhmhmhmh|hmhmhmhmhmhmhm")
+    traffic.read(TRAIN_DROPS)
+    traffic.read(PREFETCH_HITS)
+
+    # clk reset in mid-traffic with SKIP_HITS set: TRAINING reads 0 in the first cycle out, and the sweep drops and
+    # counts a hit presented in that cycle
+    b.pressure = 0
+    traffic.leave_spacing()
+    traffic.run(20)
+    b.rst_n = 0
+    traffic.run(20)
+    b.rst_n = 1
+    while b.model.in_reset:
+        traffic.tick()
+    b.read(TRAINING)
+    b.tick(event=skip_probe(rng, 1))
+    b.notes.append("TRAINING read and a prefetch hit in the first cycle out of a clk reset")
+
+    # set during the sweep: hits from the edge on are neither dropped nor counted
+    case(TRAINING, 1, "hmh|hmhm")
+    if b.model.sweep_busy:
+        b.notes.append("SKIP_HITS set during the sweep")
+    traffic.read(TRAIN_DROPS)
+
+    # four probes before the sweep ends and four after
+    while b.model.sweep_row < SWEEP_ROWS - 5:
+        traffic.tick()
+    for hit in (1, 0, 1, 0, 1, 0, 1, 0):
+        b.tick(event=skip_probe(rng, hit))
+    traffic.read(TRAIN_DROPS)
+
+    # cfg reset alone in mid-traffic keeps SKIP_HITS, with a hit and a miss in the first cycles out
+    b.settle_selects()
+    teach_probe_offset(b, rng)
+    traffic.run(100)
+    traffic.leave_spacing()
+    release, first_out = b.cfg_reset()
+    while b.cycle < release:
+        traffic.tick()
+    b.read(TRAINING)
+    while b.cycle < first_out:
+        traffic.tick()
+    b.tick(event=skip_probe(rng, 1))
+    b.tick(event=skip_probe(rng, 0))
+    b.notes.append("TRAINING read and a prefetch hit in the first cycle out of a cfg reset")
+    traffic.run(150)
+    traffic.read(PREFETCH_HITS)
+    case(TRAINING, 0, "hh|hmh", pressure=2)
+    traffic.run(200)
+    b.settle_selects()
+
+    planned = sum(item.as_planned() for item in cases)
+    seen = sum(item.requests_seen() for item in cases)
+    b.extra["write edges as planned"] = f"{planned} of {len(cases)}"
+    b.extra["probe requests as expected"] = f"{seen} of {len(cases)}"
+    b.read_counters(TRAINING)
+
+
 RUNS = {
     "workload": (workload, 11),
     "latency": (latency, 12),
@@ -1189,4 +1396,5 @@ RUNS = {
     "control_write_timing": (control_write_timing, 25),
     "control_reset": (control_reset, 26),
     "source_enables": (source_enables, 27),
+    "training": (training, 28),
 }

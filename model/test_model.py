@@ -9,11 +9,13 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from case_builder import WINDOW, CaseBuilder, QuietWindowError, performed_edge  # noqa: E402
 from delta_prefetcher_model import (  # noqa: E402
-    CONTROL, DEGREE, STATUS, TRAIN_DROPS, DeltaPrefetcherModel, dt1_key, dt1_predict, dt1_train, dt1_word, dt2_key,
-    dt3_key, filter_index, filter_tag, train_word_pair, way_confidence, way_delta, way_word,
+    CONTROL, DEGREE, PREFETCH_HITS, STATUS, TRAIN_DROPS, TRAINING, DeltaPrefetcherModel, Inputs, dt1_key,
+    dt1_predict, dt1_train, dt1_word, dt2_key, dt3_key, filter_index, filter_tag, train_word_pair, way_confidence,
+    way_delta, way_word,
 )
 from scenarios import (  # noqa: E402
-    ALL_OFF, ALL_ON, PROBE_WALKS, own_update_case, probe_chain, sources_off, timing_case, train_walks,
+    ALL_OFF, ALL_ON, PROBE_WALKS, own_update_case, probe_chain, probes_around, sources_off, timing_case, train_walks,
+    training,
 )
 
 
@@ -202,6 +204,113 @@ class SourceEnables(unittest.TestCase):
         self.assertEqual(b.accesses[0].data, 0x31)
 
 
+def event(number, hit):
+    return Inputs(trn_valid=1, trn_core=number % 4, trn_line=line(0x5000 + number, 3), trn_prefetch_hit=hit)
+
+
+def out_of_reset():
+    model = DeltaPrefetcherModel()
+    while model.in_reset:
+        model.step(Inputs())
+    return model
+
+
+def swept():
+    model = out_of_reset()
+    while model.sweep_busy:
+        model.step(Inputs())
+    return model
+
+
+class Training(unittest.TestCase):
+    def run_events(self, model, hits, write_at=None, write=None):
+        """One event a cycle, the write at the edge that samples event write_at; then idle until all is done."""
+        infos = [model.step(event(i, hit), write if i == write_at else None) for i, hit in enumerate(hits)]
+        for _ in range(80):
+            infos.append(model.step(Inputs()))
+        return infos
+
+    def test_register_field(self):
+        model = DeltaPrefetcherModel()
+        self.assertEqual(model.register(TRAINING), 0)
+        model._write(TRAINING, 0xFFFFFFFF)
+        self.assertEqual(model.register(TRAINING), 1)
+        model._write(TRAINING, 0xFFFFFFFE)
+        self.assertEqual(model.register(TRAINING), 0)
+        for number in (0x0B, 0x1A, 0x2A, 0x4A, 0x8A):
+            model._write(number, 0xFFFFFFFF)
+        self.assertEqual(model.register(TRAINING), 0)
+        model._write(TRAINING, 1)
+        self.assertEqual([model.register(number) for number in (0x0B, 0x1A, 0x8A)], [0, 0, 0])
+
+    def test_set_at_an_edge(self):
+        # Events 0 to 2 at degree 1, one a cycle. Event 1 is sampled at the write's edge and sees SKIP_HITS at 0,
+        # event 2 is sampled an edge later and is turned away. The miss after it is admitted.
+        model = swept()
+        model._write(DEGREE, 0x1111)
+        infos = self.run_events(model, [1, 1, 1, 0], write_at=1, write=(TRAINING, 1))
+        self.assertEqual([info.hit_skipped for info in infos[:4]], [False, False, True, False])
+        admitted = [info.admitted.number for info in infos if info.admitted is not None]
+        self.assertEqual(admitted, [0, 1, 3])
+        self.assertEqual(model.register(PREFETCH_HITS), 2)
+        self.assertEqual(model.register(TRAIN_DROPS), 0)
+
+    def test_clear_at_an_edge(self):
+        model = swept()
+        model._write(TRAINING, 1)
+        infos = self.run_events(model, [1, 1, 0, 1], write_at=1, write=(TRAINING, 0))
+        self.assertEqual([info.hit_skipped for info in infos[:4]], [True, True, False, False])
+        self.assertEqual(model.register(PREFETCH_HITS), 1)
+
+    def test_queued_hits_go_on(self):
+        # At degree 4 hit 0 is admitted at once. At the write's edge hits 1 to 3 wait in the training queue, hit 4 is
+        # in the input register and hit 5 is sampled. All six are admitted and counted, and the three hits sampled
+        # after the edge are neither queued nor dropped.
+        model = swept()
+        model._write(DEGREE, 0x4444)
+        infos = self.run_events(model, [1] * 9, write_at=5, write=(TRAINING, 1))
+        self.assertEqual(len(model.training_queue), 0)
+        self.assertEqual(sum(info.hit_skipped for info in infos), 3)
+        self.assertEqual(sum(info.admitted is not None for info in infos), 6)
+        self.assertEqual(model.register(PREFETCH_HITS), 6)
+        self.assertEqual(model.register(TRAIN_DROPS), 0)
+
+    def test_full_queue_drops_only_what_arrives(self):
+        # Thirteen events a cycle apart at degree 4: event 0 is admitted at once, the queue is full from event 9 on
+        # and events 10 to 12 are dropped. With SKIP_HITS set the four hits among them take no room and none is.
+        for skip, drops in ((0, 3), (1, 0)):
+            model = swept()
+            model._write(DEGREE, 0x4444)
+            model._write(TRAINING, skip)
+            self.run_events(model, [0, 0, 1, 0, 0, 1, 0, 0, 1, 0, 1, 0, 0])
+            self.assertEqual(model.register(TRAIN_DROPS), drops)
+
+    def test_sweep_drops_misses_only(self):
+        model = out_of_reset()
+        model.step(Inputs(), (TRAINING, 1))
+        self.run_events(model, [1, 0, 1])
+        self.assertTrue(model.sweep_busy)
+        self.assertEqual(model.register(TRAIN_DROPS), 1)
+        self.assertEqual(model.coverage["prefetch hit not trained in the sweep"], 2)
+
+    def test_clk_reset_clears(self):
+        model = swept()
+        model.step(Inputs(), (TRAINING, 1))
+        self.assertEqual(model.register(TRAINING), 1)
+        for _ in range(3):
+            model.step(Inputs(rst_n=0))
+        self.assertEqual(model.register(TRAINING), 0)
+
+    def test_probe_pattern(self):
+        self.assertEqual(probes_around("hm.|h"), {-3: 1, -2: 0, 0: 1})
+
+    def test_run_lands_its_writes_as_planned(self):
+        b = CaseBuilder("training")
+        training(b, random.Random(28))
+        self.assertEqual(b.extra["write edges as planned"], "16 of 16")
+        self.assertEqual(b.extra["probe requests as expected"], "16 of 16")
+
+
 class QuietWindows(unittest.TestCase):
     def test_read_during_traffic_fails(self):
         b = CaseBuilder("busy")
@@ -231,6 +340,19 @@ class QuietWindows(unittest.TestCase):
         b.idle(WINDOW)
         with self.assertRaises(QuietWindowError):
             b.finish()
+
+    def test_training_write_with_a_hit_fails(self):
+        for hit, fails in ((1, True), (0, False)):
+            b = CaseBuilder("training")
+            b.start_traffic()
+            b.write(TRAINING, 1)
+            b.tick(event=(0, line(0x3000, 3), hit))
+            b.idle(WINDOW)
+            if fails:
+                with self.assertRaises(QuietWindowError):
+                    b.finish()
+            else:
+                b.finish()
 
     def test_quiet_read_passes(self):
         b = CaseBuilder("quiet")

@@ -71,6 +71,7 @@ module delta_prefetcher #(
   logic [2:0]  admit_degree;
   logic        admit_prefetch_hit;
   logic        train_drop;
+  logic        skip_hits;
 
   training_queue u_training (
     .clk                (clk),
@@ -81,6 +82,7 @@ module delta_prefetcher #(
     .trn_core           (trn_core),
     .trn_line           (trn_line),
     .trn_prefetch_hit   (trn_prefetch_hit),
+    .skip_hits          (skip_hits),
     .admit_degree       (admit_degree),
     .admit              (admit),
     .admit_core         (admit_core),
@@ -242,7 +244,8 @@ module delta_prefetcher #(
     .filter_hit      (filter_hit),
     .queue_drop      (queue_drop),
     .issued          (transfer),
-    .prefetch_hit    (admit && admit_prefetch_hit)
+    .prefetch_hit    (admit && admit_prefetch_hit),
+    .skip_hits       (skip_hits)
   );
 
   // Scan chains are stitched after placement

@@ -26,7 +26,8 @@ module register_bank (
   input  logic        filter_hit,
   input  logic        queue_drop,
   input  logic        issued,
-  input  logic        prefetch_hit
+  input  logic        prefetch_hit,
+  output logic        skip_hits
 );
 
   localparam logic [7:0] CONTROL = 8'h00;
@@ -38,6 +39,7 @@ module register_bank (
   localparam logic [7:0] QUEUE_DROPS = 8'h06;
   localparam logic [7:0] ISSUED = 8'h07;
   localparam logic [7:0] PREFETCH_HITS = 8'h08;
+  localparam logic [7:0] TRAINING = 8'h0A;
 
   // Handshake
   logic request_seen;
@@ -100,6 +102,18 @@ module register_bank (
     end
   end
 
+  // Training register
+  logic training_write;
+
+  assign training_write = write_strobe && request_address == TRAINING;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      skip_hits <= 1'b0;
+    else if (training_write)
+      skip_hits <= request_wdata[0];
+  end
+
   // Event counters
   logic [4:0]  event_pulse;
   logic [31:0] event_count [5];
@@ -129,6 +143,7 @@ module register_bank (
       QUEUE_DROPS:   read_value = event_count[2];
       ISSUED:        read_value = event_count[3];
       PREFETCH_HITS: read_value = event_count[4];
+      TRAINING:      read_value = {31'd0, skip_hits};
       default:       read_value = request_address[7:6] == 2'b01 ? {16'd0, feedback_count} : 32'd0;
     endcase
   end

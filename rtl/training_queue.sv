@@ -3,6 +3,7 @@
 // queue is empty, or else pushed into an 8-entry FIFO whose entry 0 is always the head. After an event of
 // effective degree D is admitted, a slot timer keeps the next admission 2D edges away, so that its table
 // reads never meet those of the event before. An event that finds no room, or arrives during the sweep, is dropped.
+// While skip_hits is set, a prefetch-hit event is not registered at all, as if trn_valid were low.
 module training_queue (
   input  logic        clk,
   input  logic        rst,
@@ -12,6 +13,7 @@ module training_queue (
   input  logic [1:0]  trn_core,
   input  logic [45:0] trn_line,
   input  logic        trn_prefetch_hit,
+  input  logic        skip_hits,
   input  logic [2:0]  admit_degree,
   output logic        admit,
   output logic [1:0]  admit_core,
@@ -34,7 +36,7 @@ module training_queue (
     if (rst)
       input_valid <= 1'b0;
     else
-      input_valid <= trn_valid;
+      input_valid <= trn_valid && !(trn_prefetch_hit && skip_hits);
   end
 
   always_ff @(posedge clk) begin
