@@ -278,7 +278,3 @@ signoff: eco $(SIGNOFF_NETLIST_DEFS)
 
 # Hand-off views for slice integration
 include flow/handoff.mk
-
-
-# ECO 2 on release 1.4's final database
-include eco/eco2.mk

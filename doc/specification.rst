@@ -284,6 +284,13 @@ In each cycle, with the clk domain out of reset and the sweep done:
 During the table sweep an event in the input register is dropped and counted. While the clk domain is in reset,
 events are not registered at all.
 
+The input register samples an event only if it is not a prefetch hit turned away. At each ``clk`` edge,
+``input_valid`` takes ``trn_valid && !(trn_prefetch_hit && SKIP_HITS)``, with SKIP_HITS (register TRAINING) as it
+stood before that edge. The rules above apply to the events that the input register holds. A hit turned away is
+never in the input register, so it is neither admitted, queued nor dropped, and it counts in neither
+``TRAIN_DROPS`` nor ``PREFETCH_HITS``. The write timing and the events in flight are given in the interface
+document, section Training from prefetch hits.
+
 Effective degree
 ~~~~~~~~~~~~~~~~
 
@@ -399,6 +406,7 @@ epoch timer                                 0
 degree of every core                        2
 ``CONTROL``                                 0x000000F1 (throttle on, every source on)
 ``EPOCH_LENGTH``                            1023
+``TRAINING`` (SKIP_HITS)                    0 (prefetch hits train); a cfg reset alone keeps it
 registered ``mem_pressure``                 0
 sweep                                       busy, row 0
 ==========================================  ==============================================================
