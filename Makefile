@@ -171,6 +171,9 @@ RATIO_PERIOD_NS := $(shell $(PYTHON) -c "import json; print(json.load(open('desi
 RATIO_PERIOD_PS := $(shell $(PYTHON) -c "print(round($(RATIO_PERIOD_NS) * 1000))")
 RATIO_CASES := tests/cases/clk_$(RATIO_PERIOD_PS)ps
 
+# Bench runs of more than one test, and the bench's own bad inputs
+include tb/bench.mk
+
 .PHONY: check-cases test-check-cases check-clock-ratio test-check-clock-ratio
 check-clock-ratio:
 	test -f $(RATIO_CASES)/source_enables.stim
@@ -231,7 +234,7 @@ equivalence-placed: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory equivalence-layout EQ_LAYOUT_NETLIST=$(PLACED_NETLIST)
 
 # Continuous integration: function, constraints, synthesis and the flow through global placement
-ci: check-cases test-check-cases check-clock-ratio test-check-clock-ratio check-derates xcheck signoff-function synth check-derate-trace test-derate-trace place check-placed test-check-placed check-floorplan \
+ci: check-cases test-check-cases check-clock-ratio test-check-clock-ratio bench-check-runs test-bench-checks check-derates xcheck signoff-function synth check-derate-trace test-derate-trace place check-placed test-check-placed check-floorplan \
     test-check-floorplan check-regions-placed test-regions check-unloaded-placed test-unloaded check-spares-placed \
     equivalence-placed signoff-early \
     check-pin-places test-pin-places test-handoff-abstract

@@ -71,7 +71,7 @@
       "+test=filter",
       "+test=random",
       "+test=own_update",
-      "+test=source_enables +cases=tests/cases/clk_1052ps"
+      "+test=source_enables,training +cases=tests/cases/clk_1052ps"
     ]
   },
   "spec": "doc/specification.rst",

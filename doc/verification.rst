@@ -46,8 +46,30 @@ The stimulus holds both resets low for the first 24 clk cycles (more than four c
 Runs
 ----
 
-Each run is one ``+test=NAME`` of the bench. The bench has twelve runs. Together they take under 40 seconds. ECO 2
-adds a thirteenth, ``training``, which sign-off plays apart (see ECO 2).
+The bench has thirteen tests in twelve runs, since sign-off takes at most twelve runs from design.json. A run names
+one test or a comma-separated list (``+test=source_enables,training``). The bench plays the tests of a list in
+order in one simulation, each from its own reset of both domains. Between tests it holds ``rst_n`` and ``cfg_rst_n``
+low, with every input at its value after power-up, until a falling clk edge that lies a whole number of cfg_clk
+periods after time 0, and the next test's cycle 0 opens at the rising edge after it. The timed accesses of
+``source_enables`` and ``training`` therefore meet the clock phases for which they were generated. Each test is
+checked against its own ``.stim``, ``.exp`` and ``.reg`` files, with every check of a run of its own, and
+``BENCH FAIL`` names the test. A later test of a list also compares the first three lines of its ``.exp`` file,
+which a test alone skips while its checks arm, so it is checked slightly more closely than alone. ``FIGURE first_request_latency_cycles`` and ``FIGURE chain_interval_cycles`` give the
+worst case over the run's tests. ``BENCH PASS`` is printed from a ``final`` block, only when every test of the run
+completed and no check failed. Together the runs take under 40 seconds (4.5 s of simulation in sign-off's bench).
+
+====  ===========================================  ======================  =====================================
+Run   Tests                                        Vectors                 Notes
+====  ===========================================  ======================  =====================================
+1     workload                                     tests/cases             prints the workload figures
+2-7   latency, overflow, backpressure, sharing,    tests/cases             one test a run
+      throttle, reset_clk
+8     regport                                      tests/cases             then the bench's directed tasks
+9-11  filter, random, own_update                   tests/cases             one test a run
+12    source_enables, then training                tests/cases/clk_1052ps  each from its own reset
+====  ===========================================  ======================  =====================================
+
+At 1.176 ns the same twelve runs play the vectors in tests/cases.
 
 ========================  ===============================================================================
 Run                       What it shows
@@ -91,9 +113,47 @@ A four-state run of the simulator, outside the sign-off bench, resets the block,
 new pages per core with two cores requesting together, and fails if any control output (``pf_valid``, ``reg_ack``
 and the request fields while ``pf_valid`` is high) is unknown after reset.
 
-The bench has one known defect. After a failed check in the register port's directed tasks it prints
-``BENCH PASS`` after its ``BENCH FAIL`` line. The ``BENCH FAIL`` line still fails the run. The bench is locked as
-release 1.1's, so the defect is not mended.
+Up to release 1.5 the bench printed ``BENCH PASS`` after a failed check in the register port's directed tasks,
+because the simulator of sign-off's bench finishes the time step after ``$finish`` and the main block printed its
+verdict without looking for a failure. From release 1.6 a failure sets a flag that the ``final`` block reads. The bench's own bad
+inputs (``make test-bench-checks``, in ``tb/bench.mk``) are made at run time from the real files:
+
+=============================  ==================================================================================
+Bad input                      Expected outcome
+=============================  ==================================================================================
+run 12 with the first          the first request's source in a copy of the 1.052 ns ``source_enables.exp`` moved
+test's value altered           to the next source: ``BENCH FAIL: source_enables: request line ...`` and no
+                               ``BENCH PASS``
+run 12 with the second         the same change in ``training.exp``: ``source_enables`` completes, then
+test's value altered           ``BENCH FAIL: training: request line ...``, no ``BENCH PASS``
+a failed directed task         a copy of the bench that expects CONTROL 0x60 after the cfg resets alone, one of
+                               the last checks of ``cfg_reset_trials``: ``BENCH FAIL: regport: CONTROL after cfg
+                               resets alone``, no ``BENCH PASS`` (the same copy of release 1.5's bench printed
+                               ``BENCH PASS`` after its ``BENCH FAIL``)
+=============================  ==================================================================================
+
+Each target fails unless the run exits with status 1, prints the named line and prints no ``BENCH PASS``, and
+checks that the altered copy differs from its source. ``make bench-check-runs`` plays run 12 at 1.052 ns and the
+same pair on the 1.176 ns vectors, which must pass.
+
+From release 1.6 the directed tasks also check TRAINING: its reset value, the read-back of all ones and of
+0xFFFFFFFE, writes of all ones to 0x0B, 0x1A, 0x2A, 0x4A and 0x8A that leave it at 0, a clk reset that clears it and
+24 cfg resets alone that keep it.
+
+The change was read against the locked vectors and the specification apart from its writing, with probes made for
+the reading: single and two-test runs traced in both orders at both periods gave the same stimulus, compares and
+register access edges, apart from the three extra compared lines above, and every altered value in the second
+test failed it by name. Weak points that the reading found and that stand:
+
+- A failure between two tests, while both resets are held, is reported under the next test's name and the last
+  cycle number of the test before. The run still fails.
+- The four-state simulator runs no other process in the time step of ``$finish``, so there the ``final`` block does
+  not see a failure raised in that same step. Sign-off's bench and ``run_bench.sh verilator`` are not affected.
+- The directed tasks read the numbers next to TRAINING only while it is 0, so a read alias onto TRAINING would go
+  unseen there. The ``training`` run reads 0x0B, 0x1A and 0x8A while SKIP_HITS is 1.
+- In sign-off's gate-level runs only the first test of a run starts from the state that sign-off loads; the second
+  starts from what the first left, through its own resets.
+- ``latency_from`` gives a figure, not a check, as before. Sign-off's bound on the figure's maximum judges it.
 
 The source-enable runs
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -161,6 +221,76 @@ The macros' clock gates take their enables from the macros' chip enables, one ne
 no access is lost: a macro whose clock stayed off while it was asked to read would return stale words, which the
 model comparison sees, and the sweep's clears after each clk reset of ``reset_clk`` and ``source_enables`` go through
 the same gates. Sign-off's gate-level runs repeat every run on the synthesized and the final netlist.
+
+The training run
+~~~~~~~~~~~~~~~~
+
+``training`` checks register TRAINING (interface, section Training from prefetch hits). It writes TRAINING at
+chosen clk edges while events stream, in the way of the source-enable runs, so its vectors depend on the ratio of
+the clocks: tests/cases holds the set for 1.176 ns and tests/cases/clk_1052ps the set for 1.052 ns, which
+design.json's run reads. Both sets are release 1.5's, locked, and the generator writes them again byte for byte
+(``make check-cases``).
+
+==========================  ====================  ====================
+Figure                      1.176 ns              1.052 ns
+==========================  ====================  ====================
+Cycles                      4,811                 4,797
+Events presented            399                   401
+Prefetch hits turned away   96                    95
+Events admitted             265                   270
+Training drops              36                    35
+Requests                    271                   277
+Register accesses           48 and a cfg reset    48 and a cfg reset
+==========================  ====================  ====================
+
+Of the 48 accesses, 16 writes and 15 reads are timed to an exact clk edge. The others lie in quiet windows, where
+the generator also refuses a TRAINING write that changes SKIP_HITS while a prefetch hit is presented in the window.
+
+Once the offset table has been taught, a new page of core 3 at offset 16 is predicted +5 and nothing after it, so a
+probe page that is admitted gives exactly one request, on a line of its own, and a probe that is turned away gives
+none. Between the timed accesses 8% of cycles carry an event, 40% of them prefetch hits: walks of cores 0 to 2, and
+a probe for one event in five. Each timed write has probes presented in the cycles around its edge e, with prefetch
+hits in cycles e - 1 and e wherever SKIP_HITS changes. A write that acted an edge early or late, a hit turned away
+while SKIP_HITS is 0 or a miss turned away while it is 1 therefore adds or removes a request, and a turned-away event
+that was dropped or counted changes a later read of ``TRAIN_DROPS`` or ``PREFETCH_HITS``.
+
+==========================  ===============================================================================
+Part                        What it shows
+==========================  ===============================================================================
+read-back                   reset value 0, all ones written reads 1, 0xFFFFFFFE written reads 0; timed reads
+                            of 1 and 0 during traffic
+set and cleared at edges    seven writes of TRAINING at probe edges, from 0 to 1, 1 to 0, 1 to 1 and 0 to 0,
+                            at degree 1 to 4 (``mem_pressure`` 3 to 0); events in the input register and the
+                            training queue at the write's edge, hits sampled at it and at the edge after
+address decode              all ones written to 0x0B, 0x1A, 0x2A, 0x4A and 0x8A leave SKIP_HITS at 0, and
+                            0x0B, 0x1A and 0x8A read 0 while it is 1
+queue overflow              one event a cycle at degree 4 across a clear and a set: the hits turned away take
+                            no room, and ``TRAIN_DROPS`` is read after each
+clk reset                   in mid-traffic with SKIP_HITS at 1: TRAINING reads 0 in the first cycle out, and a
+                            prefetch hit presented in that cycle is dropped in the sweep and counted
+sweep                       SKIP_HITS set at a probe edge during the sweep, hits from that edge on neither
+                            dropped nor counted, misses dropped and counted; four probes on either side of the
+                            sweep's end; ``PREFETCH_HITS`` stays 0 up to the next clear
+cfg reset                   alone, in mid-traffic: TRAINING reads 1 in the cycle that ``cfg_rst_n`` rises, a
+                            prefetch hit in the first cycle out is turned away and the miss after it admitted
+counters                    ``PREFETCH_HITS`` and ``TRAIN_DROPS`` read at exact edges during traffic, and every
+                            counter, STATUS, DEGREE, TRAINING and a FEEDBACK counter at the end
+==========================  ===============================================================================
+
+Like the source-enable runs, the run first reads STATUS around three cycles of distinct ``mem_pressure`` values,
+so a change of the register handshake fails there before any timed write. Ten of the model's unit tests cover
+TRAINING, most of them hand-worked: the register's field and decode, a set and a clear at an edge with hits sampled
+at it and after it, hits waiting in the queue at the write, a full queue with and without the hits, the sweep, the
+clk reset, and the generator's refusal of a quiet write with a hit in its window.
+
+When the run was written for release 1.5, thirteen wrong models were replayed on its stimulus and accesses at both
+periods, and each gave a different request or read value: TRAINING written an edge early and an edge late, hits
+never turned away, misses turned away instead, the gate at admission instead of the input register, turned-away
+hits counted as sweep drops or as prefetch hits, SKIP_HITS kept through a clk reset or cleared at a cfg reset, only
+address bits 3:0 decoded, bits 31:1 kept, TRAINING read as 0, and no register at all. Release 1.4's RTL fails the
+run at the read of TRAINING listed for cycle 282. The replay scripts of those trials are not kept in the project, and
+the trials were not repeated on the sources of release 1.6, whose RTL and model changes are release 1.5's patches as
+they stood.
 
 Layout checks
 -------------
@@ -268,48 +398,3 @@ they drive. With ``scan_en`` at 0 no scan input is read, so the compared copy of
 input tied low (``tools/tie_scan_inputs.py``, which fails on a netlist with no scan input). The spare flops and the
 scan links' own buffers then drive nothing, and the proof drops them. The scan paths that this leaves out are checked
 by the scan shift simulation through every chain (``scan_shift.py``) and by sign-off's hold on the scan links.
-
-ECO 2
------
-
-ECO 2 adds the TRAINING register in metal only on release 1.4's final database (Interface changes in ECO 2). The
-frozen RTL, model, bench and vectors stay as released, and ECO 2's changes are patches and vectors of its own in
-``eco/eco2``, applied to a copy of the sources in ``build/eco2/src``. The model's change, the run's vectors and what
-they show are given in Verification of ECO 2. The checks that run on the ECO are:
-
-==============================  =====================================================================================
-Target                          What it checks
-==============================  =====================================================================================
-``eco2-check-cases``            the patched model writes every locked run and ``training`` again, each folder at its
-                                own ``clk`` period, and the files must equal ``tests/cases`` and ``eco/eco2/cases``
-                                taken together, byte for byte both ways. The model's unit tests then run on the copy.
-                                ``eco2-test-check-cases`` sets ``pf_valid`` in one idle cycle of the 1.052 ns
-                                ``training.exp``, which must be refused
-``eco2-function``               sign-off's lock, design, bench, coverage and mutants on the patched copy, through
-                                ECO 2's sign-off configuration, with ``training`` as an extra bench
-``eco2-training``               ``training`` alone in sign-off's bench and gate-level runs, on the RTL and on both
-                                netlists
-``eco2-equivalence``            the ECO's final netlist equal to the patched RTL, with ``scan_en`` at 0, ``scan_out``
-                                left out and the scan inputs tied low, as for the placed netlist
-``eco2-signoff``                the whole sign-off of the ECO's layout with ECO 2's configuration, the [frozen] check
-                                and its goals included
-``eco2-checks``                 utilization, regions, unloaded cells, scan shift, SLVT share and the floorplan on the
-                                ECO's layout, the spare report with the patch list, ``eco2-check-cases`` and its
-                                test, ``eco2-equivalence`` and ``eco2-training``
-==============================  =====================================================================================
-
-Sign-off takes at most twelve runs from design.json, and the locked runs fill them. ECO 2's configuration therefore
-plays ``training`` as an extra bench, the same top and the same locked testbench with ``+test=training
-+cases=eco/eco2/cases/clk_1052ps``. Sign-off leaves an extra bench out of its gate-level runs and out of a release
-run, so ``make eco2-training`` writes a scratch configuration whose design file has ``training`` as its only run,
-without the extra bench, and gives it to sign-off for its design, bench and gate-level checks
-(``build/signoff/eco2-training``). The locked runs go through ECO 2's sign-off as before, on the patched RTL and both
-netlists.
-
-The [frozen] check of ECO 2's sign-off compares the ECO's layout with release 1.4's final DEF. It keeps the base
-layers (the same cells in the same places, fill included), the ports, the pins, the pin order and the outline, and
-holds the wires and vias of V5, M6, V6, M7, V7, M8, V8 and M9 as they were, so only M1 to M5 and V1 to V4 may change.
-The clock trunks on M6 and M7 and the supply on M8 and M9 therefore stay as released. Four goals hold ``cells_added``,
-``cells_removed``, ``cells_moved`` and ``cells_resized`` at 0, because the ECO may only rewire spares that stand in
-the base. The rebuilt check compares the views in ``views/eco2`` with the ECO's hand-off views, and the abstract and
-the pin order among them are release 1.4's. The ECO's results are given in its run record (run r24).

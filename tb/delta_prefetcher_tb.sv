@@ -16,11 +16,13 @@ module delta_prefetcher_tb;
   localparam logic [7:0] TRAIN_DROPS = 8'h04;
   localparam logic [7:0] ISSUED = 8'h07;
   localparam logic [7:0] PREFETCH_HITS = 8'h08;
+  localparam logic [7:0] TRAINING = 8'h0A;
   localparam logic [7:0] FEEDBACK = 8'h40;
 
   localparam logic [31:0] CONTROL_RESET = 32'h0000_00F1;
   localparam logic [31:0] EPOCH_LENGTH_RESET = 32'h0000_03FF;
   localparam logic [31:0] DEGREE_RESET = 32'h0000_2222;
+  localparam logic [31:0] TRAINING_RESET = 32'h0000_0000;
 
   // Ports
   logic        clk = 1'b0;
@@ -121,21 +123,30 @@ module delta_prefetcher_tb;
   expected_t expected[$];
   access_t   accesses[$];
 
+  string test_names[$];
   string test_name;
   string cases_dir = "tests/cases";
   real   clk_period = 1.176;
   int    cycle = -1;
   int    watchdog_cycles = 20000;
-  bit    finished = 1'b0;
+  bit    failed = 1'b0;
+  bit    completed = 1'b0;
 
   // Verdict
   task automatic fail(input string reason);
-    if (!finished) begin
-      finished = 1'b1;
-      $display("BENCH FAIL: %s (cycle %0d, %0.3f ns)", reason, cycle, $realtime);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("BENCH FAIL: %s%s (cycle %0d, %0.3f ns)", test_name == "" ? "" : {test_name, ": "}, reason, cycle,
+               $realtime);
       $finish;
     end
   endtask
+
+  // The verdict is printed once the simulation has stopped. Other processes may still run and fail in the time
+  // step of the last check, so only a run that completed with no failure at all passes.
+  final
+    if (completed && !failed)
+      $display("BENCH PASS");
 
   // Clocks
   initial begin
@@ -497,7 +508,8 @@ module delta_prefetcher_tb;
   endtask
 
   // Numbers next to and above the map, where a short address decode would alias a register
-  logic [7:0] unlisted_numbers[8] = '{8'h09, 8'h10, 8'h11, 8'h12, 8'h3F, 8'h80, 8'h82, 8'hFF};
+  logic [7:0] unlisted_numbers[12] = '{8'h09, 8'h0B, 8'h10, 8'h11, 8'h12, 8'h1A, 8'h2A, 8'h3F, 8'h80, 8'h82, 8'h8A,
+                                       8'hFF};
 
   // Register port: reset values, read-back and clamps
   task automatic check_register_values();
@@ -505,6 +517,7 @@ module delta_prefetcher_tb;
     expect_register(CONTROL, CONTROL_RESET, "reset value");
     expect_register(EPOCH_LENGTH, EPOCH_LENGTH_RESET, "reset value");
     expect_register(DEGREE, DEGREE_RESET, "reset value");
+    expect_register(TRAINING, TRAINING_RESET, "reset value");
     for (int number = TRAIN_DROPS; number <= PREFETCH_HITS; number++)
       expect_register(8'(number), '0, "reset value");
     for (int number = FEEDBACK; number < FEEDBACK + 64; number++)
@@ -540,6 +553,10 @@ module delta_prefetcher_tb;
     expect_register(DEGREE, 32'h0000_1234, "DEGREE read-back");
     write_register(DEGREE, 32'h0000_4321);
     expect_register(DEGREE, 32'h0000_4321, "DEGREE read-back");
+    write_register(TRAINING, 32'hFFFF_FFFF);
+    expect_register(TRAINING, 32'h0000_0001, "TRAINING read-back");
+    write_register(TRAINING, 32'hFFFF_FFFE);
+    expect_register(TRAINING, 32'h0000_0000, "TRAINING bits outside SKIP_HITS");
 
     // DEGREE clamps to 1 to 4
     write_register(DEGREE, 32'h0000_0000);
@@ -555,9 +572,11 @@ module delta_prefetcher_tb;
     write_register(CONTROL, 32'h0);
     write_register(EPOCH_LENGTH, 32'h0000_0777);
     write_register(DEGREE, 32'h0000_3213);
+    write_register(TRAINING, 32'h0);
     for (int number = STATUS; number <= PREFETCH_HITS; number++)
       write_register(8'(number), 32'hFFFF_FFFF);
     write_register(FEEDBACK, 32'hFFFF_FFFF);
+    write_register(FEEDBACK + 8'h0A, 32'hFFFF_FFFF);
     write_register(FEEDBACK + 8'h15, 32'hA5A5_A5A5);
     write_register(FEEDBACK + 8'h3F, 32'hFFFF_FFFF);
     foreach (unlisted_numbers[i])
@@ -565,6 +584,7 @@ module delta_prefetcher_tb;
     for (int number = STATUS; number <= PREFETCH_HITS; number++)
       expect_register(8'(number), '0, "read-only register after a write");
     expect_register(FEEDBACK, '0, "read-only register after a write");
+    expect_register(FEEDBACK + 8'h0A, '0, "read-only register after a write");
     expect_register(FEEDBACK + 8'h15, '0, "read-only register after a write");
     expect_register(FEEDBACK + 8'h3F, '0, "read-only register after a write");
     foreach (unlisted_numbers[i])
@@ -572,6 +592,7 @@ module delta_prefetcher_tb;
     expect_register(CONTROL, 32'h0, "CONTROL after writes to other numbers");
     expect_register(EPOCH_LENGTH, 32'h0000_0777, "EPOCH_LENGTH after writes to other numbers");
     expect_register(DEGREE, 32'h0000_3213, "DEGREE after writes to other numbers");
+    expect_register(TRAINING, 32'h0, "TRAINING after writes to other numbers");
   endtask
 
   // Register port: clk reset in mid-handshake
@@ -615,6 +636,7 @@ module delta_prefetcher_tb;
     // Access raised in reset, then one at the first cfg_clk edge after it
     write_register(CONTROL, 32'h0);
     write_register(DEGREE, 32'h0000_1234);
+    write_register(TRAINING, 32'h1);
     next_cycle();
     rst_n = 1'b0;
     repeat (2)
@@ -629,6 +651,7 @@ module delta_prefetcher_tb;
     if (data !== CONTROL_RESET)
       fail($sformatf("read raised in clk reset gave CONTROL 0x%08h, expected the reset value", data));
     expect_register(DEGREE, DEGREE_RESET, "DEGREE after a clk reset");
+    expect_register(TRAINING, TRAINING_RESET, "TRAINING after a clk reset");
     expect_register(STATUS, 32'h1, "STATUS after a clk reset");
 
     next_cycle();
@@ -649,6 +672,7 @@ module delta_prefetcher_tb;
 
     write_register(CONTROL, 32'h0000_0061);
     write_register(EPOCH_LENGTH, 32'h0000_6000);
+    write_register(TRAINING, 32'h1);
     current = 32'h0000_6000;
     for (int k = 0; k < RESET_TRIALS; k++) begin
       logic [31:0] value = 32'h6100 + k;
@@ -701,6 +725,7 @@ module delta_prefetcher_tb;
                        acked ? "" : $sformatf(" or 0x%08h", current)));
       current = data;
     end
+    expect_register(TRAINING, 32'h1, "TRAINING after cfg resets alone");
     expect_register(CONTROL, 32'h0000_0061, "CONTROL after cfg resets alone");
     $display("cfg reset in mid-write: %0d writes lost, %0d performed", kept_old, took_new);
     if (kept_old == 0 || took_new == 0)
@@ -715,7 +740,9 @@ module delta_prefetcher_tb;
     cfg_reset_trials();
   endtask
 
-  // Workload figures
+  // Workload figures, printed with the others at the end of the run
+  string workload_figures[$];
+
   task automatic report_workload();
     int events = 0;
     int first = -1;
@@ -732,9 +759,11 @@ module delta_prefetcher_tb;
     if (events < 2)
       fail("workload has fewer than two events");
     register_access(1'b0, TRAIN_DROPS, '0, drops);
-    $display("FIGURE workload_events %0d", events);
-    $display("FIGURE workload_cycles_per_event %0.3f", real'(last - first) / real'(events - 1));
-    $display("FIGURE workload_drops %0d", drops);
+    workload_figures.delete();
+    workload_figures.push_back($sformatf("FIGURE workload_events %0d", events));
+    workload_figures.push_back($sformatf("FIGURE workload_cycles_per_event %0.3f",
+                                         real'(last - first) / real'(events - 1)));
+    workload_figures.push_back($sformatf("FIGURE workload_drops %0d", drops));
   endtask
 
   // Four-state run: 17 new pages per core, cores 0 and 1 and then 2 and 3 two cycles apart
@@ -781,38 +810,128 @@ module delta_prefetcher_tb;
     $display("four-state run: %0d requests transferred, %0d events dropped", transfers, data);
   endtask
 
-  // Run selection
-  initial begin
-    if (!$value$plusargs("test=%s", test_name))
-      fail("no +test=NAME given");
-    void'($value$plusargs("cases=%s", cases_dir));
+  // Start of a later test in the run
+  localparam int RESTART_LIMIT_CYCLES = 5000;
+  localparam longint CFG_PERIOD_PS = longint'(2000.0 * CFG_HALF_PERIOD);
 
+  task automatic power_up_inputs();
+    trn_valid = 1'b0;
+    trn_core = '0;
+    trn_line = '0;
+    trn_prefetch_hit = 1'b0;
+    fb_valid = 1'b0;
+    fb_core = '0;
+    fb_source = '0;
+    fb_outcome = '0;
+    fb_count = '0;
+    pf_ready = 1'b1;
+    mem_pressure = '0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+  endtask
+
+  // The vectors time their register accesses to the phase of cfg_clk against clk at time 0. Both domains are
+  // therefore held in reset until a falling clk edge that lies a whole number of cfg_clk periods after time 0,
+  // and the test's cycle 0 opens at the rising edge after it, as it would at the start of a run.
+  // The time is copied to a variable first, because Verilator 5.046 drops the fraction of $realtime in a product.
+  task automatic restart_both_domains();
+    int waited = 0;
+    realtime now;
+
+    next_cycle();
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    power_up_inputs();
+    watchdog_cycles = cycle + RESTART_LIMIT_CYCLES + 2;
+    do begin
+      @(negedge clk);
+      now = $realtime;
+      waited++;
+      if (waited > RESTART_LIMIT_CYCLES)
+        fail("clk and cfg_clk did not come back to their phase at time 0");
+    end while (longint'(now * 1000.0) % CFG_PERIOD_PS != 0);
+
+    // State left by the test before
+    cycle = -1;
+    watchdog_cycles = 20000;
+    stimulus.delete();
+    expected.delete();
+    accesses.delete();
+    request_start.delete();
+    valid_before = 1'b0;
+    ready_before = 1'b0;
+    transfers = 0;
+    cfg_released = 1'b0;
+    raise_time = 0.0;
+    ack_time = 0.0;
+  endtask
+
+  // One test from its vectors, with its own extras
+  task automatic run_test(input int index);
     if (test_name == "xcheck") begin
+      if (index > 0)
+        fail("xcheck must be the first test of its run, since it starts from unknown flops");
       run_xcheck();
-    end else begin
-      read_stimulus({cases_dir, "/", test_name, ".stim"});
-      read_expected({cases_dir, "/", test_name, ".exp"});
-      read_accesses({cases_dir, "/", test_name, ".reg"});
-      if (expected.size() != stimulus.size())
-        fail($sformatf("%0d stimulus lines but %0d expected lines", stimulus.size(), expected.size()));
-      watchdog_cycles = stimulus.size() + 4000 + (test_name == "regport" ? 80000 : 0);
-
-      fork
-        play_stimulus();
-        play_accesses();
-      join
-      if (test_name == "regport")
-        run_regport_checks();
-      if (test_name == "workload")
-        report_workload();
+      return;
     end
 
+    read_stimulus({cases_dir, "/", test_name, ".stim"});
+    read_expected({cases_dir, "/", test_name, ".exp"});
+    read_accesses({cases_dir, "/", test_name, ".reg"});
+    if (expected.size() != stimulus.size())
+      fail($sformatf("%0d stimulus lines but %0d expected lines", stimulus.size(), expected.size()));
+    watchdog_cycles = stimulus.size() + 4000 + (test_name == "regport" ? 80000 : 0);
+
+    fork
+      play_stimulus();
+      play_accesses();
+    join
+    if (test_name == "regport")
+      run_regport_checks();
+    if (test_name == "workload")
+      report_workload();
+  endtask
+
+  // Run selection: +test=NAME or +test=NAME,NAME,... played in that order
+  function automatic void split_test_names(input string list);
+    int start = 0;
+
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        test_names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
+  initial begin
+    string test_list;
+
+    if (!$value$plusargs("test=%s", test_list))
+      fail("no +test=NAME given");
+    void'($value$plusargs("cases=%s", cases_dir));
+    split_test_names(test_list);
+    foreach (test_names[i])
+      if (test_names[i] == "")
+        fail($sformatf("an empty test name in +test=%s", test_list));
+
+    foreach (test_names[i]) begin
+      test_name = test_names[i];
+      if (i > 0)
+        restart_both_domains();
+      $display("test %s (%0d of %0d)", test_name, i + 1, test_names.size());
+      run_test(i);
+    end
+
+    // Figures of the whole run, the two worst cases over its tests
+    foreach (workload_figures[i])
+      $display("%s", workload_figures[i]);
     if (worst_latency >= 0)
       $display("FIGURE first_request_latency_cycles %0d", worst_latency);
     if (worst_interval >= 0)
       $display("FIGURE chain_interval_cycles %0d", worst_interval);
-    finished = 1'b1;
-    $display("BENCH PASS");
+    completed = 1'b1;
     $finish;
   end
 
