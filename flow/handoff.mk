@@ -360,11 +360,12 @@ clean-handoff:
 	rm -rf $(HANDOFF)
 
 # Worst setup of the table loop's two stages and into the macros, at SS in the functional mode, from the hand-off's
-# database and extraction
+# database and extraction, with each worst path in full in table_loop_paths.txt
 .PHONY: report-table-loop
 report-table-loop: $(HANDOFF_DB) $(call handoff_gates,SS)
 	@mkdir -p $(HANDOFF_TIMING)
 	@MODE=func CORNER=slow KIT_CORNER=SS SDC=constraints/delta_prefetcher_func.sdc PROCS=$(SIGNOFF_PROCS) \
+	  PATH_DETAIL=$(CURDIR)/$(HANDOFF_TIMING)/table_loop_paths.txt \
 	  $(HANDOFF_SESSION) $(HANDOFF_TCL) flow/scripts/table_loop_timing.tcl > $(HANDOFF_TIMING)/table_loop.log 2>&1 \
 	  || $(call handoff_session_failed,$(HANDOFF_TIMING)/table_loop.log)
 	@sed -n '/^Setup of the table loop/,$$p' $(HANDOFF_TIMING)/table_loop.log

@@ -58,6 +58,18 @@ proc worst {label arguments} {
   }
   puts [format "%-28s %7.1f ps  %s to %s, %d cells" $label [get_property $path slack] \
           [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] $cells]
+
+  # Whole path with nets, for reading two layouts' paths cell by cell
+  if {[info exists ::env(PATH_DETAIL)]} {
+    set detail [open $::env(PATH_DETAIL) a]
+    puts $detail "== $label"
+    close $detail
+    report_checks -path_delay max -group_path_count 1 {*}$arguments -format full_clock_expanded \
+      -fields {slew cap fanout input_pin net} -digits 1 >> $::env(PATH_DETAIL)
+  }
+}
+if {[info exists ::env(PATH_DETAIL)]} {
+  file delete $::env(PATH_DETAIL)
 }
 puts "Setup of the table loop at $corner, mode $mode, with the hand-off's extraction"
 worst "out of the macros (S3)" [list -from $read_pins -to $loop_registers]
