@@ -866,3 +866,39 @@ any        1.559       0.702        1.509
 
 Sign-off names the corner to the func and shift SDCs. Synthesis and the layout flow time no single corner, so they
 take the harsher of slow and fast on each side (the row "any").
+
+Next release: repair cells
+--------------------------
+
+Release 1.6 places 65,743 instances without taps and fill, and 15,145 of them are repair cells (23%): 5,123 for the
+110 ps data transition at SS, 8,869 setup buffers, 465 cells of rebuilt logic, 502 hold buffers and 186 port
+buffers. Half of them (7,604) serve the history, and the cause is its shape rather than the training tag. The placer
+lines up each bit of the 48 entries and spreads every entry over the whole west half, so a net of one entry (its
+read select with 116 sinks, a commit enable with 64) crosses the history, and each table word that the centre writes
+back into every entry still has to reach four clusters of that bit. The training tag into the 48 comparators, which
+the plan of record names as the first risk, carries 174 repair cells. The RTL has no input-register copies near each
+core's history. The tag comes from one head-or-bypass select at the west edge. Run r26 gives the measurements.
+
+Four trials were judged at global route against release 1.6's build and two more placement draws of its sources,
+which differ by about 150 repair cells and 70 um2 among themselves (run r26):
+
+================================================  ============  ==========  ===================================
+Trial                                             Repair cells  Area um2    Outcome
+================================================  ============  ==========  ===================================
+Release 1.6 (three draws)                         15,073 to     10,988 to   baseline
+                                                  15,209        11,056
+``scan_en`` given its shift budget in the flow's  14,295 and    10,939 and  taken next: setup +32 and +46 ps,
+constraints (two draws)                           14,346        10,957      hold +11 ps, 9% less wire
+Per-core copies of the training tag (196 flops)   14,710        11,075      not taken: area and 0.8 mW more
+Each core's entries in a band of the region plan  15,445        11,003      not taken: west half 66.4% placed
+Synthesis buffers removed before placement        15,213        11,106      not taken: area, within the noise
+================================================  ============  ==========  ===================================
+
+The next release therefore takes the one-line constraint that bounds ``scan_en`` by its shift budget (sign-off's
+shift mode gives it 6,000 ps, while the layout flow times it at the functional clock), once a third placement draw
+confirms the gain, and runs the whole sign-off, the scan and spare checks and CI on the new layout. The history's
+placement stays free, and the per-core tag copies are dropped at 12 entries a core. The next trials are copies of an
+entry's one-hot read select for each group of its fields, which shorten the nets behind the worst path before repair
+(``select`` into DT3's address, -514 ps with ideal clocks), and an array placement of the history with entries in
+rows and bits in columns, held to the 65% region bound. Why the repair after the clock tree puts about 800 setup
+buffers on the scan-enable tree with 300 to 550 ps of slack left is not known yet.
