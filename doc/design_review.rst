@@ -491,8 +491,8 @@ answered below.
      - The bench prints BENCH PASS after a failed check of the register port's directed tasks. The verdict is
        still a failure, because the BENCH FAIL line is printed and read.
      - low
-     - None: the bench is locked as release 1.1's.
-     - The README's known limits.
+     - None while the bench was locked as release 1.1's. Mended in release 1.6 (AC4).
+     - The README's known limits up to release 1.5; ``make test-bench-checks`` from release 1.6.
    * - Y4
      - After ECO 1 the main line held two forms of one function, the frozen RTL and patches applied to a copy, and
        every later change would have carried the patches again.
@@ -878,3 +878,62 @@ cases. Run r23 is release 1.4's layout and run r24 is ECO 2.
        round the macros, within 13 um, with the spares counted in the region plan.
      - Run r23: the farthest logic cell 17.3 um from any kind, spares 1.96% of the standard-cell area, west half
        planned 63.5% and placed 63.8%.
+
+Releases 1.4 and 1.5, read for the next respin
+----------------------------------------------
+
+Release 1.4 (run r23) and release 1.5 (ECO 2 in metal only, run r24) were read for what the respin that takes the
+block again from its sources must carry. Run r25 is that respin, release 1.6, and run r26 holds the repair-cell
+trials on its build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 27 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - AC1
+     - ECO 2's run ``training`` is not judged by a release. Sign-off's bench takes at most twelve runs, the twelve
+       locked tests fill them, and an extra bench is left out at ``--release``, so a later change that breaks
+       SKIP_HITS on a netlist (a resynthesis that drops the gate on ``input_valid``) passes the release bars.
+     - high
+     - TRAINING is folded into the RTL, model, specification and interface document, with release 1.5's vectors
+       locked and written again byte for byte by the generator. A bench run may play several tests, each from its
+       own reset, so the thirteen tests fit in twelve runs; the last run plays ``source_enables`` and then
+       ``training`` on the 1.052 ns vectors.
+     - Release 1.6's ``--release`` with all thirteen tests in design.json, on the RTL and both netlists (run r25);
+       ``make test-bench-checks``: the two-test run fails on an altered expected value in either test.
+   * - AC2
+     - At the commits that releases 1.4 and 1.5 build from, CI's placed-design gate fails on the spares' supply pins,
+       which only later stages connected; 480de7a mends it with the same final layout, but a hand-off whose own
+       commit fails its CI cannot be rebuilt and checked as shipped.
+     - medium
+     - A release builds from a commit at which .ci/run passed on a clean clone, and the README's release table says
+       for every release whether CI passes at its commit.
+     - .ci/run on a clean clone of release 1.6's commit, named in its release record.
+   * - AC3
+     - Release 1.4 gave away 11 ps on the table loop out of the macros and on the worst path into a macro, put down
+       to placement noise without a reading of the paths' cells and wires.
+     - low
+     - Both paths are read cell by cell and wire by wire against run r23 (``report-table-loop`` writes each group's
+       worst path in full, ``runs/paths/compare_paths.py`` sets two layouts side by side), with the cause of each
+       difference named.
+     - Run r25's record: no difference comes from a spare's or a new cell's place, since the spares are placed after
+       global placement and the wires of both paths are within 2 ps of run r23's.
+   * - AC4
+     - The bench prints ``BENCH PASS`` after a failed check of the register port's directed tasks (finding Y3).
+     - low
+     - The verdict is printed from a ``final`` block, only when every test of the run completed and no check failed.
+     - ``make test-bench-checks``: a copy of the bench with a wrong expected CONTROL value in ``cfg_reset_trials``
+       prints ``BENCH FAIL`` and no ``BENCH PASS``.
+   * - AC5
+     - 14,970 of 65,322 placed instances are repair cells in release 1.4 (finding AA3), and no recovery has been
+       tried.
+     - medium
+     - Recovery trials at their cause on release 1.6's build, judged at global route; released in the job after the
+       respin.
+     - Run r26: repair cells by cause and net class, and four trials with area, regions, setup, hold, insertion and
+       a power estimate against three placement draws of release 1.6.

@@ -76,3 +76,21 @@ worst "out of the macros (S3)" [list -from $read_pins -to $loop_registers]
 worst "into the macros (S4)" [list -from $loop_registers -to $table_inputs]
 worst "into the tables, any start" [list -to $table_inputs]
 worst "into the macros, any start" [list -to $macro_inputs]
+
+# Named paths of another layout, read here for comparison: one line each of label, start cell, a pin it passes and
+# end pin
+if {[info exists ::env(PATH_PAIRS)] && [info exists ::env(PATH_DETAIL)]} {
+  set pairs [open $::env(PATH_PAIRS)]
+  while {[gets $pairs line] >= 0} {
+    if {[llength $line] != 4} {
+      continue
+    }
+    lassign $line label start through end
+    set detail [open $::env(PATH_DETAIL) a]
+    puts $detail "== $label"
+    close $detail
+    report_checks -path_delay max -from [get_cells $start] -through [get_pins $through] -to [get_pins $end] \
+      -format full_clock_expanded -fields {slew cap fanout input_pin net} -digits 1 >> $::env(PATH_DETAIL)
+  }
+  close $pairs
+}
