@@ -270,7 +270,7 @@ signoff: eco $(SIGNOFF_NETLIST_DEFS)
 	status=0; \
 	$(MAKE) -k --no-print-directory checks test-checks check-floorplan xcheck check-clock-ratio test-check-clock-ratio \
 	  check-derate-trace test-derate-trace report-macro-clocks \
-	  check-release-pins check-pin-places test-pin-places test-handoff-abstract \
+	  check-release-pins check-pin-places test-pin-places test-handoff-abstract bench-check-runs test-bench-checks \
 	  CHECK_DEF=$(ECO_RESULTS)/6_final.def \
 	  FINAL_DEF=$(ECO_RESULTS)/6_final.def FINAL_NETLIST=$(ECO_RESULTS)/6_final.v FINAL_SPEF=$(ECO_RESULTS)/6_final.spef \
 	  || status=1; \
