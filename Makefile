@@ -235,7 +235,7 @@ equivalence-placed: $(PLACED_NETLIST)
 
 # Continuous integration: function, constraints, synthesis and the flow through global placement
 ci: check-cases test-check-cases check-clock-ratio test-check-clock-ratio bench-check-runs test-bench-checks check-derates xcheck signoff-function synth check-derate-trace test-derate-trace place check-placed test-check-placed check-floorplan \
-    test-check-floorplan check-regions-placed test-regions check-unloaded-placed test-unloaded check-spares-placed \
+    test-check-floorplan check-regions-placed test-regions check-unloaded-placed test-unloaded check-spares-placed test-spares-placed \
     equivalence-placed signoff-early \
     check-pin-places test-pin-places test-handoff-abstract
 
@@ -249,10 +249,23 @@ check-unloaded-placed: $(RESULTS)/3_3_place_gp.def
 
 # Spare clusters as placed and legalized, before the clock tree and timing repair add their cells. Global placement
 # still leaves some cells between the rows (in the macros' pin channels, for one), so the spread is judged after
-# legalization.
-.PHONY: check-spares-placed
+# legalization. The placement repair's buffers are left out there, because the clock tree stage places them again:
+# on release 1.6's layout three of the four that stood 20.0 to 20.5 um from a spare after legalization moved 18 to
+# 37 um, and the final layout, which make check-spares judges with every cell, has each kind within 17.8 um.
+.PHONY: check-spares-placed test-spares-placed
 check-spares-placed: $(RESULTS)/3_place.def
 	$(PYTHON) checks/spare_report.py $< --placed --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+# The legalized layout with one cluster taken out must fail as well. Cluster 30 stands near the south-west corner,
+# and on release 1.6's legalized layout the logic that only it reached is 26 um from the next XOR2 without it.
+SPARE_CLUSTER_REMOVED_PLACED ?= spare_c30
+test-spares-placed: $(RESULTS)/3_place.def
+	@mkdir -p $(CHECKS_WORK)
+	LEFS="$(CHECK_LEFS)" DEF=$< PATTERN='$(SPARE_CLUSTER_REMOVED_PLACED)_*' OUT=$(CHECKS_WORK)/spare_cluster_removed_placed.def \
+	  $(OPENROAD) -exit -no_init checks/remove_cells.tcl >$(CHECKS_WORK)/spare_cluster_removed_placed.log
+	$(call expect_failure,spare_cluster_removed_placed,\
+	  $(PYTHON) checks/spare_report.py $(CHECKS_WORK)/spare_cluster_removed_placed.def --placed --lef $(CHECK_LEFS),\
+	  FAIL spares: a logic cell at .* um from the nearest)
 
 # Closing ECO on the routed design
 include flow/eco.mk

@@ -16,6 +16,7 @@ CLUSTER = {"SDFHx1": 2, "INVx2": 2, "NAND2x1": 2, "NOR2x1": 2, "AOI21x1": 1, "OA
 REACH_UM = 20.0
 AREA_PCT = (1.0, 2.0)
 SPARE = re.compile(r"spare_c(\d+)_\w+$")
+PLACEMENT_REPAIR = "load_slew"
 REGIONS = ["west half", "centre", "east"]
 EAST_MACRO = "fakeram_256x64"
 BUCKET_UM = REACH_UM
@@ -33,8 +34,10 @@ def main():
                         help="a metal fix's patch list: the spares that it names are used, and are reported apart; "
                              "the reach of the spares left is printed and not judged, since the fix uses some up")
     parser.add_argument("--placed", action="store_true",
-                        help="a layout before repair and the clock tree: the share of the area is printed, not judged, "
-                             "since their cells are still to come")
+                        help="a legalized layout before the clock tree: the share of the area is printed, not judged, "
+                             "since the repair's cells are still to come, and the buffers of the placement's own repair "
+                             "(load_slew*) are left out of the reach, since the repair after the clock tree takes them "
+                             "out and buffers again")
     args = parser.parse_args()
 
     try:
@@ -76,6 +79,7 @@ def main():
     clusters = defaultdict(Counter)
     by_region = defaultdict(Counter)
     logic = []
+    left_out = 0
     spare_area = logic_area = 0.0
     for name, component in components.items():
         master = masters[component["master"]]
@@ -95,6 +99,8 @@ def main():
             clusters[int(match.group(1))][kind] += 1
             by_region[region(x)][kind] += 1
             spare_area += width * height
+        elif args.placed and name.startswith(PLACEMENT_REPAIR):
+            left_out += 1
         else:
             logic.append((x, y))
             logic_area += width * height
@@ -163,6 +169,8 @@ def main():
         failed.append(f"spare area {area_pct:.2f}% of the standard-cell area, outside {AREA_PCT[0]} to {AREA_PCT[1]}%")
 
     # Largest distance from a logic cell to the nearest spare of each kind
+    if args.placed:
+        print(f"note: {left_out} buffers of the placement's repair (load_slew*) left out of the reach")
     print(f"{len(clusters)} clusters, {sum(len(v) for v in spares.values())} spare cells free, {spare_area:.1f} um2, "
           f"{area_pct:.2f}% of {logic_area:.1f} um2 of other standard cells ({len(logic)} cells)")
     print(f"{'kind':10s} {'count':>6s} " + " ".join(f"{r:>10s}" for r in REGIONS) + f" {'farthest um':>12s}  at")
