@@ -913,7 +913,10 @@ trials on its build.
      - medium
      - A release builds from a commit at which .ci/run passed on a clean clone, and the README's release table says
        for every release whether CI passes at its commit.
-     - .ci/run on a clean clone of release 1.6's commit, named in its release record.
+     - .ci/run on a clean clone of release 1.6's commit, named in its release record. At the views' commit
+       7eaf14c it failed in the spare gate at legalization on four buffers of the placement's repair, which the
+       clock tree stage places again; 3d6e4f8 leaves them out of that gate, with a test, and the release builds
+       from it.
    * - AC3
      - Release 1.4 gave away 11 ps on the table loop out of the macros and on the worst path into a macro, put down
        to placement noise without a reading of the paths' cells and wires.

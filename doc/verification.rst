@@ -214,8 +214,9 @@ period, and pass at both. ``make check-cases`` writes every folder again from th
 compares them byte for byte both ways (``make test-check-cases`` alters one byte, which it must refuse). ``make
 check-clock-ratio`` runs the bench at design.json's period on the vectors written for it, and ``make
 test-check-clock-ratio`` runs the 1.176 ns set at that period, which must fail. Sign-off's bench, coverage, mutants
-and gate-level runs pass at 1.052 ns (run r22), and the twelve runs pass once at 1.176 ns on the 1.176 ns set, on
-the RTL and both netlists (release record of release 1.3).
+and gate-level runs pass at 1.052 ns with all thirteen tests (run r25: lines 100%, branches 99.2%, mutants 30 of 30
+and 20 of 20), and the twelve runs pass once at 1.176 ns on the 1.176 ns set, on the RTL and both netlists (release
+record of release 1.6).
 
 The macros' clock gates take their enables from the macros' chip enables, one net each, so every run checks that
 no access is lost: a macro whose clock stayed off while it was asked to read would return stale words, which the
@@ -282,6 +283,12 @@ so a change of the register handshake fails there before any timed write. Ten of
 TRAINING, most of them hand-worked: the register's field and decode, a set and a clear at an edge with hits sampled
 at it and after it, hits waiting in the queue at the write, a full queue with and without the hits, the sweep, the
 clk reset, and the generator's refusal of a quiet write with a hit in its window.
+
+Sign-off's mutants on release 1.6 drew none in TRAINING's own logic. Six faults were put by hand into copies of
+release 1.6's RTL and run 12 played on each at 1.052 ns: SKIP_HITS ignored, misses turned away instead of hits, a
+reset value of 1, a decode of address bits 3:0 alone, TRAINING read as 0, and the write taken from data bit 1. Each
+failed the run, in ``training`` or, for the reset value, already in ``source_enables``. The script of these trials
+is not kept in the project.
 
 When the run was written for release 1.5, thirteen wrong models were replayed on its stimulus and accesses at both
 periods, and each gave a different request or read value: TRAINING written an edge early and an edge late, hits
@@ -356,24 +363,32 @@ functional constraints.
 Spare cells
 ~~~~~~~~~~~
 
-The base holds 109 clusters of spare cells for a fix in metal only (specification, section Spare cells). ``make
+The base holds about 110 clusters of spare cells for a fix in metal only (specification, section Spare cells). ``make
 check-spares`` runs ``checks/spare_report.py`` on the final DEF. It finds the spares by name (``spare_c<N>_<part>``),
 counts them by cluster, kind and region, and fails on a cluster without the plan's mix, on a spare gate whose inputs
 are not on a tie cell or whose output is not open, on a spare flop with an open pin, with its data input off the tie
 or with its clock, scan enable or scan input on one, on a logic cell farther than 20 um (Manhattan, centre to centre)
 from the nearest spare of any kind, and on spares outside 1 to 2% of the other standard cells' area. It prints the
 farthest logic cell from each kind, so the margin under 20 um can be read on every layout. On run r23's final layout
-it passes with 109 clusters, every kind within 17.3 um and 1.96% of the area (run r23's record).
+it passes with 109 clusters, every kind within 17.3 um and 1.96% of the area (run r23's record), and on run r25's with
+111 clusters, every kind within 17.8 um and 2.00% (run r25's record).
 
 ``make test-spares`` takes cluster 93 out of the final layout with OpenROAD (``checks/remove_cells.tcl``, which writes
 the copy to ``build/checks``) and runs the report on the copy, which must fail. Cluster 93 stands in the centre near
-the north edge, and no other cluster reaches the logic there within 20 um. On run r23's build the copy failed on a
+the north edge, and no other cluster reaches the logic there within 20 um. On run r25's build the copy failed on a
+logic cell at (140.5, 105.4), 21.1 to 24.0 um from its nearest spare of each kind. On run r23's build it failed on a
 logic cell at (140.1, 135.9), 31.5 to 34.7 um from its nearest spare of each kind.
 
 CI runs the report on the legalized placement (``make check-spares-placed`` on ``3_place``), before the clock tree and
 repair add their cells, so the area share is printed there but not judged. At global placement some cells still stand
 between the rows (the macros' clock gates in the pin channels, for one), up to 50 um from any row where a spare can
-go, so the spread is judged after legalization. Run r23 had every kind within 16.1 um there (run r23's record).
+go, so the spread is judged after legalization. Run r23 had every kind within 16.1 um there. There the buffers of the
+placement's own repair (``load_slew*``) are left out of the reach, because the clock tree stage places them again.
+At release 1.6's commit, before that, CI failed on four of them, 20.0 to 20.5 um from a spare at the north edge; three
+moved 18 to 37 um by the final layout, and the fourth was taken out, and the final layout has every kind within 17.8
+um. Without them release 1.6's legalized layout has every kind within 15.8 um. ``make test-spares-placed`` takes
+cluster 30 out of the legalized layout, which must then fail (26.0 um on release 1.6's). The final layout is still
+judged with every cell by ``make check-spares``.
 
 On a layout after a metal fix the report is given the fix's patch list (``--used``). The spares that the list names
 are counted by kind and left out of the tie-and-open check, and the reach of the spares left is printed but not
@@ -381,7 +396,7 @@ judged, because the fix uses some of them up.
 
 The unloaded-cell check fails on any cell whose outputs reach no load or port, and a spare gate's output is open by
 design. The check therefore excepts cells whose names match ``spare_*``, by name alone, and prints how many it
-excepted, 1,635 on run r23's layout (run r23's record). Its bad input ``tests/cases/unloaded_spare.def`` holds a spare
+excepted, 1,635 on run r23's layout and 1,665 on run r25's. Its bad input ``tests/cases/unloaded_spare.def`` holds a spare
 NAND2 and two look-alikes, ``nand_spare_c01`` and ``u_registers_spare_c02_nor``, all tied low with open outputs. The
 spare must pass and both look-alikes must fail, so a name that merely contains ``spare_`` does not escape the check.
 

@@ -310,3 +310,25 @@ with clk at 1.176 ns (850 MHz), and from run r20 on at 1.052 ns (950 MHz).
      - 0
      - 10,994
      - 65,322
+   * - r25 release 1.6: register TRAINING in the sources, thirteen tests in twelve bench runs, release 1.4's plan
+       and spares again (SIGNOFF PASS with the release bars)
+     - 12
+     - whole sign-off
+     - +51.3
+     - 0
+     - +10.0
+     - 7 edges, free tracks
+     - 0
+     - 10,988
+     - 65,743
+   * - r26 repair-cell trials on release 1.6's sources at global route; the row is the best trial, ``scan_en``
+       given its shift budget in the flow's constraints (flow's own timing at global route, not sign-off's)
+     - 12
+     - global route
+     - +32 (flow)
+     - 0
+     - +11.2 (flow)
+     - not read
+     - not run
+     - 10,939
+     - 64,836
