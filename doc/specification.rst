@@ -739,7 +739,10 @@ must come to 1 to 2% of the other standard cells' area.
 
 Release 1.4's layout (run r23) has 109 clusters, 1,635 spare cells and 211.4 um2, 1.96% of the other standard
 cells' 10,783 um2. The farthest logic cell is 17.3 um from its nearest spare of any kind. By region, 64 clusters
-stand in the west half, 32 in the centre and 13 in the east.
+stand in the west half, 32 in the centre and 13 in the east. Release 1.6's layout (run r25) has 111 clusters, 1,665
+spare cells and 215.2 um2, 2.00% of the other standard cells' 10,772 um2, and the farthest logic cell is 17.8 um
+from a spare flop. Release 1.5 used 16 spare gates and one spare flop of release 1.4's base for register TRAINING,
+which release 1.6 has in its RTL, so release 1.6's spares are all free.
 
 The spares are placed by a layout script, so the region plan counts them at their placed area in the band where
 they stand, on top of the grown synthesized area.
