@@ -7,44 +7,52 @@ and the same layout serves the 850 MHz bin (1.176 ns). ``cfg_clk`` runs at 200 M
 mesh of M8 and M9 straps. The ports and their behaviour are specified in the interface document (Delta prefetcher
 interface), and the function, clocks and floorplan in the specification (Delta prefetcher specification).
 
-This page describes release 1.4, which hands off the layout of run r23. Run r23 is the release build itself, a clean
-checkout of commit d181c3c with an empty build folder (``make signoff SIGNOFF_ARGS=--record``), and its views were
-committed at 4657956. Release 1.4 keeps release 1.3's RTL, constraints, clock period and limits, and adds 109
-clusters of spare cells to the base, so that a fix found after the masks are made can be made in metal only (see
-Spare cells). A layout script places the clusters after the incremental global placement, among the logic. The
-placement, clock tree and routing are therefore new, and with them every timing figure, the clock reports, the power
-and the timing models' arcs. The outline and the port budgets are those of release 1.0. Every signal pin keeps the
-layer, edge, rectangle and order of release 1.0's abstract, so a slice that has integrated any earlier release keeps
-its pin connections. The abstract and the pin order are byte for byte those of releases 1.0.1, 1.1, 1.2 and 1.3. The
-view check compares the abstract pin by pin with release 1.0's, which is kept in ``views/release-1.0/`` (see Checks).
+This page describes release 1.6, which hands off the layout of run r25. Run r25 is the release build itself, a clean
+checkout of commit e642e23 with an empty build folder (``make signoff SIGNOFF_ARGS=--record``), and its views were
+committed at 7eaf14c. The release builds from commit 3d6e4f8, which changes only CI's spare gate at legalization and
+passes .ci/run on a clean clone (release record of release 1.6). Release 1.6 carries register TRAINING in its sources (interface document, section Training from
+prefetch hits). Release 1.5 made the same register in metal on release 1.4's base and builds from its own commit
+8ffbc83. Release 1.6 keeps release 1.4's floorplan, region plan, pins, spare-cell plan, constraints, clock period and
+limits, and takes the block again from its sources. Synthesis, placement, clock tree and routing are therefore new,
+and with them every timing figure, the clock reports, the power and the timing models' arcs. The layout script that
+places the spare clusters is release 1.4's, and in run r25 it places 111 of them (see Spare cells). The outline and
+the port budgets are those of release 1.0. Every signal pin keeps the layer, edge, rectangle and order of release
+1.0's abstract, so a slice that has integrated any earlier release keeps its pin connections. The abstract and the pin
+order are byte for byte those of releases 1.0.1, 1.1, 1.2, 1.3 and 1.4. The view check compares the abstract pin by
+pin with release 1.0's, which is kept in ``views/release-1.0/`` (see Checks).
 
 Release 1.0.1 handed off run r17's layout of release 1.0's RTL, release 1.1 added the source switches to that layout
 as an ECO, release 1.2 took the block again from its sources at 850 MHz, with the switches in the RTL and a clock
-gate on each SRAM macro, and release 1.3 laid the same RTL out again at 950 MHz (see Releases). Release 1.5 is ECO
-2, a new register made in metal only on release 1.4's base (see ECO 2 and release 1.5).
+gate on each SRAM macro, release 1.3 laid the same RTL out again at 950 MHz, and release 1.4 added the spare clusters
+to the base (see Releases).
 
-Every figure on this page was read from the views and reports that ``make handoff`` wrote in run r23's build from
-its final database (the layout that its closing ECO wrote), with the hand-off's own extraction, unless it names
-another run or sign-off. The power and IR-drop figures are sign-off's, from its own extraction of the same layout in
-the same build. Figures of release 1.3 (run r22) appear only as comparisons and are marked so, and the few that were
-not read again on run r23's build say so. The figures move with each new layout, so the slice should read them again
-from the reports of the run it integrates. The SRAM macros have typical-only timing views, so every figure that rests
-on a path through a macro is marked as an estimate. In run r23 the block's worst setup path at SS runs out of a
-filter macro and back into it, so the block's worst setup slack is an estimate as well (see Aged timing).
+Every figure on this page was read from run r25's build unless it names another run: the views that ``make signoff``
+wrote there from the final database (the layout that its closing ECO wrote) with the hand-off's own extraction, the logs
+of the model sessions, sign-off's report and the project's own checks. The power and IR-drop figures are sign-off's,
+from its own extraction of the same layout in the same build. ``make signoff`` writes the views but not the hand-off's
+reports, so the aged-timing report, the trunk report, the constraint comparison, the view check and the table loop
+report were read from the working build of commit 3120378, where ``make handoff`` ran on the same layout. Its final
+database, netlist and hand-off SPEF are byte for byte those of run r25's build (the SPEF but for its date line), as are
+the six released views. The constraints and the scripts of these reports are the same at both commits, but for the table
+loop report, which now also lists its worst paths in full. Figures of release 1.4 (run r23) appear only as comparisons
+and are marked so, and the few that were not read again for run r25 say so. The figures move with each new layout, so
+the slice should read them again from the reports of the run it integrates. The SRAM macros have typical-only timing
+views, so every figure that rests on a path through a macro is marked as an estimate. In run r25 the block's worst setup
+path at SS runs inside the throttle and passes no macro, so unlike in run r23 the block's worst setup slack is not an
+estimate (see Aged timing).
 
 Sign-off passes every check at 1.052 ns with its release bars (SIGNOFF PASS, 30 checks, nothing pending). This
-includes every locked testbench run, coverage, the mutants and the gate-level runs, with the source-enable vectors
-written for 1.052 ns (Verification plan, section The source-enable runs).
+includes every locked testbench run, coverage, the mutants and the gate-level runs, with all thirteen tests in twelve
+runs. The last run plays ``source_enables`` and then ``training`` on the vectors written for 1.052 ns (Verification
+plan, sections The source-enable runs and The training run).
 
 Views
 -----
 
 ``make handoff`` copies the final database into ``build/handoff/`` and writes the other views from it. With ``-j4`` it
 took about 12 minutes in run r14, most of it in twelve timing sessions (two modes at three corners, each with the
-committed and with the hand-off constraints). In run r23 the views were written within ``make signoff``. A later
-``make handoff -j4`` on the same build, which found them current and ran the timing sessions, the reports and the view
-check again, took about 22 minutes on a machine shared with other runs. The whole target from an empty hand-off folder
-was not timed for run r23.
+committed and with the hand-off constraints). In run r25 the views were written within ``make signoff``, which
+writes none of the hand-off's reports, and the target was not timed.
 
 ==============================  ===============================================================================
 File                            Contents
@@ -72,7 +80,7 @@ The abstract, the four timing models and the pin order are the block's released 
 are the ones that the slice takes, and sign-off compares each of them with the view just built from the current
 layout, so a layout that changes a view fails sign-off until ``make release-views`` copies the new views in. Each
 file names ``make handoff`` in its first line. In the pin order that line starts with ``#``, which the slice's CSV
-reader must skip. For run r23 the four timing models are new, and the abstract and the pin order are unchanged.
+reader must skip. For run r25 the four timing models are new, and the abstract and the pin order are unchanged.
 
 In run r14, two builds from one database gave the same files byte for byte (two build folders, two and four
 threads). The layout tool heads its LEF and Liberty files with its own name and build number, which would have
@@ -83,7 +91,7 @@ corner as well. The models' arcs do not depend on the clock period, so the same 
 Outline and pins
 ----------------
 
-The outline and the pins below are those of release 1.0's abstract, which run r23's layout keeps. The outline is a
+The outline and the pins below are those of release 1.0's abstract, which run r25's layout keeps. The outline is a
 3:2 rectangle of 205.2 x 138.24 um (LEF ``SIZE``), wider east to west. The block is placed unrotated, with its west
 edge facing the tag pipeline. Signal pins are 24 nm wide and 84 nm deep, on M4 on the west edge and on M5 on the
 north and south edges, and stand 0.096 um apart within a group. Positions are measured along the edge from its south
@@ -127,9 +135,9 @@ continuing its own M9 straps onto the block's at exactly these positions.
 
 The specification's IR-drop limit of 2% per rail (section Budgets) belongs to the block alone. It is measured from the
 M9 straps, with every strap held at its rail's voltage along its whole length, which is how sign-off feeds the block.
-Sign-off of run r23's build gives 0.94% (6.58 mV) on VDD and 0.79% (5.50 mV) on VSS with that feed, both at
-``u_core.u_tables.u_dt1.g_macro[1]`` (estimates, since the macros' power is typical only, see Power). Release 1.3 gave
-0.94% and 0.78%. The slice's drop down to the straps is not shared with the block and comes out of the slice's own
+Sign-off of run r25's build gives 0.94% (6.58 mV) on VDD and 0.78% (5.49 mV) on VSS with that feed, both at
+``u_core.u_tables.u_dt1.g_macro[1]`` (estimates, since the macros' power is typical only, see Power). Release 1.4 gave
+0.94% and 0.79%. The slice's drop down to the straps is not shared with the block and comes out of the slice's own
 budget. The slice's grid must therefore hold every M9 strap of both nets at the rail's voltage along its length, to
 within the slice's own allowance, which means a connection along each strap rather than at its ends or at a few
 points. Fed only at points, the block's own share of the drop would rise above the figures above, and the 2% would
@@ -138,112 +146,115 @@ no longer hold.
 Power
 -----
 
-For the slice's power and IR budgets, sign-off of run r23's build gives the block 38.034 mW on the workload
+For the slice's power and IR budgets, sign-off of run r25's build gives the block 38.077 mW on the workload
 (specification, section Power), at the typical corner in the functional mode with ``clk`` at 1.052 ns, against the
-specification's goal of at most 47.0 mW. Release 1.3 gave 37.752 mW. The figure is an estimate, because it runs
+specification's goal of at most 47.0 mW. Release 1.4 gave 38.034 mW. The figure is an estimate, because it runs
 through the macros, which have typical-only views. It includes the macros' fixed budgets (1.6 mW for each 256 x 64
 macro, 1.0 mW for each register file and 0.3 mW for each 64 x 21 macro, 12.2 mW in all), which sign-off also takes
 as the macros' power in the IR analysis. The parts below are summed from sign-off's power of each instance and
 rounded each on its own:
 
 ==================================  =========
-Part, run r23                       Power mW
+Part, run r25                       Power mW
 ==================================  =========
 Macros' fixed budgets               12.200
 Macros' views, dynamic              11.381
 Macros' views, leakage              1.289
-Standard cells                      13.164
-Total                               38.034
+Standard cells                      13.208
+Total                               38.077
 ==================================  =========
 
 The block's leakage at the typical corner is 1.32 mW, of which 1.29 mW is the macros' and 0.03 mW the cells'. The
 macros' dynamic power rests on their clock gates, since each macro's clock pin toggles only in the cycles in which
-the macro is accessed (see Clocks). It is the same as in run r22. The standard cells draw 0.28 mW more than in run
-r22, which run r23's record puts down to the 218 spare flops, clocked in every cycle, and their share of the tree.
-The split of the standard cells' power by class (``make power-breakdown``) was not run on run r23's build. On run
-r22's release run it gave repair buffers 3.33 mW and the clock tree 2.40 mW above the gates and 0.59 mW below them.
-Sign-off times power at the signed-off period only, and the power of run r23's layout at 1.176 ns was not read.
+the macro is accessed (see Clocks). It is the same as in runs r22 and r23. The standard cells draw 0.04 mW more than
+in run r23. Run r23's record put its rise of 0.28 mW over run r22 down to the 218 spare flops, clocked in every cycle,
+and their share of the tree, and run r25 has 222 spare flops. The split of the standard cells' power by class (``make
+power-breakdown``) was not run on run r25's build. On run r22's release run it gave repair buffers 3.33 mW and the
+clock tree 2.40 mW above the gates and 0.59 mW below them. Sign-off times power at the signed-off period only, and the
+power of run r25's layout at 1.176 ns was not read.
 
 Clocks
 ------
 
-Both clocks enter as pins, and the block builds its own trees. In run r23's layout the ``clk`` pin's net runs
-85.5 um into the core, 99.9% of it on M6 and M7, to a root buffer (BUFx24) placed among four hub buffers
-(BUFx24), and each hub drives the taps of four of the sixteen clock regions. Each tap feeds its region's leaf trees,
-its clock gates and the macros of its region (specification, section Clock tree). Each SRAM macro clock pin is
-clocked through its own clock gate (ICG), enabled by the macro's access request. The gate stands behind a branch
-buffer and is followed by a leaf buffer that drives the macro's pin (on some macros behind stage buffers,
-``clock_macro_stage_*`` in the trunk report). The filter register files have a gate for each port (``rclk`` and
-``wclk``), so twelve of the block's 245 clock gates are the macros'. The nets above the last buffer level are routed
-on M6 and M7, which carry 96.15% of their wire in run r23. Three buffers at their largest size have a twin
-(``clock_twin_1`` to ``clock_twin_3``, BUFx24) beside the far half of their loads. ``cfg_clk`` drives one buffer
-(BUFx16f in run r23) and a small tree behind it. Buffer names change from one layout to the next, so the reports
-find the tree by cell function, not by name. The spare flops are clocked from the leaf trees like any other flop.
+Both clocks enter as pins, and the block builds its own trees. In run r25's layout the ``clk`` pin's net runs 82.8 um
+into the core, 99.9% of it on M6 and M7, to a root buffer (BUFx24) placed among four hub buffers (BUFx24), and each hub
+drives the taps of four of the sixteen clock regions. Each tap feeds its region's leaf trees, its clock gates and the
+macros of its region (specification, section Clock tree). Each SRAM macro clock pin is clocked through its own clock
+gate (ICG), enabled by the macro's access request. The gate stands behind a branch buffer and is followed by a leaf
+buffer that drives the macro's pin (on some macros behind stage buffers, ``clock_macro_stage_*`` in the trunk report).
+The filter register files have a gate for each port (``rclk`` and ``wclk``), so twelve of the block's 245 clock gates
+are the macros'. The nets above the last buffer level are routed on M6 and M7, which carry 96.26% of their wire in run
+r25. Four buffers at their largest size have a twin (``clock_twin_1`` to ``clock_twin_4``, BUFx24) beside the far half
+of their loads. In run r25 the ``cfg_clk`` pin drives its four leaf buffers (BUFx12f) directly, where run r23 had one
+BUFx16f in front of its leaves, so the pin carries about four times the load it did (see below). Buffer names change
+from one layout to the next, so the reports find the tree by cell function, not by name. The spare flops are clocked
+from the leaf trees like any other flop.
 
 The slice's clock must provide:
 
 - ``clk`` at 950 MHz (1052 ps), or at 850 MHz (1176 ps) in the slower bin, and ``cfg_clk`` at 200 MHz,
   asynchronous to each other, and both at 100 MHz from the same pins in scan shift.
-- A transition of at most 60 ps at each clock pin at SS, the limit that the block holds on its own clock nets (in
-  run r23's record the clock-transition check of its build gives 47.9 ps at worst on them). The constraints assume a
-  BUFx8 (``BUFx8_ASAP7_75t_R``) driving each clock pin. The pins load the slice's clock with 14.49 fF (``clk``) and
-  3.83 fF (``cfg_clk``) in the slow model of run r23.
+- A transition of at most 60 ps at each clock pin at SS, the limit that the block holds on its own clock nets (the
+  clock-transition check of run r25's build gives 47.8 ps at worst on them). The constraints assume a BUFx8
+  (``BUFx8_ASAP7_75t_R``) driving each clock pin, which gives an edge of 37.1 ps at ``clk`` and 38.0 ps at
+  ``cfg_clk`` at SS in the aged-timing report. The pins load the slice's clock with 12.97 fF (``clk``) and 14.61 fF
+  (``cfg_clk``) in the slow model of run r25, against 14.49 fF and 3.83 fF in run r23.
 - A ``clk`` edge that reaches the pin early by the block's insertion delay, so that the block's registers and the tag
   pipeline's flops are clocked together. The slice's tree builder should treat the pin as a sink with the latency of
-  the models' clock-tree arcs, midway between their minimum and maximum: 253.31 ps at SS and 159.63 ps at FF for a
-  40 ps edge at the pin, before any derate (run r23).
+  the models' clock-tree arcs, midway between their minimum and maximum: 254.02 ps at SS and 157.35 ps at FF for a
+  40 ps edge at the pin, before any derate (run r25).
 
 The models' clock-tree arcs count from an ideal edge at the pin and carry no derate (see Timing models). The rising
-arcs of run r23's models, for an edge of 0 and of 40 ps at the pin:
+arcs of run r25's models, for an edge of 0 and of 40 ps at the pin:
 
 =======  ========  ===========================  ===========================
 Corner   Clock     Earliest, 0 / 40 ps (ps)     Latest, 0 / 40 ps (ps)
 =======  ========  ===========================  ===========================
-slow     clk       211.29 / 221.38              275.28 / 285.23
-slow     cfg_clk   42.82 / 53.62                46.63 / 57.30
-fast     clk       134.38 / 140.04              173.66 / 179.21
-fast     cfg_clk   27.17 / 34.04                29.47 / 36.30
+slow     clk       212.54 / 222.81              275.05 / 285.23
+slow     cfg_clk   18.29 / 27.55                21.13 / 29.97
+fast     clk       131.30 / 137.18              171.70 / 177.52
+fast     cfg_clk   12.22 / 17.51                14.74 / 19.61
 =======  ========  ===========================  ===========================
 
-The aged-timing report of run r23 gives the insertion delay behind the BUFx8 that the constraints put on the pin,
+The aged-timing report of run r25 gives the insertion delay behind the BUFx8 that the constraints put on the pin,
 late at SS (aged, as for setup) and early at FF (without aging, as for hold). The macros' rows are their clock pins,
-behind their gates, and the flops include the 218 spare flops:
+behind their gates, and the flops include the 222 spare flops:
 
 =========================  ======  =========================  =========================
 Sinks of ``clk``           Count   SS late, min to max (ps)   FF early, min to max (ps)
 =========================  ======  =========================  =========================
-flops                      14525   269.1 to 320.1             134.1 to 162.9
-clock gates                245     142.4 to 239.3             74.0 to 123.4
-delta-table macros         8       273.4 to 285.1             139.1 to 145.0
-filter macros, two pins    4       285.4 to 287.0             142.6 to 144.2
+flops                      14530   271.7 to 318.5             130.6 to 161.1
+clock gates                245     143.3 to 227.3             75.1 to 117.2
+delta-table macros         8       265.6 to 293.1             137.3 to 146.6
+filter macros, two pins    4       275.2 to 296.4             137.7 to 148.3
 =========================  ======  =========================  =========================
 
-The latest aged arrival at SS, 320.1 ps (319.7 ps in the insertion-delay check of run r23's build, whose earliest is
-269.0 ps, as run r23's record gives them), is within the specification's 350 ps from the ``clk`` pin. Release 1.3's
-was 320.5 ps in the same check. The mean flop arrival is 295.8 ps late and 242.5 ps early at SS. The macro clock
-report of run r23's build (``make report-macro-clocks``, on the closing ECO's extraction) puts the delta-table macros'
-clocks at 271.5 to 285.0 ps at SS, from 25.2 ps before to 1.0 ps after the mean arrival at the flops that capture
-their read data. The filter register files' read clocks arrive at 286.8 ps (bank 0) and 286.9 ps (bank 1), and their
-write clocks 0.9 ps later (bank 0) and 1.5 ps earlier (bank 1). An excerpt of the trunk report of run r23 (``make
-handoff``, ``reports/clock_trunks.rpt``)::
+The latest aged arrival at SS, 318.5 ps (318.6 ps in the insertion-delay check of run r25's build, whose earliest is
+264.5 ps), is within the specification's 350 ps from the ``clk`` pin. Release 1.4's was 319.7 ps in the same check.
+The mean flop arrival is 295.5 ps late and 241.4 ps early at SS. The macro clock report of run r25's build (``make
+report-macro-clocks``, on the closing ECO's extraction) puts the delta-table macros' clocks at 264.5 to 292.6 ps at
+SS, from 48.5 ps to 10.5 ps before the mean arrival at the flops that capture their read data. The filter register
+files' read clocks arrive at 279.0 ps (bank 0) and 274.4 ps (bank 1), and their write clocks 0.5 ps later (bank 0)
+and 22.1 ps later (bank 1). An excerpt of the trunk report (``make handoff``, ``reports/clock_trunks.rpt``, on run
+r25's layout)::
 
    Clock trunks of clk: nets above the last buffer level
-   2231 clk nets, 924 of them above the last buffer level; 14782 register, clock-gate and macro clock pins
-   Trunk wire 27144.7 um, 96.15% on M6 and M7
+   2314 clk nets, 987 of them above the last buffer level; 14787 register, clock-gate and macro clock pins
+   Trunk wire 26069.4 um, 96.26% on M6 and M7
 
    Level   Nets    Wire um    M6+M7
-   0          1       85.5    99.9%
-   1          1      166.7    98.7%
-   2          4      253.7    95.5%
-   3         16      743.4    68.8%
-   4        194      969.1    70.6%
-   5        258     5875.2    96.3%
-   6        281    12131.1    98.6%
-   7        163     6898.1    98.3%
-   8          6       21.9    52.0%
+   0          1       82.8    99.9%
+   1          1      140.1    99.8%
+   2          4      323.7    97.3%
+   3         16      630.4    72.7%
+   4        179      938.6    69.0%
+   5        264     3789.4    95.3%
+   6        295    11315.5    98.5%
+   7        189     8234.3    98.5%
+   8         38      614.5    95.2%
 
-   Transition at every clock-net load pin at SS, worst first (16837 pins, worst 48.6 ps)
-       48.6 ps  clk     clock_root/A (BUFx24_ASAP7_75t_L)
+   Transition at every clock-net load pin at SS, worst first (16923 pins, worst 48.4 ps)
+       48.4 ps  clk     clkbuf_leaf_6__015038_/A (BUFx12f_ASAP7_75t_L)
 
 Port budgets
 ------------
@@ -252,38 +263,37 @@ Port timing counts from the mean clock arrival at the block's registers, not fro
 that reference with the register whose arrival is nearest the mean at the corner being timed. The budgets are the
 interface document's (section Ports) and stay in ns at either ``clk`` frequency. The block's own share of a ``clk``
 port path is the period less the budget, so at 1.052 ns it is 124 ps smaller than at 1.176 ns. The register port's
-budgets are half the ``cfg_clk`` period, which has not changed. Slacks of run r23, with the hand-off SPEF:
+budgets are half the ``cfg_clk`` period, which has not changed. Slacks of run r25, with the hand-off SPEF:
 
 ===================================  ===========  ==========  ===========  ===========  ============  =========
 Ports                                Clock        Input       Output       Block's      Setup slack   Hold
                                                   delay,      delay,       share at     at SS (ps)    slack at
                                                   max         max          1.052 ns                   FF (ps)
 ===================================  ===========  ==========  ===========  ===========  ============  =========
-``trn_*``, ``fb_*``, ``pf_ready``    ``clk``      470 ps                   582 ps       83.1          18.7
-``mem_pressure``                     ``clk``      640 ps                   412 ps       138.6         21.5
-``pf_*`` outputs                     ``clk``                  530 ps       522 ps       117.0         56.0
-``reg_*`` inputs                     ``cfg_clk``  2500 ps                  2500 ps      2321.6        11.4
-``reg_*`` outputs                    ``cfg_clk``              2500 ps      2500 ps      2265.4        53.1
+``trn_*``, ``fb_*``, ``pf_ready``    ``clk``      470 ps                   582 ps       85.9          25.8
+``mem_pressure``                     ``clk``      640 ps                   412 ps       140.1         18.9
+``pf_*`` outputs                     ``clk``                  530 ps       522 ps       175.0         74.3
+``reg_*`` inputs                     ``cfg_clk``  2500 ps                  2500 ps      2325.6        10.0
+``reg_*`` outputs                    ``cfg_clk``              2500 ps      2500 ps      2223.1        56.4
 ===================================  ===========  ==========  ===========  ===========  ============  =========
 
 At 1.176 ns the same budgets leave the block 706, 536 and 646 ps on the three ``clk`` groups, and every ``clk``
 setup slack above grows by 124 ps, while hold does not depend on the period. Every minimum delay is 0. In scan shift
 every tester port, ``scan_en`` included, has 4 ns each way at 100 MHz, and the scan ports get their clock's
 functional budgets in the functional mode. The reset pins are asynchronous, and the wire from each to the first flop
-of its synchronizer is held to one ``clk`` period. In run r23 the least port hold slack at FF is that of the
-``reg_*`` inputs, 11.4 ps (``reg_write`` into the register port's write register), and then that of the
-``scan_in[14:0]`` inputs in the functional mode, 16.9 ps. The block's worst hold slack, 8.4 ps at FF, is on a path
-inside the block (see Aged timing).
+of its synchronizer is held to one ``clk`` period. In run r25 the least port hold slack at FF is that of the
+``reg_*`` inputs, 10.0 ps (``reg_wdata[1]`` into the register port's held write data), and it is also the block's
+worst hold slack (see Aged timing). The ``mem_pressure`` inputs follow with 18.9 ps.
 
-As an example, take a training input at SS in run r23. The mean register arrival there is 269.1 ps after the edge at
-the input of the pin's driver, so the input must be stable at its pin 739.1 ps after that edge (269.1 + 470). The
-group's setup slack of 83.1 ps means that the block would still meet timing with a budget of 553.1 ps, so the slice
-may use up to 83.1 ps more of the cycle on its side of this interface (release 1.3 left 67.8 ps). For hold, the input
-must not change until the mean arrival has passed, 161.6 ps after the edge at FF, and 18.7 ps of hold slack remain
+As an example, take a training input at SS in run r25. The mean register arrival there is 268.5 ps after the edge at
+the input of the pin's driver, so the input must be stable at its pin 738.5 ps after that edge (268.5 + 470). The
+group's setup slack of 85.9 ps means that the block would still meet timing with a budget of 555.9 ps, so the slice
+may use up to 85.9 ps more of the cycle on its side of this interface (release 1.4 left 83.1 ps). For hold, the input
+must not change until the mean arrival has passed, 161.4 ps after the edge at FF, and 25.8 ps of hold slack remain
 there, the group's least. The reports give each group's slack but not the pin that sets it, and neither pin was read
-for run r23. ``pf_ready`` is the one input that goes through logic (the output register's load enable and the pop of
+for run r25. ``pf_ready`` is the one input that goes through logic (the output register's load enable and the pop of
 the granted queue) rather than straight to a register. In run r22 it set the group's setup slack (67.8 ps, at the
-output register ``u_issue.pf_line[12]``), and its own path was not read again for run r23.
+output register ``u_issue.pf_line[12]``), and its own path was not read again for runs r23 and r25.
 
 Resets
 ------
@@ -311,11 +321,11 @@ committed SDC (one per mode and corner, as sign-off reads it, with the SPEF) rec
 ``at_mean_arrival`` chose, and the hand-off SDC chooses among them by the corner that ``SIGNOFF_ROLE`` names:
 
 ===========  ==============================================================  ==========
-Corner       ``clk`` reference register (run r23)                            Arrival
+Corner       ``clk`` reference register (run r25)                            Arrival
 ===========  ==============================================================  ==========
-slow         ``u_core.u_offset.g_group[6].group_delta[4][0]``                269.1 ps
-typical      ``u_core.u_history.g_entry[2].u_entry.kept_dt3_word[40]``       200.2 ps
-fast         ``u_core.u_history.g_entry[42].u_entry.tag[14]``                161.6 ps
+slow         ``u_core.u_history.g_entry[39].u_entry.kept_dt2_word[41]``      268.5 ps
+typical      ``u_core.u_history.g_entry[26].u_entry.kept_dt2_word[42]``      199.8 ps
+fast         ``u_core.u_history.g_entry[47].u_entry.kept_dt1_word[2]``       161.4 ps
 ===========  ==============================================================  ==========
 
 The slice must set ``SIGNOFF_ROLE`` to ``slow``, ``typical`` or ``fast`` before it reads a hand-off SDC, because the
@@ -329,16 +339,16 @@ as well.
 and hold slacks with those of the committed SDC, overall and for every port group, at SS, TT and FF in both modes.
 It fails on a difference above 1 ps, and on any hand-off SDC that reads another file or calls on sign-off's
 procedures. ``make test-handoff-sdc`` shows it failing on a hand-off SDC that sources sign-off's procedures and on
-one with 5 ps more setup uncertainty. Run r23 (``reports/sdc_comparison.rpt``)::
+one with 5 ps more setup uncertainty. Run r25 (``reports/sdc_comparison.rpt``)::
 
    delta_prefetcher_func.sdc: reads no other file and calls on no sign-off procedure
    delta_prefetcher_shift.sdc: reads no other file and calls on no sign-off procedure
 
    func_slow: committed committed_func_slow.slacks, hand-off handoff_func_slow.slacks
      Check  Committed   Hand-off     Diff  Paths
-     setup     36.684     36.684    0.000  all
-     hold      34.962     34.962    0.000  all
-     setup     83.095     83.095    0.000  input clk fb_* pf_ready trn_*
+     setup     51.334     51.334    0.000  all
+     hold      32.756     32.756    0.000  all
+     setup     85.911     85.911    0.000  input clk fb_* pf_ready trn_*
 
    PASS hand-off constraints: 120 slacks in 6 sessions agree within 1 ps, at most 0.000 ps apart
 
@@ -358,21 +368,22 @@ the functional ones.
 
 Both clock pins carry a max_transition of 60 ps in every model, which is the constraints' clock-path limit
 (``set_max_transition -clock_path``) and the specification's clock-net limit at SS. The model writer alone would
-give each clock pin a limit taken from the first cell behind it. Each model session of run r23's build logs both
-values, and at SS they are 87.14 ps for ``clk`` and 108.09 ps for ``cfg_clk`` as written, against 60.00 ps from the
-constraints (85.89 and 107.79 ps at FF). In the slow models the tables indexed by the transition of ``cfg_clk`` end
-at 108.09 ps, and those indexed by that of ``clk`` at 80 ps. With the written limits, a slice that drove ``clk``
+give each clock pin a limit taken from the first cell behind it. Each model session of run r25's build logs both
+values, and at SS they are 89.62 ps for ``clk`` and 104.14 ps for ``cfg_clk`` as written, against 60.00 ps from the
+constraints (88.45 and 103.33 ps at FF). In the slow models the tables indexed by the transition of ``cfg_clk`` end
+at 104.14 ps, and those indexed by that of ``clk`` at 89.62 ps. With the written limits, a slice that drove ``clk``
 with an 85 ps edge would pass its own timing and break the block's limit at the root. The slice's clock drivers must
 therefore deliver 60 ps or less at both pins, at every corner.
 
-The setup and hold arcs include the block's derates (1.09 late on cells for 5% OCV and 4% aging, 1.05 late on nets,
-0.95 early) and the macros' corner scaling on top of them, as the functional constraints set it. The macros' typical
-views are scaled at SS by 1.559 late and 0.850 early on delays and 1.509 on checks, and at FF by 1.190 late and 0.702
-early with checks unscaled, as in release 1.3. Each factor is the harshest of the three traced netlists'
-(specification, section Budgets). The clock-tree arcs carry no derate. The model session at SS reports the earliest
-early-derated ``clk`` arrival as 200.7 ps (at ``u_core.u_history.select[17]``), and the slow model's earliest ``clk``
-arc is 211.29 ps, that arrival divided by 0.95. At FF the session reports 127.7 ps and the arc is 134.38 ps. A parent
-that derates the model's cell therefore applies that derate to these arcs as it does to its own cells.
+The setup and hold arcs include the block's derates (1.09 late on cells for 5% OCV and 4% aging, 1.05 late on nets, 0.95
+early) and the macros' corner scaling on top of them, as the functional constraints set it. The macros' typical views
+are scaled at SS by 1.559 late and 0.850 early on delays and 1.509 on checks, and at FF by 1.190 late and 0.702 early
+with checks unscaled, as in release 1.3. Each factor is the harshest of the three traced netlists' (specification,
+section Budgets). The clock-tree arcs carry no derate. The model session at SS reports the earliest early-derated
+``clk`` arrival as 201.9 ps (at ``u_core.u_history.g_entry[33].u_entry.kept_dt1_word[19]``), and the slow model's
+earliest ``clk`` arc is 212.54 ps, that arrival divided by 0.95. At FF the session reports 124.7 ps and the arc is
+131.30 ps. A parent that derates the model's cell therefore applies that derate to these arcs as it does to its own
+cells.
 
 The models leave out:
 
@@ -381,8 +392,8 @@ The models leave out:
 - the block's own clock driver. The arcs count from an ideal edge at the pin, where the sign-off figures above count
   from the input of a BUFx8.
 
-Every figure of a model that includes a macro, such as the minimum period of ``clk`` (1015.1 ps in the slow model
-and 624.7 ps in the fast one, run r23), is an estimate. The port arcs do not pass through a macro, because every
+Every figure of a model that includes a macro, such as the minimum period of ``clk`` (1001.5 ps in the slow model
+and 633.3 ps in the fast one, run r25), is an estimate. The port arcs do not pass through a macro, because every
 port starts or ends at a register.
 
 Aged timing
@@ -391,32 +402,33 @@ Aged timing
 ``reports/aged_timing.rpt`` times the final database in each mode at SS, TT and FF with the committed SDC, one
 session a corner. Each section gives the derates as they were set, the worst setup and hold path of every path group
 with the clock expanded, the table loop's worst paths from and to the eight delta-table macros, every port group
-against its budget, and the insertion delay to flops, clock gates and each macro. Run r23, with the hand-off SPEF,
-which is sign-off's extraction (the closing ECO's own extraction of the same layout gives +33.1 ps setup at SS in the
+against its budget, and the insertion delay to flops, clock gates and each macro. Run r25, with the hand-off SPEF,
+which is sign-off's extraction (the closing ECO's own extraction of the same layout gives +44.2 ps setup at SS in the
 session of the macro clock report):
 
 =======  ======  ===========  ====================================  ==========  ==================================
 Mode     Corner  Worst setup  Path                                  Worst hold  Path
                  (ps)                                               (ps)
 =======  ======  ===========  ====================================  ==========  ==================================
-func     SS      36.7         filter bank 1, read data back to its  35.0        a throttle flop's scan link
-                              write mask (estimate)
-func     TT      213.7        ``mem_pressure`` to its register      19.1        ``reg_write`` to the register port
-func     FF      251.9        ``mem_pressure`` to its register      8.4         a spare flop's scan link
-shift    SS      127.5        crossing bound, register port         35.0        as in func
-shift    TT      429.8        crossing bound, register port         19.1        as in func
-shift    FF      594.9        crossing bound, register port         8.4         as in func
+func     SS      51.3         core 2's pending flag to its degree   32.8        ``reg_wdata[1]`` to the register
+                              in the throttle                                   port's held data
+func     TT      215.7        ``mem_pressure`` to its register      16.2        ``reg_req`` to the register port
+func     FF      258.0        ``mem_pressure`` to its register      10.0        ``reg_wdata[1]``, as at SS
+shift    SS      123.3        crossing bound, register port         32.8        as in func
+shift    TT      420.2        crossing bound, register port         16.2        as in func
+shift    FF      580.7        crossing bound, register port         10.0        as in func
 =======  ======  ===========  ====================================  ==========  ==================================
 
-The report gives the worst setup slack at func SS as 36.68388 ps, which sign-off's own run of the same database
-gives as +36.7 ps (release 1.3 had +35.3 ps). The path starts at filter bank 1's read data (``rdata_out[63]``) and
-ends, through 14 cells, at the same macro's write mask (``wmask_in[0]``), so the block's worst setup slack at SS is
-an estimate in run r23. The worst hold path at SS (35.0 ps) is the scan link between two throttle flops
-(``u_throttle.g_core[0].pending[0]`` to ``pending[1]``), and ``reg_write`` into the register port's write register
-follows at 37.8 ps. At TT ``reg_write`` is the worst, at 19.1 ps. At FF the worst is a spare flop's scan link into
-the next flop of its chain (``spare_c73_flop1`` to ``u_throttle.g_core[2].g_source[3].g_outcome[1].value[4]``), at
-8.4 ps, which sign-off also gives (+8.4 ps), and ``reg_write`` follows at 11.4 ps. The table loop at SS, all of it
-an estimate, from the hand-off session::
+The report gives the worst setup slack at func SS as 51.333828 ps, which sign-off's own run of the same database
+gives as +51.3 ps (release 1.4 had +36.7 ps). The path runs inside the throttle, from core 2's pending flag
+(``u_throttle.g_core[2].pending[1]``) to a bit of its degree (``u_throttle.degree[2][1]``), and touches no macro, so
+in run r25 the block's worst setup slack at SS is not an estimate. The worst hold path at SS (32.8 ps) is
+``reg_wdata[1]`` into the register port's held write data (``u_register_port.request_wdata[1]``), and the worst in the
+``clk`` group is a scan link (``u_issue.popped[1]`` to ``u_core.s2_line[40]``) at 36.5 ps. At TT ``reg_req`` into the
+register port's request flag is the worst, at 16.2 ps. At FF the worst is ``reg_wdata[1]`` again, at 10.0 ps, which
+sign-off also gives (+10.0 ps), and a spare flop's scan link into the next flop of its chain (``spare_c32_flop1`` to
+``u_core.u_history.g_entry[3].u_entry.kept_dt1_word[14]``) follows at 10.2 ps. The table loop at SS, all of it an
+estimate, from the hand-off session::
 
    Aged timing: mode func, corner SS (slow, 0.63 V, 100 C)
    Derates as the constraints set them at this corner
@@ -425,42 +437,44 @@ an estimate, from the hand-off session::
 
    Table loop: paths from and to the 8 delta-table macros
    Setup, from the macros, worst endpoints
-   u_core.u_chain.predicted_delta[2]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R) 1261.1 1219.9   41.2 (MET)
+   u_core.u_chain.predicted_delta[5]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R) 1250.8 1182.8   68.0 (MET)
    Setup, to the macros, worst endpoints
-   u_core.u_tables.u_dt3.g_macro[1].u_sram.u_macro/addr_in[5] (fakeram_256x64) 1181.5 1120.5   61.0 (MET)
+   u_core.u_tables.u_dt2.g_macro[0].u_sram.u_macro/wd_in[52] (fakeram_256x64) 1179.9 1103.5   76.3 (MET)
 
-The worst path from the macros starts at DT3 macro 0 (``rd_out[57]``). That macro's clock reaches its pin through
-its gate at 273.4 ps, and its clock-to-output reads 339.9 ps at SS, against its typical 218 ps. Into the delta-table
-macros the worst endpoint is DT3 macro 1's address (``addr_in[5]``, from ``u_core.u_history.select[45]``), and the
-worst write-data pin is DT2 macro 0's ``wd_in[39]`` at 69.7 ps. Hold into the macros is least at FF, 45.4 ps at DT2
-macro 1's ``addr_in[7]``. These figures are estimates too.
+The worst path from the macros starts at DT2 macro 0 (``rd_out[31]``). That macro's clock reaches its pin through
+its gate at 277.7 ps, and its clock-to-output reads 339.9 ps at SS, against its typical 218 ps. Into the delta-table
+macros the worst endpoint is DT2 macro 0's write data (``wd_in[52]``, from ``u_core.u_tables.u_dt2.pending_key[10]``),
+and the worst address pin is DT2 macro 0's ``addr_in[6]`` at 82.7 ps. Hold into the macros is least at FF, 48.5 ps
+at DT2 macro 1's ``wd_in[62]``. These figures are estimates too.
 
-``make report-table-loop`` times the loop's stages and every macro input in the hand-off's session at SS. Run r23:
+``make report-table-loop`` times the loop's stages and every macro input in the hand-off's session at SS. Run r25:
 
 ==================================  ===========  ====================================================================
 Paths                               Setup (ps)   Worst path
 ==================================  ===========  ====================================================================
-out of the macros (S3)              41.2         DT3 macro 0 ``rd_out[57]`` to ``u_core.u_chain.predicted_delta[2]``
-into the macros (S4)                147.5        ``u_core.u_chain.base_offset[0]`` to DT3 macro 3 ``addr_in[4]``
-into the delta tables, any start    61.0         ``u_core.u_history.select[45]`` to DT3 macro 1 ``addr_in[5]``
-                                                 (the S2 address path)
-into any macro                      36.7         filter bank 1 ``rdata_out[63]`` to filter bank 1 ``wmask_in[0]``
+out of the macros (S3)              68.0         DT2 macro 0 ``rd_out[31]`` to ``u_core.u_chain.predicted_delta[5]``
+into the macros (S4)                115.8        ``u_core.u_chain.base_offset[0]`` to DT3 macro 1 ``addr_in[1]``
+into the delta tables, any start    76.3         ``u_core.u_tables.u_dt2.pending_key[10]`` to DT2 macro 0
+                                                 ``wd_in[52]``
+into any macro                      63.5         the ``clk`` reset synchronizer (``u_clk_reset.u_sync.data_out``) to
+                                                 filter bank 1 ``wmask_in[3]``
 ==================================  ===========  ====================================================================
 
 All four rest on the macros' views and are estimates. The last is the least setup slack of any path through a macro
-in run r23, and the block's worst.
+in run r25. The block's worst, +51.3 ps in the throttle, passes no macro. Against run r23, S4 lost 31.7 ps and the
+other three gained 15.3 to 26.8 ps (run r25's record reads the paths of both layouts cell by cell).
 
 Checks
 ------
 
-``make check-handoff-views`` opens each view once in a fresh session after ``make handoff``. Run r23
+``make check-handoff-views`` opens each view once in a fresh session after ``make handoff``. Run r25
 (``reports/views.rpt``):
 
 ==========================  ===================================================================================
 View                        Result
 ==========================  ===================================================================================
 Database                    read by the layout tool: block ``delta_prefetcher``, die 205.2 x 138.24 um as in
-                            the abstract, 136,262 instances with taps and fill
+                            the abstract, 135,958 instances with taps and fill
 GDS                         read by KLayout: one top cell, ``delta_prefetcher``, 205.2 x 138.24 um, and the
                             three macro cells empty
 LEF abstract                read by OpenROAD with the technology LEF: class BLOCK, 225 signal pins equal to the
@@ -472,14 +486,14 @@ Timing models               all four read by OpenROAD: one cell each, with the a
                             the 106 inputs that the functional constraints time (107 in shift, with
                             ``scan_en``) against each clock that captures from it. There are 418 timing arc sets in
                             the functional models and 422 in the shift models
-Netlist, SPEF and SDCs      netlist linked with the kit's SS libraries and the macros' views (65,322
+Netlist, SPEF and SDCs      netlist linked with the kit's SS libraries and the macros' views (65,743
                             instances, the abstract's 225 ports). The SPEF annotates every driver that has a load,
-                            and the 1,944 drivers it leaves out have no load, most of them the spare gates' open
+                            and the 1,984 drivers it leaves out have no load, most of them the spare gates' open
                             outputs. Each hand-off SDC was read from the hand-off folder at SS, giving a worst
-                            setup of 36.7 ps (func) and 127.5 ps (shift) with the hand-off SPEF
+                            setup of 51.3 ps (func) and 123.3 ps (shift) with the hand-off SPEF
 ==========================  ===================================================================================
 
-The comparison with release 1.0's abstract, run r23::
+The comparison with release 1.0's abstract, run r25::
 
    PASS abstract build/handoff/delta_prefetcher.lef against views/release-1.0/delta_prefetcher.lef: 225 signal pins, each with the same direction, layer, edge and rectangle
 
@@ -487,7 +501,7 @@ The comparison with release 1.0's abstract, run r23::
 model whose ``clk`` pin allows 97.46 ps, and on a shift model without ``scan_en``'s arcs (tests/cases). It also
 shows the comparison with release 1.0's abstract passing on that abstract and on the one in ``views/``, and failing
 on an abstract with one pin moved along its edge, on one with a pin on another layer, and on a file that is not
-there. On run r23's build the abstract's cases ran (``make test-handoff-abstract``, within ``make signoff``) and gave
+there. On run r25's build the abstract's cases ran (``make test-handoff-abstract``, within ``make signoff``) and gave
 those outcomes, and the bad timing models were not run again. The DEF was read by every timing session of the
 reports.
 
@@ -498,10 +512,10 @@ Not checked here:
 - the timing models inside a parent design, against flat timing of the block in the slice.
 - the hand-off SDCs in any timer other than OpenROAD's.
 - the block's static drop with the slice's real feed points.
-- a whole sign-off run at 1.176 ns. On run r23's layout only the twelve locked testbench runs were run at 1.176 ns,
-  once, on the 1.176 ns vectors, on the RTL and on both netlists, and they pass (release record of release 1.4). No
-  timing, power or IR drop at 1.176 ns was read on this layout, because every timing bound at 1.176 ns is looser than
-  at 1.052 ns and hold does not depend on the period.
+- a whole sign-off run at 1.176 ns. On run r25's layout only the thirteen tests were run at 1.176 ns, once, on the
+  1.176 ns vectors, on the RTL and on both netlists, and they pass (release record of release 1.6). No timing, power
+  or IR drop at 1.176 ns was read on this layout, because every timing bound at 1.176 ns is looser than at 1.052 ns
+  and hold does not depend on the period.
 
 Spare cells
 -----------
@@ -527,86 +541,58 @@ TIELOx1     1      ``tielo``, which drives the cluster's ``spare_c<N>_tie_low``
 TIEHIx1     1      ``tiehi``
 ==========  =====  ==========================================================
 
-Run r23's layout has 109 clusters, 1,635 spare cells and 211.4 um2, 1.96% of the other standard cells' area. They
-stand where the logic is, and they are numbered from west to east. The cells of a cluster stand within about 6 um
-along the rows and 2.5 um across them.
+Run r25's layout has 111 clusters, 1,665 spare cells and 215.2 um2, 2.00% of the other standard cells' area (run r23
+had 109 clusters and 1.96%). They stand where the logic is, and they are numbered from west to east. The cells of a
+cluster stand within about 6 um along the rows and 2.5 um across them. The table counts each cluster by its middle in
+the final DEF:
 
 ============================================  ===============  ========  =============================================
-Region                                        Clusters         Count     Rows (um from the south edge)
+Region                                        Clusters         Count     Middles (um from the south edge)
 ============================================  ===============  ========  =============================================
-West half, up to x = 102.6 um                 c00 to c63       64        2.6 to 135.6, the whole height
-Centre, up to the DT2 macros at x = 142.8 um  c64 to c95       32        2.6 to 129.9
-East                                          c96 to c108      13        48.8 to 89.8, between the two macro rows
+West half, up to x = 102.6 um                 c00 to c64       65        2.7 to 135.7, the whole height
+Centre, up to the DT2 macros at x = 142.8 um  c65 to c97       33        2.8 to 134.9
+East                                          c98 to c110      13        48.9 to 90.7, between the two macro rows
 ============================================  ===============  ========  =============================================
 
-A metal-only fix is a list of pins to disconnect from one net and connect to another on release 1.4's final
-database, as ECO 2's patch list is. No cell is added, removed, moved or resized, and only M1 to M5 and V1 to V4
-change. Every wire and via from V5 up stays as released, which keeps the clock trunks on M6 and M7 and the supply on
+A metal-only fix is a list of pins to disconnect from one net and connect to another on release 1.6's final database, as
+release 1.5's patch list was on release 1.4's. No cell is added, removed, moved or resized, and only M1 to M5 and V1 to
+V4 change. Every wire and via from V5 up stays as released, which keeps the clock trunks on M6 and M7 and the supply on
 M8 and M9. A spare gate has every input on its cluster's tie low and its output open. The fix moves the inputs that it
 needs from the tie onto logic nets and connects the output, and any input left over stays on the tie, or goes to the
-TIEHI where the gate needs a 1. The spare flops are already clocked by ``clk`` from the tree, have their scan enable
-on the nearest leaf of the ``scan_en`` tree, and are stitched into the ``clk`` scan chains, where the base's hold
-repair has closed their scan links. A fix takes a flop's data input off the tie and adds loads to its output (QN),
-whose net is also the scan link to the next flop of its chain (``spare_c24_flop0__scan_out`` drives
-``spare_c24_flop1``, for example). The chains, their balance and their hold repair stay as they are, which a new
-flop could not do, because it would need a scan link and hold buffers that metal cannot add. The abstract obstructs
-every layer over the block, so a fix inside it touches none of the slice's wires, and the outline, pins and supply
-stay as released.
+TIEHI where the gate needs a 1. The spare flops are already clocked by ``clk`` from the tree, have their scan enable on
+the nearest leaf of the ``scan_en`` tree, and are stitched into the ``clk`` scan chains, where the base's hold repair
+has closed their scan links. A fix takes a flop's data input off the tie and adds loads to its output (QN), whose net is
+also the scan link to the next flop of its chain (``spare_c24_flop0__scan_out`` drives ``spare_c20_flop0`` in run r25,
+for example). The chains, their balance and their hold repair stay as they are, which a new flop could not do, because
+it would need a scan link and hold buffers that metal cannot add. The abstract obstructs every layer over the block, so
+a fix inside it touches none of the slice's wires, and the outline, pins and supply stay as released.
 
 ``make check-spares`` reads the final DEF and reports the spares by kind and region, their area and the farthest
 logic cell from each kind. It fails on a cluster without the mix, on a spare pin that is not tied or open as planned,
 on a logic cell more than 20 um from any kind, and on spares outside 1 to 2% of the other standard cells' area. It
-counts each cell where it stands, and the few clusters that straddle the line at 102.6 um add cells to both the west
-half and the centre. Run r23's final layout::
+counts each cell where it stands, and the few clusters that straddle the line at 102.6 um or at 142.8 um add cells to
+both regions. Run r25's final layout::
 
-   109 clusters, 1635 spare cells, 211.4 um2, 1.96% of 10782.7 um2 of other standard cells (63677 cells)
+   111 clusters, 1665 spare cells free, 215.2 um2, 2.00% of 10772.5 um2 of other standard cells (64068 cells)
    kind        count  west half     centre       east  farthest um  at
-   SDFHx1        218        144         48         26         16.4  (9.3, 15.0)
-   NAND2x1       218        137         55         26         17.3  (9.3, 15.0)
-   AOI21x1       109         64         32         13         17.0  (9.3, 15.0)
-   OAI21x1       109         64         32         13         17.3  (9.3, 15.0)
-   XOR2x1        109         64         32         13         16.2  (9.3, 15.0)
+   SDFHx1        222        134         62         26         17.8  (78.3, 131.6)
+   INVx2         222        132         64         26         16.5  (78.3, 131.6)
+   NAND2x1       222        133         63         26         16.8  (78.3, 131.6)
+   NOR2x1        222        131         65         26         16.2  (78.3, 131.6)
+   AOI21x1       111         65         32         14         16.3  (78.3, 131.6)
+   OAI21x1       111         65         33         13         16.0  (176.7, 58.7)
+   XOR2x1        111         65         32         14         16.2  (182.7, 60.9)
+   AO22x1        111         65         33         13         16.5  (182.7, 60.9)
+   BUFx4f        111         65         33         13         17.0  (182.7, 60.9)
+   TIELOx1       111         65         32         14         16.2  (182.7, 60.9)
+   TIEHIx1       111         65         32         14         17.3  (182.7, 60.9)
    pass spares: every cluster holds the mix, tied and open as planned, every kind within 20 um of every logic cell
 
-The farthest logic cell, a scan-path buffer near the west edge, has every kind within 17.3 um. With cluster c93 taken
-out (``make test-spares``) a logic cell at the north edge (140.1, 135.9) is 31.5 to 34.7 um from its nearest spare of
-each kind, and the report fails. On a layout after a fix the ECO's own checks give the report the fix's patch list,
-so the spares that the fix uses are counted apart and the reach of those left is printed but not judged.
-
-ECO 2 and release 1.5
----------------------
-
-ECO 2 adds one register, TRAINING (number 0x0A). While its bit SKIP_HITS is 1, a demand hit on a prefetched line
-(``trn_prefetch_hit`` high) is turned away at the training input register as if ``trn_valid`` had been low, so that
-the tables learn from the miss stream alone. A ``clk`` reset clears it, and at 0 the block behaves exactly as
-release 1.4 does. The ports, every other register and the register port's handshake stay as they are. The
-register, the edge at which a write takes effect and the outcome for events in flight are given in Interface changes
-in ECO 2.
-
-Release 1.5 is ECO 2, made in metal only on release 1.4's final database with the spares of the base, and signed off
-at 950 MHz with sign-off's release bars (run r24; ``make eco2`` on a clean checkout of 96f78b8, release bars at
-8ffbc83). The patch
-list (``eco/eco2/patch.txt``) puts SKIP_HITS in the spare flop ``spare_c24_flop0`` and takes gates of clusters c01,
-c18, c24, c27 and c71 for the decode, the next state, the read-back on bit 0 and the gate before the training input
-register. ECO 2's sign-off holds the layout to release 1.4's base: no cell added, removed, moved or resized, and
-every layer from V5 to M9 as released (Verification plan, section ECO 2).
-
-For the slice:
-
-- No port or pin changes. The pin order is release 1.4's, byte for byte, and the abstract holds release 1.4's pins
-  and shapes, with the supply pins listed first (its database is read back from the ECO's DEF). The outline,
-  supply, clock requirements, port budgets and constraints are unchanged.
-- The timing models are written again from the ECO's layout, because the new gates lie between ``trn_valid`` and
-  ``trn_prefetch_hit`` and the training input register. ``views/eco2/`` (written by ``make eco2-release-views``)
-  holds the ECO's four timing models, its abstract and the pin order, which sign-off's rebuilt check found equal to
-  those of the release build. A slice that takes release 1.5 takes that
-  folder.
-- Software that never writes TRAINING sees release 1.4's behaviour.
-
-``make eco2`` builds release 1.4's base, applies the patch list, routes the touched nets on M2 to M5, and runs the
-ECO's sign-off and own checks. ``make eco2-handoff`` writes the ECO's views into ``build/eco2/handoff`` with release
-1.4's view scripts. The ECO's layout figures (timing, power, IR drop, insertion delay and the port slacks) are given
-in the record of its run, run r24, and this page does not repeat them.
+The logic cell farthest from a spare flop stands near the north edge at (78.3, 131.6), 17.8 um from the nearest one,
+and every other kind is within 17.3 um of every logic cell (run r23 had every kind within 17.3 um). With cluster c93
+taken out (``make test-spares``) a logic cell near (140.5, 105.4) is 21.1 to 24.0 um from its nearest spare of each
+kind, and the report fails. On a layout after a fix an ECO's own checks give the report the fix's patch list, so the
+spares that the fix uses are counted apart and the reach of those left is printed but not judged.
 
 Releases
 --------
@@ -635,9 +621,14 @@ the macros, and its views were committed at a3c6350. Release 1.3 is signed off o
 sign-off's release bars.
 
 Release 1.4 keeps release 1.3's RTL, constraints and pins, and adds the spare clusters to the base (see Spare cells).
-Run r23 built it from a clean checkout of commit d181c3c, and its views were committed at 4657956. They are the views
-in ``views/`` and the ones that this page describes. Release 1.4 is signed off on run r23's layout at 1.052 ns with
-sign-off's release bars.
+Run r23 built it from a clean checkout of commit d181c3c, and its views were committed at 4657956. Release 1.4 is
+signed off on run r23's layout at 1.052 ns with sign-off's release bars.
 
-Release 1.5 is ECO 2 on release 1.4's final database (see ECO 2 and release 1.5), signed off at 1.052 ns with
-sign-off's release bars (run r24), with its views in ``views/eco2/``.
+Release 1.6 carries register TRAINING (0x0A) in its sources. Release 1.5 made the same register in metal on release
+1.4's base, with gates of the spare clusters, and builds from its own commit 8ffbc83, where its views are in
+``views/eco2/`` (run r24). The register, the edge at which a write takes effect and the outcome for events in flight
+are given in the interface document (section Training from prefetch hits). SKIP_HITS is 0 after a ``clk`` reset, and
+at 0 the block behaves exactly as release 1.4, so software that never writes TRAINING sees release 1.4's behaviour.
+The ports and pins are release 1.4's. Run r25 built release 1.6 from a clean checkout of commit e642e23, and its
+views were committed at 7eaf14c. They are the views in ``views/`` and the ones that this page describes. Release 1.6
+is signed off on run r25's layout at 1.052 ns with sign-off's release bars.

@@ -36,7 +36,7 @@ A clean checkout of commit e642e23 with an empty build folder, ``make signoff SI
         levels, faults, record
     figures: ... synth_cells=46971 die_area_um2=28367 core_area_um2=26902 cell_area_um2=10988
         wire_length_um=5.1102e+05 power_mw=38.077 period_ns=1.052 setup_slack_ns=0.051334 hold_slack_ns=0.00997
-        timed_endpoints=75027 exceptions=13 excepted_endpoints=1525
+        timed_endpoints=75027 exceptions=13 excepted_endpoints=15255
 
 The rebuilt check failed on the four timing models, which were release 1.4's. The abstract and the pin order came
 out byte for byte as release 1.4's, whose pins are release 1.0's (the view check compares all 225). The final DEF is
@@ -90,7 +90,7 @@ Table loop into the macros      +147.5 ps        +115.8 ps        chain control'
 Into the delta tables, any      +61.0 ps         +76.3 ps         DT2's pending key to DT2 macro 0's write data
 start
 Into any macro                  +36.7 ps         +63.5 ps         the clk reset synchronizer to filter bank 1's write
-                                                                  mask (the sweep's clear), 20 cells
+                                                                  mask, 20 cells
 Latest aged clock arrival       319.7 ps         318.6 ps
 Static IR drop, VDD and VSS     0.94%, 0.79%     0.94%, 0.78%
 Power on the workload           38.03 mW         38.08 mW
