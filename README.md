@@ -9,41 +9,99 @@ block at 950 MHz (SS 0.63 V 100 C, 5% OCV plus 4% aging) with ten SRAM macros, a
 
 ![Routed layout](doc/layout.png)
 
-*Routed layout of release 1.4 after the closing ECO (run r23, from release 1.4's build at commit d181c3c): cells,
-pins and the routing layers M1 to M7 with the power grid's followpins and M5 straps; the supply mesh on M8 and M9 is
-hidden. Each SRAM macro is named by its table, and the spare cells are highlighted. [The clk tree](doc/clock_tree.png)
-and [the placed design](doc/layout_placed.png), where the 109 spare clusters show in yellow among the logic, are drawn
-from the same build.*
+*Routed layout of release 1.6 after the closing ECO (run r25, from the clean build of commit e642e23 that release
+1.6 signs off at commit 3d6e4f8): cells, pins and the routing layers M1 to M7 with the power grid's followpins and M5
+straps; the supply mesh on M8 and M9 is hidden. Each SRAM macro is named by its table, and the spare cells are
+highlighted. [The clk tree](doc/clock_tree.png) and [the placed design](doc/layout_placed.png), where the 111 spare
+clusters show in yellow among the logic, are drawn from the same build.*
 
 ## Releases
 
-| Release | Content | Builds from | Command |
-|---|---|---|---|
-| 1.5 | ECO 2, register TRAINING (prefetch hits do not train), made in metal only on release 1.4's final database; signed off at 950 MHz (run r24) | commit 8ffbc83 (layout of 96f78b8's build) | `make eco2`, then `signoff run signoff/delta_prefetcher_eco2.toml --release` |
-| 1.4 | spare clusters in the base, at release 1.3's RTL, outline, pins and grade; signed off at 950 MHz (run r23) | commit 4657956 (layout of d181c3c's build) | `make signoff`, then `signoff run signoff/delta_prefetcher.toml --release` |
-| 1.3 | the 950 MHz grade on the same outline, pins and RTL: 37.75 mW on the workload; signed off at 950 MHz (run r22) | commit a3c6350 (layout of c8c9334's build) | `make signoff`, then `signoff run signoff/delta_prefetcher.toml --release` |
-| 1.2 | the source switches in the RTL, and a clock gate on each SRAM macro clock pin: 35.17 mW on the workload; signed off at 850 MHz | commit 753cd2a | `make signoff` |
-| 1.1 | ECO 1, a switch for each prediction source, made on release 1.0.1's final database | commit 0a48a4b | `make eco1` |
-| 1.0.1 | a layout that holds every region to its bound, with release 1.0's pins | commit 0a48a4b | `make signoff` |
-| 1.0 | the first release | commit 7efd407 | `make signoff` |
+| Release | Content | Builds from | Command | CI at that commit |
+|---|---|---|---|---|
+| 1.6 | register TRAINING in the sources, all thirteen tests judged at the release, a new base with spares; signed off at 950 MHz (run r25) | commit 3d6e4f8 (views of 7eaf14c, layout of e642e23's build, byte for byte the same) | `make signoff`, then `signoff run signoff/delta_prefetcher.toml --release` | passes (.ci/run on a clean clone, 916 s); at the views' commit 7eaf14c it failed in the spare gate at legalization |
+| 1.5 | ECO 2, register TRAINING (prefetch hits do not train), made in metal only on release 1.4's final database; signed off at 950 MHz (run r24) | commit 8ffbc83 (layout of 96f78b8's build) | `make eco2`, then `signoff run signoff/delta_prefetcher_eco2.toml --release` | fails: the placed-design gate, on the spares' supply pins; 480de7a builds the same layout and passes |
+| 1.4 | spare clusters in the base, at release 1.3's RTL, outline, pins and grade; signed off at 950 MHz (run r23) | commit 4657956 (layout of d181c3c's build) | `make signoff`, then `signoff run signoff/delta_prefetcher.toml --release` | fails, as for 1.5; 480de7a builds the same layout and passes |
+| 1.3 | the 950 MHz grade on the same outline, pins and RTL: 37.75 mW on the workload; signed off at 950 MHz (run r22) | commit a3c6350 (layout of c8c9334's build) | `make signoff`, then `signoff run signoff/delta_prefetcher.toml --release` | not known: no CI run on a clean clone of this commit is recorded |
+| 1.2 | the source switches in the RTL, and a clock gate on each SRAM macro clock pin: 35.17 mW on the workload; signed off at 850 MHz | commit 753cd2a | `make signoff` | not known, as for 1.3 |
+| 1.1 | ECO 1, a switch for each prediction source, made on release 1.0.1's final database | commit 0a48a4b | `make eco1` | not known, as for 1.3 |
+| 1.0.1 | a layout that holds every region to its bound, with release 1.0's pins | commit 0a48a4b | `make signoff` | not known, as for 1.3 |
+| 1.0 | the first release | commit 7efd407 | `make signoff` | not known, as for 1.3 |
 
 Each command runs from a clean checkout of its commit with an empty build folder. From release 1.2 on, the source
 switches are part of the RTL, the model, the bench and the vectors (specification, section Source enables), and
-ECO 1's patches, layout scripts and sign-off configuration have left the main line. The bench and the twelve runs'
-vectors are release 1.1's, locked.
+ECO 1's patches, layout scripts and sign-off configuration have left the main line. From release 1.6 on, register
+TRAINING is part of the RTL, the model, the specification and the interface document, and ECO 2's patches, vectors,
+rules, configuration and views have left the main line; release 1.5 builds from its own commit with `make eco2`. The
+twelve earlier tests' vectors are release 1.1's and TRAINING's are release 1.5's, locked; the bench is release 1.6's.
+
+## Release 1.6: register TRAINING in the sources, all thirteen tests at the release
+
+Release 1.6 takes the block again from its sources with release 1.5's register TRAINING folded in (interface,
+section Training from prefetch hits): number 0x0A, bit 0 SKIP_HITS, which turns prefetch hits away at the training
+input register, cleared by a clk reset and kept through a cfg reset alone, with exactly the function that release
+1.5 hands off. The generator writes release 1.5's locked `training` vectors at 1.176 ns and 1.052 ns again byte for
+byte. The bench now plays a list of tests in one run, each from its own reset of both domains and checked against
+its own vectors, so the thirteen tests fit sign-off's twelve runs: the last run plays `source_enables` and then
+`training`. It prints BENCH PASS only when every check of every test passed, which mends the BENCH PASS after a
+failed directed task (design review AC4), and its directed tasks check TRAINING too. The floorplan, pins, region plan
+and spare clusters are release 1.4's ([run r25](runs/r25_release_1_6.rst), [release](runs/release_1_6.rst)).
+
+**Release 1.6 is signed off at 950 MHz** with all thirteen tests in design.json and signoff/pending empty. A clean
+checkout of commit e642e23 with an empty build folder:
+
+    make signoff SIGNOFF_ARGS=--record
+    SIGNOFF FAIL delta_prefetcher (not signed off): 28 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults, record
+    figures: power_mw=38.077 period_ns=1.052 setup_slack_ns=0.051334 hold_slack_ns=0.00997 synth_cells=46971
+    signoff run signoff/delta_prefetcher.toml --release       (same build, at commit 7eaf14c, views rebuilt)
+    SIGNOFF PASS delta_prefetcher: 30 passed; not applicable: frozen, antenna, levels, faults
+    signoff run signoff/delta_prefetcher.toml --release       (same build, at commit 3d6e4f8)
+    SIGNOFF PASS delta_prefetcher: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The rebuilt check failed only on the four timing models, which were release 1.4's; the abstract and the pin order
+came out byte for byte as release 1.4's. Every own check passes on the build, the bench's two-test runs and bad
+inputs among them, and the thirteen tests pass once at 1.176 ns on the 1.176 ns vectors, on the RTL and both netlists
+(release record). .ci/run on a clean clone of 7eaf14c failed in CI's spare gate at legalization, on four buffers of
+the placement's repair 20.0 to 20.5 um from a spare, which the clock tree stage places again (the final layout has
+every kind within 17.8 um). Commit 3d6e4f8 leaves those buffers out of that gate and adds a test for it, without
+changing the layout or the views, and the release builds from it: .ci/run passes on a clean clone of 3d6e4f8 in
+916 s.
+
+Margins against release 1.4, path by path in the run record:
+
+| Figure | Release 1.4 (run r23) | Release 1.6 (run r25) |
+|---|---|---|
+| Setup, func SS | +36.7 ps, filter bank 1's read data back to its write mask (estimate) | +51.3 ps, the throttle's pending flag to its degree |
+| Hold, func FF | +8.4 ps, a spare flop's scan link | +10.0 ps, `reg_wdata[1]` into the register port |
+| Table loop out of the macros (S3) | +41.2 ps (estimate) | +68.0 ps (estimate) |
+| Table loop into the macros (S4) | +147.5 ps (estimate) | +115.8 ps (estimate), chain control placed further west |
+| Worst into the delta-table macros | +61.0 ps (estimate) | +76.3 ps (estimate) |
+| Into any macro | +36.7 ps (estimate) | +63.5 ps, the clk reset synchronizer to a filter write mask (estimate) |
+| Latest aged clock arrival | 319.7 ps | 318.6 ps |
+| Static IR drop, VDD and VSS | 0.94% and 0.79% | 0.94% and 0.78% |
+| Power on the workload | 38.03 mW | 38.08 mW |
+| West half, planned and placed | 63.5% and 63.8% | 63.6% and 61.3% |
+| Spares | 109 clusters, 1.96%, 17.3 um | 111 clusters, 2.00%, 17.8 um |
+| Repair cells by name | 14,970 | 15,145 |
+
+The run record reads release 1.4's two weakest paths (S3 and into a macro) cell by cell and wire by wire against
+run r23, and no difference comes from a spare's or a new cell's place (design review AC3). The repair cells' causes
+and four recovery trials on this build are [run r26](runs/r26_repair_trials.rst), and the plan for the next release
+is in the specification's last section (design review AC5).
 
 ## Release 1.5: ECO 2, register TRAINING, in metal only
 
 Register TRAINING (number 0x0A) has one bit, SKIP_HITS: while it is 1, a training event presented with
 `trn_prefetch_hit` high is turned away as if `trn_valid` were low, so that the tables learn from the misses alone
-(Interface changes in ECO 2, eco/eco2/interface.rst). It is reset to 0 by a clk reset, and at 0 the block behaves
+(Interface changes in ECO 2, eco/eco2/interface.rst at commit 8ffbc83). It is reset to 0 by a clk reset, and at 0 the block behaves
 exactly as release 1.4. The change is made on release 1.4's final database with the base's spares only: the patch
 list puts SKIP_HITS in a spare flop that is already on its scan chain and builds the decode, next state, read-back
 and gate from 16 spare gates of five clusters. No cell is added, removed, moved or resized, and every wire and via
 from V5 up stays, so only the masks of M1 to M5 and V1 to V4 change. The 34 touched nets are routed on M2 to M5 with
 every other net held, and spliced into the patched layout. Release 1.4's sources stay as released; ECO 2's RTL and
 model changes are patches in eco/eco2, with its new run's vectors at 1.176 ns and 1.052 ns
-([run r24](runs/r24_eco2_training.rst), [release](runs/release_1_5.rst)).
+([run r24](runs/r24_eco2_training.rst), [release](runs/release_1_5.rst)). eco/eco2, its make rules, configuration and
+views are at release 1.5's commit, 8ffbc83; release 1.6 folds the change into the sources.
 
 **Release 1.5 is signed off at 950 MHz.** A clean checkout of commit 96f78b8 with an empty build folder:
 
@@ -151,33 +209,34 @@ synthesis and placement that differ in detail (run r22's record).
 
 ## Targets at 950 MHz
 
-The targets below are release 1.4's (run r23: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit
-d181c3c); release 1.3's are in its record and release 1.2's, at 850 MHz, in its section. Figures that rest on the
+The targets below are release 1.6's (run r25: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit
+e642e23, released at 3d6e4f8); release 1.4's and 1.3's are in their records and release 1.2's, at 850 MHz, in its
+section. Figures that rest on the
 SRAM macros' typical-only timing views (every path through a macro, the table loop, power and IR drop) are
 estimates.
 
-| Target | Specification | Measured (release 1.4, run r23) |
+| Target | Specification | Measured (release 1.6, run r25) |
 |---|---|---|
-| Clock | clk at 950 MHz (1.052 ns), and the 850 MHz bin (1.176 ns) on the same layout | signed off at 1.052 ns; at 1.176 ns every timing bound is looser and hold does not depend on the period, and the twelve locked runs pass there on the 1.176 ns vectors (RTL and both netlists) |
+| Clock | clk at 950 MHz (1.052 ns), and the 850 MHz bin (1.176 ns) on the same layout | signed off at 1.052 ns; at 1.176 ns every timing bound is looser and hold does not depend on the period, and the thirteen tests pass there on the 1.176 ns vectors (RTL and both netlists) |
 | Training throughput at degree 1 | one event per 2 cycles, no drops | 2.00 cycles per event, 0 drops, 4,200 events |
 | First-request latency | at most 8 cycles | 7 |
 | Chained table reads | at most 2 cycles apart | 2 |
 | History entries per core | 12 to 24 | 12 |
-| Power on the workload, TT, functional mode, at clk's period | at most 47.0 mW, the macros' fixed budgets included | 38.03 mW (estimate through the macros) |
-| Spare cells | clusters of the plan's mix, every logic cell within 20 um of each kind, about 1 to 2% of the standard-cell area | 109 clusters, 1,635 cells, 211.4 um2 (1.96%); every kind within 17.3 um |
-| Placed instances, without taps and fill | planned 62,769 (measured in run r12) | 65,322: 46,182 synthesized cells, 10 macros, 1,991 clock-tree buffers, 2,098 in the scan-enable tree, 12,978 from slew and timing repair, 428 hold buffers, 1,635 spare cells |
-| Utilization | 52% at the floorplan | 51.95% at the floorplan, 59.36% placed after repair |
-| Region utilization | at most 65% planned and placed in each region, spares counted | west half 63.5% planned and 63.8% placed; centre 52.7% and 50.4%; east 61.5% and 57.9% |
+| Power on the workload, TT, functional mode, at clk's period | at most 47.0 mW, the macros' fixed budgets included | 38.08 mW (estimate through the macros) |
+| Spare cells | clusters of the plan's mix, every logic cell within 20 um of each kind, about 1 to 2% of the standard-cell area | 111 clusters, 1,665 cells, 215.2 um2 (2.00%); every kind within 17.8 um |
+| Placed instances, without taps and fill | planned 62,769 (measured in run r12) | 65,743: 46,317 synthesized cells, 10 macros, 2,072 clock-tree buffers, 2,119 in the scan-enable tree, 13,058 from slew and timing repair, 502 hold buffers, 1,665 spare cells |
+| Utilization | 52% at the floorplan | 51.96% at the floorplan, 59.33% placed after repair |
+| Region utilization | at most 65% planned and placed in each region, spares counted | west half 63.6% planned and 61.3% placed; centre 53.0% and 56.5%; east 61.5% and 58.0% |
 | Pins | release 1.0's abstract | all 225 signal pins on release 1.0's layer, edge and rectangle |
 | Outline (die area) | at most 28,367 um2, fixed at RTL freeze | 205.2 x 138.24 um, 28,366.8 um2 |
-| Setup and hold, every mode and corner | met | worst setup +36.7 ps (func SS, sign-off's extraction, filter bank 1's read data back to its write mask; estimate), worst hold +8.4 ps (func FF, a spare flop's scan link); met in func and shift at SS, TT and FF |
-| Macro timing at SS | scaled by the kit's own cells, no kinder than the netlist handed off | 1.559 late, 1.509 on checks, the harsher of three traced netlists; the release netlist traces 1.542 and 1.400; table loop +41.2 ps out of the macros and +147.5 ps into them; worst into the delta-table macros +61.0 ps (the S2 address path), into any macro +36.7 ps (the filter's write mask) |
-| Insertion delay, aged, to every flop and macro | at most 350 ps | 269.0 to 319.7 ps |
-| Clock-pin transition at SS | at most 60 ps | 47.9 ps; 60 ps in every timing model |
-| Clock trunks on M6 and M7 | at least 90% | 96.15%, no net both trunk and leaf |
+| Setup and hold, every mode and corner | met | worst setup +51.3 ps (func SS, sign-off's extraction, the throttle's pending flag to its degree), worst hold +10.0 ps (func FF, `reg_wdata[1]` into the register port); met in func and shift at SS, TT and FF |
+| Macro timing at SS | scaled by the kit's own cells, no kinder than the netlist handed off | 1.559 late, 1.509 on checks, the harsher of every traced netlist; the release netlist traces 1.538 and 1.509; table loop +68.0 ps out of the macros and +115.8 ps into them; worst into the delta-table macros +76.3 ps (DT2's update write), into any macro +63.5 ps (the clk reset synchronizer into a filter write mask) |
+| Insertion delay, aged, to every flop and macro | at most 350 ps | 264.5 to 318.6 ps |
+| Clock-pin transition at SS | at most 60 ps | 47.8 ps; 60 ps in every timing model |
+| Clock trunks on M6 and M7 | at least 90% | 96.26%, no net both trunk and leaf |
 | SLVT share | at most 25% | 0% |
-| Static IR drop | at most 2% per rail, from the M9 straps | 0.94% VDD, 0.79% VSS with every M9 strap fed along its length (estimate) |
-| Locked bench runs at the signed-off period | every run passes | 12 of 12 at 1.052 ns (`source_enables` on the vectors for 1.052 ns), and 24 of 24 gate-level runs on both netlists; all 12 also pass at 1.176 ns on the 1.176 ns vectors |
+| Static IR drop | at most 2% per rail, from the M9 straps | 0.94% VDD, 0.78% VSS with every M9 strap fed along its length (estimate) |
+| Bench at the signed-off period | every test passes, each judged at the release | 13 tests in 12 runs at 1.052 ns (`source_enables` and `training` in one run on the vectors for 1.052 ns), and 24 of 24 gate-level runs on both netlists; all 13 also pass at 1.176 ns on the 1.176 ns vectors |
 | Mutants caught | sign-off's pass mark (not a requirement of the block): 26 of 30, 14 of 20 | 30 of 30, 20 of 20 at 1.052 ns |
 | RTL coverage | sign-off's pass mark: 90% of lines and branches | 100% of lines, 99.2% of branches at 1.052 ns |
 
@@ -325,7 +384,13 @@ typical-only timing views (every path through a macro, the table loop, power and
 
 ## What is closed and what is open
 
-Closed: release 1.4, signed off at 950 MHz from run r23's build with signoff/pending empty (sign-off's release bars
+Closed: release 1.6, signed off at 950 MHz from run r25's build with signoff/pending empty and all thirteen tests
+in design.json (design review AC1 to AC5): register TRAINING in the RTL, model, specification and interface document
+with release 1.5's locked vectors written again byte for byte, the bench's runs of several tests each from its own
+reset and its verdict only after every check passed, the bench's bad inputs, its reading against the vectors and
+the specification apart from its writing, CI passing at the release commit, release 1.4's two weakest paths read
+cell by cell against run r23, and the repair-cell trials and plan (run r26). Release 1.4, signed off at 950 MHz from
+run r23's build with signoff/pending empty (sign-off's release bars
 pass, and every own check passes): spare clusters placed by the logic (109 clusters, every kind within 17.3 um of
 every logic cell, 1.96% of the standard-cell area), the spare flops on clk, the scan enable tree and the chains, the
 spares in the region plan, the unloaded-cell check and the placed-instance count, the spare report with its test,
@@ -336,47 +401,61 @@ from a clean build of `make eco2` with signoff/pending empty: register TRAINING 
 flop, the route of the 34 touched nets with every other net held, the ECO's views, its equivalence with the patched
 RTL, and no cell added, removed, moved or resized with V5 to M9 unchanged. Release 1.3 and the releases before stay
 as recorded. The rest is as for the releases before: the specification, the reference model and its vectors, the
-whole RTL at full size with the source switches and the macros' clock gates, the self-checking testbench (twelve
-runs, every cycle of the request port compared with the model, plus a four-state run), constraints for both modes
+whole RTL at full size with the source switches, the macros' clock gates and register TRAINING, the self-checking
+testbench (thirteen tests in twelve runs, every cycle of the request port compared with the model, plus a four-state
+run), constraints for both modes
 with the macros scaled to each corner, synthesis, the floorplan and its region plan with measured growth, the power
 grid, pins placed as in release 1.0's abstract, scan (16 chains, stitched again in clock-tree order), the clock tree
 (16 regions that include the macros, hubs among their taps, each macro clock pin behind its own gate on its own
 region's tree), routing, fill, GDS and a closing ECO that only acts on routed clock edges, the hand-off views of both
-modes with the clock pins at their limit, and the whole sign-off run. The project's own checks pass on release 1.4's
+modes with the clock pins at their limit, and the whole sign-off run. The project's own checks pass on release 1.6's
 layout for utilization, every region's planned and placed utilization, the spares, insertion delay, clock-pin
 transition, trunk share (on the database before the ECO too), SLVT share, cells without a load, the floorplan and
 scan targets, the views and the abstract's pins against release 1.0's, the vectors against their generator, the
 clock ratio of the source-enable vectors, the derates and the built netlist's derate trace, and the scan shift
-simulation through all 16 chains.
+simulation through all 16 chains, and the bench's two-test runs and bad inputs.
 
-Open: nothing that sign-off or the project's own checks hold for releases 1.4 and 1.5. Release 1.2 remains a signed-off
-release at 850 MHz; release 1.4's layout serves that bin as well (see Clock in the targets and the known limits
-below).
+Open: nothing that sign-off or the project's own checks hold for release 1.6. The repair-cell recovery of run r26 is
+the next job's. Release 1.2 remains a signed-off release at 850 MHz; release 1.6's layout serves that bin as well (see
+Clock in the targets and the known limits below).
 
 Known limits of what was checked:
 
-- The 850 MHz bin is not signed off on release 1.4's layout by a whole sign-off run at 1.176 ns. The twelve
-  locked runs pass there once, on the 1.176 ns vectors, on the RTL and both netlists (a scratch copy with
-  design.json's clk at 1.176 ns); every timing bound at 1.176 ns is looser than at 1.052 ns, and hold does not
-  depend on the period. Run r20's layout, the first at 1.052 ns, was also timed at 1.176 ns with release 1.2's limits
-  (setup +160.9 ps, SIGNOFF PARTIAL); runs r22 and r23 were not.
+- The 850 MHz bin is not signed off on release 1.6's layout by a whole sign-off run at 1.176 ns. The thirteen
+  tests pass there once, on the 1.176 ns vectors, on the RTL and both netlists (a scratch copy with design.json's
+  clk at 1.176 ns); every timing bound at 1.176 ns is looser than at 1.052 ns, and hold does not depend on the
+  period. Run r20's layout, the first at 1.052 ns, was also timed at 1.176 ns with release 1.2's limits (setup
+  +160.9 ps, SIGNOFF PARTIAL); runs r22, r23 and r25 were not.
 - The spares' reach depends on where repair puts its buffers after the clusters stand. Three covers at 14 um each
-  left a few repair buffers 20.2 to 21.3 um from a spare (run r23), and the cover at 13 um leaves 2.7 um on the
-  release layout. A later layout can move repair buffers further; `make check-spares` on every sign-off build is what
-  holds the 20 um.
-- The worst hold of release 1.4 is a spare flop's scan link (+8.4 ps at FF), 2.4 ps below release 1.3's worst.
-- ECO 2's thirteenth run is not in design.json, since sign-off takes at most twelve runs from it and the locked runs
-  fill them. Sign-off counts it for coverage and mutants as an extra bench, but runs it neither on the netlists nor at
-  a release; `make eco2-training` gives it to sign-off alone for the bench and gate-level runs, which pass, and `make
-  eco2` runs that. So the release bars of release 1.5 do not themselves judge the training run.
+  left a few repair buffers 20.2 to 21.3 um from a spare (run r23), and the cover at 13 um leaves 2.2 um on release
+  1.6's layout (17.8 um, a spare flop). The spares come to 2.00% of the standard-cell area, the top of the plan's
+  1 to 2%. `make check-spares` on every sign-off build is what holds both.
+- Chain control drifts west in the incremental spread after the region anchors are released: 36 of its 78 named
+  registers stand in the west half on release 1.6's layout (8 on release 1.4's), which costs the table loop into the
+  macros 32 ps of wire (+115.8 ps left). It passes every bound; a later layout can hold chain control in that pass.
+- Release 1.5's `training` run is judged at a release only from release 1.6 on. Release 1.5's own release bars did
+  not run it (sign-off's twelve runs were full), and `make eco2-training` at its commit gave it to a partial sign-off.
+- Sign-off's mutants on release 1.6 drew none in TRAINING's own logic. Six faults put into copies of the RTL by hand
+  (SKIP_HITS ignored, misses turned away instead, reset value 1, a 4-bit decode, TRAINING read as 0, the write taken
+  from bit 1) each failed run 12; the script is not kept in the project.
+- The bench's reading found weak points that stand (verification plan, Runs): a failure between two tests is named
+  after the next test, the four-state simulator does not run processes in the time step of `$finish` (sign-off's
+  simulator does), the directed tasks read the numbers next to TRAINING only while it is 0, and in the gate-level
+  runs the second test of a run starts from what the first left.
+- CI's spare gate at legalization leaves the placement repair's buffers (`load_slew*`) out from commit 3d6e4f8 on,
+  because the clock tree stage places them again; on release 1.6's views commit 7eaf14c four of them stood 20.0 to
+  20.5 um from a spare there and failed CI. CI thus no longer sees where those buffers stand at legalization; the
+  final layout is judged with every cell by `make check-spares` within `make signoff`, and `make test-spares-placed`
+  shows the gate still failing with a cluster taken out.
 - At the commits that releases 1.4 and 1.5 build from, CI's placed-design gate fails: the spare cells' supply pins
   were connected only by later stages, so the gate saw 3,270 of them open after global placement. Commit 480de7a
   connects them where the spares are placed; its final layout is release 1.4's, byte for byte, and CI passes on it.
 - The macros' check derate comes from the setup of the flops that capture their data, and it moves with their mix
   of Vt (1.400, 1.452 and 1.509 in three netlists of the same RTL). The rule takes the harsher of every trace and
   the release netlist is traced at every sign-off, so a later synthesis can raise it and call for a new layout.
-- Repair cells are 23% of the placed instances (14,970 of 65,322 in release 1.4), most of them on the 48 history
-  entries' broadcast nets (design review AA3); no area or power recovery was tried.
+- Repair cells are 23% of the placed instances (15,145 of 65,743 in release 1.6), half of them on the history's
+  per-entry nets and table words (design review AA3, AC5). Run r26 tried four fixes at global route; the best, giving
+  `scan_en` its shift budget in the layout flow's constraints, saves about 800 and is not released here.
 - Release 1.2's power saving rests on the macros' views, which charge 1.345 pJ at an idle clock edge as at an
   access. A macro that stops its own clock when its chip enable is low would save less in silicon. The goal adds
   the specification's fixed macro budgets to the views' energy, so each macro's power counts both (design review
@@ -385,9 +464,10 @@ Known limits of what was checked:
 - The SRAM macros have typical-only timing views and no layout in the kit. Every path through them is an estimate,
   scaled to the corners as the specification's budgets derive, and the GDS holds them as empty cells, so DRC and
   LVS do not see inside them.
-- The macros' clocks come from their own regions' trees. The delta-table macros' clocks arrive 1.5 to 18.9 ps before
-  the mean of the flops that capture their data at SS (release 1.3; not read again for release 1.4), which the read half of the table loop uses and
-  the write half can afford; the filter banks' read clocks arrive 1.2 ps before and 2.0 ps after theirs.
+- The macros' clocks come from their own regions' trees. The delta-table macros' clocks arrive 10.5 to 48.5 ps before
+  the mean of the flops that capture their data at SS on release 1.6's layout (`make report-macro-clocks`), which the
+  read half of the table loop uses and the write half can afford; the filter banks' read clocks arrive 4.9 ps and
+  9.5 ps before theirs.
 - The flow's router leaves one M4 spacing marker among cells that it does not count; sign-off's DRC finds none.
 - The flow's own reports time the layout with the router's extraction, which reads 10% more capacitance than
   sign-off's and the hand-off's (run r14); the flow is therefore 2 to 8 ps pessimistic on setup at SS (runs r14
@@ -398,14 +478,12 @@ Known limits of what was checked:
 - Release 1.1: ECO 1's scripts found free sites by distance from each cell's origin, without regard to pin access,
   and hung the new flops on the anchor register's clock leaf without checking that leaf's transition during the
   ECO; sign-off's DRC and the own clock-transition check read both afterwards.
-- The bench prints BENCH PASS after a failed check of the register port's own directed tasks; the run still fails,
-  because a BENCH FAIL line is present, which sign-off and the run script both read. The bench is locked as
-  release 1.1's, so this is not mended.
 
 ## Using it
 
-    make ci          # what CI runs (about 5 minutes): vectors against their generator, the source-enable vectors
-                     # for 1.052 ns run at design.json's clock, derates, the four-state run, sign-off's lock,
+    make ci          # what CI runs (about 15 minutes): vectors against their generator, the source-enable vectors
+                     # for 1.052 ns run at design.json's clock, the bench's two-test runs and bad inputs,
+                     # derates, the four-state run, sign-off's lock,
                      # design, bench, mutants and coverage, synthesis and its derate trace, placement, the
                      # placed-design gate, the floorplan and unloaded-cell checks, equivalence, and sign-off's
                      # early checks
@@ -415,9 +493,6 @@ Known limits of what was checked:
                      # the trunk and aged-timing reports in build/handoff (-j4 is safe here); make release-views
                      # copies the rebuilt views to views/
 
-    make eco2        # release 1.4's layout, ECO 2 on its final database in metal only, the ECO's views, its whole
-                     # sign-off (signoff/delta_prefetcher_eco2.toml) and its own checks
-
 `make signoff` builds the layout of the sources and signs it off. Run it without -j, because the flow's stages must
 not run side by side. `make synth`, `floorplan`, `place`, `detail`, `cts`, `global-route`, `route`, `final` and
 `gds` run the flow stage by stage, each from the saved database of the stage before, and redo a stage only when the
@@ -426,8 +501,8 @@ power-breakdown POWER_RUN=<sign-off folder>` splits a sign-off run's power on th
 `make timing-paths` groups the hand-off database's failing setup endpoints by path class (`PATHS_SLACK` lists those
 under another bound), `make report-table-loop` gives the worst setup of the table loop's two stages and into the
 macros, and `checks/repair_cells.py` counts a final netlist's repair cells by cause and net class. `make check-spares`
-reports the spare cells by kind and region and the farthest logic cell from each kind. `make eco2-paths` times every
-path through ECO 2's new nets. `make pictures` draws the three pictures. The tools the project needs are the `signoff` command (the project's sign-off), the
+reports the spare cells by kind and region and the farthest logic cell from each kind. `make bench-check-runs` plays
+the two-test run at both periods and `make test-bench-checks` the bench's bad inputs. `make pictures` draws the three pictures. The tools the project needs are the `signoff` command (the project's sign-off), the
 OpenROAD flow scripts, OpenROAD, Verilator, Icarus Verilog, KLayout, Tcl, and ImageMagick with the DejaVu fonts (for
 the pictures), and the synthesis, layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst).
@@ -438,14 +513,13 @@ the pictures), and the synthesis, layout, simulation and equivalence tools named
 |---|---|
 | doc/ | specification (function, pipeline, floorplan, clocking, budgets), interface, verification plan, design review, integration notes |
 | rtl/ | the RTL, one module per file |
-| tb/ | the testbench and the macros' simulation models |
+| tb/ | the testbench, its two-test runs and bad inputs (bench.mk), and the macros' simulation models |
 | model/ | the reference model, the scenarios and the vector generator |
 | tests/cases/ | vectors and the bad inputs of the project's own checks |
 | constraints/ | SDC for the func, shift and flow modes, and the derivation of the macros' corner scaling |
 | flow/ | flow settings and the floorplan, pin, macro, power-grid, scan, placement, clock-tree, routing, closing-ECO, picture and hand-off scripts |
 | checks/ | the project's own checks of what sign-off does not measure |
 | signoff/ | the sign-off configuration, the locked limits and the open items |
-| views/ | the released abstract, timing models and pin order (release 1.4's), which sign-off compares with the ones rebuilt; views/eco2 ECO 2's (release 1.5); views/release-1.0 release 1.0's abstract, which every layout's pins must match |
-| eco/eco2 | ECO 2: the RTL and model patches, the new run's vectors at both periods, the patch list, its design.json and documents |
-| runs/ | the table of runs and a record of each run that decided something |
+| views/ | the released abstract, timing models and pin order (release 1.6's), which sign-off compares with the ones rebuilt; views/release-1.0 release 1.0's abstract, which every layout's pins must match |
+| runs/ | the table of runs and a record of each run that decided something; runs/paths the path comparison, runs/r26_repair_trials the repair-cell trials |
 | tools/ | everything that names the team's tools |
