@@ -385,7 +385,7 @@ typical-only timing views (every path through a macro, the table loop, power and
 ## What is closed and what is open
 
 Closed: release 1.6, signed off at 950 MHz from run r25's build with signoff/pending empty and all thirteen tests
-in design.json (design review AC1 to AC5): register TRAINING in the RTL, model, specification and interface document
+in design.json (design review AC1 to AC5, and Y3 with AC4): register TRAINING in the RTL, model, specification and interface document
 with release 1.5's locked vectors written again byte for byte, the bench's runs of several tests each from its own
 reset and its verdict only after every check passed, the bench's bad inputs, its reading against the vectors and
 the specification apart from its writing, CI passing at the release commit, release 1.4's two weakest paths read
