@@ -296,7 +296,8 @@ The review did not reach the following. Each is settled in the specification and
      - 16-bit counters saturate and are cleared at each epoch end.
      - Bench run ``throttle``.
    * - Filter partial-tag aliasing
-     - Accepted; aliasing lines differ only in bits 45 to 39 and cost one prefetch.
+     - Accepted because two aliasing lines differ in at least one of bits 45 to 39, so they lie far apart, and the
+       lost prefetch costs only performance.
      - Bench run ``filter``.
    * - Register writes during the sweep
      - Performed as at any other time.

@@ -306,8 +306,8 @@ through a two-flop synchronizer in its own domain. The specification (section Re
   port's handshake flops have no reset and clear by flushing in that time.
 
 If ``rst_n`` rises in ``clk`` cycle m, cycle m + 2 is the first cycle out of reset. After a ``clk`` reset the block
-sweeps its tables for 256 cycles. Training events that arrive during the sweep are dropped and counted in
-``TRAIN_DROPS``, and events during the reset itself are ignored (interface document, section Training and feedback).
+sweeps its tables for 256 cycles. Which training events around a clk reset are ignored and which are dropped and
+counted is given in the interface document, section Training and feedback.
 A reset of one domain alone is allowed, and its effect on the register port is given in the specification (section
 The register port's handshake).
 

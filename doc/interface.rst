@@ -58,10 +58,10 @@ Training and feedback
 An event is presented by ``trn_valid`` high for one cycle; there is no ready. At most one event arrives per
 cycle. Events are taken in arrival order. The block takes one event every 2 D cycles, D being the event's
 effective degree, and holds up to 8 waiting events plus one in the input register. An event that finds no room,
-or that arrives during the table sweep after a clk reset, is dropped and counted in ``TRAIN_DROPS``. An event
-that arrives while the clk domain is in reset is ignored and not counted. While SKIP_HITS (register TRAINING) is 1,
-an event with ``trn_prefetch_hit`` high is turned away as if ``trn_valid`` had been low (see Training from prefetch
-hits).
+or that reaches the input register during the table sweep after a clk reset (one presented in the first 255 cycles
+out of reset), is dropped and counted in ``TRAIN_DROPS``. An event that arrives while the clk domain is in reset is
+ignored and not counted. While SKIP_HITS (register TRAINING) is 1, an event with ``trn_prefetch_hit`` high is
+turned away as if ``trn_valid`` had been low (see Training from prefetch hits).
 
 A feedback word is presented by ``fb_valid`` high for one cycle. It adds ``fb_count + 1`` to the counter of its
 core, source and outcome at the edge after the one that samples it.
@@ -104,7 +104,9 @@ A register access while the clk domain is      Not performed during the reset. A
 in reset                                       reset completes its handshake during it, and its write is cleared.
                                                An access not yet performed is performed after the reset ends.
 A register access while the cfg domain is      ``reg_ack`` stays low. A request already passed to clk completes
-in reset                                       there; no new request starts until its acknowledge is low.
+in reset                                       there; no new request starts until its acknowledge is low. A
+                                               ``reg_req`` still high when the reset ends starts the access again,
+                                               so one that had reached clk is performed twice.
 A register access during the sweep             Performed as at any other time.
 Feedback and an epoch end in one cycle         The word counts in the new epoch.
 =============================================  ===================================================================
@@ -112,8 +114,9 @@ Feedback and an epoch end in one cycle         The word counts in the new epoch.
 Registers
 ---------
 
-``reg_addr`` numbers 32-bit registers. Unlisted numbers read 0 and ignore writes. Writes to read-only registers
-are ignored. Every counter saturates at its largest value and is cleared by a clk reset.
+``reg_addr`` numbers 32-bit registers. Unlisted numbers read 0 and ignore writes. Bits outside a register's
+listed fields read 0 and ignore writes. Writes to read-only registers are ignored. Every counter saturates at its
+largest value and is cleared by a clk reset.
 
 ========  ==============  ===  ================================================================  ============
 Number    Name            R/W  Fields                                                            Reset
@@ -130,15 +133,16 @@ Number    Name            R/W  Fields                                           
 0x06      QUEUE_DROPS     R    [31:0] candidates dropped at a full request queue                  0
 0x07      ISSUED          R    [31:0] requests transferred                                        0
 0x08      PREFETCH_HITS   R    [31:0] admitted events with ``trn_prefetch_hit`` set                0
-0x0A      TRAINING        RW   [0] SKIP_HITS: prefetch hits do not train. [31:1] read 0 and      0x00000000
-                               ignore writes.
+0x0A      TRAINING        RW   [0] SKIP_HITS: prefetch hits do not train                         0x00000000
 0x40 +    FEEDBACK        R    [15:0] epoch count of core c, source s, outcome o, at number      0
 16c+4s+o                       0x40 + 16c + 4s + o; cleared at each epoch end
 ========  ==============  ===  ================================================================  ============
 
 A register access is performed on the clk side at one edge. A write takes effect at that edge. A read returns the
-value that the register had in the cycle before it. The whole access takes about six cfg_clk cycles from
-``reg_req`` to ``reg_ack``.
+value that the register had in the cycle before it. ``reg_ack`` rises four or five cfg_clk edges after the edge
+that samples ``reg_req``, unless a clk reset holds the access. A ``reg_req`` that rises in the first cycle with
+``reg_ack`` low waits one or two edges more, and one in the second cycle up to one more, while the previous
+acknowledge falls.
 
 The source enables act at the longest-match select. A source whose bit is 0 is treated as if its table had no hit,
 in the first lookup and in every chained lookup, and the longest hit among the sources still on gives the request's

@@ -323,8 +323,9 @@ The filter holds 512 recently inserted lines as partial tags. For line L (46 bit
 A candidate hits when either valid tag of its row equals its own. On an insert the written tag is the first invalid
 one (tag 0 first), or tag L[0] when both are valid. The write uses the bit mask so the other tag is untouched.
 
-Two lines with one index and one tag alias: the second is dropped as a duplicate. This is accepted because the
-aliasing lines differ only in bits 45 to 39 and the lost prefetch costs only performance.
+Two lines with one index and one tag alias: the second is dropped as a duplicate. This is accepted because two
+aliasing lines differ in at least one of bits 45 to 39, so they lie far apart, and the lost prefetch costs only
+performance.
 
 The filter is read at S4 and written at S5, on separate ports. An insert is seen by every read from the next edge
 on, and two candidates are always at least 2 cycles apart.
@@ -438,7 +439,8 @@ why a reset lasts four cycles of both clocks. Consequences:
   performed waits and is performed after the reset ends.
 - A cfg reset alone clears the cfg side's request and ``reg_ack``. A request in flight still completes on the clk
   side, which drops its acknowledge when it sees the request low. The cfg side starts no new request until that
-  acknowledge is low.
+  acknowledge is low. A ``reg_req`` still high when the reset ends starts the access again, so one that had reached
+  clk is performed twice.
 - Register accesses are performed during the sweep like any other time.
 
 Modes
